@@ -32,9 +32,17 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ----------------------------------------------------------------------------
 
-# scan_en is low in functional mode. The scan inputs keep their own setup
-# and hold checks, so the shift paths are still repaired in the layout flow.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets SCAN_ENABLE_FREE. scan_en then keeps its transitions,
+# so that its slew is repaired as a buffer tree and the scan inputs of the
+# flops get hold repair. Sign-off holds it constant in every mode, which
+# leaves none of its paths timed, and the flow times none either.
+if {[info exists ::env(SCAN_ENABLE_FREE)]} {
+    # scan_en untimed in the flow
+    set_false_path -from [get_ports scan_en]
+} else {
+    # scan_en is low in functional mode
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -68,6 +68,10 @@ export REMOVE_ABC_BUFFERS = 1
 # footprint also keeps the flow's own pin placer from moving them later.
 export FOOTPRINT_TCL        = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# The functional SDC holds scan_en low only outside the flow, so that the
+# enable gets a buffer tree and the scan paths get timing repair.
+export SCAN_ENABLE_FREE     = 1
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
