@@ -122,9 +122,9 @@ in the order its descriptors were accepted.
 
 The crossbar grants each bank round-robin over the four ports and a side slot,
 which carries register context accesses. With each grant it registers whether
-the bank looks up a queue in the next cycle and the macro of that queue, so
-that the bank starts its E3 decisions from flops and does not decode the hold
-registers at the far end of the street. A bank that asks for idle cycles gets
+the bank looks up a queue in the next cycle, so that the bank starts its E3
+decisions from flops and does not decode the hold registers at the far end of
+the street. A bank that asks for idle cycles gets
 no grant at all, neither a descriptor nor a register access, until its request
 falls, because every lookup can take a cache entry that the bank needs for a
 write-back.
@@ -142,7 +142,11 @@ cannot share an edge. Each bank therefore keeps its recently used contexts in
 an eight-entry cache of flops, looked up at E3. The macro is read only on a
 miss. A dirty entry stays in the cache until it is written back in a cycle when
 its macro is not read, and the bank requests idle cycles from the crossbar when
-few clean entries remain. The entry to write back is chosen and copied into a
+few clean entries remain. The count of clean entries takes the entry copied
+for write-back as free even when the next lookup reads its macro, because that
+lookup is usually a hit on the same queue. A miss there drops the write, the
+count of the next cycle takes the entry back, and the reserve of four entries
+covers the cycle in between. The entry to write back is chosen and copied into a
 write register of its block of four macros one cycle before the macro write.
 
 The result register E6 feeds its own input stage in the next cycle, which is
@@ -186,8 +190,7 @@ below.
 |                                | counters                                           |                                |
 +--------------------------------+----------------------------------------------------+--------------------------------+
 | fw_ingress_xbar                | arbitration and steering to the banks, side slot   | hold registers per port,       |
-|                                |                                                    | lookup and macro registers per |
-|                                |                                                    | bank                           |
+|                                |                                                    | lookup register per bank       |
 +--------------------------------+----------------------------------------------------+--------------------------------+
 | fw_bank (NUM_BANKS)            | context cache, placement, write-back, post table,  | 32 / NUM_BANKS fakeram_256x64  |
 |                                | context clear                                      | (8 with four banks)            |
@@ -605,28 +608,36 @@ of a bank, each assembly line and each register group.
 
 The grid layers are used as below.
 
-+----------+------------------------------------------------------+
-| Layer    | Use                                                  |
-+==========+======================================================+
-| M1, M2   | followpin rails of the standard-cell rows            |
-+----------+------------------------------------------------------+
-| M4       | macro supply pins, joined to M7 over each macro      |
-+----------+------------------------------------------------------+
-| M5, M6   | straps over the standard-cell area                   |
-+----------+------------------------------------------------------+
-| M6       | straps across each macro row                         |
-+----------+------------------------------------------------------+
-| M7       | straps                                               |
-+----------+------------------------------------------------------+
-| M8, M9   | mesh that carries the block's power pins, no signals |
-+----------+------------------------------------------------------+
++----------+------------------------------------------------------+-------------------+
+| Layer    | Use                                                  | Width, pitch      |
++==========+======================================================+===================+
+| M1, M2   | followpin rails of the standard-cell rows            | 0.018 µm, 0.27 µm |
++----------+------------------------------------------------------+-------------------+
+| M4       | macro supply pins, joined to M7 over each macro      | macro's own       |
++----------+------------------------------------------------------+-------------------+
+| M5       | straps over the standard-cell area                   | 0.12 µm, 5.4 µm   |
++----------+------------------------------------------------------+-------------------+
+| M5       | straps over each macro                               | 0.12 µm, 2.7 µm   |
++----------+------------------------------------------------------+-------------------+
+| M6       | straps over the standard cells and across each macro | 0.288 µm, 5.4 µm  |
++----------+------------------------------------------------------+-------------------+
+| M7       | straps                                               | 0.544 µm, 10.8 µm |
++----------+------------------------------------------------------+-------------------+
+| M8, M9   | mesh that carries the block's power pins, no signals | 1.6 µm, 6.48 µm   |
++----------+------------------------------------------------------+-------------------+
 
 The macros are taken at 4 mW for each ``fakeram_256x64`` and 3 mW for the
 ``fakeram7_256x32``, estimates that give 163 mW (40 × 4 + 3). The static drop
-must stay within 3% per rail, which is 21 mV of the 0.7 V typical supply. M5 alone along an 84 µm macro
-column fed from one end drops about 27 mV (3.9%), so M6 straps cross each
-macro row. These straps take M6 tracks that the buses above the macros also
-use.
+must stay within 3% per rail, which is 21 mV of the 0.7 V typical supply.
+With the workload's own power added, a macro draws about 7 mW. Its current
+enters at the few crossings of M6 and M7 above it and runs along the M5
+straps to its M4 pins, so the drop at a macro is set by the M6 pitch over the
+macro rows and by the M7 length from the nearest M8 strap. M5 alone along an
+84 µm macro column fed from one end drops about 27 mV (3.9%). With M6 across
+the macro rows at 10.8 µm and M8 and M9 at 21.6 µm the drop was 3.84% at a
+bank 2 context macro (run 023); the pitches of the table brought it to
+0.81% on VDD and 0.77% on VSS (run 024). The M6 straps over the macros
+take tracks that the buses above the macros also use.
 
 11 Scan
 =======

@@ -156,7 +156,6 @@ module fanworm #(
 
   // E2 lookup decode per bank
   logic [NUM_BANKS-1:0]                grant_lookup;
-  logic [NUM_BANKS-1:0][4-BANK_BITS:0] grant_macro;
 
   // posts
   logic [NUM_BANKS-1:0]       bank_post_valid;
@@ -283,7 +282,6 @@ module fanworm #(
     .grant_port      (grant_port),
     .grant_side      (grant_side),
     .grant_lookup    (grant_lookup),
-    .grant_macro     (grant_macro),
     .side_hold_op    (side_hold_op),
     .side_hold_queue (side_hold_queue),
     .side_hold_data  (side_hold_data)
@@ -325,7 +323,6 @@ module fanworm #(
       .grant_port       (grant_port[b]),
       .grant_side       (grant_side[b]),
       .grant_lookup     (grant_lookup[b]),
-      .grant_macro      (grant_macro[b]),
       .hold_data        (hold_data),
       .side_hold_op     (side_hold_op),
       .side_hold_queue  (side_hold_queue),

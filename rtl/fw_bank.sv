@@ -17,7 +17,6 @@ module fw_bank
   input  logic [1:0]            grant_port,
   input  logic                  grant_side,
   input  logic                  grant_lookup,
-  input  logic [MACRO_BITS-1:0] grant_macro,
   input  logic [3:0][63:0]      hold_data,
   input  logic [1:0]            side_hold_op,
   input  logic [12:0]           side_hold_queue,
@@ -1140,8 +1139,14 @@ module fw_bank
   // the registers, and each operation of this cycle takes at most one of the
   // entries counted. The entry of E5 is left out even when its result keeps
   // it clean, and a post that arrives now is taken to use an entry. The entry
-  // copied for write-back is added unless the staged post may hit it or the
-  // next lookup uses its macro, and a write that a read drops takes it back.
+  // copied for write-back is added unless the staged post may hit it, and a
+  // write that a read drops takes it back.
+  //
+  // The copied entry is added even when the next lookup uses its macro. That
+  // lookup is often a hit on the same queue, and holding the entry back would
+  // raise an idle request that keeps descriptors waiting in E1. A miss drops
+  // the write instead, the count of that cycle takes the entry back, and
+  // RESERVE has room for the one count that held it.
   //
   // The count is kept as a thermometer (bit n set when at least n entries
   // are free), so each late term only shifts it by one place.
@@ -1183,8 +1188,7 @@ module fw_bank
   assign operation_takes  = (e3_valid & ~|(hit_vector & ~free_now)) | merge_go;
   assign post_takes       = staged_post_valid & |(free_now & post_hit_vector);
   assign write_back_gives = write_back_go
-                          & ~(staged_post_valid & |(post_hit_vector & write_back_pick))
-                          & ~(grant_lookup & (macro_of(write_back_tag) == grant_macro));
+                          & ~(staged_post_valid & |(post_hit_vector & write_back_pick));
 
   always_comb begin
     free_after_posts = free_from_registers;
@@ -1291,39 +1295,50 @@ module fw_bank
   // Assertions
   // ==========================================================================
 
-  victim_found: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+`ifndef SYNTHESIS
+  // Checks start once reset has been high at two edges in a row. A unit's
+  // reset flop can start high alone for the first edge, while the units
+  // around it still run from random start values. The flags need start
+  // values, which flops do not hold, so the checks stay out of synthesis.
+  bit reset_last    = 1'b0;
+  bit reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last    <= rst === 1'b1;
+    reset_applied <= reset_applied | (reset_last & rst === 1'b1);
+  end
+
+  victim_found: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     e3_miss |-> |free_vector);
 
-  one_macro_access: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_macro_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     (macro_read & macro_store) == '0);
 
-  write_back_lost_found: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  write_back_lost_found: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     write_back_lost == |(macro_write & macro_read));
 
-  one_body_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  one_body_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     (fill_vector & result_vector) == '0);
 
-  own_posts: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  own_posts: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     post_valid |-> post_queue[BANK_BITS-1:0] == BANK_ID);
 
-  quiet_during_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  quiet_during_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     clearing |-> !(alloc_go | write_back_go | e3_valid));
 
-  table_slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  table_slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     post_to_table |-> (|post_table_match | ~table_full));
 
-  write_back_unread: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  write_back_unread: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     write_back_lost |-> (dirty_next & write_back_pending) == write_back_pending
                       && (alloc_vector & write_back_pending) == '0);
 
-  lookup_decoded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  lookup_decoded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     grant_lookup == (grant_valid
                    | (grant_side
                       & (side_hold_op == SIDE_CTX_READ | side_hold_op == SIDE_CTX_WRITE)
                       & (side_hold_queue[BANK_BITS-1:0] == BANK_ID))));
 
-  macro_decoded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    grant_lookup |-> grant_macro == (grant_side ? side_hold_queue[4:BANK_BITS]
-                                                : hold_data[grant_port][4:BANK_BITS]));
+`endif
 
 endmodule

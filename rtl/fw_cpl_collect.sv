@@ -265,8 +265,21 @@ module fw_cpl_collect #(
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been high at two edges in a row. A unit's
+  // reset flop can start high alone for the first edge, while the units
+  // around it still run from random start values. The flags need start
+  // values, which flops do not hold, so the checks stay out of synthesis.
+  bit reset_last    = 1'b0;
+  bit reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last    <= rst === 1'b1;
+    reset_applied <= reset_applied | (reset_last & rst === 1'b1);
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && reset_applied) begin
       for (int p = 0; p < 4; p++) begin
         assert (credits_used[p] <= COUNT_W'(DEPTH))
           else $error("credit pool of port %0d overdrawn", p);
@@ -279,5 +292,6 @@ module fw_cpl_collect #(
       end
     end
   end
+`endif
 
 endmodule

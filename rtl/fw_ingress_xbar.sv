@@ -4,8 +4,7 @@
 
 module fw_ingress_xbar #(
   parameter  int NUM_BANKS  = 8,
-  localparam int BANK_BITS  = $clog2(NUM_BANKS),
-  localparam int MACRO_BITS = 5 - BANK_BITS
+  localparam int BANK_BITS  = $clog2(NUM_BANKS)
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
@@ -30,7 +29,6 @@ module fw_ingress_xbar #(
   output logic [NUM_BANKS-1:0][1:0]             grant_port,
   output logic [NUM_BANKS-1:0]                  grant_side,
   output logic [NUM_BANKS-1:0]                  grant_lookup,
-  output logic [NUM_BANKS-1:0][MACRO_BITS-1:0]  grant_macro,
   output logic [1:0]                            side_hold_op,
   output logic [12:0]                           side_hold_queue,
   output logic [63:0]                           side_hold_data
@@ -136,8 +134,8 @@ module fw_ingress_xbar #(
   // --------------------------------------------------------------------------
 
   // The banks sit far from these registers, so whether a bank looks up a
-  // queue in E3, and in which macro, is decoded here before E2 and not from
-  // side_hold_op or hold_data in the bank. A lookup is a granted descriptor
+  // queue in E3 is decoded here before E2 and not from side_hold_op or
+  // hold_data in the bank. A lookup is a granted descriptor
   // or a context access to one of the bank's queues.
 
   logic side_lookup;
@@ -153,22 +151,6 @@ module fw_ingress_xbar #(
                          | (bank_grant[b][4] & side_lookup & (side_queue[BANK_BITS-1:0] == BANK_BITS'(b)));
       end
     end
-  end
-
-  // Macro of each granted queue
-  logic [NUM_BANKS-1:0][MACRO_BITS-1:0] macro_next;
-
-  always_comb begin
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      macro_next[b] = bank_grant[b][4] ? side_queue[4:BANK_BITS] : '0;
-      for (int p = 0; p < 4; p++) begin
-        macro_next[b] = macro_next[b] | (bank_grant[b][p] ? head_data[p][4:BANK_BITS] : '0);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    grant_macro <= macro_next;
   end
 
   // --------------------------------------------------------------------------
@@ -216,6 +198,19 @@ module fw_ingress_xbar #(
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been high at two edges in a row. A unit's
+  // reset flop can start high alone for the first edge, while the units
+  // around it still run from random start values. The flags need start
+  // values, which flops do not hold, so the checks stay out of synthesis.
+  bit reset_last    = 1'b0;
+  bit reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last    <= rst === 1'b1;
+    reset_applied <= reset_applied | (reset_last & rst === 1'b1);
+  end
+
   logic [NUM_BANKS-1:0] side_slot_grant;
 
   always_comb begin
@@ -225,12 +220,13 @@ module fw_ingress_xbar #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b0 && reset_applied) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         assert ($onehot0(bank_grant[b]));
       end
       assert (!op_granted || $onehot(side_slot_grant));
     end
   end
+`endif
 
 endmodule

@@ -1108,15 +1108,6 @@ module fw_merger #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst === 1'b0) begin
-        assert (kept || !(action_engine[l] || action_timer[l] || action_carrier[l]))
-          else $error("line %0d taken by a lane and closed in one cycle", l);
-        assert ($onehot0(chosen))
-          else $error("line %0d taken by two lanes", l);
-      end
-    end
-
   end
 
   // not-recently-used bits for the victim choice, from the lines taken in
@@ -1875,8 +1866,21 @@ module fw_merger #(
   // Checks
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been high at two edges in a row. A unit's
+  // reset flop can start high alone for the first edge, while the units
+  // around it still run from random start values. The flags need start
+  // values, which flops do not hold, so the checks stay out of synthesis.
+  bit reset_last    = 1'b0;
+  bit reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last    <= rst === 1'b1;
+    reset_applied <= reset_applied | (reset_last & rst === 1'b1);
+  end
+
   always_ff @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b0 && reset_applied) begin
       assert (free_count <= (LINE_W+1)'(LINES))
         else $error("free-line count above the line count");
       assert (close_count <= (LINE_W+1)'(LINES))
@@ -1895,5 +1899,17 @@ module fw_merger #(
       end
     end
   end
+
+  for (genvar l = 0; l < LINES; l++) begin : line_check
+    always_ff @(posedge clk) begin
+      if (rst === 1'b0 && reset_applied) begin
+        assert (line[l].kept || !(action_engine[l] || action_timer[l] || action_carrier[l]))
+          else $error("line %0d taken by a lane and closed in one cycle", l);
+        assert ($onehot0(line[l].chosen))
+          else $error("line %0d taken by two lanes", l);
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -161,11 +161,25 @@ module fw_post #(
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start once reset has been high at two edges in a row. A unit's
+  // reset flop can start high alone for the first edge, while the units
+  // around it still run from random start values. The flags need start
+  // values, which flops do not hold, so the checks stay out of synthesis.
+  bit reset_last    = 1'b0;
+  bit reset_applied = 1'b0;
+
+  always @(posedge clk) begin
+    reset_last    <= rst === 1'b1;
+    reset_applied <= reset_applied | (reset_last & rst === 1'b1);
+  end
+
   always_ff @(posedge clk) begin
-    if (rst === 1'b0) begin
+    if (rst === 1'b0 && reset_applied) begin
       assert ($onehot0(bank_post_valid));
       assert ((entry_load & entry_filled) == 2'b00);
     end
   end
+`endif
 
 endmodule
