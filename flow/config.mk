@@ -93,8 +93,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/sram_clock_lead.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-# ps, as every time of the platform
+# ps, as every time of the platform. Repairs after the tree and after
+# global routing aim 25 ps above zero: the rerouted repair buffers cost up
+# to 36 ps against the repair's own estimate, and extraction gives back
+# about 20.
 export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 25
 
 # ----------------------------------------------------------------------------
 # Routing
