@@ -78,6 +78,13 @@ run_flow_checks = rm -f $(1) $(2) && \
     grep -h -E '$(SDC_UNMATCHED)' $(1).log $(if $(3),,$(wildcard $(ORFS_LOGS)/[1-6]_*.log)) > $(2); \
     test $$? -le 1
 
+# $(call run_layout_script,SCRIPT,STEM): laypnr runs a layout script in the
+# flow's environment. The script's last line starts with STEM, and its
+# absence from the log fails the call.
+run_layout_script = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STEM=$(2) \
+        > $(ORFS_LOGS)/$(2).make.log 2>&1; \
+    grep -q '^$(2):' $(ORFS_LOGS)/$(2).log || { tail -20 $(ORFS_LOGS)/$(2).log; exit 1; }
+
 # $(call damage_layout,SOURCE_DIR,DAMAGED_DIR): laypnr writes a damaged copy
 # of the newest routed database.
 damage_layout = mkdir -p $(2) && \
