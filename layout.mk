@@ -21,9 +21,10 @@ FLOW_FILES = flow/config.mk flow/fastroute.tcl tools/tools.mk
 FLOORPLAN_FILES = flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_FILES = flow/scan_stitch.tcl
 CTS_FILES = flow/sram_clock_lead.tcl flow/post_cts.tcl flow/scan_restitch.tcl
+ECO_FILES = flow/sram_clock_trim.tcl
 FINAL_FILES = flow/upper_layer_rc.tcl
 
-.PHONY: synth floorplan place cts global-route route final early check-floorplan check-floorplan-fault \
+.PHONY: synth floorplan place cts global-route route eco final early check-floorplan check-floorplan-fault \
         flow-checks flow-checks-fault picture
 
 synth:
@@ -62,8 +63,17 @@ route: cts
 	    --inputs $(FLOW_FILES) \
 	    --command '$(call run_layout,route)'
 
-final: route
-	@$(RUN_STAGE) --name final --key $(KEYS)/final --after $(KEYS)/route \
+# Trim buffers ahead of the SRAM clock pins that the routed tree leaves
+# early. The stage reads the flow's routed and filled database and writes
+# the one that the final stage reads.
+eco: route
+	@$(RUN_STAGE) --name eco --key $(KEYS)/eco --after $(KEYS)/route \
+	    --output $(ORFS_RESULT)/5_route.odb \
+	    --inputs $(FLOW_FILES) $(ECO_FILES) \
+	    --command '$(call run_layout_script,$(ECO_FILES),sram_clock_trim)'
+
+final: eco
+	@$(RUN_STAGE) --name final --key $(KEYS)/final --after $(KEYS)/eco \
 	    --output $(BUILD)/final.def --output $(BUILD)/final.gds \
 	    --inputs $(FLOW_FILES) $(FINAL_FILES) \
 	    --command '$(call run_layout,final) && $(call run_layout,gds) \
@@ -98,7 +108,7 @@ FLOW_CHECKS = $(BUILD)/flow_checks
 FLOW_FAULT  = $(BUILD)/flow_checks_fault
 
 flow-checks:
-	-$(MAKE) --no-print-directory route
+	-$(MAKE) --no-print-directory eco
 	mkdir -p $(FLOW_CHECKS)
 	$(call run_flow_checks,$(FLOW_CHECKS)/results.txt,$(FLOW_CHECKS)/sdc_warnings.txt)
 	python3 scripts/check_flow.py $(FLOW_CHECKS)/results.txt $(FLOW_CHECKS)/sdc_warnings.txt

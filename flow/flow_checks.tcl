@@ -25,7 +25,13 @@ foreach candidate {3_place 4_cts 5_1_grt 5_route 6_final} {
 if {$stage eq ""} {
     utl::error FLW 951 "flow_checks.tcl: no stage database in $::env(RESULTS_DIR)"
 }
-load_design $stage.odb $stage.sdc
+
+# The database alone: only the committed constraints are read below, as
+# sign-off reads them, and not the copy that the flow wrote.
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$stage.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 puts "flow_checks: stage $stage"
 
 set routed [expr {$stage in {5_route 6_final}}]
@@ -41,12 +47,41 @@ proc record {key figure detail} {
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# A layout that cannot be extracted leaves both slack items unmeasured, and
+# a placement estimate is only shown. The extracted wires are read once for
+# each corner, or the fast corner gets the slow one's annotation.
+set parasitics ok
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    set spef $::env(REPORTS_DIR)/flow_checks.spef
+    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+        set parasitics "extraction failed ($message)"
+        estimate_parasitics -placement
+    } else {
+        write_spef $spef
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+    }
+} elseif {$stage eq "5_1_grt" && [grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The committed constraints are read again over the stage's written copy, so
-# that a name that matches nothing is reported in this session too.
+# Read after the parasitics, so that the port budgets count from the
+# extracted mean clock arrival.
 set ::clock_tree_built [expr {$stage ne "3_place"}]
+
+# Judged as sign-off times the functional mode, with scan_en held low
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
 source $::env(FANWORM_SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -179,8 +214,13 @@ if {$routed} {
     }
     record flow-unrouted [llength $unrouted] "of $signal_nets signal nets. [join [lrange $unrouted 0 4] {, }]"
 
-    # The router's last report lists one violation per entry.
+    # The router's last report lists one violation per entry. The SRAM clock
+    # trim routes again after the flow and writes its own.
     set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
+    set eco_file $::env(REPORTS_DIR)/5_eco_drc.rpt
+    if {[file exists $eco_file] && [file exists $drc_file] && [file mtime $eco_file] >= [file mtime $drc_file]} {
+        set drc_file $eco_file
+    }
     if {[file exists $drc_file]} {
         set report [open $drc_file]
         set violations [regexp -all -line {^\s*violation type:} [read $report]]
@@ -197,28 +237,6 @@ if {$routed} {
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-
-# A layout that cannot be extracted leaves both slack items unmeasured, and
-# a placement estimate is only shown. The extracted wires are read once for
-# each corner, or the fast corner gets the slow one's annotation.
-set parasitics ok
-if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    set spef $::env(REPORTS_DIR)/flow_checks.spef
-    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
-        set parasitics "extraction failed ($message)"
-        estimate_parasitics -placement
-    } else {
-        write_spef $spef
-        foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $spef
-        }
-    }
-} elseif {$stage eq "5_1_grt" && [grt::have_routes]} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
 
 proc worst_slack {delay corner} {
     set ends [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]

@@ -1,0 +1,140 @@
+# ============================================================================
+# sram_clock_trim.tcl  -  Late buffers on early SRAM clocks, routed
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FASTROUTE_TCL)
+
+# ----------------------------------------------------------------------------
+# Leads on extracted wires
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+
+proc read_extracted {name} {
+    set spef $::env(OBJECTS_DIR)/$name.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc late_arrival {pin} {
+    set time [get_property $pin arrival_max_rise]
+    return [expr {[string is double -strict $time] ? $time : ""}]
+}
+
+# Lead of each SRAM clock pin over the mean late arrival at the registers
+proc sram_leads {} {
+    set times {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            set time [late_arrival $pin]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set leads [dict create mean $mean sram {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set time [late_arrival [get_pins "[$inst getName]/clk"]]
+            if {$time eq ""} {
+                utl::error FLW 961 "sram_clock_trim.tcl: no clk arrival at [$inst getName]"
+            }
+            dict set leads sram [$inst getName] [expr {$mean - $time}]
+        }
+    }
+    return $leads
+}
+
+read_extracted sram_clock_trim_before
+set leads_before [sram_leads]
+
+# ----------------------------------------------------------------------------
+# Trim buffers
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves the routed SRAM leads up to 21 ps above the 100 ps
+# aim. An SRAM more than 13 ps over it gets a buffer ahead of its clock pin,
+# in the row beside the pin and outside the macro halo. The clock pin loads
+# about 22 fF, which makes a BUFx2 take over 100 ps, so each buffer takes the
+# size whose lead, timed before routing, comes nearest to the aim. Routed,
+# the fastest of them still takes 21 to 26 ps, which is why only leads over
+# 113 ps are trimmed.
+set lead_aim    100.0
+set lead_excess 13.0
+set trim_cells  {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                 BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+
+set block [ord::get_db_block]
+set register_mean [expr {[dict get $leads_before mean]}]
+set trimmed {}
+remove_fillers
+global_route -start_incremental
+
+dict for {name lead} [dict get $leads_before sram] {
+    if {$lead <= $lead_aim + $lead_excess} {
+        continue
+    }
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm clk]
+    set leaf_net [$iterm getNet]
+    set pin_box [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2000.0}]
+    set west [expr {$pin_x - [$macro_box xMin] / 1000.0 < [$macro_box xMax] / 1000.0 - $pin_x}]
+    set x [expr {$west ? [$macro_box xMin] / 1000.0 - 3.0 : [$macro_box xMax] / 1000.0 + 3.0}]
+
+    set buffer [insert_buffer -buffer_cell [lindex $trim_cells 0] -load_pins [get_pins "$name/clk"] \
+        -location [list $x $pin_y] -buffer_name sram_clock_trim -net_name sram_clock_trim]
+    if {[$leaf_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$leaf_net getWire]
+    }
+
+    set best ""
+    foreach cell $trim_cells {
+        replace_cell $buffer $cell
+        set trial [expr {$register_mean - [late_arrival [get_pins "$name/clk"]]}]
+        if {$best eq "" || abs($trial - $lead_aim) < abs([lindex $best 1] - $lead_aim)} {
+            set best [list $cell $trial]
+        }
+    }
+    replace_cell $buffer [lindex $best 0]
+    lappend trimmed $name [lindex $best 0]
+}
+
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+read_extracted sram_clock_trim_after
+set leads_after [sram_leads]
+
+set report [open $::env(REPORTS_DIR)/sram_clock_trim.rpt w]
+puts $report [format "%d SRAM clock pins trimmed" [expr {[llength $trimmed] / 2}]]
+dict for {name lead} [dict get $leads_before sram] {
+    puts $report [format "%-60s lead %6.1f -> %6.1f  %s" $name $lead \
+        [dict get $leads_after sram $name] [expr {[dict exists $trimmed $name] ? [dict get $trimmed $name] : ""}]]
+}
+set after [dict values [dict get $leads_after sram]]
+set lead_low  [tcl::mathfunc::min {*}$after]
+set lead_high [tcl::mathfunc::max {*}$after]
+puts $report [format "lead from %.1f to %.1f ps" $lead_low $lead_high]
+close $report
+puts [format "SRAM clock trim: %d trimmed, lead from %.1f to %.1f ps" [expr {[llength $trimmed] / 2}] \
+    $lead_low $lead_high]
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+puts "sram_clock_trim: written"
