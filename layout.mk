@@ -101,7 +101,7 @@ check-floorplan-fault: place
 # Flow checks
 # ----------------------------------------------------------------------------
 
-# Constraints, macros, supply, wiring, router violations and slack of the
+# Constraints, macros, supply, wiring, router violations, slack and clock tree of the
 # newest stage database, against signoff/pending. A failed stage stops the
 # flow but not the checks, which then judge the last stage that ran.
 FLOW_CHECKS = $(BUILD)/flow_checks
@@ -130,6 +130,7 @@ flow-checks-fault:
 	grep -q "^FAIL   flow-supply " $(FLOW_FAULT)/verdict.txt
 	grep -q "^FAIL   flow-unrouted " $(FLOW_FAULT)/verdict.txt
 	grep -q "^FAIL   flow-sdc " $(FLOW_FAULT)/verdict.txt
+	grep -q "^FAIL   flow-clock-tree " $(FLOW_FAULT)/verdict.txt
 
 # ----------------------------------------------------------------------------
 # Picture

@@ -319,6 +319,48 @@ if {[llength $leads] != [llength $macros]} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Insertion delay of the clk registers at SS, and their skew as the spread
+# of the 1st to the 99th percentile around the mean, held to the tree
+# builder's bound of 40 ps on either side. The figure is the margin to that
+# bound. mgmt_clk is recorded beside it.
+proc register_arrivals {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+        if {![get_property [get_cells -of_objects $pin] is_macro]} {
+            set time [late_arrival $pin]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+    }
+    return [lsort -real $times]
+}
+
+set skew_bound 40.0
+set core_times [register_arrivals clk]
+set mgmt_times [register_arrivals mgmt_clk]
+set count [llength $core_times]
+if {$count == 0 || [llength $mgmt_times] == 0} {
+    record flow-clock-tree none "clk arrival known at $count registers, mgmt_clk at [llength $mgmt_times]"
+} else {
+    set mean [expr {[tcl::mathop::+ {*}$core_times] / double($count)}]
+    set low  [lindex $core_times [expr {$count / 100}]]
+    set high [lindex $core_times [expr {$count * 99 / 100}]]
+    set margin [expr {$skew_bound - max($mean - $low, $high - $mean)}]
+    set detail [format "clk insertion %.1f / %.1f / %.1f ps (least, mean, most) at %d registers, 98%% from %+.1f to %+.1f ps of the mean; mgmt_clk %.1f to %.1f ps" \
+        [lindex $core_times 0] $mean [lindex $core_times end] $count [expr {$low - $mean}] [expr {$high - $mean}] \
+        [lindex $mgmt_times 0] [lindex $mgmt_times end]]
+    if {$parasitics ne "ok"} {
+        record flow-clock-tree none "$parasitics, by placement estimate $detail"
+    } else {
+        record flow-clock-tree [format "%.1f" $margin] $detail
+    }
+}
+
 close $result
 
 # ----------------------------------------------------------------------------

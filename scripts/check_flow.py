@@ -13,7 +13,7 @@ import re
 import sys
 
 COUNTS = ["flow-unconstrained", "flow-macros", "flow-supply", "flow-unrouted", "flow-drc"]
-SLACKS = ["flow-wns-setup", "flow-wns-hold", "flow-sram-lead"]
+SLACKS = ["flow-wns-setup", "flow-wns-hold", "flow-sram-lead", "flow-clock-tree"]
 SDC_KEY = "flow-sdc"
 KEYS = COUNTS + SLACKS + [SDC_KEY]
 

@@ -3,8 +3,8 @@
 # ============================================================================
 
 # The copy has one macro moved onto another, the supply pins of one flop
-# cut off and, once routed, the wires of one signal net removed. The flow
-# checks must fail on each of them.
+# cut off, once routed the wires of one signal net removed, and a fifth of
+# the leaf clock buffers weakened. The flow checks must fail on each.
 set source $::env(DAMAGE_SOURCE)
 set target $::env(DAMAGE_TARGET)
 set stage ""
@@ -48,6 +48,17 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# Every fifth leaf clock buffer made the weakest buffer, which leaves a
+# fifth of the registers late
+set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set leaf 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [incr leaf] % 5 == 0} {
+        $inst swapMaster $weak
+    }
+}
+puts "damage: [expr {$leaf / 5}] of $leaf leaf clock buffers weakened"
 
 file mkdir $target
 write_db $target/$stage.odb
