@@ -21,7 +21,7 @@ FLOW_FILES = flow/config.mk flow/fastroute.tcl tools/tools.mk
 FLOORPLAN_FILES = flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_FILES = flow/scan_stitch.tcl
 CTS_FILES = flow/sram_clock_lead.tcl flow/post_cts.tcl flow/scan_restitch.tcl
-ECO_FILES = flow/sram_clock_trim.tcl
+ECO_FILES = flow/route_eco.tcl
 FINAL_FILES = flow/upper_layer_rc.tcl
 
 .PHONY: synth floorplan place cts global-route route eco final early check-floorplan check-floorplan-fault \
@@ -64,13 +64,14 @@ route: cts
 	    --command '$(call run_layout,route)'
 
 # Trim buffers ahead of the SRAM clock pins that the routed tree leaves
-# early. The stage reads the flow's routed and filled database and writes
+# early, and larger drivers where the routed wires come near the slew
+# limit. The stage reads the flow's routed and filled database and writes
 # the one that the final stage reads.
 eco: route
 	@$(RUN_STAGE) --name eco --key $(KEYS)/eco --after $(KEYS)/route \
 	    --output $(ORFS_RESULT)/5_route.odb \
 	    --inputs $(FLOW_FILES) $(ECO_FILES) \
-	    --command '$(call run_layout_script,$(ECO_FILES),sram_clock_trim)'
+	    --command '$(call run_layout_script,$(ECO_FILES),route_eco)'
 
 final: eco
 	@$(RUN_STAGE) --name final --key $(KEYS)/final --after $(KEYS)/eco \

@@ -1,5 +1,5 @@
 # ============================================================================
-# sram_clock_trim.tcl  -  Late buffers on early SRAM clocks, routed
+# route_eco.tcl  -  SRAM clock trim and slew sizing, routed
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -43,7 +43,7 @@ proc sram_leads {} {
         if {[[$inst getMaster] isBlock]} {
             set time [late_arrival [get_pins "[$inst getName]/clk"]]
             if {$time eq ""} {
-                utl::error FLW 961 "sram_clock_trim.tcl: no clk arrival at [$inst getName]"
+                utl::error FLW 961 "route_eco.tcl: no clk arrival at [$inst getName]"
             }
             dict set leads sram [$inst getName] [expr {$mean - $time}]
         }
@@ -108,6 +108,88 @@ dict for {name lead} [dict get $leads_before sram] {
     lappend trimmed $name [lindex $best 0]
 }
 
+# ----------------------------------------------------------------------------
+# Slew on extracted wires
+# ----------------------------------------------------------------------------
+
+# The flow repairs slew on estimated wires, and the routed wires leave a few
+# pins near or over the 320 ps limit at SS. The driver of each pin over 90%
+# of it takes the next larger size of its own cell family, up to three steps,
+# which keeps the wires. A buffer from repair_design here lands at the loads
+# and leaves the long wire on the weak driver (run 028). Flops and clock
+# gates keep their size: a larger scan flop was moved by the legalizer and
+# left its scan output at 392 ps (run 030).
+proc larger_size {master} {
+    if {![regexp {^(.+?)x[0-9]+[a-z]*_ASAP7_75t_(R|L|SL)$} $master -> family vt]} {
+        return ""
+    }
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set best ""
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+        set name [get_name $cell]
+        set size [get_property $cell area]
+        if {[string match *xp* $name] || ![regexp "^${family}x\[0-9\]+\[a-z\]*_ASAP7_75t_$vt\$" $name]} {
+            continue
+        }
+        if {$size > $area && ($best eq "" || $size < [lindex $best 1])} {
+            set best [list $name $size]
+        }
+    }
+    return [lindex $best 0]
+}
+
+# Cell pins only: the limit set here also reaches the ports, which have no
+# slew limit of their own (the scan outputs run up to 270 um to their pins).
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+set slew_limit 320.0
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+set sized {}
+for {set round 0} {$round < 3} {incr round} {
+    set changed 0
+    foreach pin [slew_violators] {
+        set object [get_pins -quiet $pin]
+        if {![llength $object]} {
+            set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+        }
+        set net [get_nets -quiet -of_objects $object]
+        if {![llength $net]} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {[get_property $inst is_macro] || [regexp {^(SDF|DFF|ICG)} $master]} {
+            continue
+        }
+        set larger [larger_size $master]
+        if {$larger ne "" && [replace_cell $inst $larger]} {
+            set name [get_name $inst]
+            set first [expr {[dict exists $sized $name] ? [lindex [dict get $sized $name] 0] : $master}]
+            dict set sized $name "$first -> $larger"
+            incr changed
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+set_max_transition $slew_limit [current_design]
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -121,8 +203,9 @@ check_placement
 
 read_extracted sram_clock_trim_after
 set leads_after [sram_leads]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/route_eco_limits.rpt
 
-set report [open $::env(REPORTS_DIR)/sram_clock_trim.rpt w]
+set report [open $::env(REPORTS_DIR)/route_eco.rpt w]
 puts $report [format "%d SRAM clock pins trimmed" [expr {[llength $trimmed] / 2}]]
 dict for {name lead} [dict get $leads_before sram] {
     puts $report [format "%-60s lead %6.1f -> %6.1f  %s" $name $lead \
@@ -132,9 +215,15 @@ set after [dict values [dict get $leads_after sram]]
 set lead_low  [tcl::mathfunc::min {*}$after]
 set lead_high [tcl::mathfunc::max {*}$after]
 puts $report [format "lead from %.1f to %.1f ps" $lead_low $lead_high]
+puts $report [format "%d drivers sized for slew" [dict size $sized]]
+dict for {name change} $sized {
+    puts $report [format "%-60s %s" $name $change]
+}
+set slew_left [llength [slew_violators]]
+puts $report [format "%d cell pins over the slew limit after routing" $slew_left]
 close $report
-puts [format "SRAM clock trim: %d trimmed, lead from %.1f to %.1f ps" [expr {[llength $trimmed] / 2}] \
-    $lead_low $lead_high]
+puts [format "SRAM clock trim: %d trimmed, lead from %.1f to %.1f ps; %d drivers sized, %d slew misses left" \
+    [expr {[llength $trimmed] / 2}] $lead_low $lead_high [dict size $sized] $slew_left]
 
 write_db $::env(RESULTS_DIR)/5_route.odb
-puts "sram_clock_trim: written"
+puts "route_eco: written"
