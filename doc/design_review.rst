@@ -64,9 +64,9 @@ pass and six are open.
 | R9   | A full completion FIFO stalls the  | A completion entry is reserved     | test=merger stalls,      | pass   |
 |      | banks, and latency exceeds 8.      | before each acceptance.            | latency 8, counts equal  |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| R10  | M5 alone drops 27 mV along a macro | M6 straps across each macro row,   | signoff ir, run 023:     | open   |
-|      | column, above the 21 mV limit.     | M4 to M7 over each macro.          | 3.84% with the straps    |        |
-|      |                                    |                                    | spread to 10.8 µm        |        |
+| R10  | M5 alone drops 27 mV along a macro | M6 straps across each macro row    | signoff ir, run 024:     | pass   |
+|      | column, above the 21 mV limit.     | at 5.4 µm, M4 to M7 over each      | 0.81% (3.84% in run 023  |        |
+|      |                                    | macro, M8 and M9 at 6.48 µm.       | with M6 at 10.8 µm)      |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | R11  | An 18 µm channel leaves rows under | Channel of 18.5 µm, bank block of  | signoff --early taps on  | pass   |
 |      | 14 µm without taps.                | 51.94 µm.                          | the placed design        |        |

@@ -598,6 +598,10 @@ typical-only view and 8 ps of uncertainty, at every corner) by skew instead of
 by about 3,000 hold buffers. The SRAM input paths are local and give up the
 100 ps of setup, while the read paths gain it. Because the advance shrinks to
 about 54 ps at FF, the SRAM branch is balanced to within 15 ps of its target.
+The tree builder is given the advance as a latency on the SRAM clock pins.
+On extracted wires it leaves some bank SRAMs up to 21 ps further ahead, so
+after routing each SRAM whose lead exceeds 113 ps gets a sized buffer in
+front of its clock pin, which takes 21 to 26 ps off its lead.
 
 ``mgmt_clk`` has a small separate tree in the street under the north clock
 pin. Clock gates are ``fw_clock_gate`` wrappers, one for each pipeline stage

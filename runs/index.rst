@@ -49,10 +49,30 @@ later ones at 8.
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 | 022 | final (3)       | +5.3     | 0         | +8.1    | 1,721   | 2,070     | 0      | 52,083, 66% |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 024 | final (4)       | +6.5     | 0         | --      | --      | 606       | 0      | --          |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 025 | final (4)       | -14.8    | -0.52     | --      | --      | 2,042     | 0      | --          |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 026 | final (3)       | +22.0    | 0         | +12.0   | 5,632   | 1,850     | 0      | 52,496, 67% |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 027 | SRAM clock      | +22.0    | 0         | +12.0   | 5,632   | 1,850     | 0      | 52,496, 67% |
+|     | trim, final (3) |          |           |         |         |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 028 | routed repair   | --       | --        | --      | --      | --        | 0      | --          |
+|     | (5)             |          |           |         |         |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 029 | final (4)       | +10.7    | 0         | --      | --      | --        | 0      | --          |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 030 | routed ECO,     | +22.0    | 0         | +12.0   | 5,632   | 1,850     | 0      | 52,496, 67% |
+|     | final (3)       |          |           |         |         |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
-checks, overflow at global routing.
+checks, overflow at global routing. (4) Timing from the flow's final report
+on extracted wires, overflow at global routing. (5) Ran at six threads by
+mistake, so no figure is carried forward. Runs 023 and 031 were sign-off
+runs on the layouts of runs 022 and 030 and made no layout.
 
 The runs used the following RTL and settings.
 
@@ -89,4 +109,20 @@ The runs used the following RTL and settings.
 | 021 | merger row and stage in two copies, 109,302 cells; as run 020         |
 +-----+-----------------------------------------------------------------------+
 | 022 | as run 021; SRAM clock lead aimed at 93 ps for the tree builder       |
++-----+-----------------------------------------------------------------------+
+| 024 | as run 022; scan_en free and untimed in the flow, macro M6 straps at  |
+|     | 5.4 um, M8 and M9 at 6.48 um                                          |
++-----+-----------------------------------------------------------------------+
+| 025 | write-back count fixed, grant_macro removed, 108,635 cells            |
++-----+-----------------------------------------------------------------------+
+| 026 | as run 025; setup repairs aim at +25 ps; flow checks in sign-off's    |
+|     | order                                                                 |
++-----+-----------------------------------------------------------------------+
+| 027 | as run 026; 11 early SRAM clocks trimmed after routing                |
++-----+-----------------------------------------------------------------------+
+| 028 | as run 027; slew repair on extracted wires after routing              |
++-----+-----------------------------------------------------------------------+
+| 029 | as run 027; slew and capacitance repair with 10% margin               |
++-----+-----------------------------------------------------------------------+
+| 030 | as run 027; drivers sized for slew after routing                      |
 +-----+-----------------------------------------------------------------------+
