@@ -37,6 +37,12 @@ simulate_four_state = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(
     -I $(1) --top four_state_tb $(2) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
     tb/models/icg_cell.v tests/four_state_tb.sv > $(3) 2>&1
 
+# $(call simulate_bench,RTL_FILES,PLUSARGS,LOG): the top-level testbench on
+# the RTL.
+simulate_bench = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+    -I rtl --top fanworm_tb $(1) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
+    tb/models/icg_cell.v tb/fanworm_tb.sv $(2) > $(3) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
