@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  -  Scan, four-state, equivalence, Vt and placement checks
+# checks.mk  -  Scan, four-state, post, equivalence, Vt and placement checks
 # ============================================================================
 
 # These targets read the newest layout database and build no layout stage.
@@ -25,7 +25,8 @@ LAYOUT_NETLIST  = $(CHECKS_DIR)/layout.v
 CELL_MODELS     = $(CHECKS_DIR)/asap7_cells.v
 
 .PHONY: layout-views scan-flush scan-flush-fault sim-four-state sim-four-state-fault equivalence \
-        equivalence-fault check-vt check-vt-fault placement-record placement-record-fault
+        equivalence-fault check-vt check-vt-fault placement-record placement-record-fault \
+        post-pressure
 
 # ----------------------------------------------------------------------------
 # Layout views
@@ -89,6 +90,19 @@ sim-four-state-fault:
 	grep -v warning $(CHECKS_DIR)/four_state_fault.log | tail -20
 	grep -q "reg_error is x" $(CHECKS_DIR)/four_state_fault.log
 	grep -q "^FOUR-STATE FAIL" $(CHECKS_DIR)/four_state_fault.log
+
+# ----------------------------------------------------------------------------
+# Post visibility under pressure
+# ----------------------------------------------------------------------------
+
+# A known miss of the present RTL, so the target fails until the post path
+# is fixed. It is run on demand and is in neither CI nor the sign-off runs.
+post-pressure:
+	mkdir -p $(CHECKS_DIR)
+	$(call simulate_bench,$(RTL_FILES),+test=post_pressure,$(CHECKS_DIR)/post_pressure.log) \
+	    ; status=$$?; grep -E "^(ERROR|test |BENCH)" $(CHECKS_DIR)/post_pressure.log \
+	    || grep -v warning $(CHECKS_DIR)/post_pressure.log | tail -20; \
+	    test $$status -eq 0 && grep -q "^BENCH PASS" $(CHECKS_DIR)/post_pressure.log
 
 # ----------------------------------------------------------------------------
 # Equivalence

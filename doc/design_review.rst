@@ -84,10 +84,10 @@ pass and six are open.
 | M4   | The register blocks find no room   | Placed in the street under the     | floorplan check          | pass   |
 |      | at the north centre.               | clock pin.                         |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| M5   | The SRAM clock lead shrinks to     | SRAM clock branch balanced to      | run 022: hold at the     | pass   |
-|      | about 54 ps at FF, against 58 ps   | within 15 ps.                      | SRAM inputs at FF        |        |
-|      |                                    |                                    | +35.6 ps; run 023 slack  |        |
-|      | of hold.                           |                                    |                          |        |
+| M5   | The SRAM clock lead shrinks to     | SRAM clock branch balanced to      | run 030: leads 87.4 to   | pass   |
+|      | about 54 ps at FF, against 58 ps   | within 15 ps, early SRAM clocks    | 112.4 ps at SS, hold at  |        |
+|      | of hold.                           | trimmed after routing.             | the SRAM inputs at FF    |        |
+|      |                                    |                                    | +32.6 ps                 |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | S1   | A full buffer with nothing posted  | A filler retires it, and the       | test=fillers             | pass   |
 |      | is never reported.                 | packet is dropped with bit 40 set. |                          |        |
@@ -108,4 +108,30 @@ pass and six are open.
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | S6   | A spilled batch taken back into a  | Deadline stored at the first spill | test=merger, reopened    | pass   |
 |      | line gets a new deadline.          | only, swept until the close.       | spilled batch            |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+
+3 Faults found in verification
+==============================
+
+Two faults of the RTL itself were found after the RTL freeze by runs of the
+testbench and by probes with directed traffic. They are listed below.
+
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| No.  | Fault                              | Fix                                | Evidence                 | Status |
++======+====================================+====================================+==========================+========+
+| V1   | A bank left the entry copied for   | The entry counts as free, and a    | test=merger with traffic | pass   |
+|      | write-back out of its clean count  | dropped write is taken back the    | seeds 1 to 40 (runs/025) |        |
+|      | when the next lookup read its      | cycle after (commit 1a1e4a9).      |                          |        |
+|      | macro, raised an idle request and  |                                    |                          |        |
+|      | delayed a placement to 9 and 10    |                                    |                          |        |
+|      | cycles.                            |                                    |                          |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| V2   | Under post-table pressure (several | None yet.                          | make post-pressure fails | open   |
+|      | posts to one bank in a row, some   |                                    | with placements that     |        |
+|      | to uncached queues, while a port   |                                    | miss a post              |        |
+|      | sends to a cached queue of that    |                                    |                          |        |
+|      | bank) the bank refuses a post, and |                                    |                          |        |
+|      | the next post to that bank waits   |                                    |                          |        |
+|      | in the post skid longer than the   |                                    |                          |        |
+|      | visibility bound of t + 8.         |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+

@@ -1759,7 +1759,8 @@ module fanworm_tb;
     // busy queues posted among posts that wait in the tables
     // Rounds are kept sparse enough for the tables. With more posts per round
     // or rounds closer together, the present RTL holds a post in its skid
-    // behind a refused one for longer than the visibility bound.
+    // behind a refused one for longer than the visibility bound, which the
+    // post_pressure run shows.
     post_rounds(2, 12, 4'hF);
     post_rounds(2, 7, 4'hC);
 
@@ -1778,6 +1779,15 @@ module fanworm_tb;
       send(2, target, 64, step);
     wait_completions();
     context_check(target, mirror[target]);
+  endtask
+
+  // Bank 1 alone takes rounds of posts closer together than its post table
+  // can drain. The present RTL fails this run, so it is kept out of the
+  // sign-off runs and reproduced on its own until the post path is fixed.
+  task automatic test_post_pressure();
+    set_period(400);
+    post_rounds(2, 4, 4'h2);
+    post_rounds(3, 6, 4'h2);
   endtask
 
   // All four ports complete to one CQ in the same cycle, so lines take
@@ -1927,6 +1937,7 @@ module fanworm_tb;
       "posts":        test_posts();
       "shared_cq":    test_shared_cq();
       "spills":       test_spills();
+      "post_pressure": test_post_pressure();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
