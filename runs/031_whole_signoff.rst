@@ -82,3 +82,12 @@ that run. The cause was not traced, and the drop stays well within 3%. The three
 bound) are unchanged. Not run: frozen (nothing is frozen), rebuilt (no
 committed views), levels (no hardened block), faults (none listed), antenna
 (ASAP7 has no antenna rules).
+
+A second whole run on the same layout, with the committed bench of commit
+f5672c0 and without ``--record``, passed 28 checks, record among them (20
+of 20 figures within 2%), and ended as below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN fanworm (not signed off): 28 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults
