@@ -67,14 +67,12 @@ set_input_delay  {*}$core_clock -min 0   $descriptor_in
 set_output_delay {*}$core_clock -max 585 $descriptor_out
 set_output_delay {*}$core_clock -min 0   $descriptor_out
 
-# buffer post, east edge. The post ports also fall under the specification's
-# p* budget of 585 ps, which binds ahead of its 405 ps for post_*, so they
-# get the tighter of the two.
+# buffer post, east edge
 set post_in  [get_ports {post_valid post_data[*]}]
 set post_out [get_ports post_ready]
-set_input_delay  {*}$core_clock -max 585 $post_in
+set_input_delay  {*}$core_clock -max 405 $post_in
 set_input_delay  {*}$core_clock -min 0   $post_in
-set_output_delay {*}$core_clock -max 585 $post_out
+set_output_delay {*}$core_clock -max 405 $post_out
 set_output_delay {*}$core_clock -min 0   $post_out
 
 # CQE host write, east edge

@@ -72,9 +72,7 @@ ports have 40% of the 10 ns period.
 | pN_desc_*, pN_plc_* (N = | west, p0 at the  | clk          | 585 ps       | 585 ps       |
 | 0 to 3)                  | north end        |              |              |              |
 +--------------------------+------------------+--------------+--------------+--------------+
-| post_*                   | east             | clk          | 405 ps,      | 405 ps,      |
-|                          |                  |              | timed at     | timed at     |
-|                          |                  |              | 585 ps       | 585 ps       |
+| post_*                   | east             | clk          | 405 ps       | 405 ps       |
 +--------------------------+------------------+--------------+--------------+--------------+
 | cqe_*                    | east             | clk          | 495 ps       | 495 ps       |
 +--------------------------+------------------+--------------+--------------+--------------+
@@ -83,11 +81,6 @@ ports have 40% of the 10 ns period.
 | scan_*                   | south            | clk,         | 40% of the   | 40% of the   |
 |                          |                  | mgmt_clk     | period       | period       |
 +--------------------------+------------------+--------------+--------------+--------------+
-
-The post pins are timed with 585 ps of external delay instead of their 405 ps
-budget, because the specification's pattern for the descriptor ports also
-matches ``post_*`` and binds first. This leaves the block less time, so a
-partner that keeps to 405 ps is covered.
 
 The placement output has no ready, and the partner must take each placement.
 The register port is a four-phase handshake driven from ``mgmt_clk``.

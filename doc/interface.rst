@@ -18,9 +18,7 @@ ports have 40% of the 10 ns period.
 | Descriptor and           | west, p0 at the  | clk          | 585 ps       | 585 ps       |
 | placement, ports 0 to 3  | north end        |              |              |              |
 +--------------------------+------------------+--------------+--------------+--------------+
-| Buffer post              | east             | clk          | 405 ps,      | 405 ps,      |
-|                          |                  |              | timed at     | timed at     |
-|                          |                  |              | 585 ps       | 585 ps       |
+| Buffer post              | east             | clk          | 405 ps       | 405 ps       |
 +--------------------------+------------------+--------------+--------------+--------------+
 | CQE write                | east             | clk          | 495 ps       | 495 ps       |
 +--------------------------+------------------+--------------+--------------+--------------+
@@ -31,11 +29,6 @@ ports have 40% of the 10 ns period.
 | Scan                     | south            | clk,         | 40% of the   | 40% of the   |
 |                          |                  | mgmt_clk     | period       | period       |
 +--------------------------+------------------+--------------+--------------+--------------+
-
-The buffer-post pins are timed with 585 ps of external delay and not with
-their budget of 405 ps. The specification's pattern for the descriptor ports
-also matches ``post_*`` and binds first. The tighter figure leaves the block
-less time, so the 405 ps budget of the partner is met as well.
 
 2 Ports
 =======

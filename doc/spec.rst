@@ -673,7 +673,7 @@ carry 10%. Figures that rest on the typical-only SRAM view are estimates.
 +--------------------------------+------------+--------------------------------------------------------------+
 | E8 to west output              | 288 ps     | clock-to-output and output buffer, E8 placed the same way    |
 +--------------------------------+------------+--------------------------------------------------------------+
-| East post input to its skid    | 288 ps     | pins registered at once, timed with 585 ps of external delay |
+| East post input to its skid    | 468 ps     | pins registered at once                                      |
 +--------------------------------+------------+--------------------------------------------------------------+
 | CQE register to east output    | 378 ps     | CQE register in the east column (cqe_ready in has the same)  |
 +--------------------------------+------------+--------------------------------------------------------------+

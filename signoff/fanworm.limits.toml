@@ -40,7 +40,7 @@ uncertainty_ns = [0.008, 0.027]
 
 # west edge: descriptor in, placement out
 [[timing.port]]
-name      = ["p*"]
+name      = ["p0_*", "p1_*", "p2_*", "p3_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.585]
 output_ns = [0.0, 0.585]
@@ -109,3 +109,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_placement_latency_max"
 max    = 8
+
+# outline frozen at RTL freeze: die 360.72 x 224.64 um, 1.6:1 at 62%
+[[goal]]
+figure = "die_area_um2"
+max    = 81035
