@@ -32,8 +32,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ----------------------------------------------------------------------------
 
-# scan_en is high for the whole shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, but it is left free here so that
+# its buffer tree is timed, setup and hold, to every SE pin and clock-gate
+# test enable at both corners. The capture paths are then timed at the
+# shift period as well, which they meet with room.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -41,6 +43,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+
+# The scan outputs are held to the library's slew limit.
+set_max_transition 320 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -223,6 +223,38 @@ close $record
 close $report
 file rename -force $record_file.new $record_file
 
+# ----------------------------------------------------------------------------
+# Scan output drivers
+# ----------------------------------------------------------------------------
+
+# The buffer beside the last flop would drive the port over up to 270 um.
+# A second buffer at the pin drives the port, and repair buffers the long
+# link between the two like any other net. The detailed placement after
+# this script puts it on a legal site.
+set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set core_box [$block getCoreArea]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    set pin_box [$port getBBox]
+    set x [expr {max([$core_box xMin], min([$core_box xMax] - 2000, [$pin_box xMin]))}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax] - 2000, [$pin_box yMin]))}]
+
+    set link [odb::dbNet_create $block "scan_out_link_$chain"]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $link
+        }
+    }
+    set port_driver [odb::dbInst_create $block $port_master "scan_out_port_$chain"]
+    $port_driver setLocation $x $y
+    $port_driver setPlacementStatus PLACED
+    [$port_driver findITerm A] connect $link
+    [$port_driver findITerm Y] connect $port_net
+}
+global_connect
+
 set removed [llength [$block getInsts]]
 foreach name [lsort -unique $old_nets] {
     remove_dead_buffers [$block findNet $name]
