@@ -643,6 +643,16 @@ bank 2 context macro (run 023); the pitches of the table brought it to
 0.81% on VDD and 0.77% on VSS (run 024). The M6 straps over the macros
 take tracks that the buses above the macros also use.
 
+On the layout of run 030 the drop rose to 1.36% on VDD. The worst point is
+no longer a macro but the top row of the pocket between the bank 1 context
+macros 0 and 2 at the north edge (x about 120 µm). A BUFx16f leaf driver of
+the clock tree and a BUFx12f SRAM clock trim, added by the routed trim stage
+of run 027, sit in that corner, where the 14.5 µm wide rows end at the core
+edge and the macro halo. Their switching current reaches the mesh over the
+rails of a short row segment, which gave 9.5 mV against 4.4 mV at the same
+spot in run 024. Of the 92 squares of 30 µm, 12 rose by more than 1 mV and
+6 fell (runs/032).
+
 11 Scan
 =======
 
