@@ -10,13 +10,17 @@ one CQE port:
              closed batches, a close FIFO of lines, one engine that drains or
              evicts per cycle, the pending array addressed by CQ, the sweep
              of spilled deadlines through the batch-state macro.
-  Leave      the candidate (doc/merger_revision.rst): lines hold open
+  Leave      the candidates (doc/merger_revision.rst): lines hold open
              batches only; a closed batch leaves its line in the cycle after
-             its close, to the CQE skid when it is the head of the close
-             queue, otherwise into a free row of the pending array (pool,
-             slots rotated by row); a CQ without a line and with no line free
+             its close, to the CQE skid when it is drained, otherwise into a
+             free row of the pending array (pool, slot k of row r in macro
+             (r + k) mod 8); a CQ without a line and with no line free
              writes its mini-CQEs through to its own row; the timer is a
-             coarse expiry per CQ in flops.
+             coarse expiry per CQ in flops (64-cycle epochs).
+             CANDIDATE_A: 20 lines, two 480-bit line read ports (skid and
+             one flush), drains from lines first.
+             CANDIDATE_B: 24 lines, the same two ports and two short flush
+             ports that read slots 0 and 1 of a line.
 
 Streams follow tb/fanworm_tb.sv (test=workload, test=merger). Every run is
 checked by check_cqes(): one CQE per cycle, every mini-CQE exactly once and

@@ -2,6 +2,7 @@
 # selftest.py  -  Hand-worked checks of the reference model
 # ============================================================================
 
+from model import close_path
 from model.fanworm import (CLOSE_CONSUMED, CLOSE_FULL, CLOSE_TIMER, Block, Context, Mini, batches,
                            bits, close_reason_allowed, descriptor, place, placement_word)
 
@@ -87,9 +88,52 @@ def check_detects_bad_rule():
     assert placement != placement_word(1, 0, 3, 2, 0, 0)
 
 
+# ----------------------------------------------------------------------------
+# Close-path model (model/close_path.py)
+# ----------------------------------------------------------------------------
+
+def short_workload(stalls=False):
+    return close_path.workload_stream("short", 900, 512, (99, 600), stalls)
+
+
+def detected(stream, merger, **options):
+    try:
+        close_path.evaluate(stream, merger, **options)
+    except close_path.CheckError:
+        return True
+    return False
+
+
+def check_close_path_calibrated():
+    # the old merger's model gives the bench's 3.253 on the workload
+    result = close_path.evaluate(close_path.streams()[0], close_path.Old24)
+    assert 3.20 <= result.rate <= 3.30, result.rate
+
+
+def check_close_path_candidate_clean():
+    assert not detected(short_workload(), close_path.Leave, **close_path.CANDIDATE_B)
+
+
+def check_close_path_detects_two_cqes_a_cycle():
+    # with cqe_ready low at times the ring fills, and a port that takes two
+    # CQEs in a cycle must be seen
+    assert not detected(short_workload(True), close_path.Old24)
+    assert detected(short_workload(True), close_path.Old24, ports_per_cycle=2)
+
+
+def check_close_path_detects_dropped_cqe():
+    assert detected(short_workload(), close_path.Leave, drop_one=True, **close_path.CANDIDATE_A)
+
+
+def check_close_path_detects_macro_overuse():
+    assert detected(short_workload(), close_path.Leave, macro_limit=2, **close_path.CANDIDATE_B)
+
+
 CHECKS = [check_drops, check_fit_and_retire, check_filler, check_full_nothing_posted,
           check_filler_then_whole_buffer, check_workload_filler_rate, check_refused_buffer_code,
-          check_batches, check_detects_bad_rule]
+          check_batches, check_detects_bad_rule, check_close_path_calibrated,
+          check_close_path_candidate_clean, check_close_path_detects_two_cqes_a_cycle,
+          check_close_path_detects_dropped_cqe, check_close_path_detects_macro_overuse]
 
 
 def main():
