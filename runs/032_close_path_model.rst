@@ -167,9 +167,9 @@ close leaving its line in the cycle after the close (3.928 with one more
 cycle) and on lines-first drains. B keeps 24 lines and adds three line
 read ports' worth of multiplexers (one full, two short), the pool, the close
 queue and the per-CQ timer. The estimate in doc/merger_revision.rst puts
-it at about +19,000 cells, a merger of about 73,000 and a block of about
-128,000. That is beyond the budget of 110,000, so B is not yet a
-candidate for the RTL. A is about +10,000 cells (block about 118,600),
+it at about +19,800 cells, a merger of about 74,000 and a block of about
+128,400. That is beyond the budget of 110,000, so B is not yet a
+candidate for the RTL. A is about +10,300 cells (block about 118,900),
 also over the budget.
 
 The timer: with a coarse expiry per CQ, a batch is found due within one
