@@ -2,13 +2,6 @@
 Completion merger, draft revision (run 032)
 ===========================================
 
-This draft is meant to replace Section 5 of the specification, its 5.1 timer
-text included, once the RTL follows it. It describes candidate B of run 032
-(``model/close_path.py``, ``CANDIDATE_B``), the one candidate that the model
-shows at 4.0 descriptors per cycle. Its estimated size is above the
-block's budget (Section 5.9), so the draft is not yet approved for the RTL.
-Candidate A (20 lines, no short ports) is named where it differs.
-
 5 Completion merger
 ===================
 
@@ -155,7 +148,7 @@ the later uses see its macros as taken.
 
 A full batch takes all eight macros to flush and all eight to drain. In the
 workload at 4.0, 42% of cycles use every macro and the array averages 3.9
-accesses a cycle of the 8 (run 032).
+accesses a cycle of the 8 (Run 032).
 
 5.5 Moderation timer
 --------------------
@@ -289,3 +282,14 @@ The paths that this draft adds or lengthens are listed below.
   macros, with about 1,000 more wires from the lines.
 * Due codes: 256 five-bit compares against one broadcast E mod 32, a
   fan-out of 256, registered before the round-robin pick.
+
+5.11 Status
+-----------
+
+This section is a draft to replace Section 5 of Fanworm-SRQ Specification,
+its timer text included. It describes candidate B of Run 032
+(``CANDIDATE_B`` of the close-path model), the one candidate that the model
+shows at 4.0 descriptors per cycle. Candidate A differs in its 20 lines and
+in having no short ports, and reaches 3.748. The estimated size of both is
+above the block's budget (Section 5.9), so the draft is not yet approved for
+the RTL.

@@ -1,33 +1,15 @@
 # ============================================================================
-# close_path.py  -  Cycle model of the merger's close path, old and candidate
+# close_path.py  -  Cycle model of the merger's close path
 # ============================================================================
-"""Cycle-by-cycle model of the completion merger's close path.
+"""Cycle model of the completion merger's close path.
 
-Two mergers share one front end (ports, credits, bank cache, collector) and
-one CQE port:
+Old24 is the merger of today, with closed batches held in their lines until
+the CQE port takes them. Leave is the revised close path, in which a closed
+batch leaves its line for the skid or for a row of the pending array. Both
+share the front end and the CQE port, and every run is judged by
+check_cqes().
 
-  Old24      the RTL of today (spec section 5): 24 lines that hold open and
-             closed batches, a close FIFO of lines, one engine that drains or
-             evicts per cycle, the pending array addressed by CQ, the sweep
-             of spilled deadlines through the batch-state macro.
-  Leave      the candidates (doc/merger_revision.rst): lines hold open
-             batches only; a closed batch leaves its line in the cycle after
-             its close, to the CQE skid when it is drained, otherwise into a
-             free row of the pending array (pool, slot k of row r in macro
-             (r + k) mod 8); a CQ without a line and with no line free
-             writes its mini-CQEs through to its own row; the timer is a
-             coarse expiry per CQ in flops (64-cycle epochs).
-             CANDIDATE_A: 20 lines, two 480-bit line read ports (skid and
-             one flush), drains from lines first.
-             CANDIDATE_B: 24 lines, the same two ports and two short flush
-             ports that read slots 0 and 1 of a line.
-
-Streams follow tb/fanworm_tb.sv (test=workload, test=merger). Every run is
-checked by check_cqes(): one CQE per cycle, every mini-CQE exactly once and
-in order on its CQ, close reasons, no timer close before its deadline, and
-one access per pending macro per cycle.
-
-Run from the repository root: python3 -m model.close_path
+Run from the repository root: python3 -m model.close_path [old24 A B]
 """
 
 import random
@@ -433,7 +415,7 @@ def close_reason(minis):
 
 
 # ----------------------------------------------------------------------------
-# Old merger: 24 lines holding open and closed batches (spec section 5)
+# Old merger: 24 lines holding open and closed batches
 # ----------------------------------------------------------------------------
 
 class Old24(StageMixin):
@@ -693,13 +675,7 @@ class Old24(StageMixin):
 # ----------------------------------------------------------------------------
 
 class Leave(StageMixin):
-    """Candidate close path.
-
-    Options: lines, queue (close-queue depth), line_ports (line reads per
-    cycle: the skid path and flushes share them), writethrough (a CQ with no
-    line writes to its own row when no line is free), leave_delay (cycles
-    from the close to the first cycle it may leave its line).
-    """
+    """Lines hold open batches only, closed ones leave for skid or pool."""
 
     def __init__(self, stream, result, port, lines=16, queue=48, line_ports=2,
                  writethrough=True, leave_delay=1, macro_limit=1, drop_one=False,

@@ -89,7 +89,7 @@ def check_detects_bad_rule():
 
 
 # ----------------------------------------------------------------------------
-# Close-path model (model/close_path.py)
+# Close-path model
 # ----------------------------------------------------------------------------
 
 def short_workload(stalls=False):

@@ -18,12 +18,12 @@ a cycle. Today a closed batch waits in its line until the port takes it, so
 the 24 lines must hold 16 open batches and the backlog. The model's backlog
 peaks at 11 closed lines with 23 lines taken. The merger then stops taking
 entries, and the rate is 3.253. At 4.0 (candidate B below) the close queue
-peaks at 33 closed batches, the backlog that runs/002 found.
+peaks at 33 closed batches, the backlog that Run 002 found.
 
 Model
 =====
 
-``model/close_path.py`` runs cycle by cycle:
+The close-path model (``python3 -m model.close_path``) runs cycle by cycle:
 
 * Front end: four ports on the bench's streams, 12 collector credits per
   port with the registered allow of ``fw_cpl_collect``, an 8-entry LRU
@@ -64,8 +64,8 @@ batches.
 Calibration
 ===========
 
-The bench run on the RTL of commit 1a82d2f (poppy, ``+test=workload`` and
-``+test=merger``) gave 3.253, 3.277, 3.254 for 20 CQs and 0.626 for 256
+The testbench run on the RTL of commit 1a82d2f in the simulator (test=workload
+and test=merger) gave 3.253, 3.277, 3.254 for 20 CQs and 0.626 for 256
 CQs, with timer_late_max 547. Run 031 had 325. Old24 gives 3.253, 3.260 and
 3.254, so the model is calibrated on the three rate figures that the lines
 limit. It is **not** calibrated for 256 CQs. It gives 0.871 against 0.626,
@@ -166,7 +166,8 @@ Candidate B reaches 4.000 on both goals and on 20 CQs. It depends on the
 close leaving its line in the cycle after the close (3.928 with one more
 cycle) and on lines-first drains. B keeps 24 lines and adds three line
 read ports' worth of multiplexers (one full, two short), the pool, the close
-queue and the per-CQ timer. The estimate in doc/merger_revision.rst puts
+queue and the per-CQ timer. The size estimate of the draft revision (Completion merger, draft
+revision, Section 5.9) puts
 it at about +19,800 cells, a merger of about 74,000 and a block of about
 128,400. That is beyond the budget of 110,000, so B is not yet a
 candidate for the RTL. A is about +10,300 cells (block about 118,900),
@@ -186,7 +187,7 @@ Not modelled
 * The row/spare/stage forwarding of the RTL in detail. The grant sees the
   state of the previous cycle's grants at once.
 * MOD_PERIOD beyond 30 epochs (the far path through the batch-state macro
-  in doc/merger_revision.rst), and a MOD_PERIOD changed while batches are
+  in the draft revision, Section 5.5), and a MOD_PERIOD changed while batches are
   open.
 * Reset in the middle of traffic.
 * Timing: every per-cycle decision of the model (row choice by residue,
