@@ -1,5 +1,5 @@
 ===========================================
-Completion merger, draft revision (run 032)
+Completion merger, draft revision (run 033)
 ===========================================
 
 5 Completion merger
@@ -148,7 +148,7 @@ the later uses see its macros as taken.
 
 A full batch takes all eight macros to flush and all eight to drain. In the
 workload at 4.0, 42% of cycles use every macro and the array averages 3.9
-accesses a cycle of the 8 (Run 032).
+accesses a cycle of the 8 (run 033).
 
 5.5 Moderation timer
 --------------------
@@ -179,7 +179,7 @@ timer close of a batch is delayed by at most 64 cycles of epoch, the due
 CQs ahead of it (one a cycle, at most 256 cycles), the close queue (at
 most 48 cycles) and the time cqe_ready is low, which the bound excludes. That is within the 600 cycles of the bound with
 256 due CQs at once, which is why the bound holds for any number of active
-CQs. Run 032 has no late close, and its 256-CQ case is not calibrated to the
+CQs. Run 033 has no late close, and its 256-CQ case is not calibrated to the
 RTL.
 
 5.6 Back-pressure
@@ -287,7 +287,7 @@ The paths that this draft adds or lengthens are listed below.
 -----------
 
 This section is a draft to replace Section 5 of Fanworm-SRQ Specification,
-its timer text included. It describes candidate B of Run 032
+its timer text included. It describes candidate B of run 033
 (``CANDIDATE_B`` of the close-path model), the one candidate that the model
 shows at 4.0 descriptors per cycle. Candidate A differs in its 20 lines and
 in having no short ports, and reaches 3.748. The estimated size of both is

@@ -1,8 +1,8 @@
 =========================================
-Run 032: cycle model of the close path
+Run 033: cycle model of the close path
 =========================================
 
-Run 032 is a model run, with no RTL or layout change: ``python3 -m
+Run 033 is a model run, with no RTL or layout change: ``python3 -m
 model.close_path`` at commit 8e722a7 (about 11 s), checked by ``make
 model-test``. It models today's merger and two candidate close paths on
 the same front end and CQE port.
