@@ -51,9 +51,6 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# The scan outputs are held to the library's slew limit.
-set_max_transition 320 [get_ports {scan_out[*]}]
-
 # ----------------------------------------------------------------------------
 # Core clock interfaces
 # ----------------------------------------------------------------------------

@@ -86,6 +86,15 @@ set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 
+# scan_en reaches the SE pins of both domains. It is timed against clk for
+# the chains on clk and against mgmt_clk for chain 15, and the two
+# cross-clock copies are false, since one enable level is held for the
+# whole shift by the tester on each domain's own timing.
+set_input_delay {*}$mgmt_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$mgmt_clock -min 0    -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk]      -through [get_ports scan_en] -to [get_clocks mgmt_clk]
+set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
