@@ -743,11 +743,22 @@ module fanworm_tb;
   logic [31:0] shadow_hi;
   bit          shadow_valid = 1'b0;
 
+  // The read data and error registers hold their reset value of zero from
+  // the sixth edge of a management reset until the next acknowledge.
+  bit reg_port_fresh = 1'b0;
+
   always @(posedge mgmt_clk) begin
     if (mgmt_judging && !mgmt_in_reset && $isunknown({reg_ack, reg_error}))
       fail("reg_ack or reg_error unknown");
     if (mgmt_quiet && reg_ack !== 1'b0)
       fail("reg_ack high during management reset");
+    if (mgmt_quiet)
+      reg_port_fresh = 1'b1;
+    if (reg_ack === 1'b1)
+      reg_port_fresh = 1'b0;
+    if (reg_port_fresh && mgmt_judging && {reg_rdata, reg_error} !== '0)
+      fail($sformatf("reg_rdata %08h, reg_error %0d after management reset, before any acknowledge",
+                     reg_rdata, reg_error));
     if (reg_ack === 1'b1 && mgmt_judging && $isunknown({reg_rdata, reg_error}))
       fail("reg_rdata or reg_error unknown with reg_ack");
     if (random_drive) begin
@@ -1035,6 +1046,7 @@ module fanworm_tb;
         #(MGMT_RESET_LEN * 4.0);
         mgmt_rst_n = 1'b1;
         mgmt_in_reset = 1'b0;
+        reg_port_fresh = 1'b1;
       end
     join
     repeat (4) @(posedge clk);
@@ -1342,6 +1354,13 @@ module fanworm_tb;
       fail($sformatf("NOW bits 4 to 0 never seen high %05b or low %05b in 25 reads", ~seen_high, ~seen_low));
   endtask
 
+  function automatic bit register_mapped(input logic [9:0] address);
+    return address <= 10'h002 || address inside {10'h010, 10'h011} || (address >= 10'h020 && address <= 10'h023)
+        || (address >= 10'h030 && address <= 10'h038);
+  endfunction
+
+  localparam logic [9:0] mapped_samples [6] = '{REG_ID, REG_STATUS, REG_MOD_PERIOD, REG_CTX_LO, REG_ACCEPT, REG_CQE_COUNT};
+
   task automatic test_regs();
     int          queue;
     logic [63:0] ctx;
@@ -1409,6 +1428,20 @@ module fanworm_tb;
     reg_read_check(REG_ID, ID_VALUE);
     reg_read_check(REG_CTX_CMD, 32'h0);
     context_check(queue, previous);
+
+    // every unmapped address of the low map, and the map under each upper bit
+    for (int address = 0; address < 64; address++)
+      if (!register_mapped(10'(address)))
+        reg_read_refused(10'(address));
+    for (int bit_index = 6; bit_index < 10; bit_index++)
+      foreach (mapped_samples[k])
+        reg_read_refused(mapped_samples[k] | (10'd1 << bit_index));
+
+    // unused bits read 0
+    reg_write_check(REG_CTX_QUEUE, 32'hFFFF_FFFF, 1'b0);
+    reg_read_check(REG_CTX_QUEUE, 32'h0000_1FFF);
+    shadow_valid = 1'b0;
+    reg_read_check(REG_STATUS, 32'h1);
 
     // statistics
     wait_completions();
