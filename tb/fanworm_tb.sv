@@ -1793,9 +1793,17 @@ module fanworm_tb;
     // Rounds are kept sparse enough for the tables. With more posts per round
     // or rounds closer together, the present RTL holds a post in its skid
     // behind a refused one for longer than the visibility bound, which the
-    // post_pressure run shows.
+    // post_pressure run shows. Each pair of banks also takes rounds at the
+    // two closest spacings that the present RTL passes, 2 cold posts 7
+    // cycles apart and 1 cold post 6 cycles apart, so that a bank that asks
+    // for idle cycles one table entry late is seen to miss the bound. The
+    // pairs run apart because posts to four banks share the post register
+    // and space each other out.
     post_rounds(2, 12, 4'hF);
     post_rounds(2, 7, 4'hC);
+    post_rounds(1, 6, 4'hC);
+    post_rounds(2, 7, 4'h3);
+    post_rounds(1, 6, 4'h3);
 
     // context write after the last post
     // The post is the last one of the run, so a post that stays offered to
