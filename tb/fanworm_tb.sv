@@ -1246,7 +1246,9 @@ module fanworm_tb;
     return index % 8 + 8 * (index / 8) + 32 * 40;
   endfunction
 
-  task automatic cq_rate(input int queues, input string name);
+  // The floor is the lowest rate that the specification gives for the run,
+  // compared at the three places it is printed with.
+  task automatic cq_rate(input int queues, input string name, input real floor);
     for (int index = 0; index < queues; index++)
       context_write(cq_queue(index), context_word(1'b1, 0, 11, index, 0, 0, 50), 1'b0);
     for (int step = 0; step < 1600; step++)
@@ -1254,6 +1256,8 @@ module fanworm_tb;
         send(port, cq_queue((port + 4 * step) % queues), 64, 1);
     measure_window(100, 1400);
     $display("RATE %s %0.3f", name, window_rate(1400));
+    if (window_rate(1400) < floor - 0.0005)
+      fail($sformatf("%s rate %0.3f, the specification gives %0.3f", name, window_rate(1400), floor));
     for (int n = 0; n < 4; n++)
       port_stream[n].delete();
     wait_completions();
@@ -1326,8 +1330,8 @@ module fanworm_tb;
 
     // more than sixteen CQs
     set_period(300);
-    cq_rate(20, "cq_20");
-    cq_rate(256, "cq_256");
+    cq_rate(20, "cq_20", 3.254);
+    cq_rate(256, "cq_256", 0.609);
   endtask
 
   // The wait before each read grows by one cycle, so the samples of the
