@@ -1,5 +1,5 @@
 ===================================
-Run 033: tests for mutant survivors
+Run 034: tests for mutant survivors
 ===================================
 
 The sign-off mutant check of run 031 caught 26 of 30 drawn mutants and 15
