@@ -259,7 +259,10 @@ Fanworm-SRQ Specification, Section 2.
 +------------+--------------------+------------------------------------------------------------+
 | [58:43]    | producer index p   | one past the last posted WQE                               |
 +------------+--------------------+------------------------------------------------------------+
-| [59]       | headroom           | stored, read back and carried, no effect                   |
+| [59]       | headroom           | 1 adds a headroom stride ahead of each packet in the ECO   |
+|            |                    | configuration fanworm_eco (Fanworm-SRQ Specification,      |
+|            |                    | Section 13). Stored, read back and carried with no effect  |
+|            |                    | in fanworm.                                                |
 +------------+--------------------+------------------------------------------------------------+
 | [63:60]    | reserved           | stored and read back, no effect                            |
 +------------+--------------------+------------------------------------------------------------+
@@ -291,9 +294,10 @@ placement rule are given in Fanworm-SRQ Specification, Section 2.2.
 +============+====================+============================================================+
 | [15:0]     | WQE index          | buffer of the packet, or the current buffer on a drop      |
 +------------+--------------------+------------------------------------------------------------+
-| [26:16]    | stride offset      | first stride of the packet                                 |
+| [26:16]    | stride offset      | first stride of the packet, its headroom stride when the   |
+|            |                    | queue has headroom (fanworm_eco)                           |
 +------------+--------------------+------------------------------------------------------------+
-| [38:27]    | strides used       | 0 on a drop                                                |
+| [38:27]    | strides used       | 0 on a drop, the headroom stride included (fanworm_eco)    |
 +------------+--------------------+------------------------------------------------------------+
 | [39]       | drop               | 1 when the packet was not placed                           |
 +------------+--------------------+------------------------------------------------------------+
@@ -316,7 +320,9 @@ The mini-CQE has the fields below.
 +------------+--------------------+------------------------------------------------------------+
 | [28:13]    | WQE index          | buffer of the packet or filler                             |
 +------------+--------------------+------------------------------------------------------------+
-| [39:29]    | stride offset      | first stride of the packet or of the unused strides        |
+| [39:29]    | stride offset      | first stride of the packet or of the unused strides, a     |
+|            |                    | packet's headroom stride when the queue has headroom       |
+|            |                    | (fanworm_eco)                                              |
 +------------+--------------------+------------------------------------------------------------+
 | [53:40]    | byte count         | packet length, 0 for a filler                              |
 +------------+--------------------+------------------------------------------------------------+

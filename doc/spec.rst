@@ -705,3 +705,82 @@ carry 10%. Figures that rest on the typical-only SRAM view are estimates.
 
 Timing repair may use LVT and SLVT cells, and SLVT stays at or below 28% of
 the cells.
+
+13 Headroom option (ECO)
+========================
+
+The ECO configuration ``fanworm_eco`` gives the headroom bit (context bit 59)
+its function. With the bit set, each placed packet of the queue takes one
+extra stride ahead of its data, which the host uses for its own header. The
+base configuration ``fanworm`` keeps the bit without effect, as Section 2.2
+states. The ECO changes neither the ports, the formats nor the pipeline.
+
+13.1 Placement with headroom
+----------------------------
+
+A packet that needs n strides (Section 2.2) takes n + 1 strides in a queue with
+headroom, and the first of them is the headroom stride. The placement's stride
+offset and the packet mini-CQE's offset point at the headroom stride, and the
+data starts one stride later. The offset and the stride count then cover the
+whole span that the packet takes, so that offset plus strides is the next free
+stride, as it is without headroom. The strides-used field counts the headroom
+stride.
+
+The bank applies the first case of the following table that matches. Cases 1,
+3 and 5 are those of Section 2.2.
+
++------+--------------------+------------------------+--------------------------+----------------------------+
+| Case | Condition          | Placement (WQE,        | Mini-CQEs                | New w and o                |
+|      |                    | offset, strides, bit   |                          |                            |
+|      |                    | 39, bit 40)            |                          |                            |
++======+====================+========================+==========================+============================+
+| 1    | en = 0             | w, o, 0, 1, 0          | none                     | unchanged                  |
++------+--------------------+------------------------+--------------------------+----------------------------+
+| 2    | n + 1 > size       | w, o, 0, 1, 0          | none                     | unchanged                  |
++------+--------------------+------------------------+--------------------------+----------------------------+
+| 3    | w = p              | w, o, 0, 1, 0          | none                     | unchanged                  |
++------+--------------------+------------------------+--------------------------+----------------------------+
+| 4    | o + n + 1 <= size  | w, o, n + 1, 0, 0      | packet at (w, o)         | w and o + n + 1, or w + 1  |
+|      |                    |                        |                          | and 0 when o + n + 1 =     |
+|      |                    |                        |                          | size                       |
++------+--------------------+------------------------+--------------------------+----------------------------+
+| 5    | w + 1 = p          | w + 1, 0, 0, 1, 1      | filler at (w, o)         | w + 1 and 0                |
++------+--------------------+------------------------+--------------------------+----------------------------+
+| 6    | otherwise          | w + 1, 0, n + 1, 0, 1  | filler at (w, o), then   | w + 1 and n + 1, or w + 2  |
+|      |                    |                        | packet at (w + 1, 0)     | and 0 when n + 1 = size    |
++------+--------------------+------------------------+--------------------------+----------------------------+
+
+A packet with n + 1 > size drops without a filler, as in case 2 of Section
+2.2, because it cannot fit even an empty buffer and retiring the current one
+would only waste it. A packet that needs exactly size strides therefore drops
+in a queue with headroom, and a queue with headroom and one-stride buffers
+(b = 0) drops every packet. In case 6 the packet starts the new buffer with
+its headroom stride at offset 0, and the new offset is n + 1. The filler keeps
+its meaning and covers the unused strides from o to the end of the buffer.
+
+13.2 Register writes
+--------------------
+
+The headroom bit is read with the rest of the context, as the stride and
+buffer codes are, and no placement carries it over from an earlier descriptor.
+A context write that sets or clears the bit therefore acts at one point of the
+queue's stream, after every descriptor granted before it and before every
+descriptor granted after it. Descriptors whose placements left before
+``reg_req`` rose keep the old setting, and descriptors accepted after
+``reg_ack`` rose take the new one (Fanworm-SRQ Interface, Section 6). The
+write replaces the WQE index and offset too, as any context write does, and
+packets placed before it keep the strides that they were given.
+
+13.3 Implementation
+-------------------
+
+The bank adds the headroom stride in E4, ahead of the E5 register. The stride
+count is raised by one, the fit limit (size − n) is lowered by one,
+and a packet with n = size joins the drops that depend on the context only.
+The offset loop from E6 to its own input is unchanged and takes one cycle,
+and the placement latency stays at 8 cycles. The increment and decrement lie
+on the SRAM to E5 path, which has about 500 ps to spare at SS (Section 12).
+
+The throughput workload of Section 6 was also run with headroom on every
+queue. A 1,500-byte packet then takes 25 strides, and a 512-stride buffer
+holds 20 packets before its filler.
