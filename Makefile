@@ -4,6 +4,7 @@
 
 include layout.mk
 include checks.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG = signoff/fanworm.toml
 SIGNOFF_OUT    = build/signoff

@@ -1,0 +1,71 @@
+# ============================================================================
+# eco.mk  -  Patched sources and bench runs of the headroom ECO
+# ============================================================================
+
+ECO_DIR     ?= build/eco
+ECO_SRC      = $(ECO_DIR)/src
+ECO_STAMP    = $(ECO_DIR)/sources.sha256
+ECO_PATCHES  = eco/rtl.patch eco/tb.patch eco/model.patch
+ECO_TREES    = rtl tb model tests doc
+
+# Runs as the sign-off command names them, plusargs joined by commas.
+# design_eco.json holds at most twelve, the sign-off limit, and leaves out
+# reset_mgmt and reset_both, which reach no logic that the ECO changes.
+# Both still run here.
+ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=merger test=regs \
+                 test=reset_core test=reset_mgmt test=reset_both test=posts test=shared_cq test=spills \
+                 test=headroom test=workload,headroom=1
+
+.PHONY: eco-sources eco-bench eco-model-test
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# The copy is made again only when the content of the sources, the patches
+# or this file changes. The patched model then writes the case files anew,
+# so the fillers case follows the headroom rule too.
+eco-sources:
+	@mkdir -p $(ECO_DIR)
+	@sum=$$(find $(ECO_TREES) -type f ! -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum \
+	        | cat - $(ECO_PATCHES) eco/eco.mk | sha256sum | cut -d' ' -f1); \
+	if [ -d $(ECO_SRC) ] && [ "$$sum" = "$$(cat $(ECO_STAMP) 2>/dev/null)" ]; then \
+	    echo "eco-sources: $(ECO_SRC) is up to date"; exit 0; \
+	fi; \
+	rm -rf $(ECO_SRC) $(ECO_STAMP) && mkdir -p $(ECO_SRC) && \
+	cp -r $(ECO_TREES) $(ECO_SRC)/ && \
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} + && \
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	        || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done && \
+	( cd $(ECO_SRC) && python3 -m model.cases ) && \
+	echo $$sum > $(ECO_STAMP) && \
+	echo "eco-sources: $(ECO_SRC) patched"
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+
+eco-model-test: eco-sources
+	cd $(ECO_SRC) && python3 -m model.selftest
+
+# Each run passes on exit status 0 with BENCH PASS and no BENCH FAIL. The
+# bench reads its case files relative to the folder it runs in.
+eco-bench: eco-sources
+	@mkdir -p $(ECO_DIR)/bench
+	@failed=""; \
+	for run in $(ECO_BENCH_RUNS); do \
+	    plusargs="+$$(echo $$run | sed 's/,/ +/g')"; \
+	    log=$(abspath $(ECO_DIR))/bench/$$run.log; \
+	    ( cd $(ECO_SRC) && $(call simulate_bench,$(RTL_FILES),$$plusargs,$$log) ); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        verdict=PASS; \
+	    else \
+	        verdict=FAIL; failed="$$failed $$run"; \
+	    fi; \
+	    echo "$$verdict  $$run"; \
+	    grep -E "^(FIGURE|RATE|ERROR|headroom write|test )" $$log | sed 's/^/      /'; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-bench: failed:$$failed"; exit 1; fi; \
+	echo "eco-bench: $(words $(ECO_BENCH_RUNS)) runs passed"
