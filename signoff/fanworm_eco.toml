@@ -1,0 +1,136 @@
+# ============================================================================
+# fanworm_eco.toml  -  Sign-off configuration of the headroom ECO
+# ============================================================================
+
+include = "signoff/fanworm.limits.toml"
+design  = "design_eco.json"
+patience = 3
+
+[files]
+synth = "build/fanworm_eco/synth/fanworm.v"
+def   = "build/fanworm_eco/final.def"
+gds   = "build/fanworm_eco/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fanworm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fanworm_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Bits 63 to 60 of every mini-CQE slot and bits 575 to 526 of the CQE are
+# zero by the interface's format.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "cqe_data[60]", "cqe_data[61]", "cqe_data[62]", "cqe_data[63]",
+  "cqe_data[124]", "cqe_data[125]", "cqe_data[126]", "cqe_data[127]",
+  "cqe_data[188]", "cqe_data[189]", "cqe_data[190]", "cqe_data[191]",
+  "cqe_data[252]", "cqe_data[253]", "cqe_data[254]", "cqe_data[255]",
+  "cqe_data[316]", "cqe_data[317]", "cqe_data[318]", "cqe_data[319]",
+  "cqe_data[380]", "cqe_data[381]", "cqe_data[382]", "cqe_data[383]",
+  "cqe_data[444]", "cqe_data[445]", "cqe_data[446]", "cqe_data[447]",
+  "cqe_data[508]", "cqe_data[509]", "cqe_data[510]", "cqe_data[511]",
+  "cqe_data[526]", "cqe_data[527]", "cqe_data[528]", "cqe_data[529]",
+  "cqe_data[530]", "cqe_data[531]", "cqe_data[532]", "cqe_data[533]",
+  "cqe_data[534]", "cqe_data[535]", "cqe_data[536]", "cqe_data[537]",
+  "cqe_data[538]", "cqe_data[539]", "cqe_data[540]", "cqe_data[541]",
+  "cqe_data[542]", "cqe_data[543]", "cqe_data[544]", "cqe_data[545]",
+  "cqe_data[546]", "cqe_data[547]", "cqe_data[548]", "cqe_data[549]",
+  "cqe_data[550]", "cqe_data[551]", "cqe_data[552]", "cqe_data[553]",
+  "cqe_data[554]", "cqe_data[555]", "cqe_data[556]", "cqe_data[557]",
+  "cqe_data[558]", "cqe_data[559]", "cqe_data[560]", "cqe_data[561]",
+  "cqe_data[562]", "cqe_data[563]", "cqe_data[564]", "cqe_data[565]",
+  "cqe_data[566]", "cqe_data[567]", "cqe_data[568]", "cqe_data[569]",
+  "cqe_data[570]", "cqe_data[571]", "cqe_data[572]", "cqe_data[573]",
+  "cqe_data[574]", "cqe_data[575]"
+]
+reason = "zero fields of the CQE format"
+
+# Bits 63 to 29 of a buffer post are ignored by the interface's format.
+[[allow]]
+what   = "unread_input"
+names  = [
+  "post_data[29]", "post_data[30]", "post_data[31]", "post_data[32]",
+  "post_data[33]", "post_data[34]", "post_data[35]", "post_data[36]",
+  "post_data[37]", "post_data[38]", "post_data[39]", "post_data[40]",
+  "post_data[41]", "post_data[42]", "post_data[43]", "post_data[44]",
+  "post_data[45]", "post_data[46]", "post_data[47]", "post_data[48]",
+  "post_data[49]", "post_data[50]", "post_data[51]", "post_data[52]",
+  "post_data[53]", "post_data[54]", "post_data[55]", "post_data[56]",
+  "post_data[57]", "post_data[58]", "post_data[59]", "post_data[60]",
+  "post_data[61]", "post_data[62]", "post_data[63]"
+]
+reason = "ignored bits of the buffer-post format"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "mgmt_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized by two flops in its own domain (u_core_reset, u_mgmt_reset)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.xreq"]
+reason = "request level of the register port handshake, synchronized into clk by u_core_regs.u_xreq_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.xack", "u_core_regs.xbusy", "u_core_regs.core_ready"]
+reason = "acknowledge, busy and clear-done levels, synchronized into mgmt_clk by u_regs.u_ack_sync, u_busy_sync and u_core_ready_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.xwrite", "u_regs.xaddr", "u_regs.xwdata"]
+reason = "held stable while xreq is high; the core reads them only after the synchronized rising edge of xreq"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.xrdata", "u_core_regs.xerror"]
+reason = "held stable while xack is high; the management side reads them only after the synchronized xack"
+
+# ----------------------------------------------------------------------------
+# Inserted scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement; scan_out is tied low in the RTL"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's model of fakeram_256x64 ORs a write into the old word, and the
+# kit ships only a stub of fakeram7_256x32, so both run on the project's own.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Two runs carry the workload's name here, so the plain one is named.
+[power]
+mode     = "func"
+workload = "test=workload"
