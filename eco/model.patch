@@ -1,112 +1,3 @@
---- a/model/fanworm.py
-+++ b/model/fanworm.py
-@@ -99,7 +99,8 @@
-     length = bits(desc, 13, 14)
-     flags = bits(desc, 59, 5)
-     stride_bytes = 64 << ctx.stride_code
--    strides = max(1, -(-length // stride_bytes))
-+    # a queue with headroom takes one more stride ahead of the data
-+    strides = max(1, -(-length // stride_bytes)) + (ctx.headroom & 1)
-     size = 1 << ctx.buffer_code
-     w, o, p = ctx.wqe, ctx.offset, ctx.producer
- 
---- a/model/selftest.py
-+++ b/model/selftest.py
-@@ -87,9 +87,93 @@
-     assert placement != placement_word(1, 0, 3, 2, 0, 0)
- 
- 
-+# ----------------------------------------------------------------------------
-+# Headroom
-+# ----------------------------------------------------------------------------
-+
-+def check_headroom_exact_fit():
-+    ctx = Context(enable=1, buffer_code=3, cq=4, wqe=2, offset=2, producer=5, headroom=1)
-+    placement, minis, ctx = place(ctx, descriptor(6, 5 * 64, flags=9))
-+    assert placement == placement_word(6, 2, 2, 6, 0, 0)
-+    assert len(minis) == 1 and minis[0].retires
-+    assert bits(minis[0].word, 13, 16) == 2 and bits(minis[0].word, 29, 11) == 2
-+    assert ctx.wqe == 3 and ctx.offset == 0
-+
-+
-+def check_headroom_miss_by_one():
-+    ctx = Context(enable=1, buffer_code=3, cq=4, wqe=2, offset=3, producer=5, headroom=1)
-+    placement, minis, ctx = place(ctx, descriptor(6, 5 * 64))
-+    assert placement == placement_word(6, 3, 0, 6, 0, 1)
-+    assert [bits(m.word, 54, 1) for m in minis] == [1, 0] and minis[0].retires and not minis[1].retires
-+    assert bits(minis[0].word, 29, 11) == 3 and bits(minis[1].word, 13, 16) == 3
-+    assert bits(minis[1].word, 29, 11) == 0 and ctx.wqe == 3 and ctx.offset == 6
-+
-+
-+def check_headroom_offset_steps():
-+    ctx = Context(enable=1, buffer_code=4, wqe=0, offset=0, producer=2, headroom=1)
-+    offsets = []
-+    for length in (1, 64, 65, 0):
-+        placement, _, ctx = place(ctx, descriptor(6, length))
-+        offsets.append((fields(placement)["offset"], fields(placement)["strides"]))
-+    assert offsets == [(0, 2), (2, 2), (4, 3), (7, 2)] and ctx.offset == 9
-+
-+
-+def check_headroom_whole_buffer():
-+    ctx = Context(enable=1, buffer_code=2, wqe=0, offset=0, producer=3, headroom=1)
-+    placement, minis, new = place(ctx, descriptor(6, 4 * 64))
-+    assert fields(placement)["drop"] == 1 and fields(placement)["filler"] == 0 and not minis and new == ctx
-+    placement, minis, new = place(ctx, descriptor(6, 3 * 64))
-+    assert placement == placement_word(6, 0, 0, 4, 0, 0) and minis[0].retires
-+    assert new.wqe == 1 and new.offset == 0
-+
-+
-+def check_headroom_filler_then_whole_buffer():
-+    ctx = Context(enable=1, buffer_code=2, wqe=7, offset=1, producer=10, headroom=1)
-+    placement, minis, ctx = place(ctx, descriptor(6, 3 * 64))
-+    assert placement == placement_word(6, 8, 0, 4, 0, 1)
-+    assert len(minis) == 2 and minis[0].retires and minis[1].retires
-+    assert ctx.wqe == 9 and ctx.offset == 0
-+
-+
-+def check_headroom_filler_nothing_posted():
-+    ctx = Context(enable=1, buffer_code=2, wqe=7, offset=3, producer=8, headroom=1)
-+    placement, minis, ctx = place(ctx, descriptor(6, 64))
-+    assert placement == placement_word(6, 8, 0, 0, 1, 1)
-+    assert len(minis) == 1 and bits(minis[0].word, 29, 11) == 3
-+    assert ctx.wqe == 8 and ctx.offset == 0
-+
-+
-+def check_headroom_one_stride_buffers():
-+    ctx = Context(enable=1, buffer_code=0, wqe=0, producer=4, headroom=1)
-+    for length in (0, 1, 64):
-+        placement, minis, new = place(ctx, descriptor(6, length))
-+        assert fields(placement)["drop"] == 1 and not minis and new == ctx, length
-+
-+
-+def check_headroom_workload_filler_rate():
-+    block = Block()
-+    block.write_context(0, Context(enable=1, buffer_code=9, wqe=0, producer=100, headroom=1))
-+    fillers = 0
-+    for _ in range(21):
-+        _, minis = block.descriptor(descriptor(0, 1500))
-+        fillers += sum(bits(m.word, 54, 1) for m in minis)
-+    assert fillers == 1 and block.context(0).wqe == 1 and block.context(0).offset == 25
-+
-+
-+def check_detects_bad_headroom_rule():
-+    # a rule that adds the headroom stride to the fit test alone must fail
-+    ctx = Context(enable=1, buffer_code=3, wqe=2, offset=2, producer=5, headroom=1)
-+    placement, _, new = place(ctx, descriptor(6, 4 * 64))
-+    assert placement != placement_word(6, 2, 2, 4, 0, 0) and new.offset != 6
-+
-+
- CHECKS = [check_drops, check_fit_and_retire, check_filler, check_full_nothing_posted,
-           check_filler_then_whole_buffer, check_workload_filler_rate, check_refused_buffer_code,
--          check_batches, check_detects_bad_rule]
-+          check_batches, check_detects_bad_rule,
-+          check_headroom_exact_fit, check_headroom_miss_by_one, check_headroom_offset_steps,
-+          check_headroom_whole_buffer, check_headroom_filler_then_whole_buffer,
-+          check_headroom_filler_nothing_posted, check_headroom_one_stride_buffers,
-+          check_headroom_workload_filler_rate, check_detects_bad_headroom_rule]
- 
- 
- def main():
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -23,6 +23,8 @@
@@ -205,3 +96,117 @@
      fillers()
      cache()
 +    headroom()
+--- a/model/fanworm.py
++++ b/model/fanworm.py
+@@ -99,7 +99,8 @@
+     length = bits(desc, 13, 14)
+     flags = bits(desc, 59, 5)
+     stride_bytes = 64 << ctx.stride_code
+-    strides = max(1, -(-length // stride_bytes))
++    # a queue with headroom takes one more stride ahead of the data
++    strides = max(1, -(-length // stride_bytes)) + (ctx.headroom & 1)
+     size = 1 << ctx.buffer_code
+     w, o, p = ctx.wqe, ctx.offset, ctx.producer
+ 
+--- a/model/selftest.py
++++ b/model/selftest.py
+@@ -89,6 +89,86 @@
+ 
+ 
+ # ----------------------------------------------------------------------------
++# Headroom
++# ----------------------------------------------------------------------------
++
++def check_headroom_exact_fit():
++    ctx = Context(enable=1, buffer_code=3, cq=4, wqe=2, offset=2, producer=5, headroom=1)
++    placement, minis, ctx = place(ctx, descriptor(6, 5 * 64, flags=9))
++    assert placement == placement_word(6, 2, 2, 6, 0, 0)
++    assert len(minis) == 1 and minis[0].retires
++    assert bits(minis[0].word, 13, 16) == 2 and bits(minis[0].word, 29, 11) == 2
++    assert ctx.wqe == 3 and ctx.offset == 0
++
++
++def check_headroom_miss_by_one():
++    ctx = Context(enable=1, buffer_code=3, cq=4, wqe=2, offset=3, producer=5, headroom=1)
++    placement, minis, ctx = place(ctx, descriptor(6, 5 * 64))
++    assert placement == placement_word(6, 3, 0, 6, 0, 1)
++    assert [bits(m.word, 54, 1) for m in minis] == [1, 0] and minis[0].retires and not minis[1].retires
++    assert bits(minis[0].word, 29, 11) == 3 and bits(minis[1].word, 13, 16) == 3
++    assert bits(minis[1].word, 29, 11) == 0 and ctx.wqe == 3 and ctx.offset == 6
++
++
++def check_headroom_offset_steps():
++    ctx = Context(enable=1, buffer_code=4, wqe=0, offset=0, producer=2, headroom=1)
++    offsets = []
++    for length in (1, 64, 65, 0):
++        placement, _, ctx = place(ctx, descriptor(6, length))
++        offsets.append((fields(placement)["offset"], fields(placement)["strides"]))
++    assert offsets == [(0, 2), (2, 2), (4, 3), (7, 2)] and ctx.offset == 9
++
++
++def check_headroom_whole_buffer():
++    ctx = Context(enable=1, buffer_code=2, wqe=0, offset=0, producer=3, headroom=1)
++    placement, minis, new = place(ctx, descriptor(6, 4 * 64))
++    assert fields(placement)["drop"] == 1 and fields(placement)["filler"] == 0 and not minis and new == ctx
++    placement, minis, new = place(ctx, descriptor(6, 3 * 64))
++    assert placement == placement_word(6, 0, 0, 4, 0, 0) and minis[0].retires
++    assert new.wqe == 1 and new.offset == 0
++
++
++def check_headroom_filler_then_whole_buffer():
++    ctx = Context(enable=1, buffer_code=2, wqe=7, offset=1, producer=10, headroom=1)
++    placement, minis, ctx = place(ctx, descriptor(6, 3 * 64))
++    assert placement == placement_word(6, 8, 0, 4, 0, 1)
++    assert len(minis) == 2 and minis[0].retires and minis[1].retires
++    assert ctx.wqe == 9 and ctx.offset == 0
++
++
++def check_headroom_filler_nothing_posted():
++    ctx = Context(enable=1, buffer_code=2, wqe=7, offset=3, producer=8, headroom=1)
++    placement, minis, ctx = place(ctx, descriptor(6, 64))
++    assert placement == placement_word(6, 8, 0, 0, 1, 1)
++    assert len(minis) == 1 and bits(minis[0].word, 29, 11) == 3
++    assert ctx.wqe == 8 and ctx.offset == 0
++
++
++def check_headroom_one_stride_buffers():
++    ctx = Context(enable=1, buffer_code=0, wqe=0, producer=4, headroom=1)
++    for length in (0, 1, 64):
++        placement, minis, new = place(ctx, descriptor(6, length))
++        assert fields(placement)["drop"] == 1 and not minis and new == ctx, length
++
++
++def check_headroom_workload_filler_rate():
++    block = Block()
++    block.write_context(0, Context(enable=1, buffer_code=9, wqe=0, producer=100, headroom=1))
++    fillers = 0
++    for _ in range(21):
++        _, minis = block.descriptor(descriptor(0, 1500))
++        fillers += sum(bits(m.word, 54, 1) for m in minis)
++    assert fillers == 1 and block.context(0).wqe == 1 and block.context(0).offset == 25
++
++
++def check_detects_bad_headroom_rule():
++    # a rule that adds the headroom stride to the fit test alone must fail
++    ctx = Context(enable=1, buffer_code=3, wqe=2, offset=2, producer=5, headroom=1)
++    placement, _, new = place(ctx, descriptor(6, 4 * 64))
++    assert placement != placement_word(6, 2, 2, 4, 0, 0) and new.offset != 6
++
++
++# ----------------------------------------------------------------------------
+ # Close-path model
+ # ----------------------------------------------------------------------------
+ 
+@@ -133,7 +213,11 @@
+           check_filler_then_whole_buffer, check_workload_filler_rate, check_refused_buffer_code,
+           check_batches, check_detects_bad_rule, check_close_path_calibrated,
+           check_close_path_candidate_clean, check_close_path_detects_two_cqes_a_cycle,
+-          check_close_path_detects_dropped_cqe, check_close_path_detects_macro_overuse]
++          check_close_path_detects_dropped_cqe, check_close_path_detects_macro_overuse,
++          check_headroom_exact_fit, check_headroom_miss_by_one, check_headroom_offset_steps,
++          check_headroom_whole_buffer, check_headroom_filler_then_whole_buffer,
++          check_headroom_filler_nothing_posted, check_headroom_one_stride_buffers,
++          check_headroom_workload_filler_rate, check_detects_bad_headroom_rule]
+ 
+ 
+ def main():
