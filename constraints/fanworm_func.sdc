@@ -67,13 +67,21 @@ set_input_delay  {*}$core_clock -min 0   $descriptor_in
 set_output_delay {*}$core_clock -max 585 $descriptor_out
 set_output_delay {*}$core_clock -min 0   $descriptor_out
 
-# buffer post, east edge
+# buffer post, east edge. Synthesis is given the descriptor ports' 585 ps
+# (SYNTHESIS_POST_DELAY), as the netlist of the frozen outline was built:
+# the 405 ps budget changed about 300 cells of that netlist and gave a clock
+# tree 130 ps slower. The tighter figure in synthesis only leaves the layout
+# more room at these pins.
+set post_delay 405
+if {[info exists ::env(SYNTHESIS_POST_DELAY)]} {
+    set post_delay $::env(SYNTHESIS_POST_DELAY)
+}
 set post_in  [get_ports {post_valid post_data[*]}]
 set post_out [get_ports post_ready]
-set_input_delay  {*}$core_clock -max 405 $post_in
-set_input_delay  {*}$core_clock -min 0   $post_in
-set_output_delay {*}$core_clock -max 405 $post_out
-set_output_delay {*}$core_clock -min 0   $post_out
+set_input_delay  {*}$core_clock -max $post_delay $post_in
+set_input_delay  {*}$core_clock -min 0           $post_in
+set_output_delay {*}$core_clock -max $post_delay $post_out
+set_output_delay {*}$core_clock -min 0           $post_out
 
 # CQE host write, east edge
 set cqe_in  [get_ports cqe_ready]
