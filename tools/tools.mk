@@ -38,7 +38,7 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 
 # $(call run_synthesis,NETLIST,SDC,SOURCES)
 run_synthesis = mkdir -p $(dir $(1)) && \
-    NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(ASAP7_DIR) \
+    NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(ASAP7_DIR) SYNTHESIS_POST_DELAY=585 \
     $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > $(dir $(1))synth.log 2>&1 \
     || { tail -30 $(dir $(1))synth.log; exit 1; }
 
