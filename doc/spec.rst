@@ -15,12 +15,18 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and about 106,000 cells. It holds 8,192 queue contexts and 256
+macros and 108,635 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
-four, which set ``NUM_BANKS`` to 4. Further pipelining and 24 merger lines
-then brought the block to its present size. The RTL also elaborates with
+four, which set ``NUM_BANKS`` to 4, the bottom of its range. The planned size
+of about 82,000 cells was that estimate. Synthesis of the final RTL gives
+108,635 cells, 35,228 of them registers (46,255 µm² at SS). About 8,000
+cells of the growth are the eight merger lines added after the trial (about
+46,000 cells in the merger's own synthesis with sixteen lines, 54,157 with
+24, Run 002). The rest came with the pipeline registers added after the
+trial synthesis and was not counted unit by unit. The planned size is
+therefore 108,635 cells for this architecture. The RTL also elaborates with
 ``NUM_BANKS`` = 8 (8 banks of 4 macros). Ports, registers and formats are
 given in Fanworm-SRQ Interface.
 
@@ -651,7 +657,7 @@ of run 027, sit in that corner, where the 14.5 µm wide rows end at the core
 edge and the macro halo. Their switching current reaches the mesh over the
 rails of a short row segment, which gave 9.5 mV against 4.4 mV at the same
 spot in run 024. Of the 92 squares of 30 µm, 12 rose by more than 1 mV and
-6 fell (runs/032).
+6 fell (Run 032).
 
 11 Scan
 =======
