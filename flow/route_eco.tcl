@@ -108,6 +108,51 @@ dict for {name lead} [dict get $leads_before sram] {
     lappend trimmed $name [lindex $best 0]
 }
 
+# An SRAM more than 13 ps under the aim is clocked too late. The driver of
+# its clock pin, and then that driver's own driver, take the next faster
+# threshold voltage (RVT, LVT, SLVT) until the lead is back within the
+# band. The cell footprints are equal, so no wire changes.
+proc faster_vt {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} {
+            return [string map [list $from $to] $master]
+        }
+    }
+    return ""
+}
+
+proc clock_driver {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set hastened {}
+dict for {name lead} [dict get $leads_before sram] {
+    if {$lead >= $lead_aim - $lead_excess} {
+        continue
+    }
+    set pin [get_pins "$name/clk"]
+    set driver [clock_driver $pin]
+    for {set step 0} {$step < 4 && $driver ne "NULL"} {incr step} {
+        set faster [faster_vt [[$driver getMaster] getName]]
+        if {$faster eq ""} {
+            set input [get_pins -quiet "[$driver getName]/A"]
+            set driver [expr {[llength $input] ? [clock_driver $input] : "NULL"}]
+            continue
+        }
+        replace_cell [get_cells [$driver getName]] $faster
+        lappend hastened $name "[$driver getName] $faster"
+        if {$register_mean - [late_arrival $pin] >= $lead_aim - $lead_excess + 2.0} {
+            break
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Slew on extracted wires
 # ----------------------------------------------------------------------------
@@ -210,6 +255,10 @@ puts $report [format "%d SRAM clock pins trimmed" [expr {[llength $trimmed] / 2}
 dict for {name lead} [dict get $leads_before sram] {
     puts $report [format "%-60s lead %6.1f -> %6.1f  %s" $name $lead \
         [dict get $leads_after sram $name] [expr {[dict exists $trimmed $name] ? [dict get $trimmed $name] : ""}]]
+}
+puts $report [format "%d clock drivers of late SRAMs made faster" [expr {[llength $hastened] / 2}]]
+foreach {name change} $hastened {
+    puts $report [format "%-60s %s" $name $change]
 }
 set after [dict values [dict get $leads_after sram]]
 set lead_low  [tcl::mathfunc::min {*}$after]
