@@ -66,13 +66,28 @@ later ones at 8.
 | 030 | routed ECO,     | +22.0    | 0         | +12.0   | 5,632   | 1,850     | 0      | 52,496, 67% |
 |     | final (3)       |          |           |         |         |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 035 | final (3)       | +13.7    | --        | -3.2    | --      | --        | 0      | --          |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 036 | final (3)       | +5.1     | --        | +1.3    | --      | --        | 0      | --          |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 037 | clock tree,     | --       | --        | --      | --      | --        | --     | --          |
+|     | stopped         |          |           |         |         |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 038 | final (3)       | +19.5    | --        | +11.2   | 2,651   | --        | 0      | 52,566, 67% |
+|     |                 |          |           |         | (6)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 039 | routed ECO,     | +19.5    | --        | +11.2   | 2,651   | --        | 0      | 52,566, 67% |
+|     | final (3)       |          |           |         | (6)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
 checks, overflow at global routing. (4) Timing from the flow's final report
 on extracted wires, overflow at global routing. (5) Ran at six threads by
-mistake, so no figure is carried forward. Runs 023 and 031 were sign-off
-runs on the layouts of runs 022 and 030 and made no layout.
+mistake, so no figure is carried forward. (6) Cells named hold* in the
+final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031
+and 040 were sign-off runs on the layouts of runs 022, 030 and 039 and made
+no layout. Runs 032 to 034 were a drop map, a cycle model and a bench run.
 
 The runs used the following RTL and settings.
 
@@ -125,4 +140,14 @@ The runs used the following RTL and settings.
 | 029 | as run 027; slew and capacitance repair with 10% margin               |
 +-----+-----------------------------------------------------------------------+
 | 030 | as run 027; drivers sized for slew after routing                      |
++-----+-----------------------------------------------------------------------+
+| 035 | post pins at 405 ps, scan_out buffers at the pins, 108,928 cells      |
++-----+-----------------------------------------------------------------------+
+| 036 | as run 035 without the scan output limit in the functional SDC        |
++-----+-----------------------------------------------------------------------+
+| 037 | as run 036 with a leaf slew of 33 ps for the tree builder             |
++-----+-----------------------------------------------------------------------+
+| 038 | as run 036, synthesis with the post pins at 585 ps, 108,635 cells     |
++-----+-----------------------------------------------------------------------+
+| 039 | as run 038; late SRAM clock drivers made faster by Vt after routing   |
 +-----+-----------------------------------------------------------------------+
