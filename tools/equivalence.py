@@ -80,7 +80,8 @@ def main():
     # The flow's synthesis keeps no stages, so it runs again here with them.
     # Without hints eqcheck found no relation between the registers in 20
     # minutes, and with them it proves the layout netlist in under one.
-    environment = dict(os.environ, NUM_CORES=THREADS, PLATFORM_DIR=f"{FLOW_HOME}/platforms/asap7")
+    environment = dict(os.environ, NUM_CORES=THREADS, PLATFORM_DIR=f"{FLOW_HOME}/platforms/asap7",
+                       SYNTHESIS_POST_DELAY="585")
     status = run(["gatesyn", str(TOOLS / "synth_hints.tcl"), str(work / "synth.v"), str(options.sdc.resolve()),
                   str(inputs / "hints")] + sources, work, "synth_hints.log", environment)
     if status != 0 or not (inputs / "hints" / "hints.lec").exists():
