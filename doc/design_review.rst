@@ -126,12 +126,56 @@ testbench and by probes with directed traffic. They are listed below.
 |      | delayed a placement to 9 and 10    |                                    |                          |        |
 |      | cycles.                            |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| V2   | Under post-table pressure (several | None yet.                          | make post-pressure fails | open   |
-|      | posts to one bank in a row, some   |                                    | with placements that     |        |
-|      | to uncached queues, while a port   |                                    | miss a post              |        |
-|      | sends to a cached queue of that    |                                    |                          |        |
+| V2   | Under post-table pressure (several | Banks take every post and the post | make post-pressure fails | open   |
+|      | posts to one bank in a row, some   | pins close ahead by a per-bank     | on the RTL of the layout |        |
+|      | to uncached queues, while a port   | backlog (Run 041, a patch that     | and passes on the patch  |        |
+|      | sends to a cached queue of that    | has no layout yet).                | (Run 041).               |        |
 |      | bank) the bank refuses a post, and |                                    |                          |        |
 |      | the next post to that bank waits   |                                    |                          |        |
 |      | in the post skid longer than the   |                                    |                          |        |
 |      | visibility bound of t + 8.         |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
+
+4 Findings on the signed-off layout
+===================================
+
+The layout of run 030 and its sign-off were read again after the sign-off
+run, and the findings below were raised. Each is listed with its fix and
+the run that shows the result.
+
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| No.  | Finding                            | Fix                                | Evidence                 | Status |
++======+====================================+====================================+==========================+========+
+| L1   | scan_en was timed in no mode: case | The shift SDC leaves scan_en free  | sign-off run 040, shift  | see    |
+|      | analysis held it at 0 in func and  | and times it against clk and, for  | mode, SS and FF          | README |
+|      | at 1 in shift.                     | chain 15, against mgmt_clk. The    |                          |        |
+|      |                                    | copies across the two clocks are   |                          |        |
+|      |                                    | false.                             |                          |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| L2   | scan_out[5] reached 392 ps of slew | A BUFx4f at each scan_out pin, and | run 039, sign-off run    | see    |
+|      | at SS, driven over about 270 um,   | the shift SDC holds the scan       | 040 electrical           | README |
+|      | and no limit judged it.            | outputs to 320 ps.                 |                          |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| L3   | The IR drop rose from 0.81% (run   | Traced to a clock leaf driver and  | Run 032                  | cause  |
+|      | 024) to 1.36% (run 030) with no    | an SRAM clock trim in a 14.5 um    |                          | found, |
+|      | cause.                             | pocket at the north edge. Within   |                          | not    |
+|      |                                    | the 3% limit, so left as it is.    |                          | fixed  |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| L4   | 4 of 30 drawn and 5 of 20 control  | Reset values of the register port, | Run 034: 27 of 30, 15 of | open   |
+|      | mutants survived, with no spare.   | its low address map, post rounds   | 20                       |        |
+|      |                                    | on every bank pair and the         |                          |        |
+|      |                                    | specification's CQ rates checked.  |                          |        |
+|      |                                    | Eight survivors remain, with their |                          |        |
+|      |                                    | reasons in Run 034.                |                          |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| L5   | The cell count was reported as     | The specification gives 108,635    | Specification, Section 1 | closed |
+|      | over a planned 82,000 that was an  | cells from the final synthesis and |                          |        |
+|      | estimate.                          | the cause of the growth.           |                          |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+
+A revised close path for the merger (lines that hold only open batches and
+a pool of pending rows) was modelled in Run 033 and drafted in Completion
+Merger, Draft Revision. The candidate that reaches 4.0 descriptors per
+cycle is estimated at about 128,400 cells for the block, over the 110,000
+that one sign-off run fits, so it was not taken to the RTL, and the review
+of that draft that must precede its RTL has not been held.
