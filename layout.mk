@@ -25,7 +25,7 @@ ECO_FILES = flow/route_eco.tcl
 FINAL_FILES = flow/upper_layer_rc.tcl
 
 .PHONY: synth floorplan place cts global-route route eco final early check-floorplan check-floorplan-fault \
-        flow-checks flow-checks-fault picture
+        flow-checks flow-checks-fault views picture
 
 synth:
 	@$(RUN_STAGE) --name synth --key $(KEYS)/synth --output $(SYNTH_NETLIST) \
@@ -132,6 +132,27 @@ flow-checks-fault:
 	grep -q "^FAIL   flow-unrouted " $(FLOW_FAULT)/verdict.txt
 	grep -q "^FAIL   flow-sdc " $(FLOW_FAULT)/verdict.txt
 	grep -q "^FAIL   flow-clock-tree " $(FLOW_FAULT)/verdict.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, netlist, SDC of both modes, LEF abstract, Liberty and SPEF at SS and
+# FF, and the pin and macro placement record, in build/fanworm/views, from
+# the final database that the flow holds (run make final first). None of
+# them is committed.
+VIEWS = $(BUILD)/views
+
+views: placement-record
+	@test -s $(ORFS_RESULT)/6_final.odb || { echo "views: no final database in $(ORFS_RESULT)"; exit 1; }
+	rm -rf $(VIEWS)
+	$(call run_view_script,$(ORFS_RESULT)/6_final.odb,func,slow,$(VIEWS))
+	$(call run_view_script,$(ORFS_RESULT)/6_final.odb,func,fast,$(VIEWS))
+	$(call run_view_script,$(ORFS_RESULT)/6_final.odb,shift,slow,$(VIEWS))
+	cp $(BUILD)/final.gds $(VIEWS)/fanworm.gds
+	cp $(CHECKS_DIR)/placement_record.rst $(VIEWS)/placement_record.rst
+	rm -f $(VIEWS)/source_*.sdc
+	ls -l $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Picture
