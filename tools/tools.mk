@@ -85,6 +85,14 @@ run_layout_script = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath $(1)) RUN_LOG_NAME_STE
         > $(ORFS_LOGS)/$(2).make.log 2>&1; \
     grep -q '^$(2):' $(ORFS_LOGS)/$(2).log || { tail -20 $(ORFS_LOGS)/$(2).log; exit 1; }
 
+# $(call run_view_script,DATABASE,MODE,CORNER,VIEW_DIR): laypnr writes the
+# hand-off views of one mode at one corner, each in a session of its own, so
+# that no view carries another corner's delays.
+run_view_script = $(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/views.tcl) RUN_LOG_NAME_STEM=views_$(2)_$(3) \
+        CORNERS=$(3) VIEW_MODE=$(2) VIEW_DIR=$(abspath $(4)) VIEW_DATABASE=$(abspath $(1)) \
+        > $(ORFS_LOGS)/views_$(2)_$(3).make.log 2>&1; \
+    grep -q '^views:' $(ORFS_LOGS)/views_$(2)_$(3).log || { tail -20 $(ORFS_LOGS)/views_$(2)_$(3).log; exit 1; }
+
 # $(call damage_layout,SOURCE_DIR,DAMAGED_DIR): laypnr writes a damaged copy
 # of the newest routed database.
 damage_layout = mkdir -p $(2) && \
