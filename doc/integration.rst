@@ -88,28 +88,46 @@ The register port is a four-phase handshake driven from ``mgmt_clk``.
 5 Hand-off views
 ================
 
-The Makefile builds the views below from the final database, for the base
-design and again for the headroom ECO, which keeps the outline, pins and macro
-placement.
+``make views`` writes the views below into ``build/fanworm/views`` from the
+final database that the flow holds. They are not committed. Each corner's
+timing is written in a session with only that corner loaded, so that the FF
+model carries no SS delay. The views of the headroom ECO are not built yet.
 
-+------------------------+------------------------------------------------------------------+
-| View                   | Content                                                          |
-+========================+==================================================================+
-| GDS                    | layout, merged with the macro layouts                            |
-+------------------------+------------------------------------------------------------------+
-| LEF                    | abstract with pins, obstructions and the M8 and M9 power pins    |
-+------------------------+------------------------------------------------------------------+
-| Liberty                | timing model for SS and for FF, each written in a session with   |
-|                        | only that corner loaded                                          |
-+------------------------+------------------------------------------------------------------+
-| Netlist                | Verilog of the final layout, with the scan chains stitched       |
-+------------------------+------------------------------------------------------------------+
-| SPEF                   | extracted parasitics for each corner                             |
-+------------------------+------------------------------------------------------------------+
-| SDC                    | constraints for the func and shift modes                         |
-+------------------------+------------------------------------------------------------------+
-| Pin and macro record   | pin order on each edge and the placement of each macro           |
-+------------------------+------------------------------------------------------------------+
++------------------------+----------------------------+-------------------------------------------------+
+| View                   | File                       | Content                                         |
++========================+============================+=================================================+
+| GDS                    | fanworm.gds                | layout, merged with the macro layouts           |
++------------------------+----------------------------+-------------------------------------------------+
+| LEF                    | fanworm.lef                | abstract with pins, obstructions and the M8 and |
+|                        |                            | M9 power pins                                   |
++------------------------+----------------------------+-------------------------------------------------+
+| Liberty                | fanworm_slow.lib,          | timing model at SS and at FF                    |
+|                        | fanworm_fast.lib           |                                                 |
++------------------------+----------------------------+-------------------------------------------------+
+| Netlist                | fanworm.v                  | Verilog of the final layout, scan chains        |
+|                        |                            | stitched                                        |
++------------------------+----------------------------+-------------------------------------------------+
+| SPEF                   | fanworm_slow.spef,         | extracted parasitics, one file for each corner  |
+|                        | fanworm_fast.spef          | (the kit has one extraction model, so the two   |
+|                        |                            | are the same wires)                             |
++------------------------+----------------------------+-------------------------------------------------+
+| SDC                    | fanworm_func.sdc,          | constraints of each mode as the timer holds     |
+|                        | fanworm_shift.sdc          | them, with the port budgets referred to the     |
+|                        |                            | register nearest the mean SS clock arrival      |
+|                        |                            | (``-reference_pin``) and no driving cell        |
++------------------------+----------------------------+-------------------------------------------------+
+| Pin and macro record   | placement_record.rst       | pin order on each edge and the placement of     |
+|                        |                            | each macro                                      |
++------------------------+----------------------------+-------------------------------------------------+
+
+The timing models are written from constraints without a driving cell,
+because a driving cell on the clock port would be counted into every arc.
+Exceptions with ``-through`` or ``-to`` (the crossings of the register port
+and the reset bounds) are left out of the models, which makes them
+pessimistic there. The clock latency of the layout of run 039 at SS is
+298.2 to 483.5 ps at the clk registers (mean 411.0 ps) and 173.5 to
+179.4 ps at the mgmt_clk registers. The chip's clock tree must balance
+against these latencies, which the models carry.
 
 6 Macros
 ========
@@ -159,7 +177,11 @@ The block has 16 scan chains, listed below, on ``scan_in[k]`` and
 | 15       | mgmt_clk  | management flops                                 |
 +----------+-----------+--------------------------------------------------+
 
-``scan_en`` high selects shift at 100 MHz on both clocks. It also holds all
+Each ``scan_out`` pin is driven by a BUFx4f placed at the pin and is held
+to the library's 320 ps slew limit with the 4 fF load. ``scan_en`` is timed
+in the shift mode, setup and hold at SS and FF, against ``clk`` for chains 0
+to 14 and against ``mgmt_clk`` for chain 15, with 40% of the 10 ns period
+outside the block. ``scan_en`` high selects shift at 100 MHz on both clocks. It also holds all
 SRAM enables low and opens all clock gates. ``scan_en`` must be tied low in
 functional use. Each scan cell has only a QN output, so data shifted through
 a chain of n cells comes out inverted when n is odd. The chain order and
