@@ -34,11 +34,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # The layout flow sets SCAN_ENABLE_FREE. scan_en then keeps its transitions,
 # so that its slew is repaired as a buffer tree and the scan inputs of the
-# flops get hold repair. Sign-off holds it constant in every mode, which
-# leaves none of its paths timed, and the flow times none either.
+# flops get hold repair. Its hold to the SE pins is repaired with the same
+# minimum delay of 0 that the shift mode times, and its setup, which the
+# shift mode times at 10 ns, is left out of the functional repair.
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
-    # scan_en untimed in the flow
-    set_false_path -from [get_ports scan_en]
+    # scan_en gets hold repair only in the flow
+    set_false_path -setup -from [get_ports scan_en]
 } else {
     # scan_en is low in functional mode
     set_case_analysis 0 [get_ports scan_en]
