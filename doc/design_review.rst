@@ -146,14 +146,14 @@ the run that shows the result.
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | No.  | Finding                            | Fix                                | Evidence                 | Status |
 +======+====================================+====================================+==========================+========+
-| L1   | scan_en was timed in no mode: case | The shift SDC leaves scan_en free  | sign-off run 040, shift  | see    |
-|      | analysis held it at 0 in func and  | and times it against clk and, for  | mode, SS and FF          | README |
-|      | at 1 in shift.                     | chain 15, against mgmt_clk. The    |                          |        |
-|      |                                    | copies across the two clocks are   |                          |        |
-|      |                                    | false.                             |                          |        |
+| L1   | scan_en was timed in no mode: case | The shift SDC leaves scan_en free  | Run 040: 2 SE pins miss  | open   |
+|      | analysis held it at 0 in func and  | and times it against clk and, for  | hold (-22.7 ps at FF).   |        |
+|      | at 1 in shift.                     | chain 15, against mgmt_clk. The    | Run 042 repairs them in  |        |
+|      |                                    | copies across the two clocks are   | the flow, not yet signed |        |
+|      |                                    | false.                             | off.                     |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| L2   | scan_out[5] reached 392 ps of slew | A BUFx4f at each scan_out pin, and | run 039, sign-off run    | see    |
-|      | at SS, driven over about 270 um,   | the shift SDC holds the scan       | 040 electrical           | README |
+| L2   | scan_out[5] reached 392 ps of slew | A BUFx4f at each scan_out pin, and | Run 040 electrical: no   | pass   |
+|      | at SS, driven over about 270 um,   | the shift SDC holds the scan       | scan output over 320 ps  |        |
 |      | and no limit judged it.            | outputs to 320 ps.                 |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | L3   | The IR drop rose from 0.81% (run   | Traced to a clock leaf driver and  | Run 032                  | cause  |

@@ -79,6 +79,9 @@ later ones at 8.
 | 039 | routed ECO,     | +19.5    | --        | +11.2   | 2,651   | --        | 0      | 52,566, 67% |
 |     | final (3)       |          |           |         | (6)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 042 | routed ECO,     | +2.1     | --        | +8.2    | --      | --        | 0      | --          |
+|     | final (3)       |          |           |         |         |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -87,7 +90,8 @@ on extracted wires, overflow at global routing. (5) Ran at six threads by
 mistake, so no figure is carried forward. (6) Cells named hold* in the
 final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031
 and 040 were sign-off runs on the layouts of runs 022, 030 and 039 and made
-no layout. Runs 032 to 034 were a drop map, a cycle model and a bench run.
+no layout. Runs 032 to 034 and 041 were a drop map, a cycle model and two
+bench runs.
 
 The runs used the following RTL and settings.
 
@@ -150,4 +154,6 @@ The runs used the following RTL and settings.
 | 038 | as run 036, synthesis with the post pins at 585 ps, 108,635 cells     |
 +-----+-----------------------------------------------------------------------+
 | 039 | as run 038; late SRAM clock drivers made faster by Vt after routing   |
++-----+-----------------------------------------------------------------------+
+| 042 | as run 039; hold repair of scan_en in the flow                        |
 +-----+-----------------------------------------------------------------------+
