@@ -83,12 +83,6 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain (u_core_reset, u_mgmt_reset)"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_n", "mgmt_rst_n"]
-modes  = ["shift"]
-reason = "the shift mode leaves scan_en free so that its tree is timed, which opens the reset pins' path to the first stage of their synchronizers (u_core_reset, u_mgmt_reset); in shift the tester holds scan_en high and the pins static"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.xreq"]
 reason = "request level of the register port handshake, synchronized into clk by u_core_regs.u_xreq_sync"
