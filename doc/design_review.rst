@@ -146,11 +146,12 @@ the run that shows the result.
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | No.  | Finding                            | Fix                                | Evidence                 | Status |
 +======+====================================+====================================+==========================+========+
-| L1   | scan_en was timed in no mode: case | The shift SDC leaves scan_en free  | Run 040: 2 SE pins miss  | open   |
-|      | analysis held it at 0 in func and  | and times it against clk and, for  | hold (-22.7 ps at FF).   |        |
-|      | at 1 in shift.                     | chain 15, against mgmt_clk. The    | Run 042 repairs them in  |        |
-|      |                                    | copies across the two clocks are   | the flow, not yet signed |        |
-|      |                                    | false.                             | off.                     |        |
+| L1   | scan_en was timed in no mode: case | The flow repairs its hold with a   | Run 040: 2 SE pins miss  | open   |
+|      | analysis held it at 0 in func and  | minimum delay of 0 (run 042).      | hold (-22.7 ps at FF)    |        |
+|      | at 1 in shift.                     | Left free in the shift SDC, it     | with scan_en free. Run   |        |
+|      |                                    | made the sign-off audit run over   | 042 repairs them in the  |        |
+|      |                                    | an hour, so the SDC holds it again.| flow; sign-off does not  |        |
+|      |                                    |                                    | time it.                 |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | L2   | scan_out[5] reached 392 ps of slew | A BUFx4f at each scan_out pin, and | Run 040 electrical: no   | pass   |
 |      | at SS, driven over about 270 um,   | the shift SDC holds the scan       | scan output over 320 ps  |        |

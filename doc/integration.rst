@@ -178,10 +178,10 @@ The block has 16 scan chains, listed below, on ``scan_in[k]`` and
 +----------+-----------+--------------------------------------------------+
 
 Each ``scan_out`` pin is driven by a BUFx4f placed at the pin and is held
-to the library's 320 ps slew limit with the 4 fF load. ``scan_en`` is timed
-in the shift mode, setup and hold at SS and FF, against ``clk`` for chains 0
-to 14 and against ``mgmt_clk`` for chain 15, with 40% of the 10 ns period
-outside the block. ``scan_en`` high selects shift at 100 MHz on both clocks. It also holds all
+to the library's 320 ps slew limit with the 4 fF load. The hold of
+``scan_en`` to the SE pins was repaired in the layout flow with a minimum
+delay of 0, but the hand-off SDCs hold it constant, so its timing is not in
+the views. ``scan_en`` high selects shift at 100 MHz on both clocks. It also holds all
 SRAM enables low and opens all clock gates. ``scan_en`` must be tied low in
 functional use. Each scan cell has only a QN output, so data shifted through
 a chain of n cells comes out inverted when n is odd. The chain order and

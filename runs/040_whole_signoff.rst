@@ -7,10 +7,9 @@ layout of run 039, with the bench of commit 94e6bf2 and the RTL of commit
 1a1e4a9. It was the first run to time ``scan_en`` in the shift mode and to
 hold the scan outputs to 320 ps.
 
-The checks below reported before this record was written. Clocks,
-constrained, sdc, exceptions, goals and record were still running (the
-constraint audits at SS had taken over 20 minutes), so the verdict of the
-run is not recorded here.
+The checks below reported before the run was stopped. Clocks,
+constrained, sdc, exceptions, goals and record had not reported, so the run
+has no verdict and wrote no record.
 
 +-------------+--------------------------------------------------------------+
 | Check       | Result                                                       |
@@ -41,3 +40,9 @@ The bench figures were 3.253 and 3.277 descriptors per cycle, latency 8,
 single queue 1.000 and timer_late_max 325. The crossing entry for the shift
 mode was added, and ``signoff run --only crossings`` then passed 10 of 10
 items. The shift-mode hold is repaired in the flow of run 042.
+
+The run was stopped after 61 minutes, with the constraint audits of both
+modes at SS still running (one of them for 32 minutes). On layout 030 the
+same audit of the shift mode with ``scan_en`` free took 75 minutes. The
+shift SDC therefore holds ``scan_en`` high again, and the shift-mode
+crossing entry was taken out with it.

@@ -33,6 +33,7 @@ cells) and the clock tree were unchanged.
 +--------------------------------+---------------------+---------------------+
 
 Every flow check passed. The setup margin at SS fell to 2.1 ps by the
-flow's own timer, which read 3.7 ps less than sign-off on layout 030. The
-whole sign-off run on this layout was started and had not completed when
-this record was written, so the shift-mode hold is not yet judged.
+flow's own timer, which read 3.7 ps less than sign-off on layout 030. A
+whole sign-off run on this layout was started and stopped unfinished,
+because its shift SDC still left ``scan_en`` free (run 040). The shift SDC
+now holds it high, so sign-off does not judge this repair.
