@@ -162,6 +162,7 @@ module fanworm #(
   logic [12:0]                bank_post_queue;
   logic [15:0]                bank_post_producer;
   logic [NUM_BANKS-1:0]       bank_post_ready;
+  logic [NUM_BANKS-1:0][1:0]  bank_post_backlog;
 
   // bank outputs
   logic [NUM_BANKS-1:0]       idle_request;
@@ -331,6 +332,7 @@ module fanworm #(
       .post_queue       (bank_post_queue),
       .post_producer    (bank_post_producer),
       .post_ready       (bank_post_ready[b]),
+      .post_backlog     (bank_post_backlog[b]),
       .idle_request     (idle_request[b]),
       .result_valid     (result_valid[b]),
       .result_port      (result_port[b]),
@@ -400,6 +402,7 @@ module fanworm #(
     .bank_post_queue    (bank_post_queue),
     .bank_post_producer (bank_post_producer),
     .bank_post_ready    (bank_post_ready),
+    .bank_post_backlog  (bank_post_backlog),
     .accept_allow_all   (clear_done_all)
   );
 

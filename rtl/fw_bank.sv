@@ -25,6 +25,7 @@ module fw_bank
   input  logic [12:0]           post_queue,
   input  logic [15:0]           post_producer,
   output logic                  post_ready,
+  output logic [1:0]            post_backlog,
   output logic                  idle_request,
   output logic                  result_valid,
   output logic [1:0]            result_port,
@@ -55,9 +56,9 @@ module fw_bank
 
   // Free entries needed to keep taking operations. After the request flop
   // rises, two more granted operations can still arrive, and each can take
-  // an entry, as can a post in the cycle before. Posts are refused one entry
-  // earlier, which leaves room for a context access granted in the first
-  // idle slot.
+  // an entry, as can a post in the cycle before. A post that arrives with
+  // fewer than POST_RESERVE entries free takes none, which leaves room for a
+  // context access granted in the first idle slot.
   localparam int RESERVE       = 4;
   localparam int POST_RESERVE  = RESERVE + 1;
   localparam int MERGE_RESERVE = RESERVE + 1;
@@ -151,6 +152,7 @@ module fw_bank
   logic                   staged_alloc_match;
   logic [SLOTS-1:0]       staged_table_match;
   logic                   staged_previous_match;
+  logic                   staged_post_short;
 
   // E3 request
   logic                   e3_valid;
@@ -225,7 +227,7 @@ module fw_bank
   logic                   clear_done_q;
   logic [ROW_W-1:0]       clear_row;
   logic                   idle_request_q;
-  logic                   post_block_q;
+  logic                   post_short_q;
   logic                   merge_ready_q;
   logic [SLOTS-1:0]       merge_slot_q;
 
@@ -525,9 +527,15 @@ module fw_bank
 
   assign table_full  = &table_valid;
   assign table_room  = staged_post_valid ? (count_slots(table_valid) < SLOTS - 1) : ~table_full;
-  assign post_ready  = clear_done_q & table_room & ~idle_request_q & ~post_block_q;
+  assign post_ready  = clear_done_q & table_room;
   assign post_accept = post_valid & post_ready;
   assign post_tag    = post_queue[QUEUE_W-1:BANK_BITS];
+
+  // Backlog for the pin ready, as a thermometer of the waiting slots and the
+  // staged post. It comes from flops only, because it crosses the street to
+  // the post skid in the same cycle.
+  assign post_backlog[0] = |table_valid | staged_post_valid;
+  assign post_backlog[1] = (count_slots(table_valid) >= 2) | (|table_valid & staged_post_valid);
 
   // Arrival
   logic [ENTRIES-1:0] arrival_cache_match;
@@ -557,14 +565,25 @@ module fw_bank
     staged_alloc_match    <= alloc_tag == post_tag;
     staged_table_match    <= arrival_table_match;
     staged_previous_match <= staged_post_tag == post_tag;
+    staged_post_short     <= post_short_q;
   end
 
   // Update, one cycle after arrival. A post updates its cached entry, or the
   // entry allocated this cycle. A post whose entry is being evicted this
   // cycle goes to the table instead.
+  //
+  // Posts are never refused, because a post that waits misses its visibility
+  // bound. A post that arrived while free entries were short would take a
+  // clean idle entry that the reserve holds for lookups, so it evicts that
+  // entry and goes to the table. The macro already holds the entry. An entry
+  // shared with the lookup in E3 costs nothing and is updated as usual, as is
+  // the entry being written back, which the reserve holds already and which
+  // a dropped write makes dirty again.
   logic [ENTRIES-1:0] post_hit_vector;
   logic               post_on_alloc;
   logic               post_on_victim;
+  logic [ENTRIES-1:0] post_idle_hit;
+  logic               post_evicts;
   logic [ENTRIES-1:0] post_entry;
   logic               post_to_table;
   logic [SLOTS-1:0]   post_table_match;
@@ -589,12 +608,21 @@ module fw_bank
   assign post_on_alloc    = alloc_go & alloc_post_match;
   assign post_on_victim   = alloc_go & |(post_hit_vector & victim);
 
+  // An entry being filled is in E4 or already dirty, so the arrival
+  // compares need no correction here
+  assign post_idle_hit = cache_valid & staged_cache_match & ~cache_dirty
+                       & ~(e4_valid ? entry_onehot(e4_entry) : '0)
+                       & ~(e5_valid ? entry_onehot(e5_entry) : '0)
+                       & ~(e3_valid ? hit_vector : '0)
+                       & ~write_back_pending;
+  assign post_evicts   = staged_post_valid & staged_post_short & |post_idle_hit;
+
   always_comb begin
     post_entry = '0;
     if (staged_post_valid) begin
       if (post_on_alloc) begin
         post_entry = victim;
-      end else if (!post_on_victim) begin
+      end else if (!post_on_victim && !post_evicts) begin
         post_entry = post_hit_vector;
       end
     end
@@ -607,7 +635,8 @@ module fw_bank
   assign table_if_no_alloc = ~|post_hit_vector;
   assign table_if_alloc    = ~alloc_post_match
                            & (~|post_hit_vector | |(post_hit_vector & victim));
-  assign post_to_table     = staged_post_valid & (alloc_go ? table_if_alloc : table_if_no_alloc);
+  assign post_to_table     = (staged_post_valid & (alloc_go ? table_if_alloc : table_if_no_alloc))
+                           | post_evicts;
   // The slot is chosen ahead of post_to_table, which only gates it
   logic [SLOTS-1:0] slot_choice;
 
@@ -864,7 +893,7 @@ module fw_bank
       cache_valid <= '0;
       cache_dirty <= '0;
     end else begin
-      cache_valid <= cache_valid | alloc_vector;
+      cache_valid <= (cache_valid & ~(post_evicts ? post_idle_hit : '0)) | alloc_vector;
       cache_dirty <= dirty_next;
     end
   end
@@ -1138,9 +1167,10 @@ module fw_bank
   // Free entries as seen by the next cycle's lookup. The count starts from
   // the registers, and each operation of this cycle takes at most one of the
   // entries counted. The entry of E5 is left out even when its result keeps
-  // it clean, and a post that arrives now is taken to use an entry. The entry
-  // copied for write-back is added unless the staged post may hit it, and a
-  // write that a read drops takes it back.
+  // it clean, and a post that arrives now is taken to use an entry unless
+  // it arrives short, when it leaves idle entries alone. The entry copied for
+  // write-back is added unless the staged post may hit it, and a write that a
+  // read drops takes it back.
   //
   // The copied entry is added even when the next lookup uses its macro. That
   // lookup is often a hit on the same queue, and holding the entry back would
@@ -1186,7 +1216,7 @@ module fw_bank
   assign free_from_registers = {1'b0, free_sorted, 1'b1};
 
   assign operation_takes  = (e3_valid & ~|(hit_vector & ~free_now)) | merge_go;
-  assign post_takes       = staged_post_valid & |(free_now & post_hit_vector);
+  assign post_takes       = staged_post_valid & ~staged_post_short & |(free_now & post_hit_vector);
   assign write_back_gives = write_back_go
                           & ~(staged_post_valid & |(post_hit_vector & write_back_pick));
 
@@ -1195,7 +1225,7 @@ module fw_bank
     if (post_takes) begin
       free_after_posts = free_after_posts >> 1;
     end
-    if (post_accept) begin
+    if (post_accept & ~post_short_q) begin
       free_after_posts = free_after_posts >> 1;
     end
   end
@@ -1226,7 +1256,8 @@ module fw_bank
   logic             table_busy;
   logic [SLOTS-1:0] merge_next;
 
-  assign table_add   = staged_post_valid & (alloc_go | ~|post_hit_vector) & ~|post_table_match;
+  assign table_add   = staged_post_valid & (alloc_go | ~|post_hit_vector | staged_post_short)
+                     & ~|post_table_match;
   assign table_loses = |table_take;
   assign table_two   = table_add ? (count_slots(table_valid) >= 1) : (count_slots(table_valid) >= 2);
   assign table_three = table_add ? (count_slots(table_valid) >= 2) : (count_slots(table_valid) >= 3);
@@ -1238,13 +1269,13 @@ module fw_bank
     if (rst) begin
       clear_done_q   <= 1'b0;
       idle_request_q <= 1'b0;
-      post_block_q   <= 1'b0;
+      post_short_q   <= 1'b0;
       merge_ready_q  <= 1'b0;
       merge_slot_q   <= '0;
     end else begin
       clear_done_q   <= clear_done_q | (clear_row == '1);
       idle_request_q <= ~free_next[RESERVE] | table_busy;
-      post_block_q   <= ~free_next[POST_RESERVE];
+      post_short_q   <= ~free_next[POST_RESERVE];
       merge_ready_q  <= (|merge_next) & free_next[MERGE_RESERVE];
       merge_slot_q   <= lowest_slot(merge_next);
     end
@@ -1325,6 +1356,12 @@ module fw_bank
 
   quiet_during_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     clearing |-> !(alloc_go | write_back_go | e3_valid));
+
+  post_evicts_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    post_evicts |-> (post_idle_hit & fill_vector) == '0 && $onehot(post_idle_hit));
+
+  post_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    (post_valid & clear_done_q) |-> table_room);
 
   table_slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     post_to_table |-> (|post_table_match | ~table_full));

@@ -21,6 +21,7 @@ module fw_post #(
   output logic [12:0]          bank_post_queue,
   output logic [15:0]          bank_post_producer,
   input  logic [NUM_BANKS-1:0] bank_post_ready,
+  input  logic [NUM_BANKS-1:0][1:0] bank_post_backlog,
 
   input  logic                 accept_allow_all
 );
@@ -111,11 +112,26 @@ module fw_post #(
   // registered ready
   assign fill_bound = {1'b0, entry_filled[0]} + {1'b0, entry_filled[1]} + {1'b0, post_ready} - {1'b0, skip};
 
+  // Table stop. A post taken at the pins reaches its bank two edges later
+  // with no cycle to spare, so the pins close before any bank could refuse
+  // one. The post let in now follows at most two others still on the way,
+  // which may go to any bank, and with the posts that a bank holds they must
+  // all find a slot among its four.
+  logic                 table_stop;
+  logic [NUM_BANKS-1:0] bank_stop;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : stop
+    assign bank_stop[b] = bank_post_backlog[b][1] | (bank_post_backlog[b][0] & bank_post_valid[b]);
+  end
+
+  assign table_stop = |bank_stop;
+
   always_ff @(posedge clk) begin
     if (rst_early) begin
       post_ready <= 1'b0;
     end else begin
-      post_ready <= accept_allow_all & ((fill_bound <= 2'd1) | (pop & (fill_bound == 2'd2)));
+      post_ready <= accept_allow_all & ~table_stop
+                  & ((fill_bound <= 2'd1) | (pop & (fill_bound == 2'd2)));
     end
   end
 
