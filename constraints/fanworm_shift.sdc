@@ -32,11 +32,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Mode
 # ----------------------------------------------------------------------------
 
-# scan_en is high for the whole shift. Left free, so that its tree would be
-# timed to every SE pin here, it made the sign-off constraint audit run for
-# over an hour (run 040), so its hold is repaired in the layout flow instead
-# and it is held here.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high for the whole shift, but it is left free here so that its
+# buffer tree is timed, setup and hold, to every SE pin and clock-gate test
+# enable at both corners. The capture paths are then timed at the shift
+# period as well. scan_en is timed on clk only. Its path to the SE pins of
+# chain 15 (mgmt_clk) is bounded by the clk to mgmt_clk crossing below,
+# because the tester changes scan_en only while both clocks are stopped.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
