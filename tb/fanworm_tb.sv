@@ -1794,15 +1794,13 @@ module fanworm_tb;
         context_check(bank_queue(bank, index % 8, 80 + index), mirror[bank_queue(bank, index % 8, 80 + index)]);
 
     // busy queues posted among posts that wait in the tables
-    // Rounds are kept sparse enough for the tables. With more posts per round
-    // or rounds closer together, the present RTL holds a post in its skid
-    // behind a refused one for longer than the visibility bound, which the
-    // post_pressure run shows. Each pair of banks also takes rounds at the
-    // two closest spacings that the present RTL passes, 2 cold posts 7
-    // cycles apart and 1 cold post 6 cycles apart, so that a bank that asks
-    // for idle cycles one table entry late is seen to miss the bound. The
-    // pairs run apart because posts to four banks share the post register
-    // and space each other out.
+    // Rounds are kept sparse enough for the tables here, and the denser
+    // rounds of test_post_pressure follow at the end of the run. Each pair of
+    // banks also takes rounds at the two closest spacings that the RTL before
+    // the fix of V2 passed, 2 cold posts 7 cycles apart and 1 cold post 6
+    // cycles apart, so that a bank that asks for idle cycles one table entry
+    // late is seen to miss the bound. The pairs run apart because posts to
+    // four banks share the post register and space each other out.
     post_rounds(2, 12, 4'hF);
     post_rounds(2, 7, 4'hC);
     post_rounds(1, 6, 4'hC);
@@ -1810,8 +1808,9 @@ module fanworm_tb;
     post_rounds(1, 6, 4'h3);
 
     // context write after the last post
-    // The post is the last one of the run, so a post that stays offered to
-    // its bank after the transfer would land again behind the write.
+    // No other post is sent until the checks below, so a post that stays
+    // offered to its bank after the transfer would land again behind the
+    // write.
     target = bank_queue(2, 5, 90);
     context_write(target, context_word(1'b1, 0, 2, 22, 16'h0300, 0, 16'h0300), 1'b0);
     post(target, 16'h0304);
@@ -1827,8 +1826,9 @@ module fanworm_tb;
   endtask
 
   // Bank 1 alone takes rounds of posts closer together than its post table
-  // can drain. The present RTL fails this run, so it is kept out of the
-  // sign-off runs and reproduced on its own until the post path is fixed.
+  // can drain. The rounds close test=posts and also run on their own as
+  // test=post_pressure. Without the fix of V2 a refused post waits in the
+  // skid past the visibility bound and the busy queue misses it.
   task automatic test_post_pressure();
     set_period(400);
     post_rounds(2, 4, 4'h2);
@@ -1979,7 +1979,10 @@ module fanworm_tb;
       "reset_core":   test_reset_core();
       "reset_mgmt":   test_reset_mgmt();
       "reset_both":   test_reset_both();
-      "posts":        test_posts();
+      "posts": begin
+        test_posts();
+        test_post_pressure();
+      end
       "shared_cq":    test_shared_cq();
       "spills":       test_spills();
       "post_pressure": test_post_pressure();
