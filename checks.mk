@@ -95,8 +95,8 @@ sim-four-state-fault:
 # Post visibility under pressure
 # ----------------------------------------------------------------------------
 
-# A known miss of the present RTL, so the target fails until the post path
-# is fixed. It is run on demand and is in neither CI nor the sign-off runs.
+# The post_pressure rounds alone. test=posts of the sign-off bench ends with
+# the same rounds, so CI runs them there.
 post-pressure:
 	mkdir -p $(CHECKS_DIR)
 	$(call simulate_bench,$(RTL_FILES),+test=post_pressure,$(CHECKS_DIR)/post_pressure.log) \

@@ -126,12 +126,12 @@ testbench and by probes with directed traffic. They are listed below.
 |      | delayed a placement to 9 and 10    |                                    |                          |        |
 |      | cycles.                            |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| V2   | Under post-table pressure (several | Banks take every post and the post | make post-pressure fails | open   |
-|      | posts to one bank in a row, some   | pins close ahead by a per-bank     | on the RTL of the layout |        |
-|      | to uncached queues, while a port   | backlog (Run 041, a patch that     | and passes on the patch  |        |
-|      | sends to a cached queue of that    | has no layout yet).                | (Run 041).               |        |
-|      | bank) the bank refuses a post, and |                                    |                          |        |
-|      | the next post to that bank waits   |                                    |                          |        |
+| V2   | Under post-table pressure (several | Banks take every post and the post | test=posts, which ends   | open   |
+|      | posts to one bank in a row, some   | pins close ahead by a per-bank     | with the post_pressure   |        |
+|      | to uncached queues, while a port   | backlog (Run 041, a patch that     | rounds, fails on the RTL |        |
+|      | sends to a cached queue of that    | has no layout yet).                | of the layout (85        |        |
+|      | bank) the bank refuses a post, and |                                    | errors) and passes with  |        |
+|      | the next post to that bank waits   |                                    | the fix of Run 041.      |        |
 |      | in the post skid longer than the   |                                    |                          |        |
 |      | visibility bound of t + 8.         |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
