@@ -82,6 +82,12 @@ later ones at 8.
 | 042 | routed ECO,     | +2.1     | --        | +8.2    | --      | --        | 0      | --          |
 |     | final (3)       |          |           |         |         |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 045 | routed ECO,     | -1.4     | --        | +0.9    | --      | --        | 0      | --          |
+|     | final (3)       |          |           |         |         |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 046 | routed ECO,     | +28.6    | --        | +6.4    | 1,885   | --        | 0      | 52,301, 67% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -91,7 +97,8 @@ mistake, so no figure is carried forward. (6) Cells named hold* in the
 final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031
 and 040 were sign-off runs on the layouts of runs 022, 030 and 039 and made
 no layout. Runs 032 to 034 and 041 were a drop map, a cycle model and two
-bench runs.
+bench runs. (7) Hold buffers inserted after the tree and at global route,
+from the flow's log.
 
 The runs used the following RTL and settings.
 
@@ -156,4 +163,9 @@ The runs used the following RTL and settings.
 | 039 | as run 038; late SRAM clock drivers made faster by Vt after routing   |
 +-----+-----------------------------------------------------------------------+
 | 042 | as run 039; hold repair of scan_en in the flow                        |
++-----+-----------------------------------------------------------------------+
+| 045 | V2 fix (commit 62e9404), 109,103 cells; tree cells picked by the      |
+|     | builder (RVT alone)                                                   |
++-----+-----------------------------------------------------------------------+
+| 046 | as run 045; tree built from LVT and SLVT buffers only                 |
 +-----+-----------------------------------------------------------------------+
