@@ -1603,7 +1603,7 @@ module fw_merger #(
 
   logic sweep_move;
 
-  assign sweep_move = !sweep_spilled || sweep_read || sweep_dispatch || pointer_flag;
+  assign sweep_move = !sweep_spilled || sweep_read || sweep_dispatch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1889,6 +1889,8 @@ module fw_merger #(
         else $error("CQE output queue overflow");
       assert (head_valid == (output_count != 2'd0))
         else $error("CQE valid out of step with the output queue");
+      assert (!(sweep_spilled && pointer_flag && sweep_move && !sweep_dispatch))
+        else $error("sweep passed CQ %0d with its timer flag set", sweep_pointer);
       for (int l = 0; l < LINES; l++) begin
         assert (!(line_open[l] && line_closed[l]))
           else $error("line %0d both open and closed", l);
