@@ -620,6 +620,8 @@ class Old24(StageMixin):
             if self.request is None:
                 self.request = cq
                 self.flag[cq] = False
+            else:
+                move = False
         elif spilled:
             if state_write or self.state_write:
                 move = False
