@@ -282,19 +282,37 @@ the merger. The deadline has passed when NOW − deadline, read as a signed
 32-bit number, is zero or more, which is why MOD_PERIOD must be below 2^31.
 The lines' deadlines are checked one line per cycle in turn. A spilled batch
 writes its deadline into the batch-state macro at its first spill only
-(``base`` = 0). A sweep reads one spilled CQ in each cycle in which that macro
-is not written, and sets the CQ's timer flag in flops once the deadline has
-passed. The sweep keeps checking the stored deadline until the batch closes,
-even while the CQ holds a line again.
+(``base`` = 0). The sweep keeps checking the stored deadline until the batch
+closes, even while the CQ holds a line again.
 
-A batch never closes on its timer before its deadline. The specification's
-bound of the deadline plus 600 cycles holds with up to 20 CQs holding open
-batches. It is missed with 256 active CQs, where evictions, the sweep and the
-drains share the batch-state macro and the one engine, and a burst of expiring
-spilled batches has to wait. In test=merger, at a moderation period of 300
-cycles, 57 of 3,976 CQEs closed on their timer up to about 1,240 cycles after
-their first placement. This miss is open and is reported as the figure
-``timer_late_max``, whose goal is 0.
+The sweep visits the 256 CQs in turn and passes a CQ with no spilled slots in
+one cycle. It reads the stored deadline of a spilled CQ in a cycle in which
+the macro is not written, and waits while it is. An expired CQ is handed to
+the one timer request register, or its timer flag in flops is set when that
+register is busy. The sweep stops at a flagged CQ until the register is free
+and then hands the CQ over. A round of the sweep therefore lasts 256 cycles
+plus the cycles it waits for the macro or for the register.
+
+A batch never closes on its timer before its deadline, and must close within
+600 cycles after it. A spilled batch closes at most two rounds after its
+deadline, plus a few cycles for the request and the drain. It is read as
+expired within one round, and when the register is busy at that read, it is
+handed over in the next. Two of the longest rounds exceed 600 cycles, so the
+bound is met by measurement and not by construction. The values measured in
+test=merger with 256 active CQs and a moderation period of 300 cycles are
+given below.
+
++--------------------------------------------------------+-----------------+
+| Quantity                                               | Value (cycles)  |
++========================================================+=================+
+| Longest sweep round (486 to 501 over simulator seeds   | 499             |
+| 1 to 12)                                               |                 |
++--------------------------------------------------------+-----------------+
+| Latest timer close of a spilled batch after its        | 525             |
+| deadline (534 over simulator seeds 1 to 12)            |                 |
++--------------------------------------------------------+-----------------+
+| Latest timer close past the bound (``timer_late_max``) | 0               |
++--------------------------------------------------------+-----------------+
 
 5.2 Back-pressure
 -----------------
