@@ -35,7 +35,9 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # scan_en is high for the whole shift, but it is left free here so that its
 # buffer tree is timed, setup and hold, to every SE pin and clock-gate test
 # enable at both corners. The capture paths are then timed at the shift
-# period as well.
+# period as well. scan_en is timed on clk only. Its path to the SE pins of
+# chain 15 (mgmt_clk) is bounded by the clk to mgmt_clk crossing below,
+# because the tester changes scan_en only while both clocks are stopped.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -85,15 +87,6 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clo
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
-
-# scan_en reaches the SE pins of both domains. It is timed against clk for
-# the chains on clk and against mgmt_clk for chain 15, and the two
-# cross-clock copies are false, since the tester holds one enable level on
-# each domain's own timing for the whole shift.
-set_input_delay {*}$mgmt_clock -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$mgmt_clock -min 0    -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk]      -through [get_ports scan_en] -to [get_clocks mgmt_clk]
-set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
