@@ -15,18 +15,20 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and 108,635 cells. It holds 8,192 queue contexts and 256
+macros and 109,239 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
 four, which set ``NUM_BANKS`` to 4, the bottom of its range. The planned size
-of about 82,000 cells was that estimate. Synthesis of the final RTL gives
+of about 82,000 cells was that estimate. Synthesis of the RTL at its freeze gave
 108,635 cells, 35,228 of them registers (46,255 µm² at SS). About 8,000
 cells of the growth are the eight merger lines added after the trial (about
 46,000 cells in the merger's own synthesis with sixteen lines, 54,157 with
 24, Run 002). The rest came with the pipeline registers added after the
-trial synthesis and was not counted unit by unit. The planned size is
-therefore 108,635 cells for this architecture. The RTL also elaborates with
+trial synthesis and was not counted unit by unit. The two fixes made
+after the freeze, for fault V2 and for the timer sweep, bring the final
+synthesis to 109,239 cells, 35,232 of them registers (46,321 µm² at SS).
+The planned size is therefore 109,239 cells for this architecture. The RTL also elaborates with
 ``NUM_BANKS`` = 8 (8 banks of 4 macros). Ports, registers and formats are
 given in Fanworm-SRQ Interface.
 
