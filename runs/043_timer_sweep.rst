@@ -37,10 +37,10 @@ cycles from its stored deadline.
 +---------------------------------------------------------------+-----------+
 
 Detection took 233 cycles and the hand-over 937, while the request, the
-close and the engine took 5 cycles more. Over the whole run the engine drained a timer
-close at most 10 cycles after the close (3.5 on average), and the request
-register closed its CQ at most 5 cycles after the load. The wait therefore
-lies in the sweep and not in the engine or the port.
+close and the engine took 5 cycles more. Over the whole run the engine
+drained a timer close at most 10 cycles after the close (3.5 on average),
+and the request register closed its CQ at most 5 cycles after the load. The
+wait therefore lies in the sweep and not in the engine or the port.
 
 The sweep moved past a flagged CQ whenever the request register was busy,
 which a request holds for about two cycles. In test=merger it passed a
@@ -82,11 +82,17 @@ that stay open are the two rates of 4.0::
     PASS  bench        16 of 16 items passed, 75 s
     figures: bench_desc_per_cycle=3.253 bench_placement_latency_max=8 bench_timer_late_max=0 bench_single_queue_per_cycle=1 bench_in_step_per_cycle=3.277
 
-The lines of test=merger in the simulator before and after are::
+The lines of test=merger in the simulator were, before the change::
 
-    RATE cq_256 0.626                  RATE cq_256 0.660
-    FIGURE timer_late_max 547          FIGURE timer_late_max 0
-    late timer closes: 39              late timer closes: 0
+    RATE cq_256 0.626
+    FIGURE timer_late_max 547
+    late timer closes: 39
+
+and after it::
+
+    RATE cq_256 0.660
+    FIGURE timer_late_max 0
+    late timer closes: 0
 
 The twelve sign-off runs are compared below, in the simulator with 4
 threads and in the sign-off bench. Every run passes before and after.
@@ -110,7 +116,7 @@ threads and in the sign-off bench. Every run passes before and after.
 | cache        | case_segment_5, 64, 16,            | 1.000, 0.519, 0.541,  | 1.000, 0.519, 0.541,  |
 |              | timer_late_max                     | 0                     | 0                     |
 +--------------+------------------------------------+-----------------------+-----------------------+
-| spills       | timer_late_max, cycles (simulator) | 0, 36,193             | 0, 34,239             |
+| spills       | timer_late_max (simulator cycles)  | 0 (36,193)            | 0 (34,239)            |
 +--------------+------------------------------------+-----------------------+-----------------------+
 | fillers,     | timer_late_max                     | 0                     | 0                     |
 | regs, posts, |                                    |                       |                       |
@@ -123,11 +129,17 @@ threads and in the sign-off bench. Every run passes before and after.
 The workload and merger rates and the latency are unchanged in both
 benches, apart from the 256-CQ rate, which rose. Only test=merger and
 test=spills changed their cycle and CQE counts, because timer closes now
-come at other times and batches split differently. test=merger with simulator seeds 1 to 12 gave timer_late_max 0
-each time, cq_256 from 0.634 to 0.694, and the latest timer close 34 to 88
-cycles inside the bench's limit. The headroom ECO's patches apply with
-``--fuzz=0``, and its 14 bench runs pass, with the same figures as before
-apart from test=merger (cq_256 0.626 to 0.660, timer_late_max 547 to 0).
+come at other times and batches split differently. test=merger with
+simulator seeds 1 to 12 gave timer_late_max 0 each time, cq_256 from 0.634
+to 0.694, and the latest timer close 34 to 88 cycles inside the bench's
+limit. The headroom ECO's patches apply with ``--fuzz=0``, and its 14 bench
+runs pass, with the same figures as before apart from test=merger (cq_256
+0.626 to 0.660, timer_late_max 547 to 0).
+
+A sign-off run of design, bench and coverage passed. Line coverage went
+from 99.43% to 99.54% and branch coverage from 98.55% to 98.71%, because
+the victim check against a carrier close (``fw_merger.sv``, line 777) is
+now reached.
 
 4 Not checked
 =============
