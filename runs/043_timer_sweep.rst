@@ -141,6 +141,21 @@ from 99.43% to 99.54% and branch coverage from 98.55% to 98.71%, because
 the victim check against a carrier close (``fw_merger.sv``, line 777) is
 now reached.
 
+The mutant check fails after the change. Both runs drew the same 50
+mutants. Before it, 26 of 30 drawn and 14 of 20 control mutants were
+caught, the control share exactly at its bar of 70%. After it, control
+mutant 104 survives as well, so 13 of 20 (65%) are caught::
+
+    FAIL  mutants      1 of 2 items passed, 953 s
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+Mutant 104 inverts ``action_second`` of lane 2 in the logic of
+``line[4].spilled_next`` only. test=spills caught it before and no longer
+does, because its timer closes and batch splits now fall in other cycles.
+The other six control survivors are those of the frozen RTL. No check was
+added for it, and the failure stays until the bench catches that mutant
+again.
+
 4 Not checked
 =============
 
@@ -151,4 +166,4 @@ now reached.
 * The bound holds by measurement. Two rounds of the longest measured length
   (499 cycles) exceed 600, and traffic that keeps the request register busy
   for longer can still miss it.
-* Mutants and gate-level simulation were not run on the change.
+* Gate-level simulation was not run on the change.
