@@ -35,9 +35,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # scan_en is high for the whole shift, but it is left free here so that its
 # buffer tree is timed, setup and hold, to every SE pin and clock-gate test
 # enable at both corners. The capture paths are then timed at the shift
-# period as well. scan_en is timed on clk only. Its path to the SE pins of
-# chain 15 (mgmt_clk) is bounded by the clk to mgmt_clk crossing below,
-# because the tester changes scan_en only while both clocks are stopped.
+# period as well. scan_en is timed on clk, so its path to the SE pins of
+# chain 15 (mgmt_clk) is a crossing, bounded below without a hold check.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -87,6 +86,10 @@ set_max_delay 900 -ignore_clock_latency -from [get_clocks mgmt_clk] -to [get_clo
 set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
+
+# scan_en enters with the input budget of 4000 ps, so its crossing to the
+# SE pins of chain 15 gets that budget plus the 900 ps of the other crossings.
+set_max_delay 4900 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
