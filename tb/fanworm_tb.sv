@@ -1712,6 +1712,33 @@ module fanworm_tb;
     wait_completions();
   endtask
 
+  // One post at a time goes to a queue that is not cached, while each port
+  // sends to a cached queue of its own bank. The table merges only in a
+  // cycle without a lookup, so the ports pause every other cycle, or after
+  // every third descriptor, and the table holds at most one post. One post
+  // does not make the table nearly full, so every descriptor is granted at
+  // once and placed 8 cycles later.
+  task automatic lone_posts();
+    for (int bank = 0; bank < 4; bank++)
+      context_write(bank_queue(bank, 0, 151), context_word(1'b1, 0, 11, 28 + bank, 0, 0, 4), 1'b0);
+    latency_check = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      for (int bank = 0; bank < 4; bank++)
+        post(bank_queue(bank, 1 + round, 180 + round), round + 1);
+      for (int step = 0; step < 12; step++) begin
+        for (int bank = 0; bank < 4; bank++)
+          send(bank, bank_queue(bank, 0, 151), 64, step);
+        if (round % 2 == 0)
+          repeat (2) @(posedge clk);
+        else if (step % 3 == 2)
+          repeat (5) @(posedge clk);
+      end
+    end
+    wait_idle();
+    latency_check = 1'b0;
+    wait_completions();
+  endtask
+
   // Posts to queues that have left the cache wait in the post table and are
   // merged from the macro. Each bank's last lookup is left on another macro
   // and row, and the producer values cross bit 11.
@@ -1792,6 +1819,9 @@ module fanworm_tb;
     for (int bank = 0; bank < 4; bank++)
       for (int index = 0; index < 16; index += 5)
         context_check(bank_queue(bank, index % 8, 80 + index), mirror[bank_queue(bank, index % 8, 80 + index)]);
+
+    // lone posts to queues that are not cached
+    lone_posts();
 
     // busy queues posted among posts that wait in the tables
     // Rounds are kept sparse enough for the tables here, and the denser
