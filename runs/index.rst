@@ -96,8 +96,8 @@ on extracted wires, overflow at global routing. (5) Ran at six threads by
 mistake, so no figure is carried forward. (6) Cells named hold* in the
 final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031
 and 040 were sign-off runs on the layouts of runs 022, 030 and 039 and made
-no layout. Runs 032 to 034 and 041 were a drop map, a cycle model and two
-bench runs. (7) Hold buffers inserted after the tree and at global route,
+no layout. Runs 032 to 034, 041 and 048 were a drop map, a cycle model and
+three bench runs. (7) Hold buffers inserted after the tree and at global route,
 from the flow's log.
 
 The runs used the following RTL and settings.
