@@ -16,7 +16,7 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=reset_core test=reset_mgmt test=reset_both test=posts test=shared_cq test=spills \
                  test=headroom test=workload,headroom=1
 
-.PHONY: eco-sources eco-bench eco-model-test
+.PHONY: eco-sources eco-bench eco-model-test eco-synth
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -69,3 +69,19 @@ eco-bench: eco-sources
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-bench: failed:$$failed"; exit 1; fi; \
 	echo "eco-bench: $(words $(ECO_BENCH_RUNS)) runs passed"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ECO_BUILD     = build/fanworm_eco
+ECO_KEYS      = $(ECO_BUILD)/keys
+ECO_NETLIST   = $(ECO_BUILD)/synth/fanworm.v
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+# The patched RTL with the base's script and settings, so that every
+# register the patch leaves alone comes out as in the base netlist.
+eco-synth: eco-sources
+	@$(RUN_STAGE) --name eco-synth --key $(ECO_KEYS)/synth --output $(ECO_NETLIST) \
+	    --inputs $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+	    --command '$(call run_synthesis,$(ECO_NETLIST),$(FUNC_SDC),$(ECO_RTL_FILES))'
