@@ -16,7 +16,7 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=reset_core test=reset_mgmt test=reset_both test=posts test=shared_cq test=spills \
                  test=headroom test=workload,headroom=1
 
-.PHONY: eco-sources eco-bench eco-model-test eco-synth
+.PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -85,3 +85,19 @@ eco-synth: eco-sources
 	@$(RUN_STAGE) --name eco-synth --key $(ECO_KEYS)/synth --output $(ECO_NETLIST) \
 	    --inputs $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
 	    --command '$(call run_synthesis,$(ECO_NETLIST),$(FUNC_SDC),$(ECO_RTL_FILES))'
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+ECO_EDITS = $(ECO_BUILD)/eco_edits.tcl
+ECO_CONES = $(ECO_BUILD)/eco_cones.txt
+
+# Registers whose next state the patch changes, and the cells of their
+# cones in the ECO netlist, as an edit file for the layout
+eco-cones: eco-synth synth
+	@$(RUN_STAGE) --name eco-cones --key $(ECO_KEYS)/cones --after $(ECO_KEYS)/synth \
+	    --output $(ECO_EDITS) --output $(ECO_CONES) \
+	    --inputs $(SYNTH_NETLIST) scripts/eco_cones.py \
+	    --command 'python3 scripts/eco_cones.py --base $(SYNTH_NETLIST) --eco $(ECO_NETLIST) \
+	        --tcl $(ECO_EDITS) --report $(ECO_CONES)'
