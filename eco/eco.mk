@@ -1,6 +1,8 @@
 # ============================================================================
-# eco.mk  -  Patched sources and bench runs of the headroom ECO
+# eco.mk  -  Patched sources, bench runs and layout of the headroom ECO
 # ============================================================================
+
+include tools/eco_tools.mk
 
 ECO_DIR     ?= build/eco
 ECO_SRC      = $(ECO_DIR)/src
@@ -16,7 +18,7 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=reset_core test=reset_mgmt test=reset_both test=posts test=shared_cq test=spills \
                  test=headroom test=workload,headroom=1
 
-.PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones
+.PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final eco-flow-checks
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -90,8 +92,10 @@ eco-synth: eco-sources
 # Layout
 # ----------------------------------------------------------------------------
 
-ECO_EDITS = $(ECO_BUILD)/eco_edits.tcl
-ECO_CONES = $(ECO_BUILD)/eco_cones.txt
+ECO_EDITS  = $(ECO_BUILD)/eco_edits.tcl
+ECO_CONES  = $(ECO_BUILD)/eco_cones.txt
+ECO_DEF    = $(ECO_BUILD)/final.def
+ECO_GDS    = $(ECO_BUILD)/final.gds
 
 # Registers whose next state the patch changes, and the cells of their
 # cones in the ECO netlist, as an edit file for the layout
@@ -101,3 +105,38 @@ eco-cones: eco-synth synth
 	    --inputs $(SYNTH_NETLIST) scripts/eco_cones.py \
 	    --command 'python3 scripts/eco_cones.py --base $(SYNTH_NETLIST) --eco $(ECO_NETLIST) \
 	        --tcl $(ECO_EDITS) --report $(ECO_CONES)'
+
+# The cones go into a copy of the base's final database, which is routed
+# and filled, and are placed, repaired and routed there. The copy and its
+# constraints are what the script loads.
+eco-layout: final eco-cones
+	@$(RUN_STAGE) --name eco-layout --key $(ECO_KEYS)/layout --after $(KEYS)/final \
+	    --output $(ECO_ORFS_RESULT)/5_route.odb \
+	    --inputs $(ECO_EDITS) $(FLOW_FILES) flow/eco_headroom.tcl tools/eco_tools.mk \
+	    --command 'mkdir -p $(ECO_ORFS_RESULT) \
+	        && cp $(ORFS_RESULT)/6_final.odb $(ECO_ORFS_RESULT)/5_eco_start.odb \
+	        && cp $(ORFS_RESULT)/6_final.sdc $(ECO_ORFS_RESULT)/5_eco_start.sdc \
+	        && cp $(ORFS_RESULT)/6_final.sdc $(ECO_ORFS_RESULT)/5_route.sdc \
+	        && $(call run_eco_script,flow/eco_headroom.tcl,eco_headroom,ECO_EDIT_FILE=$(abspath $(ECO_EDITS)))'
+
+# The base's final steps on the ECO database: reports, DEF and merged GDS
+eco-final: eco-layout
+	@$(RUN_STAGE) --name eco-final --key $(ECO_KEYS)/final --after $(ECO_KEYS)/layout \
+	    --output $(ECO_DEF) --output $(ECO_GDS) \
+	    --inputs $(FLOW_FILES) $(FINAL_FILES) \
+	    --command '$(call run_eco_layout,final) && $(call run_eco_layout,gds) \
+	        && $(call write_def,$(ECO_ORFS_RESULT)/6_final.odb,$(ECO_DEF)) \
+	        && cp $(ECO_ORFS_RESULT)/6_final.gds $(ECO_GDS)'
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+ECO_FLOW_CHECKS = $(ECO_BUILD)/flow_checks
+
+# The flow checks of the base, on the ECO's final database
+eco-flow-checks:
+	-$(MAKE) --no-print-directory eco-final
+	mkdir -p $(ECO_FLOW_CHECKS)
+	$(call run_eco_flow_checks,$(ECO_FLOW_CHECKS)/results.txt,$(ECO_FLOW_CHECKS)/sdc_warnings.txt)
+	python3 scripts/check_flow.py $(ECO_FLOW_CHECKS)/results.txt $(ECO_FLOW_CHECKS)/sdc_warnings.txt
