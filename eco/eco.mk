@@ -18,7 +18,8 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=reset_core test=reset_mgmt test=reset_both test=posts test=shared_cq test=spills \
                  test=headroom test=workload,headroom=1
 
-.PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final eco-flow-checks
+.PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final \
+        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -133,6 +134,8 @@ eco-final: eco-layout
 # ----------------------------------------------------------------------------
 
 ECO_FLOW_CHECKS = $(ECO_BUILD)/flow_checks
+ECO_CHECKS_DIR  = $(ECO_BUILD)/checks
+ECO_CHECK_VARS  = ORFS_RESULT=$(ECO_ORFS_RESULT) CHECKS_DIR=$(ECO_CHECKS_DIR)
 
 # The flow checks of the base, on the ECO's final database
 eco-flow-checks:
@@ -140,3 +143,38 @@ eco-flow-checks:
 	mkdir -p $(ECO_FLOW_CHECKS)
 	$(call run_eco_flow_checks,$(ECO_FLOW_CHECKS)/results.txt,$(ECO_FLOW_CHECKS)/sdc_warnings.txt)
 	python3 scripts/check_flow.py $(ECO_FLOW_CHECKS)/results.txt $(ECO_FLOW_CHECKS)/sdc_warnings.txt
+
+# The ECO layout's netlist against the patched RTL, scan_en held at 0
+eco-equivalence: eco-sources
+	$(MAKE) --no-print-directory equivalence $(ECO_CHECK_VARS) SYNTH_NETLIST=$(ECO_NETLIST) \
+	    RTL_FILES="$(ECO_RTL_FILES)"
+
+# The base layout must fail against the patched RTL.
+eco-equivalence-fault: eco-sources
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(MAKE) --no-print-directory layout-views
+	! $(call prove_equivalence,$(LAYOUT_NETLIST),$(ECO_CHECKS_DIR)/equivalence_fault,$(FUNC_SDC),$(ECO_NETLIST),$(ECO_RTL_FILES)) \
+	    > $(ECO_CHECKS_DIR)/equivalence_fault.txt
+	cat $(ECO_CHECKS_DIR)/equivalence_fault.txt
+	grep -q "^equivalence: NOT EQUIVALENT" $(ECO_CHECKS_DIR)/equivalence_fault.txt
+
+# Macros and pins of the ECO layout against the base's, by their placement
+# records and DEFs
+eco-placement:
+	$(MAKE) --no-print-directory placement-record
+	$(MAKE) --no-print-directory placement-record $(ECO_CHECK_VARS)
+	python3 scripts/check_frozen_placement.py $(CHECKS_DIR)/placement_record.rst \
+	    $(ECO_CHECKS_DIR)/placement_record.rst $(CHECKS_DIR)/layout.def $(ECO_CHECKS_DIR)/layout.def
+
+# One macro a row north and reg_ack a track east in a copy of the ECO DEF
+eco-placement-fault:
+	$(MAKE) --no-print-directory placement-record
+	$(MAKE) --no-print-directory placement-record $(ECO_CHECK_VARS)
+	python3 tests/cases/move_macro_and_pin.py $(ECO_CHECKS_DIR)/layout.def $(ECO_CHECKS_DIR)/moved.def
+	python3 scripts/placement_record.py $(ECO_CHECKS_DIR)/moved.def $(ECO_CHECKS_DIR)/moved_record.rst --macros 41
+	! python3 scripts/check_frozen_placement.py $(CHECKS_DIR)/placement_record.rst \
+	    $(ECO_CHECKS_DIR)/moved_record.rst $(CHECKS_DIR)/layout.def $(ECO_CHECKS_DIR)/moved.def \
+	    > $(ECO_CHECKS_DIR)/moved.txt
+	cat $(ECO_CHECKS_DIR)/moved.txt
+	grep -q "^FAIL  macro .* moved from" $(ECO_CHECKS_DIR)/moved.txt
+	grep -q "^FAIL  pin reg_ack moved from" $(ECO_CHECKS_DIR)/moved.txt
