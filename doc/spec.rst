@@ -804,3 +804,52 @@ headroom.
 
 The rate is reported as ``headroom_desc_per_cycle`` and stays below the goal
 of 4.0 for the reason given in Section 6.
+
+13.4 Layout
+-----------
+
+The ECO layout is made from the base's routed and filled final database, so
+that the floorplan, clock tree, scan chains and wiring of the base are kept.
+The registers whose next-state function the patch changes are found by
+comparing the base and ECO synthesis netlists register by register. They are
+the D inputs of ``e5_limit``, ``e5_strides`` and ``e5_pre_drop`` in the four
+banks, 84 in all. The fan-in cones of these D inputs are copied from the ECO
+netlist into the database, on the nets of the registers and macro pins of the
+same names, and the D pins are moved to them. SI, SE and the scan chains are
+left as they are. Gates that then drive nothing are removed. The new cells are
+placed in the free sites near their pins while every other cell is locked, the
+touched paths are repaired for setup and hold, and only the changed nets are
+routed again.
+
+The ECO is built and checked by the make targets below. The building targets
+run the ones before them that are out of date, and ``eco-layout`` runs the
+base's ``final`` first, so the ECO follows whatever base database the
+checkout builds. The checks read the ECO database as it stands.
+
++-----------------------------+-----------------------------------------------------------+
+| Target                      | Result                                                    |
++=============================+===========================================================+
+| ``eco-synth``               | ``build/fanworm_eco/synth/fanworm.v``, the patched RTL    |
+|                             | synthesized with the base's script and settings           |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-cones``               | changed registers and cone cells (``eco_cones.txt``) and  |
+|                             | the layout edit file (``eco_edits.tcl``)                  |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-layout``              | the patched, repaired and routed ECO database, with the   |
+|                             | counts and the removed cells in ``eco_headroom.rpt``      |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-final``               | ``build/fanworm_eco/final.def`` and ``final.gds``         |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-flow-checks``         | the base's flow checks on the ECO database                |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-equivalence``         | proof of the ECO layout's netlist against the patched RTL |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-placement``           | macros and pins of the ECO layout against the base's      |
++-----------------------------+-----------------------------------------------------------+
+
+Sign-off reads ``signoff/fanworm_eco.toml``. Its ``[frozen]`` table starts
+from the base's final DEF and keeps the ports, pins, pin order, outline,
+placement and clock tree. The gates removed by the ECO are listed there by
+name, and the list must be written again from ``eco_headroom.rpt`` when the
+base database is rebuilt. Cells added, removed and resized together must stay
+under 3% of the base's cells without fill, decap and taps.
