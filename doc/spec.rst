@@ -846,6 +846,9 @@ checkout builds. The checks read the ECO database as it stands.
 +-----------------------------+-----------------------------------------------------------+
 | ``eco-placement``           | macros and pins of the ECO layout against the base's      |
 +-----------------------------+-----------------------------------------------------------+
+| ``eco-own-checks``          | the three checks above and their cases that must fail,    |
+|                             | counted                                                   |
++-----------------------------+-----------------------------------------------------------+
 
 Sign-off reads ``signoff/fanworm_eco.toml``. Its ``[frozen]`` table starts
 from the base's final DEF and keeps the ports, pins, pin order, outline,

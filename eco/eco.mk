@@ -19,7 +19,7 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=headroom test=workload,headroom=1
 
 .PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final \
-        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault
+        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault eco-own-checks
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -136,6 +136,12 @@ eco-final: eco-layout
 ECO_FLOW_CHECKS = $(ECO_BUILD)/flow_checks
 ECO_CHECKS_DIR  = $(ECO_BUILD)/checks
 ECO_CHECK_VARS  = ORFS_RESULT=$(ECO_ORFS_RESULT) CHECKS_DIR=$(ECO_CHECKS_DIR)
+ECO_OWN_CHECKS  = eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault
+
+# The project's own checks of the ECO layout, each run whatever the others
+# gave, and counted
+eco-own-checks: eco-final
+	python3 scripts/run_checks.py $(ECO_OWN_CHECKS)
 
 # The flow checks of the base, on the ECO's final database
 eco-flow-checks:
