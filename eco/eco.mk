@@ -1,6 +1,8 @@
 # ============================================================================
-# eco.mk  -  Patched sources and bench runs of the headroom ECO
+# eco.mk  -  Patched sources, bench runs and layout of the headroom ECO
 # ============================================================================
+
+include tools/eco_tools.mk
 
 ECO_DIR     ?= build/eco
 ECO_SRC      = $(ECO_DIR)/src
@@ -16,7 +18,8 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=reset_core test=reset_mgmt test=reset_both test=posts test=shared_cq test=spills \
                  test=headroom test=workload,headroom=1
 
-.PHONY: eco-sources eco-bench eco-model-test
+.PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final \
+        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault eco-own-checks
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -69,3 +72,115 @@ eco-bench: eco-sources
 	done; \
 	if [ -n "$$failed" ]; then echo "eco-bench: failed:$$failed"; exit 1; fi; \
 	echo "eco-bench: $(words $(ECO_BENCH_RUNS)) runs passed"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ECO_BUILD     = build/fanworm_eco
+ECO_KEYS      = $(ECO_BUILD)/keys
+ECO_NETLIST   = $(ECO_BUILD)/synth/fanworm.v
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+# The patched RTL with the base's script and settings, so that every
+# register the patch leaves alone comes out as in the base netlist.
+eco-synth: eco-sources
+	@$(RUN_STAGE) --name eco-synth --key $(ECO_KEYS)/synth --output $(ECO_NETLIST) \
+	    --inputs $(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+	    --command '$(call run_synthesis,$(ECO_NETLIST),$(FUNC_SDC),$(ECO_RTL_FILES))'
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+ECO_EDITS  = $(ECO_BUILD)/eco_edits.tcl
+ECO_CONES  = $(ECO_BUILD)/eco_cones.txt
+ECO_DEF    = $(ECO_BUILD)/final.def
+ECO_GDS    = $(ECO_BUILD)/final.gds
+
+# Registers whose next state the patch changes, and the cells of their
+# cones in the ECO netlist, as an edit file for the layout
+eco-cones: eco-synth synth
+	@$(RUN_STAGE) --name eco-cones --key $(ECO_KEYS)/cones --after $(ECO_KEYS)/synth \
+	    --output $(ECO_EDITS) --output $(ECO_CONES) \
+	    --inputs $(SYNTH_NETLIST) scripts/eco_cones.py \
+	    --command 'python3 scripts/eco_cones.py --base $(SYNTH_NETLIST) --eco $(ECO_NETLIST) \
+	        --tcl $(ECO_EDITS) --report $(ECO_CONES)'
+
+# The cones go into a copy of the base's final database, which is routed
+# and filled, and are placed, repaired and routed there. The copy and its
+# constraints are what the script loads.
+eco-layout: final eco-cones
+	@$(RUN_STAGE) --name eco-layout --key $(ECO_KEYS)/layout --after $(KEYS)/final \
+	    --output $(ECO_ORFS_RESULT)/5_route.odb \
+	    --inputs $(ECO_EDITS) $(FLOW_FILES) flow/eco_headroom.tcl tools/eco_tools.mk \
+	    --command 'mkdir -p $(ECO_ORFS_RESULT) \
+	        && cp $(ORFS_RESULT)/6_final.odb $(ECO_ORFS_RESULT)/5_eco_start.odb \
+	        && cp $(ORFS_RESULT)/6_final.sdc $(ECO_ORFS_RESULT)/5_eco_start.sdc \
+	        && cp $(ORFS_RESULT)/6_final.sdc $(ECO_ORFS_RESULT)/5_route.sdc \
+	        && $(call run_eco_script,flow/eco_headroom.tcl,eco_headroom,ECO_EDIT_FILE=$(abspath $(ECO_EDITS)))'
+
+# The base's final steps on the ECO database: reports, DEF and merged GDS
+eco-final: eco-layout
+	@$(RUN_STAGE) --name eco-final --key $(ECO_KEYS)/final --after $(ECO_KEYS)/layout \
+	    --output $(ECO_DEF) --output $(ECO_GDS) \
+	    --inputs $(FLOW_FILES) $(FINAL_FILES) \
+	    --command '$(call run_eco_layout,final) && $(call run_eco_layout,gds) \
+	        && $(call write_def,$(ECO_ORFS_RESULT)/6_final.odb,$(ECO_DEF)) \
+	        && cp $(ECO_ORFS_RESULT)/6_final.gds $(ECO_GDS)'
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+ECO_FLOW_CHECKS = $(ECO_BUILD)/flow_checks
+ECO_CHECKS_DIR  = $(ECO_BUILD)/checks
+ECO_CHECK_VARS  = ORFS_RESULT=$(ECO_ORFS_RESULT) CHECKS_DIR=$(ECO_CHECKS_DIR)
+ECO_OWN_CHECKS  = eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault
+
+# The project's own checks of the ECO layout, each run whatever the others
+# gave, and counted
+eco-own-checks: eco-final
+	python3 scripts/run_checks.py $(ECO_OWN_CHECKS)
+
+# The flow checks of the base, on the ECO's final database
+eco-flow-checks:
+	-$(MAKE) --no-print-directory eco-final
+	mkdir -p $(ECO_FLOW_CHECKS)
+	$(call run_eco_flow_checks,$(ECO_FLOW_CHECKS)/results.txt,$(ECO_FLOW_CHECKS)/sdc_warnings.txt)
+	python3 scripts/check_flow.py $(ECO_FLOW_CHECKS)/results.txt $(ECO_FLOW_CHECKS)/sdc_warnings.txt
+
+# The ECO layout's netlist against the patched RTL, scan_en held at 0
+eco-equivalence: eco-sources
+	$(MAKE) --no-print-directory equivalence $(ECO_CHECK_VARS) SYNTH_NETLIST=$(ECO_NETLIST) \
+	    RTL_FILES="$(ECO_RTL_FILES)"
+
+# The base layout must fail against the patched RTL.
+eco-equivalence-fault: eco-sources
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(MAKE) --no-print-directory layout-views
+	! $(call prove_equivalence,$(LAYOUT_NETLIST),$(ECO_CHECKS_DIR)/equivalence_fault,$(FUNC_SDC),$(ECO_NETLIST),$(ECO_RTL_FILES)) \
+	    > $(ECO_CHECKS_DIR)/equivalence_fault.txt
+	cat $(ECO_CHECKS_DIR)/equivalence_fault.txt
+	grep -q "^equivalence: NOT EQUIVALENT" $(ECO_CHECKS_DIR)/equivalence_fault.txt
+
+# Macros and pins of the ECO layout against the base's, by their placement
+# records and DEFs
+eco-placement:
+	$(MAKE) --no-print-directory placement-record
+	$(MAKE) --no-print-directory placement-record $(ECO_CHECK_VARS)
+	python3 scripts/check_frozen_placement.py $(CHECKS_DIR)/placement_record.rst \
+	    $(ECO_CHECKS_DIR)/placement_record.rst $(CHECKS_DIR)/layout.def $(ECO_CHECKS_DIR)/layout.def
+
+# One macro a row north and reg_ack a track east in a copy of the ECO DEF
+eco-placement-fault:
+	$(MAKE) --no-print-directory placement-record
+	$(MAKE) --no-print-directory placement-record $(ECO_CHECK_VARS)
+	python3 tests/cases/move_macro_and_pin.py $(ECO_CHECKS_DIR)/layout.def $(ECO_CHECKS_DIR)/moved.def
+	python3 scripts/placement_record.py $(ECO_CHECKS_DIR)/moved.def $(ECO_CHECKS_DIR)/moved_record.rst --macros 41
+	! python3 scripts/check_frozen_placement.py $(CHECKS_DIR)/placement_record.rst \
+	    $(ECO_CHECKS_DIR)/moved_record.rst $(CHECKS_DIR)/layout.def $(ECO_CHECKS_DIR)/moved.def \
+	    > $(ECO_CHECKS_DIR)/moved.txt
+	cat $(ECO_CHECKS_DIR)/moved.txt
+	grep -q "^FAIL  macro .* moved from" $(ECO_CHECKS_DIR)/moved.txt
+	grep -q "^FAIL  pin reg_ack moved from" $(ECO_CHECKS_DIR)/moved.txt
