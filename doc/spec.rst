@@ -15,18 +15,20 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and 108,635 cells. It holds 8,192 queue contexts and 256
+macros and 109,239 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
 four, which set ``NUM_BANKS`` to 4, the bottom of its range. The planned size
-of about 82,000 cells was that estimate. Synthesis of the final RTL gives
+of about 82,000 cells was that estimate. Synthesis of the RTL at its freeze gave
 108,635 cells, 35,228 of them registers (46,255 µm² at SS). About 8,000
 cells of the growth are the eight merger lines added after the trial (about
 46,000 cells in the merger's own synthesis with sixteen lines, 54,157 with
 24, Run 002). The rest came with the pipeline registers added after the
-trial synthesis and was not counted unit by unit. The planned size is
-therefore 108,635 cells for this architecture. The RTL also elaborates with
+trial synthesis and was not counted unit by unit. The two fixes made
+after the freeze, for fault V2 and for the timer sweep, bring the final
+synthesis to 109,239 cells, 35,232 of them registers (46,321 µm² at SS).
+The planned size is therefore 109,239 cells for this architecture. The RTL also elaborates with
 ``NUM_BANKS`` = 8 (8 banks of 4 macros). Ports, registers and formats are
 given in Fanworm-SRQ Interface.
 
@@ -282,19 +284,37 @@ the merger. The deadline has passed when NOW − deadline, read as a signed
 32-bit number, is zero or more, which is why MOD_PERIOD must be below 2^31.
 The lines' deadlines are checked one line per cycle in turn. A spilled batch
 writes its deadline into the batch-state macro at its first spill only
-(``base`` = 0). A sweep reads one spilled CQ in each cycle in which that macro
-is not written, and sets the CQ's timer flag in flops once the deadline has
-passed. The sweep keeps checking the stored deadline until the batch closes,
-even while the CQ holds a line again.
+(``base`` = 0). The sweep keeps checking the stored deadline until the batch
+closes, even while the CQ holds a line again.
 
-A batch never closes on its timer before its deadline. The specification's
-bound of the deadline plus 600 cycles holds with up to 20 CQs holding open
-batches. It is missed with 256 active CQs, where evictions, the sweep and the
-drains share the batch-state macro and the one engine, and a burst of expiring
-spilled batches has to wait. In test=merger, at a moderation period of 300
-cycles, 57 of 3,976 CQEs closed on their timer up to about 1,240 cycles after
-their first placement. This miss is open and is reported as the figure
-``timer_late_max``, whose goal is 0.
+The sweep visits the 256 CQs in turn and passes a CQ with no spilled slots in
+one cycle. It reads the stored deadline of a spilled CQ in a cycle in which
+the macro is not written, and waits while it is. An expired CQ is handed to
+the one timer request register, or its timer flag in flops is set when that
+register is busy. The sweep stops at a flagged CQ until the register is free
+and then hands the CQ over. A round of the sweep therefore lasts 256 cycles
+plus the cycles it waits for the macro or for the register.
+
+A batch never closes on its timer before its deadline, and must close within
+600 cycles after it. A spilled batch closes at most two rounds after its
+deadline, plus a few cycles for the request and the drain. It is read as
+expired within one round, and when the register is busy at that read, it is
+handed over in the next. Two of the longest rounds exceed 600 cycles, so the
+bound is met by measurement and not by construction. The values measured in
+test=merger with 256 active CQs and a moderation period of 300 cycles are
+given below.
+
++--------------------------------------------------------+-----------------+
+| Quantity                                               | Value (cycles)  |
++========================================================+=================+
+| Longest sweep round (486 to 501 over simulator seeds   | 499             |
+| 1 to 12)                                               |                 |
++--------------------------------------------------------+-----------------+
+| Latest timer close of a spilled batch after its        | 525             |
+| deadline (534 over simulator seeds 1 to 12)            |                 |
++--------------------------------------------------------+-----------------+
+| Latest timer close past the bound (``timer_late_max``) | 0               |
++--------------------------------------------------------+-----------------+
 
 5.2 Back-pressure
 -----------------
@@ -804,3 +824,55 @@ headroom.
 
 The rate is reported as ``headroom_desc_per_cycle`` and stays below the goal
 of 4.0 for the reason given in Section 6.
+
+13.4 Layout
+-----------
+
+The ECO layout is made from the base's routed and filled final database, so
+that the floorplan, clock tree, scan chains and wiring of the base are kept.
+The registers whose next-state function the patch changes are found by
+comparing the base and ECO synthesis netlists register by register. They are
+the D inputs of ``e5_limit``, ``e5_strides`` and ``e5_pre_drop`` in the four
+banks, 84 in all. The fan-in cones of these D inputs are copied from the ECO
+netlist into the database, on the nets of the registers and macro pins of the
+same names, and the D pins are moved to them. SI, SE and the scan chains are
+left as they are. Gates that then drive nothing are removed. The new cells are
+placed in the free sites near their pins while every other cell is locked, the
+touched paths are repaired for setup and hold, and only the changed nets are
+routed again.
+
+The ECO is built and checked by the make targets below. The building targets
+run the ones before them that are out of date, and ``eco-layout`` runs the
+base's ``final`` first, so the ECO follows whatever base database the
+checkout builds. The checks read the ECO database as it stands.
+
++-----------------------------+-----------------------------------------------------------+
+| Target                      | Result                                                    |
++=============================+===========================================================+
+| ``eco-synth``               | ``build/fanworm_eco/synth/fanworm.v``, the patched RTL    |
+|                             | synthesized with the base's script and settings           |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-cones``               | changed registers and cone cells (``eco_cones.txt``) and  |
+|                             | the layout edit file (``eco_edits.tcl``)                  |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-layout``              | the patched, repaired and routed ECO database, with the   |
+|                             | counts and the removed cells in ``eco_headroom.rpt``      |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-final``               | ``build/fanworm_eco/final.def`` and ``final.gds``         |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-flow-checks``         | the base's flow checks on the ECO database                |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-equivalence``         | proof of the ECO layout's netlist against the patched RTL |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-placement``           | macros and pins of the ECO layout against the base's      |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-own-checks``          | the three checks above and their cases that must fail,    |
+|                             | counted                                                   |
++-----------------------------+-----------------------------------------------------------+
+
+Sign-off reads ``signoff/fanworm_eco.toml``. Its ``[frozen]`` table starts
+from the base's final DEF and keeps the ports, pins, pin order, outline,
+placement and clock tree. The gates removed by the ECO are listed there by
+name, and the list must be written again from ``eco_headroom.rpt`` when the
+base database is rebuilt. Cells added, removed and resized together must stay
+under 3% of the base's cells without fill, decap and taps.
