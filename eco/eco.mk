@@ -18,7 +18,7 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=reset_core test=reset_mgmt test=reset_both test=posts test=shared_cq test=spills \
                  test=headroom test=workload,headroom=1
 
-.PHONY: eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final \
+.PHONY: eco-frozen-list eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final \
         eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault eco-own-checks
 
 # ----------------------------------------------------------------------------
@@ -128,6 +128,12 @@ eco-final: eco-layout
 	    --command '$(call run_eco_layout,final) && $(call run_eco_layout,gds) \
 	        && $(call write_def,$(ECO_ORFS_RESULT)/6_final.odb,$(ECO_DEF)) \
 	        && cp $(ECO_ORFS_RESULT)/6_final.gds $(ECO_GDS)'
+
+# The removed cells of the ECO stage into the except list of the ECO's
+# frozen table, after each rebuild of the base
+eco-frozen-list: eco-layout
+	python3 scripts/eco_frozen_except.py $(ECO_ORFS_WORK)/reports/asap7/fanworm/eco/eco_headroom.rpt \
+	    signoff/fanworm_eco.toml
 
 # ----------------------------------------------------------------------------
 # Checks

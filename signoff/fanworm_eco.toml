@@ -133,98 +133,90 @@ model = ["tb/models/fakeram7_256x32.v"]
 # The ECO starts from the base's final layout as make final writes it. The
 # cells under except are the gates that the patched D pins no longer need,
 # as the ECO stage lists them in eco_headroom.rpt. Their names follow the
-# base database, so the list is written again whenever the base is rebuilt.
+# base database, so make eco-frozen-list writes the list again whenever the
+# base is rebuilt (scripts/eco_frozen_except.py).
 [frozen]
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_122612_", "_122613_", "_123647_", "_123648_", "_123649_", "_124029_",
-  "_124030_", "_124031_", "_124096_", "_124097_", "_125150_", "_125151_",
-  "_125152_", "_125251_", "_125252_", "_125253_", "_143999_", "_144004_",
-  "_153243_", "_153245_", "_153252_", "_153255_", "_153321_", "_153322_",
-  "_153323_", "_153324_", "_153325_", "_153326_", "_153327_", "_153328_",
-  "_153329_", "_153330_", "_153477_", "_153585_", "_154356_", "_154360_",
-  "_155399_", "_155400_", "_155401_", "_155402_", "_155438_", "_155439_",
-  "_155440_", "_155441_", "_155681_", "_155684_", "_155937_", "_155938_",
-  "_155939_", "_155940_", "_156707_", "_156708_", "_156709_", "_156710_",
-  "_156711_", "_156712_", "_156713_", "_156714_", "_156715_", "_156716_",
-  "_156717_", "_156718_", "_156719_", "_156720_", "_156721_", "_156722_",
-  "_156723_", "_156724_", "_156725_", "_156726_", "_156727_", "_156728_",
-  "_156729_", "_156730_", "_156731_", "_156732_", "_156733_", "_156734_",
-  "_156735_", "_156736_", "_156737_", "_156738_", "_156739_", "_156740_",
-  "_156741_", "_156742_", "_156743_", "_156744_", "_156745_", "_156746_",
-  "_156747_", "_156748_", "_156749_", "_156750_", "_156751_", "_156752_",
-  "_156753_", "_156754_", "_156769_", "_156770_", "_156771_", "_156772_",
-  "_156773_", "_156774_", "_156775_", "_156782_", "_156783_", "_156784_",
-  "_156785_", "_156786_", "_156787_", "_156788_", "_156789_", "_156790_",
-  "_156817_", "_156818_", "_156819_", "_156820_", "_156821_", "_156822_",
-  "_156823_", "_156824_", "_156825_", "_156826_", "_156827_", "_156828_",
-  "_156829_", "_156830_", "_156831_", "_156832_", "_156833_", "_156834_",
-  "_156835_", "_156836_", "_156837_", "_156838_", "_164095_", "_164096_",
-  "_164097_", "_164098_", "_164099_", "_164100_", "_164101_", "_164102_",
-  "_164103_", "_164104_", "_164105_", "_164106_", "_164107_", "_164108_",
-  "_164109_", "_164110_", "_164111_", "_164112_", "_164113_", "_164114_",
-  "_164500_", "_164501_", "_164883_", "_165379_", "_165385_", "_165560_",
-  "_165561_", "_165562_", "_165563_", "_165564_", "_165565_", "_165566_",
-  "_165567_", "_165568_", "_165569_", "_165570_", "_165571_", "_165572_",
-  "_165573_", "_165574_", "_165575_", "_165576_", "_165577_", "_165578_",
-  "_165579_", "_165580_", "_165744_", "_165745_", "_165746_", "_167337_",
-  "_167368_", "_167379_", "_167380_", "_167381_", "_167382_", "_167383_",
-  "_167427_", "_167428_", "_167507_", "_167511_", "_167513_", "_167514_",
-  "_167515_", "_167516_", "_167517_", "_167520_", "_167521_", "_167522_",
-  "_167523_", "_167524_", "_167525_", "_167526_", "_167527_", "_167528_",
-  "_167529_", "_167530_", "_167531_", "_167532_", "_167533_", "_167534_",
-  "_167535_", "_167536_", "_167537_", "_167538_", "_167539_", "_167540_",
-  "_167541_", "_167542_", "_167543_", "_167544_", "_167545_", "_167546_",
-  "_167547_", "_167548_", "_167549_", "_167550_", "_167777_", "_167778_",
-  "_167779_", "_167792_", "_167793_", "_167794_", "_167795_", "_167796_",
-  "_167797_", "_167798_", "_167799_", "_167800_", "_167801_", "_167809_",
-  "_172760_", "_172761_", "_172762_", "_173025_", "_173026_", "_173027_",
-  "_173028_", "_173029_", "_173030_", "_173031_", "_173032_", "_173033_",
-  "_173034_", "_173035_", "_173036_", "_173037_", "_173038_", "_173039_",
-  "_173040_", "_173105_", "_173106_", "_173107_", "_173108_", "_173109_",
-  "_173110_", "_173111_", "_173112_", "_173113_", "_173114_", "_173115_",
-  "_173116_", "_173117_", "_173118_", "_173119_", "_173120_", "_173121_",
-  "_173122_", "_173123_", "_173124_", "_173125_", "_173126_", "_173127_",
-  "_173128_", "_173129_", "_173131_", "_173149_", "_173150_", "_173162_",
-  "_173163_", "_173164_", "_173181_", "_173182_", "_173183_", "_173184_",
-  "_173185_", "_173186_", "_173187_", "_173188_", "_173189_", "_173190_",
-  "_173191_", "_173192_", "_173193_", "_173194_", "_173195_", "_173196_",
-  "_173197_", "_173198_", "_173199_", "_173232_", "_173516_", "_173517_",
-  "_173518_", "_173519_", "_173520_", "_173539_", "_173540_", "_173541_",
-  "_173542_", "_173543_", "_173544_", "_173545_", "_173546_", "_173547_",
-  "_173548_", "_173549_", "_173550_", "_173551_", "_173552_", "_173553_",
-  "_173554_", "_174044_", "_174045_", "_174130_", "_174131_", "_177493_",
-  "_177494_", "_177598_", "_177599_", "_177600_", "_177601_", "_177602_",
-  "_177603_", "_177604_", "_177605_", "_177606_", "_177607_", "_177608_",
-  "_177609_", "_177610_", "_177611_", "_177612_", "_177613_", "_177614_",
-  "_177615_", "_177616_", "_177617_", "_177618_", "_177619_", "_177620_",
-  "_177621_", "_177622_", "_177623_", "_177624_", "_177625_", "_177626_",
-  "_177627_", "_177628_", "_177629_", "_177630_", "_177631_", "_177632_",
-  "_177633_", "_177634_", "_177635_", "_177636_", "_177637_", "_177638_",
-  "_177639_", "_177640_", "_177641_", "_177642_", "_177643_", "_177644_",
-  "_177645_", "_177646_", "_177647_", "_177648_", "_177649_", "_177650_",
-  "_177651_", "_177652_", "_177653_", "_177654_", "_177754_", "_177755_",
-  "_177756_", "_177757_", "_177758_", "_177759_", "_177793_", "_177944_",
-  "_177945_", "_180629_", "_180630_", "hold35983", "hold36004", "hold36011",
-  "hold36024", "hold36025", "hold36045", "hold36053", "hold44413",
-  "hold44433", "hold44454", "hold44455", "hold44463", "hold44471",
-  "hold44484", "hold44488", "hold44491", "hold44990", "hold45003",
-  "hold45101", "hold45105", "hold46140", "hold46160", "hold46166",
-  "hold46168", "hold46190", "hold46238", "hold46253", "hold46257",
-  "hold46275", "rebuffer16165", "rebuffer16166", "rebuffer16178",
-  "rebuffer20978", "rebuffer21431", "rebuffer27658", "rebuffer27659",
-  "rebuffer7714", "rebuffer7715", "rebuffer7977", "rebuffer7978",
-  "rebuffer8243", "rebuffer8244", "rebuffer8251", "rebuffer8252",
-  "rebuffer8654", "rebuffer8655", "rebuffer8656", "rebuffer8832",
-  "rebuffer8833"
+  "_113751_", "_113752_", "_113753_", "_113865_", "_118247_", "_118248_",
+  "_118249_", "_119481_", "_119482_", "_119483_", "_121582_", "_121583_",
+  "_121584_", "_134387_", "_146462_", "_151732_", "_151734_", "_152142_",
+  "_152143_", "_152144_", "_152145_", "_152146_", "_152147_", "_152148_",
+  "_152149_", "_152157_", "_152158_", "_152159_", "_152163_", "_152164_",
+  "_152165_", "_152166_", "_152314_", "_152505_", "_152622_", "_152724_",
+  "_153102_", "_153820_", "_153821_", "_153822_", "_153823_", "_154950_",
+  "_156235_", "_156264_", "_156265_", "_156266_", "_156267_", "_156268_",
+  "_156269_", "_156270_", "_156271_", "_156272_", "_156273_", "_159031_",
+  "_159033_", "_159034_", "_159035_", "_159036_", "_159037_", "_159038_",
+  "_159328_", "_159382_", "_159383_", "_159407_", "_159408_", "_159409_",
+  "_161659_", "_161660_", "_161661_", "_161691_", "_161692_", "_161698_",
+  "_161699_", "_162126_", "_162127_", "_162149_", "_162150_", "_162151_",
+  "_162152_", "_162376_", "_162377_", "_162378_", "_162786_", "_163224_",
+  "_163225_", "_163226_", "_163227_", "_163228_", "_163229_", "_163230_",
+  "_163231_", "_163232_", "_163233_", "_163234_", "_163235_", "_163236_",
+  "_163237_", "_163238_", "_163239_", "_163240_", "_163241_", "_163242_",
+  "_163243_", "_163244_", "_163245_", "_163246_", "_163247_", "_163248_",
+  "_163249_", "_163250_", "_163251_", "_163252_", "_163253_", "_163254_",
+  "_163255_", "_163256_", "_163262_", "_163263_", "_163264_", "_163265_",
+  "_163266_", "_163267_", "_163268_", "_163269_", "_163270_", "_163271_",
+  "_163272_", "_163273_", "_163283_", "_163284_", "_163285_", "_163286_",
+  "_163287_", "_163288_", "_163289_", "_163290_", "_163291_", "_163292_",
+  "_163293_", "_163294_", "_163295_", "_163296_", "_163297_", "_163298_",
+  "_163299_", "_163300_", "_163301_", "_163302_", "_163303_", "_163304_",
+  "_163305_", "_163306_", "_163307_", "_163308_", "_163309_", "_163310_",
+  "_163311_", "_163312_", "_163313_", "_163314_", "_163315_", "_163316_",
+  "_163317_", "_163318_", "_163319_", "_163320_", "_163321_", "_164537_",
+  "_164952_", "_164953_", "_164964_", "_165141_", "_165142_", "_165143_",
+  "_165144_", "_165145_", "_165147_", "_165148_", "_165149_", "_165150_",
+  "_165151_", "_165152_", "_165153_", "_165154_", "_165155_", "_165156_",
+  "_165199_", "_165200_", "_165206_", "_165207_", "_168249_", "_168250_",
+  "_168251_", "_168252_", "_168253_", "_168254_", "_168255_", "_168256_",
+  "_168257_", "_168258_", "_168259_", "_168260_", "_168261_", "_168262_",
+  "_168263_", "_168264_", "_168265_", "_168266_", "_168267_", "_168268_",
+  "_168269_", "_168270_", "_168271_", "_168272_", "_168273_", "_168274_",
+  "_168275_", "_168276_", "_168277_", "_168278_", "_168279_", "_168280_",
+  "_168281_", "_168282_", "_168283_", "_168284_", "_168285_", "_168881_",
+  "_168882_", "_168883_", "_168884_", "_168885_", "_168886_", "_168887_",
+  "_168888_", "_168889_", "_168890_", "_168891_", "_168892_", "_168893_",
+  "_168894_", "_168895_", "_168896_", "_168897_", "_168900_", "_168901_",
+  "_168902_", "_168903_", "_168904_", "_168905_", "_168906_", "_168907_",
+  "_168908_", "_168909_", "_168910_", "_168911_", "_168912_", "_168913_",
+  "_168914_", "_168915_", "_168916_", "_168917_", "_168918_", "_168919_",
+  "_168920_", "_168921_", "_168922_", "_168923_", "_168924_", "_168925_",
+  "_168926_", "_168927_", "_168998_", "_168999_", "_169000_", "_169018_",
+  "_169019_", "_169020_", "_170767_", "_170768_", "_170769_", "_170770_",
+  "_170771_", "_170772_", "_170773_", "_170774_", "_170775_", "_170854_",
+  "_170855_", "_170856_", "_170857_", "_170858_", "_170859_", "_170869_",
+  "_170870_", "_170871_", "_170872_", "_170873_", "_170874_", "_170875_",
+  "_170876_", "_170877_", "_170878_", "_170879_", "_171192_", "_171193_",
+  "_171194_", "_171195_", "_171198_", "_171199_", "_171200_", "_171201_",
+  "_171202_", "_171203_", "_171204_", "_171215_", "_171216_", "_171217_",
+  "_171218_", "_171219_", "_171220_", "_171221_", "_171448_", "_171449_",
+  "_171450_", "_171451_", "_171452_", "_171453_", "_171454_", "_172042_",
+  "_172043_", "_173318_", "_173319_", "_173320_", "_173321_", "_176685_",
+  "_176686_", "_176704_", "_176705_", "_176706_", "_176707_", "_176708_",
+  "_176709_", "_176710_", "_176711_", "_176712_", "_176714_", "_176715_",
+  "_177157_", "_177170_", "_177171_", "_177172_", "_178360_", "_178361_",
+  "_178362_", "_178363_", "_178364_", "_178365_", "_178366_", "_178369_",
+  "_178370_", "_178371_", "_178372_", "_178373_", "_178374_", "_178375_",
+  "_178376_", "_178377_", "_178378_", "_178379_", "_178380_", "_178381_",
+  "_178382_", "_178383_", "_178384_", "_178385_", "_178386_", "_178387_",
+  "_178388_", "_178389_", "_178391_", "_178392_", "_180095_", "_180096_",
+  "_180098_", "_180099_", "_180100_", "_180101_", "_180102_", "_181121_",
+  "_181122_", "_181123_", "_181124_", "_181125_", "_182759_", "rebuffer16015",
+  "rebuffer16142", "rebuffer22855", "rebuffer27657", "rebuffer27658",
+  "rebuffer27693", "rebuffer7703", "rebuffer8252", "rebuffer8414",
+  "rebuffer8416", "rebuffer8417", "rebuffer8418", "rebuffer8419",
+  "rebuffer8440", "rebuffer8443"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
 # Cells added, removed and resized together stay under 3% of the base's
-# 143,305 cells without fill, decap and taps (4,299). The cones take about
-# 1,100 cells, and their repair and the old cones' removal the rest:
-# 2,400 + 1,200 + 600 = 4,200 (2.93%).
+# cells without fill, decap and taps: 141,389 by the ECO stage's count on
+# the base of run 049, 143,305 on that of run 045, so at most 4,241. The
+# cones take about 1,100 cells, and their repair and the old cones' removal
+# the rest: 2,400 + 1,200 + 600 = 4,200 (2.97%).
 [[goal]]
 figure = "cells_added"
 max    = 2400
@@ -240,7 +232,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4299
+max    = 4241
 
 # ----------------------------------------------------------------------------
 # Power
