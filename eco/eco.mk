@@ -19,7 +19,7 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=headroom test=workload,headroom=1
 
 .PHONY: eco-frozen-list eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final \
-        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault eco-own-checks
+        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault eco-own-checks eco-views
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -190,3 +190,22 @@ eco-placement-fault:
 	cat $(ECO_CHECKS_DIR)/moved.txt
 	grep -q "^FAIL  macro .* moved from" $(ECO_CHECKS_DIR)/moved.txt
 	grep -q "^FAIL  pin reg_ack moved from" $(ECO_CHECKS_DIR)/moved.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The views of the ECO layout, as make views writes the base's, in
+# build/fanworm_eco/views
+ECO_VIEWS = $(ECO_BUILD)/views
+
+eco-views: eco-placement
+	@test -s $(ECO_ORFS_RESULT)/6_final.odb || { echo "eco-views: no final database in $(ECO_ORFS_RESULT)"; exit 1; }
+	rm -rf $(ECO_VIEWS)
+	$(call run_view_script,$(ECO_ORFS_RESULT)/6_final.odb,func,slow,$(ECO_VIEWS))
+	$(call run_view_script,$(ECO_ORFS_RESULT)/6_final.odb,func,fast,$(ECO_VIEWS))
+	$(call run_view_script,$(ECO_ORFS_RESULT)/6_final.odb,shift,slow,$(ECO_VIEWS))
+	cp $(ECO_GDS) $(ECO_VIEWS)/fanworm.gds
+	cp $(ECO_CHECKS_DIR)/placement_record.rst $(ECO_VIEWS)/placement_record.rst
+	rm -f $(ECO_VIEWS)/source_*.sdc
+	ls -l $(ECO_VIEWS)
