@@ -89,9 +89,13 @@ The register port is a four-phase handshake driven from ``mgmt_clk``.
 ================
 
 ``make views`` writes the views below into ``build/fanworm/views`` from the
-final database that the flow holds. They are not committed. Each corner's
-timing is written in a session with only that corner loaded, so that the FF
-model carries no SS delay. The views of the headroom ECO are not built yet.
+final database that the flow holds, and ``make eco-views`` writes the same
+views of the headroom ECO into ``build/fanworm_eco/views``. They are not
+committed. Each corner's timing is written in a session with only that
+corner loaded, so that the FF model carries no SS delay. The ECO keeps the
+outline, pins, pin order and macro placement of the base design, so the two
+LEFs and placement records are the same and only the netlist, the timing
+models, the SPEF and the GDS differ.
 
 +------------------------+----------------------------+-------------------------------------------------+
 | View                   | File                       | Content                                         |
@@ -124,9 +128,10 @@ The timing models are written from constraints without a driving cell,
 because a driving cell on the clock port would be counted into every arc.
 Exceptions with ``-through`` or ``-to`` (the crossings of the register port
 and the reset bounds) are left out of the models, which makes them
-pessimistic there. The clock latency of the layout of run 039 at SS is
-298.2 to 483.5 ps at the clk registers (mean 411.0 ps) and 173.5 to
-179.4 ps at the mgmt_clk registers. The chip's clock tree must balance
+pessimistic there. The clock latency of the layout of run 049 at SS is
+280.0 to 442.3 ps at the clk registers (mean 392.8 ps) and 152.8 to
+156.2 ps at the mgmt_clk registers, by the flow's own timer. The ECO's
+latencies are within 0.2 ps of these. The chip's clock tree must balance
 against these latencies, which the models carry.
 
 6 Macros
@@ -158,10 +163,11 @@ is an estimate, and their 50 ps input hold is met by an early SRAM clock
 
 The VDD and VSS pins lie on the M8 and M9 mesh, and M8 and M9 carry no
 signals. The block's static drop must stay within 3% of the supply on each
-rail when it is fed at these pins. The drop of the chip grid to the pins adds
-to this and must be budgeted at the chip level. The macros are taken at
-163 mW in all (4 mW for each ``fakeram_256x64`` and 3 mW for the
-``fakeram7_256x32``), and these figures are estimates.
+rail when it is fed at these pins. Sign-off run 047 read 0.81% (5.6 mV) at
+324.5 mW on the throughput workload, about a quarter of that limit, and the
+rest is left to the chip grid. 291.1 mW of that power is in the SRAMs,
+taken from their typical-only views, so the power and the drop are
+estimates.
 
 8 Scan
 ======
@@ -178,10 +184,12 @@ The block has 16 scan chains, listed below, on ``scan_in[k]`` and
 +----------+-----------+--------------------------------------------------+
 
 Each ``scan_out`` pin is driven by a BUFx4f placed at the pin and is held
-to the library's 320 ps slew limit with the 4 fF load. The hold of
-``scan_en`` to the SE pins was repaired in the layout flow with a minimum
-delay of 0, but the hand-off SDCs hold it constant, so its timing is not in
-the views. ``scan_en`` high selects shift at 100 MHz on both clocks. It also holds all
+to the library's 320 ps slew limit with the 4 fF load. The shift SDC
+leaves ``scan_en`` free, so its tree is timed, setup and hold, to the SE
+pins of chains 0 to 14 on ``clk``. It reaches the 125 SE pins of chain 15
+across the crossing to ``mgmt_clk``, bounded at 4,900 ps from the pin
+without a hold check, so the tester must change ``scan_en`` only while
+``mgmt_clk`` is stopped. ``scan_en`` high selects shift at 100 MHz on both clocks. It also holds all
 SRAM enables low and opens all clock gates. ``scan_en`` must be tied low in
 functional use. Each scan cell has only a QN output, so data shifted through
 a chain of n cells comes out inverted when n is odd. The chain order and
