@@ -126,14 +126,14 @@ testbench and by probes with directed traffic. They are listed below.
 |      | delayed a placement to 9 and 10    |                                    |                          |        |
 |      | cycles.                            |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| V2   | Under post-table pressure (several | Banks take every post and the post | test=posts, which ends   | open   |
+| V2   | Under post-table pressure (several | Banks take every post and the post | test=posts, which ends   | closed |
 |      | posts to one bank in a row, some   | pins close ahead by a per-bank     | with the post_pressure   |        |
-|      | to uncached queues, while a port   | backlog (Run 041, a patch that     | rounds, fails on the RTL |        |
-|      | sends to a cached queue of that    | has no layout yet).                | of the layout (85        |        |
-|      | bank) the bank refuses a post, and |                                    | errors) and passes with  |        |
-|      | the next post to that bank waits   |                                    | the fix of Run 041.      |        |
-|      | in the post skid longer than the   |                                    |                          |        |
-|      | visibility bound of t + 8.         |                                    |                          |        |
+|      | to uncached queues, while a port   | backlog (Run 041, in the RTL from  | rounds, fails on the     |        |
+|      | sends to a cached queue of that    | commit 62e9404).                   | frozen RTL (85 errors)   |        |
+|      | bank) the bank refuses a post, and |                                    | and passes on the fixed  |        |
+|      | the next post to that bank waits   |                                    | RTL, in the sign-off     |        |
+|      | in the post skid longer than the   |                                    | bench and at gate level  |        |
+|      | visibility bound of t + 8.         |                                    | (Run 047).               |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 
 4 Findings on the signed-off layout
