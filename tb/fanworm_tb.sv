@@ -1943,6 +1943,16 @@ module fanworm_tb;
       wait_completions();
       retired_repost = 1'b0;
     end
+
+    // spilled CQs reopened from one port
+    // Port 2 alone sends to the 40 queues of the CQs above, so that batches
+    // spill, are reopened from the pending array by the same lane and close
+    // full before their deadlines.
+    set_period(400);
+    for (int round = 0; round < 8; round++)
+      for (int queue = 0; queue < 40; queue++)
+        send(2, bank_queue(queue % 4, (queue / 4) % 8, 130 + queue / 32), 64, round);
+    wait_completions();
   endtask
 
   // --------------------------------------------------------------------------
