@@ -50,7 +50,7 @@
      candidates.push_back(-1);
      foreach (pending_posts[index])
        if (pending_posts[index].queue == queue)
-@@ -1050,6 +1079,7 @@
+@@ -1062,6 +1091,7 @@
    // --------------------------------------------------------------------------
  
    localparam int CASE_LINES = 16384;
@@ -58,7 +58,7 @@
    logic [135:0] case_steps [CASE_LINES];
  
    task automatic run_case(input string path);
-@@ -1109,6 +1139,8 @@
+@@ -1121,6 +1151,8 @@
    // Traffic patterns
    // --------------------------------------------------------------------------
  
@@ -67,7 +67,7 @@
    // Port N sends to eight queues of banks N and N + 4, two queues to each of
    // four completion queues of its own.
    function automatic int workload_queue(input int port, input int index);
-@@ -1116,10 +1148,13 @@
+@@ -1128,10 +1160,13 @@
    endfunction
  
    task automatic workload_setup(input int wqe_base, input int ahead);
@@ -84,7 +84,7 @@
      repeat_posts(ahead);
    endtask
  
-@@ -1163,11 +1198,11 @@
+@@ -1175,11 +1210,11 @@
      while (port_sent[0].size() == 0)
        @(posedge clk);
      measure_window(500 - 1, 4000);
@@ -98,7 +98,7 @@
    endtask
  
    task automatic test_single_queue();
-@@ -1191,13 +1226,13 @@
+@@ -1203,13 +1238,13 @@
    endtask
  
    task automatic test_fillers();
@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -1900,6 +1935,49 @@
-     end
+@@ -1955,6 +1990,49 @@
+     wait_completions();
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -1911,6 +1989,10 @@
+@@ -1966,6 +2044,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,7 +175,7 @@
      watchdog_cycles = 400000;
      fork
        begin
-@@ -1938,6 +2020,7 @@
+@@ -1996,6 +2078,7 @@
        "shared_cq":    test_shared_cq();
        "spills":       test_spills();
        "post_pressure": test_post_pressure();
