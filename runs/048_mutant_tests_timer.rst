@@ -83,8 +83,8 @@ close of its cycle and that a closed line 18 blocks evictions of its CQ
 until it drains. Both change throughput and nothing else.
 
 The 256-CQ rate of test=merger moved from 0.660 to 0.703 in the team
-simulator and from 0.694 to 0.677 in the sign-off simulator, and
-test=shared_cq took 12,426 cycles instead of 12,421. The specification
+simulator and from 0.694 to 0.677 on the check's mutated netlist, where
+test=shared_cq also took 12,426 cycles instead of 12,421. The specification
 gives only the lower rate of 0.609 for 256 CQs (Fanworm-SRQ Specification,
 Section 6), which both values meet. No check was added, because any limit
 that catches this would be tighter than the specification's.
@@ -142,9 +142,9 @@ the twelve runs in order of length. The totals are compared below.
 +-----------------------------+--------------------+--------------------+
 
 The control share meets its bar of 70% with nothing to spare. The figures
-of the twelve runs on the unmutated RTL are compared below, in the team
-simulator and, where marked, in the sign-off simulator. Only test=spills
-changed.
+of the twelve runs on the RTL are compared below, in the team simulator
+and, where marked, in the sign-off simulator built from the RTL as the
+bench check builds it. Only test=spills changed.
 
 +--------------+----------------------------------+------------------------+------------------------+
 | Run          | Figures                          | Before                 | After                  |
@@ -155,7 +155,7 @@ changed.
 | merger       | in_step_per_cycle, cq_20, cq_256 | 3.277, 3.254, 0.660    | 3.277, 3.254, 0.660    |
 | (team)       |                                  |                        |                        |
 +--------------+----------------------------------+------------------------+------------------------+
-| merger       | in_step_per_cycle, cq_20, cq_256 | 3.277, 3.254, 0.694    | 3.277, 3.254, 0.694    |
+| merger       | in_step_per_cycle, cq_20, cq_256 | 3.277, 3.254, 0.669    | 3.277, 3.254, 0.669    |
 | (sign-off)   |                                  |                        |                        |
 +--------------+----------------------------------+------------------------+------------------------+
 | single_queue | single_queue_per_cycle           | 1.000                  | 1.000                  |
@@ -165,16 +165,18 @@ changed.
 | spills       | cycles, CQEs                     | 34,239, 1,703          | 35,253, 1,756          |
 | (team)       |                                  |                        |                        |
 +--------------+----------------------------------+------------------------+------------------------+
-| spills       | cycles, CQEs                     | 34,260, 1,717          | 35,318, 1,785          |
+| spills       | cycles, CQEs                     | 33,010, 1,709          | 34,014, 1,761          |
 | (sign-off)   |                                  |                        |                        |
 +--------------+----------------------------------+------------------------+------------------------+
 | every run    | timer_late_max                   | 0                      | 0                      |
 +--------------+----------------------------------+------------------------+------------------------+
 
 Every run passes in both simulators. The twelve runs took 19.4 s in the
-team simulator at 4 threads. In the sign-off simulator, on the mutated
-netlist with no mutant on, they took 21.9 s before and 22.5 s after, and
-test=spills took 2.6 s. The headroom ECO's bench patch was rebased on the
+team simulator at 4 threads. In the sign-off simulator they took 20.4 to
+21.7 s before and 18.6 to 19.5 s after, on a machine with a load of about
+13, so the added phase is lost in the noise. On the check's mutated netlist
+with no mutant on, the 256-CQ rate is 0.694 and test=spills grew from
+34,260 to 35,318 cycles. The headroom ECO's bench patch was rebased on the
 longer test=spills and applies without fuzz, and its 14 bench runs pass
 with the figures of run 043 (test=spills at 35,253 cycles).
 
