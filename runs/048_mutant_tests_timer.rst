@@ -25,8 +25,9 @@ its fill count and timer flag. The CQ's next batch starts at the stale
 base, or the sweep closes the stale slots on their timer, and the same
 mini-CQEs leave a second time. This breaks the rule that each mini-CQE
 appears once (Fanworm-SRQ Interface, Section 4.6). The opposite case, a
-packet behind a filler that begins a batch in line 4, marks the line
-spilled without cause and costs only throughput.
+packet behind a filler that begins a batch in line 4 while its CQ has
+spilled slots, marks the line spilled without cause and costs only
+throughput.
 
 In the team simulator test=merger caught the mutant in its phase with
 random ``cqe_ready``. The sign-off simulator draws other random values
