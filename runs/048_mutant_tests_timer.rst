@@ -7,8 +7,8 @@ the new timer sweep, against a bar of 70%. Four of its survivors are traced
 here: control mutants 104, 93 and 90 and drawn mutant 23. Each was applied
 by hand to a copy of the RTL and run in the team simulator at 4 threads. Each
 was also run in the sign-off simulator on the check's own mutated netlist,
-with the check's start values and mutant select, so that the verdicts below
-are those the check will give. The RTL is unchanged. The sign-off command
+with the check's start values and mutant select, so the verdicts below
+are expected to match the check's. The RTL is unchanged. The sign-off command
 was not run.
 
 1 Survivors
