@@ -88,15 +88,19 @@ later ones at 8.
 | 046 | routed ECO,     | +28.6    | --        | +6.4    | 1,885   | --        | 0      | 52,301, 67% |
 |     | final (3)       |          |           |         | (7)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 049 | routed ECO,     | +26.2    | --        | +9.9    | 2,229   | --        | 0      | 52,382, 67% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
 checks, overflow at global routing. (4) Timing from the flow's final report
 on extracted wires, overflow at global routing. (5) Ran at six threads by
 mistake, so no figure is carried forward. (6) Cells named hold* in the
-final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031
-and 040 were sign-off runs on the layouts of runs 022, 030 and 039 and made
-no layout. Runs 032 to 034, 041, 043 and 048 were a drop map, a cycle
+final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031,
+040, 047, 050 and 051 were sign-off runs on the layouts of runs 022, 030,
+039, 046, the ECO of run 049 and run 049, and made no layout. Run 044 is
+the headroom ECO on the routed database. Runs 032 to 034, 041, 043 and 048 were a drop map, a cycle
 model and four bench runs. (7) Hold buffers inserted after the tree and at
 global route, from the flow's log.
 
@@ -168,4 +172,6 @@ The runs used the following RTL and settings.
 |     | builder (RVT alone)                                                   |
 +-----+-----------------------------------------------------------------------+
 | 046 | as run 045; tree built from LVT and SLVT buffers only                 |
++-----+-----------------------------------------------------------------------+
+| 049 | timer sweep fix (run 043), 109,239 cells; as run 046                  |
 +-----+-----------------------------------------------------------------------+
