@@ -20,7 +20,8 @@ SIGNOFF_OUT    = build/signoff
 # counts them.
 ci:
 	python3 scripts/run_checks.py model-test function flow-checks flow-checks-fault early \
-	    check-floorplan check-floorplan-fault equivalence scan-flush sim-four-state check-vt
+	    check-floorplan check-floorplan-fault equivalence scan-flush sim-four-state check-vt \
+	    eco-model-test eco-bench eco-own-checks
 
 test: ci
 
