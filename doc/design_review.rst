@@ -157,17 +157,24 @@ the run that shows the result.
 |      | at SS, driven over about 270 um,   | the shift SDC holds the scan       | scan output over 320 ps  |        |
 |      | and no limit judged it.            | outputs to 320 ps.                 |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| L3   | The IR drop rose from 0.81% (run   | Traced to a clock leaf driver and  | Run 032                  | cause  |
-|      | 024) to 1.36% (run 030) with no    | an SRAM clock trim in a 14.5 um    |                          | found, |
+| L3   | The IR drop rose from 0.81% (run   | Traced to a clock leaf driver and  | Run 032. Layout 046      | cause  |
+|      | 024) to 1.36% (run 030) with no    | an SRAM clock trim in a 14.5 um    | drops 0.81% (Run 047)    | found, |
 |      | cause.                             | pocket at the north edge. Within   |                          | not    |
 |      |                                    | the 3% limit, so left as it is.    |                          | fixed  |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| L4   | 4 of 30 drawn and 5 of 20 control  | Reset values of the register port, | Run 034: 27 of 30, 15 of | open   |
-|      | mutants survived, with no spare.   | its low address map, post rounds   | 20                       |        |
-|      |                                    | on every bank pair and the         |                          |        |
-|      |                                    | specification's CQ rates checked.  |                          |        |
-|      |                                    | Eight survivors remain, with their |                          |        |
-|      |                                    | reasons in Run 034.                |                          |        |
+| L4   | 4 of 30 drawn and 5 of 20 control  | Reset values of the register port, | Runs 034 and 048. Run    | open   |
+|      | mutants survived, with no spare.   | its low address map, post rounds   | 051 gives the check's    |        |
+|      |                                    | on every bank pair, the CQ rates,  | own figures on the final |        |
+|      |                                    | single posts to uncached queues    | RTL.                     |        |
+|      |                                    | (test=posts) and a reopened-line   |                          |        |
+|      |                                    | phase (test=spills). Mutants 21,   |                          |        |
+|      |                                    | 22, 90, 93, 94, 99, 105 and 109    |                          |        |
+|      |                                    | change nothing at the ports or     |                          |        |
+|      |                                    | only rates inside the              |                          |        |
+|      |                                    | specification's bounds (Run 048),  |                          |        |
+|      |                                    | and stay survivors. The control    |                          |        |
+|      |                                    | share is expected at its bar of    |                          |        |
+|      |                                    | 70%, with no spare.                |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | L5   | The cell count was reported as     | The specification gives 108,635    | Specification, Section 1 | closed |
 |      | over a planned 82,000 that was an  | cells from the final synthesis and |                          |        |
