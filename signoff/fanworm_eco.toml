@@ -83,6 +83,12 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each synchronized by two flops in its own domain (u_core_reset, u_mgmt_reset)"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n", "mgmt_rst_n"]
+modes  = ["shift"]
+reason = "with scan_en free in the shift mode the reset pins reach the first stage of their synchronizers (u_core_reset, u_mgmt_reset) as in the functional mode; in shift the tester holds the reset pins static"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.xreq"]
 reason = "request level of the register port handshake, synchronized into clk by u_core_regs.u_xreq_sync"
