@@ -87,9 +87,11 @@ set_false_path -hold -from [get_clocks mgmt_clk] -to [get_clocks clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks mgmt_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 
-# scan_en enters with the input budget of 4000 ps, so its crossing to the
-# SE pins of chain 15 gets that budget plus the 900 ps of the other crossings.
-set_max_delay 4900 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]
+# In shift the tester runs mgmt_clk with clk at 100 MHz, so scan_en, which
+# arrives 4000 ps after the mean clk edge, must reach the SE pins of chain
+# 15 before the next mgmt_clk edge. Its crossing is bounded at the shift
+# period less 10%, which leaves its tree about 4.5 ns.
+set_max_delay 9000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
