@@ -615,7 +615,11 @@ bus bits in descending order.
 ============
 
 ``clk`` enters at the north centre, and its tree is rooted at the centre of the
-street, which is the centre of the die. Flops and clock buffers are RVT.
+street, which is the centre of the die. Flops are RVT. The tree is built
+from LVT and SLVT buffers, which the tree builder is given by name, because
+its own pick fell to RVT alone for some netlists and added 140 to 180 ps of
+insertion delay (runs 035 and 045). The tree of run 049 has an insertion
+delay of 280 to 442 ps at SS.
 
 The SRAM clock pins are taken off the register tree before clock tree
 synthesis and driven from an earlier point, about 100 ps ahead of the registers
