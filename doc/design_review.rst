@@ -176,14 +176,121 @@ the run that shows the result.
 |      |                                    | share is expected at its bar of    |                          |        |
 |      |                                    | 70%, with no spare.                |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| L5   | The cell count was reported as     | The specification gives 108,635    | Specification, Section 1 | closed |
+| L5   | The cell count was reported as     | The specification gives 109,239    | Specification, Section 1 | closed |
 |      | over a planned 82,000 that was an  | cells from the final synthesis and |                          |        |
 |      | estimate.                          | the cause of the growth.           |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 
-A revised close path for the merger (lines that hold only open batches and
-a pool of pending rows) was modelled in Run 033 and drafted in Completion
-Merger, Draft Revision. The candidate that reaches 4.0 descriptors per
-cycle is estimated at about 128,400 cells for the block, over the 110,000
-that one sign-off run fits, so it was not taken to the RTL, and the review
-of that draft that must precede its RTL has not been held.
+
+5 Review of the merger draft revision
+=====================================
+
+A revised close path for the merger (lines that hold only open batches, a
+pool of pending rows and short flush ports) was modelled in Run 033 and
+drafted in Completion Merger, Draft Revision. Its candidate that reaches
+4.0 descriptors per cycle is estimated at about 128,400 cells for the
+block, over the 110,000 that one sign-off run fits, so it was not taken to
+the RTL. The draft was reviewed against the requirements alone, with six
+cases worked through its rules: a burst of closes, a CQ that closes twice
+while its first batch waits, the row pool running empty, a reset in
+mid-burst, the access budget of the pending macros and the moderation
+timer. The close-path model was run on candidates A, B and the present
+merger, with the draft's rules added in scratch copies outside the
+repository where the model differs. M4, M6, M7 and M10 rest on reading and
+arithmetic, because the model has no far timer path and decides every use
+in one cycle. No RTL or testbench of the draft exists, so no test at the
+ports was run.
+
+The findings are listed below. They stand against the draft and must be
+answered before its RTL is written.
+
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| No.  | Finding                             | Fix                                 | Test                                | Severity |
++======+=====================================+=====================================+=====================================+==========+
+| M1   | One bit per CQ marks an older batch | A line batch is eligible only as    | Model: workload and its stalled     | fault    |
+|      | in the array, and a line's flag is  | the oldest queue entry of its CQ,   | stream with the fixed rule pass the |          |
+|      | set only at its close, so a CQE can | found by compares at each drain.    | order check. Bench: each CQ's       |          |
+|      | pass an older one of its CQ. The    |                                     | mini-CQEs in order at the CQE port  |          |
+|      | model with this rule failed its     |                                     | with random cqe_ready.              |          |
+|      | order check on 5 of 8 streams.      |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M2   | Drains take line batches first with | The queue head in a row drains once | Model: 256 CQs, one-stride buffers, | fault    |
+|      | no age limit, so a batch in a row   | it has been head for a set number   | cqe_ready high. Close to drain      |          |
+|      | waited 257 cycles (708 with         | of cycles, and the timer bound      | within the limit, rate 4.0.         |          |
+|      | stalls) against the 48 cycles that  | takes its queue term from that.     |                                     |          |
+|      | the timer bound counts on.          |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M3   | With every line holding a quiet     | A lane that has waited a few cycles | Model: the stream above at periods  | fault    |
+|      | open batch, a filler and packet of  | moves one open line batch into its  | 300 and 5,000. The waiting CQ is    |          |
+|      | a CQ in its own row need a line,    | own free row through the flush      | granted within tens of cycles.      |          |
+|      | and the in-order stage stalls every |                                     |                                     |          |
+|      | lane for up to the moderation       |                                     |                                     |          |
+|      | period (cycles 59 to 5,060 at       |                                     |                                     |          |
+|      | 5,000).                             |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M4   | The decision cycle and macro cycle  | A table of each use with its        | Bench assertions: one access per    | ambiguity|
+|      | of each pending-macro use are not   | decision and macro cycles and the   | pending macro a cycle, and each     |          |
+|      | given, so a flush could meet a      | uses it sees as taken. A batch      | closed batch leaves once, on the    |          |
+|      | write-through on one macro, or a    | picked for the drain is no flush    | workload and on 256 CQs.            |          |
+|      | drained batch also be flushed.      | candidate.                          |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M5   | The drain of a line batch that      | That drain returns the CQ's own row | Model or bench: after 256-CQ        | ambiguity|
+|      | reads base slots from its CQ's own  | to the free map in the same cycle.  | traffic ends, all 256 rows are free |          |
+|      | row does not say that the row is    |                                     | and every CQ can write through.     |          |
+|      | freed.                              |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M6   | Each batch open writes its far      | Write the full deadline only for a  | Model with a far path: workload at  | fault    |
+|      | deadline while the sweep takes the  | batch that lives past 28 epochs.    | a period of 4,000 keeps 4.0.        |          |
+|      | batch-state macro every other       |                                     |                                     |          |
+|      | cycle, so at 0.66 opens a cycle the |                                     |                                     |          |
+|      | rate falls to about 3.0 for long    |                                     |                                     |          |
+|      | periods (estimate).                 |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M7   | The sweep can read a deadline still | Mark the CQ far when the write      | Bench at a period of 2,000: a far   | fault    |
+|      | in the write queue, or an uncleared | leaves the queue, or skip a CQ with | CQ reopens as the sweep reaches it, |          |
+|      | one after reset, and close a batch  | a queued write.                     | and just after reset. No timer CQE  |          |
+|      | on its timer before its deadline.   |                                     | before its deadline.                |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M8   | What clears a CQ's timer state at a | Every close clears the valid bit,   | Bench: a CQ falls due while its     | ambiguity|
+|      | close on a full batch or a retire   | due flag and far mark, and an open  | lane waits in the stage and closes  |          |
+|      | is not given, so the next batch     | writes its code after that clear.   | on a retire. Its next batch closes  |          |
+|      | could close on its timer at once.   |                                     | on time.                            |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M9   | The timer bound's sum leaves out    | Keep the pointer on a due CQ held   | Model: 256 CQs due in one epoch     | ambiguity|
+|      | the pick register, a due CQ passed  | by the stage, add the pick          | beside one-slot traffic, judged     |          |
+|      | over while its lane waits (a second | register, take the queue term from  | against deadline + 600 plus stall   |          |
+|      | round gives 624 cycles), and the    | M2 and judge the model at deadline  | cycles.                             |          |
+|      | waits of M2 and M3.                 | + 600.                              |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M10  | The reset list leaves out the       | List every close-path register and  | Bench: reset in each cycle of a     | ambiguity|
+|      | decision registers, a sweep read in | give cqe_valid during and after     | burst with cqe_ready low. No CQE    |          |
+|      | flight, the stage and the           | reset and a minimum reset length.   | after reset holds an older          |          |
+|      | collector, so a pre-reset batch     |                                     | mini-CQE.                           |          |
+|      | could leave after reset.            |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M11  | The rate at 20 lines without short  | Give 3.748.                         | Line and short-port sweep of the    | note     |
+|      | ports is given as 3.904, which is   |                                     | workload.                           |          |
+|      | the rate with them. The model gives |                                     |                                     |          |
+|      | 3.748.                              |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M12  | The own row is referred to the      | Refer to the section that defines   | None.                               | note     |
+|      | wrong section, and the rule that a  | it and state the write-through rule |                                     |          |
+|      | CQ with no line waits is stated     | once.                               |                                     |          |
+|      | more widely than it holds.          |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| M13  | The size table counts 1,536 flops   | Correct the two rows (about 560     | Trial synthesis of the close path.  | note     |
+|      | for the due codes (2,048 by the     | flops more).                        |                                     |          |
+|      | draft's own rule) and 24 bits a     |                                     |                                     |          |
+|      | queue entry (25 needed).            |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+
+Where a case is handled, the draft's rules hold. Close order is kept and
+one batch drains a cycle while the port is free, and with ``cqe_ready`` low
+the ring, rows and full queue stop the closes without a loss. No batch is
+written into a row that holds an older one. With the pool empty no loss,
+reorder or deadlock was found while ``cqe_ready`` returns. A half-written
+row cannot leak after reset, because fill counts and the free map are
+cleared. The access budget of the pending macros is given with a priority
+per use, and the model matches it with no overuse. A batch's 5-bit timer
+code cannot alias, and its flag is set within 64 cycles after the
+deadline and never before.
