@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Runs 050 to 052: stopped sign-off runs and a clean rebuild
-=========================================================
+==========================================================
 
 Runs 050 and 051 were whole sign-off runs (``-j 12 --record``) that were
 stopped once a failing check had reported, because each whole run takes
