@@ -4,16 +4,16 @@ fanworm,bench_in_step_per_cycle,3.277
 fanworm,bench_placement_latency_max,8
 fanworm,bench_single_queue_per_cycle,1
 fanworm,bench_timer_late_max,0
-fanworm,cell_area_um2,23552.3
+fanworm,cell_area_um2,23632.4
 fanworm,core_area_um2,78522
 fanworm,die_area_um2,81032.1
-fanworm,excepted_endpoints,1138
-fanworm,exceptions,17
-fanworm,hold_slack_ns,0.005838
-fanworm,max_delays_ns,4.9
+fanworm,excepted_endpoints,1263
+fanworm,exceptions,18
+fanworm,hold_slack_ns,0.009654
+fanworm,max_delays_ns,13.9
 fanworm,period_ns,0.9
-fanworm,power_mw,324.487
-fanworm,setup_slack_ns,-5.15251
-fanworm,synth_cells,109062
+fanworm,power_mw,324.304
+fanworm,setup_slack_ns,0.028063
+fanworm,synth_cells,109198
 fanworm,timed_endpoints,184650
-fanworm,wire_length_um,1.99664e+06
+fanworm,wire_length_um,2.0024e+06
