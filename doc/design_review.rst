@@ -146,12 +146,12 @@ the run that shows the result.
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | No.  | Finding                            | Fix                                | Evidence                 | Status |
 +======+====================================+====================================+==========================+========+
-| L1   | scan_en was timed in no mode: case | The shift SDC leaves scan_en free   | Run 053: shift setup     | closed |
-|      | analysis held it at 0 in func and  | and times it on clk. The flow       | +144.7 ps at SS, hold    |        |
-|      | at 1 in shift.                     | repairs its hold (run 042). Its     | +9.7 ps at FF, every     |        |
-|      |                                    | crossing to the 125 SE pins of      | audit passes. Hold at    |        |
-|      |                                    | chain 15 (mgmt_clk) is bounded at   | chain 15 is not timed.   |        |
-|      |                                    | 9,000 ps (runs 047 and 051).        |                          |        |
+| L1   | scan_en was timed in no mode: case | The shift SDC leaves scan_en free  | Run 053: shift setup     | closed |
+|      | analysis held it at 0 in func and  | and times it on clk. The flow      | +144.7 ps at SS, hold    |        |
+|      | at 1 in shift.                     | repairs its hold (run 042). Its    | +9.7 ps at FF, every     |        |
+|      |                                    | crossing to the 125 SE pins of     | audit passes. Hold at    |        |
+|      |                                    | chain 15 (mgmt_clk) is bounded at  | chain 15 is not timed.   |        |
+|      |                                    | 9,000 ps (runs 047 and 051).       |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | L2   | scan_out[5] reached 392 ps of slew | A BUFx4f at each scan_out pin, and | Run 040 electrical: no   | pass   |
 |      | at SS, driven over about 270 um,   | the shift SDC holds the scan       | scan output over 320 ps  |        |
@@ -162,7 +162,7 @@ the run that shows the result.
 |      | cause.                             | pocket at the north edge. Within   |                          | not    |
 |      |                                    | the 3% limit, so left as it is.    |                          | fixed  |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| L4   | 4 of 30 drawn and 5 of 20 control  | Reset values of the register port, | Runs 034 and 048. Run    | open   |
+| L4   | 4 of 30 drawn and 5 of 20 control  | Reset values of the register port, | Runs 034 and 048. Run    | at bar |
 |      | mutants survived, with no spare.   | its low address map, post rounds   | 053: 28 of 30 and 14 of  |        |
 |      |                                    | on every bank pair, the CQ rates,  | 20 on the final RTL.     |        |
 |      |                                    | single posts to uncached queues    |                          |        |
