@@ -98,9 +98,10 @@ checks, overflow at global routing. (4) Timing from the flow's final report
 on extracted wires, overflow at global routing. (5) Ran at six threads by
 mistake, so no figure is carried forward. (6) Cells named hold* in the
 final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031,
-040, 047, 050 and 051 were sign-off runs on the layouts of runs 022, 030,
-039, 046, the ECO of run 049 and run 049, and made no layout. Run 044 is
-the headroom ECO on the routed database. Runs 032 to 034, 041, 043 and 048 were a drop map, a cycle
+040, 047, 050, 051, 053 and 054 were sign-off runs on the layouts of runs
+022, 030, 039, 046, 049 and the ECO of run 049, and made no layout. Run 044
+is the headroom ECO on the routed database, and run 052 a rebuild of both
+layouts from a clean checkout. Runs 032 to 034, 041, 043 and 048 were a drop map, a cycle
 model and four bench runs. (7) Hold buffers inserted after the tree and at
 global route, from the flow's log.
 
