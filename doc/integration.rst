@@ -187,10 +187,11 @@ Each ``scan_out`` pin is driven by a BUFx4f placed at the pin and is held
 to the library's 320 ps slew limit with the 4 fF load. The shift SDC
 leaves ``scan_en`` free, so its tree is timed, setup and hold, to the SE
 pins of chains 0 to 14 on ``clk``. It reaches the 125 SE pins of chain 15
-across the crossing to ``mgmt_clk``, bounded at 4,900 ps from the pin
-without a hold check, so the tester must change ``scan_en`` only while
-``mgmt_clk`` is stopped. ``scan_en`` high selects shift at 100 MHz on both clocks. It also holds all
-SRAM enables low and opens all clock gates. ``scan_en`` must be tied low in
+across the crossing to ``mgmt_clk``, bounded for setup at 9,000 ps from the
+pin (the shift period less 10%, clock latency left out) without a hold
+check, so the tester must change ``scan_en`` only while ``mgmt_clk`` is
+stopped. ``scan_en`` high selects shift at 100 MHz on both clocks. It also
+holds all SRAM enables low and opens all clock gates. ``scan_en`` must be tied low in
 functional use. Each scan cell has only a QN output, so data shifted through
 a chain of n cells comes out inverted when n is odd. The chain order and
 lengths are in the netlist. Because the RTL ties ``scan_out`` to 0, the RTL and
