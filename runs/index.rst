@@ -101,7 +101,10 @@ final DEF; TNS and overflow of runs 035 to 039 were not read. Runs 023, 031,
 040, 047, 050, 051, 053 and 054 were sign-off runs on the layouts of runs
 022, 030, 039, 046, 049 and the ECO of run 049, and made no layout. Run 044
 is the headroom ECO on the routed database, and run 052 a rebuild of both
-layouts from a clean checkout. Runs 032 to 034, 041, 043 and 048 were a drop map, a cycle
+layouts from a clean checkout. Run 055 is ``make signoff`` in a clean
+checkout of release 1.0 (commit abed89a): it rebuilt both layouts, equal to
+those of run 049 and its ECO, and signed them off, and run 056 put the same
+build to the release bars. Runs 032 to 034, 041, 043 and 048 were a drop map, a cycle
 model and four bench runs. (7) Hold buffers inserted after the tree and at
 global route, from the flow's log.
 
