@@ -5,6 +5,7 @@
 include layout.mk
 include checks.mk
 include eco/eco.mk
+include tools/unit_cells.mk
 
 SIGNOFF_CONFIG = signoff/fanworm.toml
 SIGNOFF_OUT    = build/signoff
