@@ -43,6 +43,12 @@ simulate_bench = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK
     -I rtl --top fanworm_tb $(1) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
     tb/models/icg_cell.v tb/fanworm_tb.sv $(2) > $(3) 2>&1
 
+# $(call simulate_merger,RTL_DIR,RTL_FILES,PLUSARGS,LOG): the merger's unit
+# testbench on the RTL.
+simulate_merger = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+    -I $(1) --top merger_tb $(2) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
+    tb/models/icg_cell.v tests/merger_tb.sv $(3) > $(4) 2>&1
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
