@@ -22,7 +22,7 @@ SIGNOFF_OUT    = build/signoff
 ci:
 	python3 scripts/run_checks.py model-test function flow-checks flow-checks-fault early \
 	    check-floorplan check-floorplan-fault equivalence scan-flush sim-four-state check-vt \
-	    eco-model-test eco-bench eco-own-checks
+	    merger-bench merger-bench-fault eco-model-test eco-bench eco-own-checks
 
 test: ci
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk  -  Scan, four-state, post, equivalence, Vt and placement checks
+# checks.mk  -  Scan, simulation, equivalence, Vt and placement checks
 # ============================================================================
 
 # These targets read the newest layout database and build no layout stage.
@@ -26,7 +26,7 @@ CELL_MODELS     = $(CHECKS_DIR)/asap7_cells.v
 
 .PHONY: layout-views scan-flush scan-flush-fault sim-four-state sim-four-state-fault equivalence \
         equivalence-fault check-vt check-vt-fault placement-record placement-record-fault \
-        post-pressure
+        post-pressure merger-bench merger-bench-fault
 
 # ----------------------------------------------------------------------------
 # Layout views
@@ -103,6 +103,39 @@ post-pressure:
 	    ; status=$$?; grep -E "^(ERROR|test |BENCH)" $(CHECKS_DIR)/post_pressure.log \
 	    || grep -v warning $(CHECKS_DIR)/post_pressure.log | tail -20; \
 	    test $$status -eq 0 && grep -q "^BENCH PASS" $(CHECKS_DIR)/post_pressure.log
+
+# ----------------------------------------------------------------------------
+# Merger unit testbench
+# ----------------------------------------------------------------------------
+
+# Every run goes, and any failed run fails the target. MERGER_PLUSARGS can
+# add a rate bound, for example +min_rate=4.0.
+MERGER_TESTS    = in_step twenty_cqs many_cqs random_ready timer reset
+MERGER_PLUSARGS ?=
+
+merger-bench:
+	mkdir -p $(CHECKS_DIR)
+	@failed=""; \
+	for test in $(MERGER_TESTS); do \
+	    $(call simulate_merger,rtl,$(RTL_FILES),+test=$$test $(MERGER_PLUSARGS),$(CHECKS_DIR)/merger_$$test.log); \
+	    status=$$?; \
+	    grep -E "^(ERROR|FIGURE|BENCH)" $(CHECKS_DIR)/merger_$$test.log | head -20 | sed "s/^/$$test: /"; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $(CHECKS_DIR)/merger_$$test.log)" != "BENCH PASS" ]; then \
+	        failed="$$failed $$test"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "merger-bench: failed:$$failed"; exit 1; fi; \
+	echo "merger-bench: all $(words $(MERGER_TESTS)) runs pass"
+
+# Slots 0 and 1 of every CQE trade places in a copy of the RTL, and the
+# in-step run must fail on the order of the mini-CQEs.
+merger-bench-fault:
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/swap_cqe_slots.py rtl $(CHECKS_DIR)/rtl_swapped
+	! $(call simulate_merger,$(CHECKS_DIR)/rtl_swapped,$(patsubst rtl/%,$(CHECKS_DIR)/rtl_swapped/%,$(RTL_FILES)),+test=in_step,$(CHECKS_DIR)/merger_fault.log)
+	grep -E "^(ERROR|FIGURE|BENCH)" $(CHECKS_DIR)/merger_fault.log | head -8
+	grep -q "holds mini-CQE .* ahead of 1 older ones" $(CHECKS_DIR)/merger_fault.log
+	grep -q "^BENCH FAIL" $(CHECKS_DIR)/merger_fault.log
 
 # ----------------------------------------------------------------------------
 # Equivalence
