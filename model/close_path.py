@@ -7,9 +7,9 @@ Old24 is the merger of today, with closed batches held in their lines until
 the CQE port takes them. Leave is the revised close path, in which a closed
 batch leaves its line for the skid or for a row of the pending array. Both
 share the front end and the CQE port, and every run is judged by
-check_cqes().
+check_cqes() and check_limits().
 
-Run from the repository root: python3 -m model.close_path [old24 A B]
+Run from the repository root: python3 -m model.close_path [old24 A B cases | variations]
 """
 
 import random
@@ -17,7 +17,7 @@ import sys
 from collections import deque
 from dataclasses import dataclass, field
 
-from model.fanworm import CLOSE_CONSUMED, CLOSE_FULL, CLOSE_TIMER, Context, descriptor, place, bits
+from model.fanworm import CLOSE_CONSUMED, CLOSE_FULL, CLOSE_TIMER, Context, descriptor, place
 
 NUM_CQ = 256
 MACROS = 8
@@ -25,9 +25,17 @@ CREDITS = 12          # collector entries per port
 ALLOW_LIMIT = 9       # accept_allow when credits used <= 9 (fw_cpl_collect)
 POP_DELAY = 8         # accept to collector head; the grant follows 2 cycles later
 PLACE_DELAY = 8       # accept to placement at the pins (the bench's clock)
-TIMER_WINDOW = 600
-TIMER_SLACK = 64
+TIMER_WINDOW = 600    # a timer CQE leaves by deadline + 600, plus cycles with cqe_ready low
 EPOCH = 64            # coarse timer granularity of the candidate
+CODE_EPOCHS = 32      # 5-bit epoch code
+NEAR_EPOCHS = 29      # periods up to 29 epochs are held as a code from the open
+CHECKPOINT_EPOCHS = 28
+FAR_QUEUE = 4         # far write queue of the batch-state macro
+RESET_LEN = 32        # core reset, cycles (Fanworm-SRQ Specification, Section 7.4)
+
+
+def ceil_div(a, b):
+    return -(-a // b)
 
 
 # ----------------------------------------------------------------------------
@@ -38,12 +46,16 @@ EPOCH = 64            # coarse timer granularity of the candidate
 class Stream:
     name: str
     period: int
-    ports: list                      # per port: list of (queue, length)
+    ports: list                      # per port: (queue, length) or (queue, length, not_before)
     contexts: dict                   # queue -> Context
-    window: tuple                    # (offset from reference, length)
+    window: tuple                    # (offset from reference, length), or None
     reference: str                   # 'first_placement' or 'start'
-    cqe_ready: str = "always"        # or 'random' (tb random_cqe_ready)
+    cqe_ready: str = "always"        # 'random' (tb random_cqe_ready) or 'windows'
     seed: int = 1
+    ready_low: tuple = ()            # (start, end) windows of cqe_ready low
+    fast_banks: bool = False         # every context lookup hits
+    reset_at: int = None             # core reset of RESET_LEN cycles
+    limits: dict = field(default_factory=dict)
 
 
 def workload_queue(port, index):
@@ -62,13 +74,13 @@ def workload_stream(name, steps, period, window, stalls=False):
                   "random" if stalls else "always")
 
 
-def cq_stream(name, queues, stalls=False):
+def cq_stream(name, queues, stalls=False, buffer_code=11, steps=1600, period=300, window=(100, 1400)):
     contexts = {}
     for index in range(queues):
-        contexts[index + 1280] = Context(enable=1, stride_code=0, buffer_code=11, cq=index,
+        contexts[index + 1280] = Context(enable=1, stride_code=0, buffer_code=buffer_code, cq=index,
                                          wqe=0, producer=50)
-    ports = [[((p + 4 * s) % queues + 1280, 64) for s in range(1600)] for p in range(4)]
-    return Stream(name, 300, ports, contexts, (100, 1400), "start",
+    ports = [[((p + 4 * s) % queues + 1280, 64) for s in range(steps)] for p in range(4)]
+    return Stream(name, period, ports, contexts, window, "start",
                   "random" if stalls else "always")
 
 
@@ -80,6 +92,106 @@ def streams(stalls=False):
         cq_stream("cq_20" + tag, 20, stalls),
         cq_stream("cq_256" + tag, 256, stalls),
     ]
+
+
+# ----------------------------------------------------------------------------
+# Directed streams of the review findings
+# ----------------------------------------------------------------------------
+
+def one_stride_stream(name="one_stride_256", steps=800):
+    """256 CQs whose buffers hold one stride: every packet closes a batch."""
+    return cq_stream(name, 256, buffer_code=0, steps=steps, window=(100, 2000))
+
+
+def quiet_lines_stream(period, name=None):
+    """Every line holds a quiet open batch when CQ 100, whose batch is in its
+    own row, gets a filler and a packet. The packet needs a line."""
+    contexts = {}
+    ports = [[] for _ in range(4)]
+    for cq in range(24):
+        queue = 1280 + cq
+        contexts[queue] = Context(enable=1, buffer_code=11, cq=cq, wqe=0, producer=50)
+        ports[cq % 4].append((queue, 64))
+    contexts[1500] = Context(enable=1, buffer_code=2, cq=100, wqe=0, producer=50)
+    for length in (64, 64, 64, 128):
+        ports[0].append((1500, length, 40))
+    for port in range(1, 4):
+        for index in range(12):
+            queue = 1600 + 4 * index + port
+            contexts[queue] = Context(enable=1, buffer_code=11, cq=128 + 4 * index + port, wqe=0, producer=50)
+            ports[port].append((queue, 64, 42))
+    stream = Stream(name or f"quiet_lines_{period}", period, ports, contexts, None, "start")
+    stream.limits = {"stage_wait": 64}
+    return stream
+
+
+def far_reopen_stream(period=4000):
+    """CQ 7 goes far, and its batch closes on a filler and reopens while the
+    sweep reads it; the new batch goes far in turn."""
+    contexts = {1290: Context(enable=1, buffer_code=2, cq=7, wqe=0, producer=50)}
+    # the filler's close meets the first sweep read of the far CQ: open at
+    # cycle 9, checkpoint at epoch 28, push, write, read, then the close
+    ports = [[(1290, 128, 0), (1290, 192, CHECKPOINT_EPOCHS * EPOCH + 4 - 9)], [], [], []]
+    stream = Stream(f"far_reopen_{period}", period, ports, contexts, None, "start")
+    stream.limits = {"reopen_hits": 1}
+    return stream
+
+
+def due_in_stage_stream(period=300):
+    """Sixty CQs open a batch, then retire it one entry at a time while
+    cqe_ready is low. The entry that meets a full close queue waits in the
+    stage while its CQ falls due, and the next batch of each CQ must close
+    on its own deadline."""
+    contexts = {}
+    ports = [[] for _ in range(4)]
+    for index in range(60):
+        queue = 1280 + index
+        contexts[queue] = Context(enable=1, buffer_code=2, cq=index, wqe=0, producer=50)
+        ports[index % 4].append((queue, 128, 0))
+    for index in range(60):
+        ports[0].append((1280 + index, 192, 150))
+    stream = Stream("due_in_stage", period, ports, contexts, None, "start",
+                    cqe_ready="windows", ready_low=((150, 800),))
+    stream.limits = {"due_in_stage": 1}
+    return stream
+
+
+def due_at_once_stream(one_slot=False, period=1000):
+    """256 CQs open one batch each within one epoch, so that all fall due at
+    the same epoch boundary. The banks always hit, so that the opens take
+    one epoch. With one_slot, CQs 0 to 31 also take one-stride packets, each
+    its own CQE, around the deadline."""
+    contexts = {}
+    ports = [[] for _ in range(4)]
+    first = (1 - 10 - period) % EPOCH + EPOCH       # deadlines in one epoch
+    for cq in range(NUM_CQ):
+        queue = 1280 + cq
+        contexts[queue] = Context(enable=1, buffer_code=11, cq=cq, wqe=0, producer=50)
+        ports[cq % 4].append((queue, 64, first + cq // 4))
+    if one_slot:
+        for index in range(32):
+            contexts[2000 + index] = Context(enable=1, buffer_code=0, cq=index, wqe=0, producer=50)
+        start = first + period - 40
+        for step in range(300):
+            for port in range(4):
+                ports[port].append((2000 + (port + 4 * step) % 32, 64, start + 2 * step))
+    name = "due_at_once" + ("_one_slot" if one_slot else "") + ("" if period == 1000 else f"_{period}")
+    stream = Stream(name, period, ports, contexts, None, "start", fast_banks=True)
+    stream.limits = {"timer_bound": True}
+    return stream
+
+
+def reset_stream(offset, window=(300, 420)):
+    """Short workload with cqe_ready low over a filler burst and a core reset
+    at the given cycle of that window."""
+    stream = workload_stream(f"reset_at_{window[0] + offset}", 900, 512, (99, 600))
+    stream.cqe_ready = "windows"
+    stream.ready_low = (window,)
+    stream.reset_at = window[0] + offset
+    return stream
+
+
+RESET_OFFSETS = (0, 1, 2, 13, 47, 88, 119)
 
 
 # ----------------------------------------------------------------------------
@@ -110,6 +222,39 @@ class CheckError(Exception):
     pass
 
 
+def order_errors(result, expected):
+    """Each CQ's mini-CQEs leave once and in order. After a core reset,
+    mini-CQEs accepted before it may be lost, but never leave after it."""
+    errors = []
+    got = {}
+    for cqe in result.cqes:
+        got.setdefault(cqe.cq, []).extend(cqe.minis)
+    reset = result.reset_at
+    for cq in set(expected) | set(got):
+        want = expected.get(cq, [])
+        have = got.get(cq, [])
+        if reset is None:
+            if [m.seq for m in have] != [m.seq for m in want]:
+                errors.append(f"CQ {cq}: {len(have)} mini-CQEs out, {len(want)} in, order or count differs")
+            continue
+        before = [m for m in want if m.placed - PLACE_DELAY < reset]
+        after = [m for m in want if m.placed - PLACE_DELAY >= reset]
+        have_before = [m for m in have if m.placed - PLACE_DELAY < reset]
+        have_after = [m for m in have if m.placed - PLACE_DELAY >= reset]
+        if [m.seq for m in have_before] != [m.seq for m in before[:len(have_before)]]:
+            errors.append(f"CQ {cq}: mini-CQEs from before the reset out of order")
+        if [m.seq for m in have_after] != [m.seq for m in after]:
+            errors.append(f"CQ {cq}: {len(have_after)} of {len(after)} mini-CQEs after the reset, "
+                          f"order or count differs")
+    if reset is not None:
+        stale = [c for c in result.cqes if c.cycle >= reset
+                 and any(m.placed - PLACE_DELAY < reset for m in c.minis)]
+        if stale:
+            errors.append(f"{len(stale)} CQEs after the reset hold a mini-CQE from before it "
+                          f"(first at cycle {stale[0].cycle})")
+    return errors
+
+
 def check_cqes(result, expected, period):
     """Judge a run. expected: cq -> list of Mini in stream order."""
     errors = []
@@ -119,7 +264,6 @@ def check_cqes(result, expected, period):
     crowded = [c for c, n in per_cycle.items() if n > 1]
     if crowded:
         errors.append(f"{len(crowded)} cycles with more than one CQE (first {min(crowded)})")
-    got = {}
     for cqe in result.cqes:
         if not 1 <= len(cqe.minis) <= 8:
             errors.append(f"CQE of CQ {cqe.cq} with {len(cqe.minis)} slots")
@@ -135,17 +279,35 @@ def check_cqes(result, expected, period):
         if not ok:
             errors.append(f"CQE of CQ {cqe.cq} count {n} reason {cqe.reason}")
         if cqe.reason == CLOSE_TIMER and cqe.cycle < cqe.minis[0].placed + period - 2:
-            errors.append(f"timer close of CQ {cqe.cq} before its deadline")
-        got.setdefault(cqe.cq, []).extend(m.seq for m in cqe.minis)
-    for cq in set(expected) | set(got):
-        want = [m.seq for m in expected.get(cq, [])]
-        have = got.get(cq, [])
-        if have != want:
-            errors.append(f"CQ {cq}: {len(have)} mini-CQEs out, {len(want)} in, order or count differs")
+            errors.append(f"timer close of CQ {cqe.cq} before its deadline (cycle {cqe.cycle})")
+    errors += order_errors(result, expected)
     if result.macro_overuse:
         errors.append(f"{result.macro_overuse} macro-cycles with more than one access")
+    errors += result.leave_errors + result.state_errors
     if errors:
         raise CheckError("; ".join(errors[:4]) + (f" (+{len(errors) - 4})" if len(errors) > 4 else ""))
+
+
+def check_limits(result, stream):
+    """The limits that a directed stream or a candidate sets."""
+    errors = []
+    limits = dict(stream.limits)
+    if result.drain_limit is not None and result.drain_wait_max > result.drain_limit:
+        errors.append(f"close to drain {result.drain_wait_max} cycles, limit {result.drain_limit}")
+    if limits.get("timer_bound", result.timer_bound) and result.late_over is not None \
+            and result.late_over > 0:
+        errors.append(f"timer CQE {result.late_over} cycles past deadline + {TIMER_WINDOW}")
+    if "rate" in limits and (result.rate or 0) < limits["rate"] - 1e-9:
+        errors.append(f"rate {result.rate:.3f} below {limits['rate']:.3f}")
+    if "stage_wait" in limits and result.stage_wait_max > limits["stage_wait"]:
+        errors.append(f"a lane waited {result.stage_wait_max} cycles in the stage, "
+                      f"limit {limits['stage_wait']}")
+    if "due_in_stage" in limits and result.due_held + result.stage_timer_closes < limits["due_in_stage"]:
+        errors.append("no due CQ met its own lane in the stage, case not reached")
+    if "reopen_hits" in limits and result.reopen_hits < limits["reopen_hits"]:
+        errors.append(f"{result.reopen_hits} reopens under a sweep read, case not reached")
+    if errors:
+        raise CheckError("; ".join(errors))
 
 
 # ----------------------------------------------------------------------------
@@ -158,13 +320,15 @@ class Cqe:
     cq: int
     minis: list
     reason: int
+    batch: object = None     # the closed batch, for its waits
+    drained: int = 0
 
 
 @dataclass
 class Result:
     name: str
     merger: str
-    rate: float = 0.0
+    rate: float = None
     cqes: list = field(default_factory=list)
     peak_lines: int = 0          # lines holding a batch (open or closed)
     peak_closed_lines: int = 0
@@ -175,14 +339,27 @@ class Result:
     busy_macro_cycles: int = 0
     full_cycles: int = 0         # cycles with all eight macros used
     macro_overuse: int = 0
-    max_macro_per_cycle: int = 0
-    timer_late_max: int = 0
-    timer_late_count: int = 0
-    timer_closes: int = 0
+    peak_macros: int = 0         # most macros used in one cycle
     cycles: int = 0
     stall_cycles: int = 0
     state_macro: int = 0         # batch-state macro accesses (old)
-    state_macro_peak_wait: int = 0
+    drain_wait_max: int = 0      # close to drain, less cycles with cqe_ready low
+    drain_limit: int = None
+    timer_bound: bool = False
+    timer_closes: int = 0
+    late_max: int = None         # timer CQE out, cycles after the deadline
+    late_over: int = None        # most cycles past deadline + 600 + stall cycles
+    terms: dict = field(default_factory=dict)    # timer delay terms, max cycles
+    stage_wait_max: int = 0
+    line_moves: int = 0
+    far_writes: int = 0
+    sweep_reads: int = 0
+    due_held: int = 0            # due CQs closed by their own lane while the stage held them
+    stage_timer_closes: int = 0  # timer closes of a CQ whose lane waited in the stage
+    reopen_hits: int = 0         # far CQs closed while their sweep read was in flight
+    reset_at: int = None
+    leave_errors: list = field(default_factory=list)
+    state_errors: list = field(default_factory=list)
 
 
 # ----------------------------------------------------------------------------
@@ -196,15 +373,18 @@ class FrontEnd:
         self.stream = stream
         self.contexts = dict(stream.contexts)
         self.next_step = [0] * 4
-        self.used = [0] * 4                 # credits used
+        self.expected = {}
+        self.accept_log = []
+        self.first_accept = None
+        self.reset()
+
+    def reset(self):
+        # contexts are kept, as if rewritten by the host after the reset
         self.accepts = [deque() for _ in range(4)]   # accept cycles not yet counted
         self.pops = [deque() for _ in range(4)]
         self.fifo = [deque() for _ in range(4)]
         self.cache = [deque() for _ in range(4)]     # LRU of 8 queues per bank
         self.bank_busy = [0] * 4
-        self.expected = {}
-        self.accept_log = []
-        self.first_accept = None
 
     def allow(self, port, cycle):
         # used as registered two cycles back: accepts of the last three
@@ -219,11 +399,14 @@ class FrontEnd:
                 continue
             if self.bank_busy[port] > cycle or not self.allow(port, cycle):
                 continue
-            queue, length = self.stream.ports[port][self.next_step[port]]
+            step = self.stream.ports[port][self.next_step[port]]
+            queue, length = step[0], step[1]
+            if len(step) > 2 and cycle < step[2]:
+                continue
             cache = self.cache[port]
             if queue in cache:
                 cache.remove(queue)
-            else:
+            elif not self.stream.fast_banks:
                 self.bank_busy[port] = cycle + 2   # miss: read and write-back
                 if len(cache) == 8:
                     cache.popleft()
@@ -279,6 +462,7 @@ class CqePort:
         self.inflight = []       # (cycle it lands, Cqe)
         self.rng = random.Random(stream.seed)
         self.mode = stream.cqe_ready
+        self.low = stream.ready_low
         self.ready = True
         self.result = result
         self.per_cycle = ports_per_cycle
@@ -289,11 +473,20 @@ class CqePort:
     def push(self, cycle, cqe):
         self.inflight.append((cycle + 1, cqe))
 
-    def step(self, cycle):
+    def reset(self):
+        self.ring.clear()
+        self.inflight = []
+
+    def sample(self, cycle):
         if self.mode == "random":
             self.ready = self.rng.randrange(100) < (97 if self.ready else 5)
+        elif self.mode == "windows":
+            self.ready = not any(start <= cycle < end for start, end in self.low)
         if not self.ready:
             self.result.stall_cycles += 1
+
+    def step(self, cycle):
+        self.sample(cycle)
         if self.ready:
             for _ in range(self.per_cycle):
                 if self.ring and self.ring[0].cycle <= cycle:
@@ -308,39 +501,61 @@ class CqePort:
 
 
 class Macros:
-    """Per-cycle access record of the eight pending macros."""
+    """Accesses of the eight pending macros, booked by macro cycle."""
 
     def __init__(self, result, limit=1):
         self.result = result
-        self.use = [0] * MACROS
         self.limit = limit
+        self.book = {}
 
-    def free(self, macros):
-        return all(self.use[m] < self.limit for m in macros)
+    def free(self, cycle, macros):
+        use = self.book.get(cycle)
+        return use is None or all(use[m] < self.limit for m in macros)
 
-    def take(self, macros, kind):
+    def take(self, cycle, macros, kind):
+        use = self.book.setdefault(cycle, [0] * MACROS)
         for m in macros:
-            self.use[m] += 1
+            use[m] += 1
         self.result.access[kind] = self.result.access.get(kind, 0) + len(macros)
 
-    def end_cycle(self):
-        n = sum(1 for u in self.use if u)
+    def end_cycle(self, cycle):
+        use = self.book.pop(cycle, None)
+        if use is None:
+            return
+        n = sum(1 for u in use if u)
         self.result.busy_macro_cycles += n
         self.result.full_cycles += n == MACROS
-        self.result.macro_overuse += sum(1 for u in self.use if u > 1)
-        self.result.max_macro_per_cycle = max(self.result.max_macro_per_cycle, max(self.use))
-        self.use = [0] * MACROS
+        self.result.macro_overuse += sum(1 for u in use if u > 1)
+        self.result.peak_macros = max(self.result.peak_macros, n)
+
+    def clear(self):
+        self.book = {}
 
 
 def run(stream, merger_class, limit_cycles=200000, **options):
     result = Result(stream.name, merger_class.__name__)
+    result.reset_at = stream.reset_at
     front = FrontEnd(stream)
     port = CqePort(stream, result, options.pop("ports_per_cycle", 1))
+    reset_ring = options.pop("reset_ring", True)
     merger = merger_class(stream, result, port, **options)
     cycle = 0
     stall_before = []
+    reset_end = None
     while cycle < limit_cycles:
         stall_before.append(result.stall_cycles)
+        if cycle == stream.reset_at:
+            if reset_ring:
+                port.reset()
+            front.reset()
+            merger.reset(cycle)
+            reset_end = cycle + RESET_LEN
+        if reset_end is not None and cycle < reset_end:
+            port.sample(cycle)
+            cycle += 1
+            continue
+        if cycle == reset_end:
+            result.state_errors += merger.state_errors("after the reset")
         port.step(cycle)
         front.step(cycle)
         merger.step(cycle, front)
@@ -350,24 +565,52 @@ def run(stream, merger_class, limit_cycles=200000, **options):
                 and cycle > (front.first_accept or 0) + 4 * stream.period + 2000:
             break
     result.cycles = cycle
+    result.state_errors += merger.state_errors("at the end")
+    stall_before.append(result.stall_cycles)
+
+    def stalls(first, last):
+        last = min(last, len(stall_before) - 1)
+        return stall_before[last] - stall_before[min(first, last)]
+
     # rate over the bench's window
-    offset, length = stream.window
-    if stream.reference == "first_placement":
-        start = front.first_accept + PLACE_DELAY + offset - PLACE_DELAY
+    if stream.window is None:
+        result.rate = None
     else:
-        start = front.first_accept + offset
-    result.rate = sum(1 for c in front.accept_log if start <= c < start + length) / length
-    # timer lateness as the bench counts it
+        offset, length = stream.window
+        if stream.reference == "first_placement":
+            start = front.first_accept + PLACE_DELAY + offset - PLACE_DELAY
+        else:
+            start = front.first_accept + offset
+        result.rate = sum(1 for c in front.accept_log if start <= c < start + length) / length
+
+    # waits and timer lateness from each CQE's batch
+    terms = {}
     for cqe in result.cqes:
-        if cqe.reason == CLOSE_TIMER:
-            result.timer_closes += 1
-            first = cqe.minis[0]
-            stalls = stall_before[min(cqe.cycle, len(stall_before) - 1)] - \
-                stall_before[min(first.placed, len(stall_before) - 1)]
-            latest = first.placed + stream.period + TIMER_WINDOW + TIMER_SLACK + stalls
-            if cqe.cycle > latest:
-                result.timer_late_count += 1
-                result.timer_late_max = max(result.timer_late_max, cqe.cycle - latest)
+        b = cqe.batch
+        if b is None:
+            continue
+        wait = cqe.drained - b.closed_at - stalls(b.closed_at, cqe.drained)
+        result.drain_wait_max = max(result.drain_wait_max, wait)
+        if cqe.reason != CLOSE_TIMER:
+            continue
+        result.timer_closes += 1
+        late = cqe.cycle - b.deadline
+        over = late - stalls(b.opened, cqe.cycle) - TIMER_WINDOW
+        result.late_max = late if result.late_max is None else max(result.late_max, late)
+        result.late_over = over if result.late_over is None else max(result.late_over, over)
+        if b.due_at is None:
+            continue
+        picked = b.picked if b.picked is not None else b.closed_at - 1
+        for name, value in (("epoch", b.due_at - b.deadline),
+                            ("round_robin", picked - b.due_at),
+                            ("pick", b.closed_at - picked - b.held),
+                            ("stage", b.held),
+                            ("close_queue", cqe.drained - 1 - b.closed_at),
+                            ("drain", 1),
+                            ("skid", cqe.cycle - cqe.drained),
+                            ("total", late)):
+            terms[name] = max(terms.get(name, value), value)
+    result.terms = terms
     return result, front.expected
 
 
@@ -375,7 +618,7 @@ def run(stream, merger_class, limit_cycles=200000, **options):
 # Batches and the stage, shared
 # ----------------------------------------------------------------------------
 
-@dataclass
+@dataclass(eq=False)
 class Batch:
     cq: int
     minis: list
@@ -384,6 +627,12 @@ class Batch:
     deadline: int = 0
     reason: int = 0
     closed_at: int = -1
+    last: int = 0           # last append to its line
+    due_at: int = None      # first cycle its due flag is seen
+    picked: int = None      # first cycle the round-robin pick holds it
+    held: int = 0           # cycles the pick waited for the stage
+    flag: bool = False      # older batch of its CQ in the array (one-bit rule)
+    stamp: int = 0          # cycles with cqe_ready high before its close
 
 
 class StageMixin:
@@ -392,6 +641,7 @@ class StageMixin:
     def init_stage(self):
         self.rowq = deque()      # groups taken from the collector: row, then spare
         self.stage = []          # entries still waiting for a grant
+        self.stage_at = 0
 
     def take_lanes(self, cycle, front):
         if len(self.rowq) < 2:           # lane_ready: the spare is empty
@@ -450,6 +700,12 @@ class Old24(StageMixin):
         return not self.stage and not self.rowq and not self.closeq and not self.cq_line \
             and not self.spilled and all(b is None for b in self.line)
 
+    def reset(self, cycle):
+        raise NotImplementedError("the old merger is not modelled through a reset")
+
+    def state_errors(self, when):
+        return [] if self.idle() else [f"old merger not empty {when}"]
+
     def pending_macros(self, cq, first, last):
         return [(k + (cq & 1)) % MACROS for k in range(first, last)]
 
@@ -486,7 +742,7 @@ class Old24(StageMixin):
         state_write = self.state_write
         self.state_write = False
         if self.spill_prev:
-            self.macros.take(self.spill_prev, "evict")
+            self.macros.take(cycle, self.spill_prev, "evict")
         spill_now = self.spill_prev
         self.spill_prev = None
 
@@ -568,8 +824,8 @@ class Old24(StageMixin):
             if not (spill_now and set(reads) & set(spill_now)):
                 self.closeq.popleft()
                 if reads:
-                    self.macros.take(reads, "drain")
-                self.port.push(cycle, Cqe(cycle, b.cq, b.minis, b.reason))
+                    self.macros.take(cycle, reads, "drain")
+                self.port.push(cycle, Cqe(cycle, b.cq, b.minis, b.reason, b, cycle))
                 self.line[l] = None
                 self.closed[l] = False
                 self.free.append(l)
@@ -637,7 +893,7 @@ class Old24(StageMixin):
         r.peak_open_lines = max(r.peak_open_lines, occupied - sum(self.closed))
         r.peak_rows = max(r.peak_rows, len(self.spilled) + sum(1 for _, l in self.closeq if self.line[l].base))
         r.peak_queue = max(r.peak_queue, len(self.closeq))
-        self.macros.end_cycle()
+        self.macros.end_cycle(cycle)
 
     def apply_old(self, e, hit, cycle):
         minis = list(e.minis)
@@ -676,146 +932,497 @@ class Old24(StageMixin):
 # Candidate: lines hold open batches only, pool rows, rotated slots
 # ----------------------------------------------------------------------------
 
-class Leave(StageMixin):
-    """Lines hold open batches only, closed ones leave for skid or pool."""
+# Faults of the draft that a Leave can be given, each to show that its check
+# fails without the review's fix
+FAULTS = {
+    "one_bit_order": "a line batch may drain first when its CQ's one-bit flag was clear at its close (M1)",
+    "flush_drain_pick": "a flush may take the batch picked for next cycle's drain (M4)",
+    "keep_own_row": "the drain of a line batch with base slots keeps its own row (M5)",
+    "write_over_closed": "a CQ writes through into its own row while that holds a closed batch",
+    "far_write_at_open": "every open of a long period writes its full deadline (M6)",
+    "far_at_push": "a CQ is marked far when its write enters the queue (M7)",
+    "stale_sweep_result": "a sweep result is applied to a CQ that closed meanwhile (M7)",
+    "keep_timer_at_close": "a close by a lane leaves the CQ's timer state (M8)",
+    "pass_over": "the pointer passes a due CQ that the stage holds (M9)",
+    "keep_drain_reg": "a core reset keeps the drain register (M10)",
+}
 
-    def __init__(self, stream, result, port, lines=16, queue=48, line_ports=2,
-                 writethrough=True, leave_delay=1, macro_limit=1, drop_one=False,
-                 timer_per_cycle=1, lines_first=False, flush_max=8, short_ports=0):
+
+class Leave(StageMixin):
+    """Lines hold open batches only, closed ones leave for skid or pool.
+
+    Pending-macro uses by macro cycle t (booked in Macros):
+
+      use            decided in  from                               sees as taken
+      drain read     t - 1       close queue and places at t - 1    nothing
+      line move      t           registered wait count and lines    drain
+      flush          t           closed lines, free map of t - 1    drain, move
+      write-through  t           the grant                          drain, move, flushes
+    """
+
+    def __init__(self, stream, result, port, lines=16, queue=48, line_ports=2, short_ports=0,
+                 writethrough=True, lines_first=False, leave_delay=1, flush_max=8,
+                 age_tick=None, age_from="ready", line_wait=None, move_victim="quiet",
+                 wait_ready=False, drain_ahead=True, stage_close=False, hop=False,
+                 drain_limit=None, macro_limit=1, drop_one=False, faults=()):
+        unknown = set(faults) - set(FAULTS)
+        if unknown:
+            raise ValueError(f"unknown faults {sorted(unknown)}")
         self.period = stream.period
         self.result = result
         self.port = port
         self.n = lines
         self.qdepth = queue
         self.ports = line_ports
-        self.writethrough = writethrough
-        self.leave_delay = leave_delay
-        self.drop_one = drop_one
-        self.timer_per_cycle = timer_per_cycle
-        self.lines_first = lines_first
-        self.flush_max = flush_max
         self.short_ports = short_ports
-        self.line = [None] * lines
-        self.closed = [False] * lines
-        self.free_at = [0] * lines
+        self.writethrough = writethrough
+        self.lines_first = lines_first
+        self.leave_delay = leave_delay
+        self.flush_max = flush_max
+        self.age_tick = age_tick
+        self.age_from = age_from
+        self.line_wait = line_wait
+        self.move_victim = move_victim
+        self.wait_ready = wait_ready
+        self.drain_ahead = drain_ahead
+        self.stage_close = stage_close
+        self.hop = hop
+        self.drop_one = drop_one
+        self.faults = set(faults)
+        self.far_period = self.period > NEAR_EPOCHS * EPOCH
+        if drain_limit is None and age_tick is not None:
+            # close to drain: old at the second tick, then one drain a port
+            # cycle for each older entry
+            drain_limit = (queue * (age_tick + 1) if age_from == "head" else 2 * age_tick + queue) + 2
+        result.drain_limit = drain_limit
+        result.timer_bound = True
+        self.macros = Macros(result, macro_limit)
+        # macro contents are not cleared by a reset
+        self.mem = [[None] * MACROS for _ in range(NUM_CQ)]
+        self.state_mem = [0] * NUM_CQ
+        self.clear()
+
+    def clear(self):
+        n = self.n
+        self.line = [None] * n
+        self.closed = [False] * n
+        self.free_at = [0] * n
         self.cq_line = {}
         self.fill = [0] * NUM_CQ
         self.in_row = {}                     # cq -> open Batch held (partly) in row cq
-        self.row = [None] * NUM_CQ           # None, ('own', cq), ('closed', Batch)
-        self.closeq = deque()                # Batch records, close order
-        self.where = {}                      # id(Batch) -> ('line', l) or ('row', r)
-        self.due_at = {}                     # cq -> cycle its due flag is set
+        self.row = [None] * NUM_CQ           # None, ('own', cq), ('base', Batch), ('closed', Batch)
+        self.closeq = []                     # Batch records, close order
+        self.where = {}                      # Batch -> ('line', l) or ('row', r)
+        self.array_map = set()               # one-bit rule: CQs with a batch in the array
+        self.drain_reg = None                # (Batch, place) drained next cycle
+        self.head = None
+        self.head_since = 0
+        self.ready_cycles = 0
+        self.freed_now = set()
+        self.wait_count = 0
+        self.move_wanted = False
+        # timer
+        self.valid = [False] * NUM_CQ
+        self.code = [0] * NUM_CQ
+        self.bucket = [set() for _ in range(CODE_EPOCHS)]
         self.due = set()
-        self.pick = 0
-        self.macros = Macros(result, macro_limit)
-        self.row_wait = 0
+        self.far = set()
+        self.long = set()                    # code is the 28-epoch checkpoint
+        self.hopping = set()                 # code is 29 epochs short of the deadline
+        self.move_next = 0
+        self.checkpoint = set()              # checkpoint passed, far write wanted
+        self.writeq = deque()                # (cq, deadline epoch)
+        self.sweep_ptr = 0
+        self.sweep_read = None
+        self.sweep_last = False
+        self.pick_reg = None
+        self.rr = 0
+        self.match = ()
+        self.touched = set()
+        self.open_of = {}                    # cq -> open Batch (for the model's records)
+        self.macros.clear()
         self.init_stage()
+
+    def reset(self, cycle):
+        kept = self.drain_reg
+        self.clear()
+        if "keep_drain_reg" in self.faults:
+            self.drain_reg = kept
 
     def idle(self):
         return not self.stage and not self.rowq and not self.closeq and not self.cq_line \
-            and not self.in_row
+            and not self.in_row and self.drain_reg is None
+
+    def state_errors(self, when):
+        checks = (
+            ("lines", any(b is not None for b in self.line) or self.cq_line),
+            ("close queue", self.closeq or self.where or self.drain_reg),
+            ("rows", any(r is not None for r in self.row) or self.in_row),
+            ("write-through", not all(self.row_ok(cq) for cq in range(NUM_CQ))),
+            ("fill counts", any(self.fill)),
+            ("due codes", any(self.valid) or self.due or self.far or self.long or self.hopping
+                          or self.checkpoint),
+            ("far path", self.writeq or self.sweep_read is not None),
+            ("timer pick", self.pick_reg is not None),
+            ("stage", self.stage or self.rowq),
+        )
+        return [f"{name} not empty {when}" for name, bad in checks if bad]
 
     def rot(self, r, first, last):
         return [(r + k) % MACROS for k in range(first, last)]
 
-    def free_line(self, cycle):
-        for l in range(self.n):
-            if self.line[l] is None and self.free_at[l] <= cycle:
-                return l
-        return None
+    # ---- timer state per CQ
+
+    def timer_open(self, b, cycle):
+        cq = b.cq
+        self.open_of[cq] = b
+        self.touched.add(cq)
+        if self.far_period and "far_write_at_open" in self.faults:
+            self.writeq.append((cq, ceil_div(b.deadline, EPOCH)))
+            self.set_code(cq, None)
+            self.valid[cq] = True
+            return
+        if self.hop and self.far_period and self.period <= 2 * NEAR_EPOCHS * EPOCH:
+            # one hop: a code 29 epochs short of the deadline, then the rest
+            code = ceil_div(b.deadline - NEAR_EPOCHS * EPOCH, EPOCH) % CODE_EPOCHS
+            self.hopping.add(cq)
+        elif self.far_period:
+            code = (cycle // EPOCH + CHECKPOINT_EPOCHS) % CODE_EPOCHS
+            self.long.add(cq)
+        else:
+            code = ceil_div(b.deadline, EPOCH) % CODE_EPOCHS
+        self.set_code(cq, code)
+        self.valid[cq] = True
+        if "keep_timer_at_close" not in self.faults:
+            self.due.discard(cq)
+
+    def timer_clear(self, cq, reason):
+        self.touched.add(cq)
+        if "keep_timer_at_close" in self.faults and reason != CLOSE_TIMER:
+            return
+        self.valid[cq] = False
+        self.set_code(cq, None)
+        self.due.discard(cq)
+        self.far.discard(cq)
+        self.long.discard(cq)
+        self.hopping.discard(cq)
+        self.checkpoint.discard(cq)
+        if any(w[0] == cq for w in self.writeq):
+            self.writeq = deque(w for w in self.writeq if w[0] != cq)
+        if self.pick_reg == cq:
+            self.pick_reg = None
+        self.open_of.pop(cq, None)
+
+    def set_code(self, cq, code):
+        self.bucket[self.code[cq]].discard(cq)
+        if code is not None:
+            self.code[cq] = code
+            self.bucket[code].add(cq)
+
+    # ---- batches
 
     def open_batch(self, cq, cycle):
-        b = Batch(cq, [], opened=cycle, deadline=cycle + self.period + 1)
-        # due flag at the first epoch boundary at or after the deadline,
-        # registered once
-        self.due_at[cq] = -(-b.deadline // EPOCH) * EPOCH + 1
+        b = Batch(cq, [], opened=cycle, deadline=cycle + self.period + 1, last=cycle)
+        self.timer_open(b, cycle)
         return b
 
     def close(self, b, reason, cycle, loc):
+        cq = b.cq
         b.reason = reason
         b.closed_at = cycle
-        self.due_at.pop(b.cq, None)
-        self.due.discard(b.cq)
+        b.stamp = self.ready_cycles
+        if reason != CLOSE_TIMER and cq in self.due and self.pick_reg == cq and b.held:
+            self.result.due_held += 1
+        if self.sweep_read is not None and self.sweep_read[0] == cq:
+            self.result.reopen_hits += 1
+        self.timer_clear(cq, reason)
         self.closeq.append(b)
-        self.where[id(b)] = loc
+        self.where[b] = loc
         if loc[0] == "line":
             self.closed[loc[1]] = True
-            self.cq_line.pop(b.cq, None)
+            self.cq_line.pop(cq, None)
+            if b.base:
+                self.row[cq] = ("base", b)
+            b.flag = cq in self.array_map
         else:
             self.row[loc[1]] = ("closed", b)
-        self.in_row.pop(b.cq, None)
-        self.fill[b.cq] = 0
+            self.array_map.add(cq)
+        self.in_row.pop(cq, None)
+        self.fill[cq] = 0
+
+    def release_line(self, l, cycle):
+        self.line[l] = None
+        self.closed[l] = False
+        self.free_at[l] = cycle + 1
+
+    def row_ok(self, cq):
+        state = self.row[cq]
+        if "write_over_closed" in self.faults:
+            return state is None or state[0] != "own" or state == ("own", cq)
+        return state is None or state == ("own", cq)
+
+    def write_row(self, r, first, minis):
+        for k, mini in enumerate(minis):
+            self.mem[r][first + k] = mini
+
+    # ---- one cycle
 
     def step(self, cycle, front):
         r = self.result
         self.take_lanes(cycle, front)
         self.advance_stage(cycle)
         stage_cqs = {e.cq for e in self.stage}
-        ports = self.ports
+        self.touched = set()
+        self.freed_now = set()
+        self.ready_cycles += self.port.ready
+        if cycle % EPOCH == 0:
+            epoch = cycle // EPOCH % CODE_EPOCHS
+            self.match = [cq for cq in self.bucket[epoch] if self.valid[cq] and cq not in self.far]
+        else:
+            self.match = ()
 
-        # ---- 1. drain into the skid: the head of the close queue, or with
-        # lines_first the oldest closed batch still in a line whose CQ has
-        # no older batch waiting
-        if self.closeq and self.port.room():
-            b = self.closeq[0]
-            if self.lines_first:
-                waiting = set()
-                for c in self.closeq:
-                    kind, _ = self.where[id(c)]
-                    if kind == "line" and c.cq not in waiting and c.closed_at + self.leave_delay <= cycle:
-                        b = c
-                        break
-                    waiting.add(c.cq)
-            kind, idx = self.where[id(b)]
-            if b.closed_at + self.leave_delay <= cycle:
-                if kind == "line":
-                    reads = self.rot(b.cq, 0, b.base)
-                    if ports >= 1 and self.macros.free(reads):
-                        self.macros.take(reads, "drain")
-                        ports -= 1
-                        self.release_line(idx, cycle)
-                        if b.base:
-                            self.row[b.cq] = None
-                        self.emit(b, cycle)
-                else:
-                    reads = self.rot(idx, 0, len(b.minis))
-                    if self.macros.free(reads):
-                        self.macros.take(reads, "drain")
-                        self.row[idx] = None
-                        self.emit(b, cycle)
+        if self.drain_ahead:
+            self.drain(cycle)
+            self.pick_drain(cycle)
+        else:
+            self.pick_drain(cycle)
+            self.drain(cycle)
+        timer_closes = self.timer_close(cycle, stage_cqs)
+        self.flush(cycle, stage_cqs)
+        self.grant(cycle, timer_closes)
+        self.timer_registers(cycle)
 
-        # ---- 2. timer: due flags, then one timer close a cycle
-        for cq, at in list(self.due_at.items()):
-            if at <= cycle:
-                self.due.add(cq)
-        timer_closes = 0
-        if self.due and len(self.closeq) < self.qdepth:
-            order = sorted(self.due, key=lambda c: (c - self.pick) % NUM_CQ)
-            for cq in order:
-                if timer_closes >= self.timer_per_cycle or len(self.closeq) >= self.qdepth:
-                    break
-                if cq in stage_cqs:
-                    continue
-                if cq in self.cq_line:
-                    l = self.cq_line[cq]
-                    self.close(self.line[l], CLOSE_TIMER, cycle, ("line", l))
-                elif cq in self.in_row:
-                    self.close(self.in_row[cq], CLOSE_TIMER, cycle, ("row", cq))
-                else:
-                    self.due.discard(cq)
-                    continue
-                self.pick = (cq + 1) % NUM_CQ
-                timer_closes += 1
+        occupied = sum(1 for b in self.line if b is not None)
+        r.peak_lines = max(r.peak_lines, occupied)
+        r.peak_closed_lines = max(r.peak_closed_lines, sum(self.closed))
+        r.peak_open_lines = max(r.peak_open_lines, occupied - sum(self.closed))
+        r.peak_rows = max(r.peak_rows, sum(1 for x in self.row if x is not None))
+        r.peak_queue = max(r.peak_queue, len(self.closeq))
+        self.macros.end_cycle(cycle)
 
-        # ---- 3. lanes
+    # ---- drain: read in the cycle after its decision
+
+    def drain(self, cycle):
+        if self.drain_reg is None:
+            return
+        b, loc = self.drain_reg
+        self.drain_reg = None
+        if self.where.get(b) != loc:
+            self.result.leave_errors.append(f"batch of CQ {b.cq} picked for the drain left its place "
+                                            f"at cycle {cycle}")
+            return
+        kind, idx = loc
+        if kind == "line":
+            data = [self.mem[b.cq][k] for k in range(b.base)] + b.minis[b.base:]
+            # the skid port reads the line in this cycle, so a grant of this
+            # cycle may write it at the cycle's end
+            self.release_line(idx, cycle - self.drain_ahead)
+            if b.base and "keep_own_row" not in self.faults:
+                self.row[b.cq] = None
+                self.freed_now.add(b.cq)
+        else:
+            data = [self.mem[idx][k] for k in range(len(b.minis))]
+            self.row[idx] = None
+            self.freed_now.add(idx)
+            self.array_map.discard(b.cq)
+        if any(x is not y for x, y in zip(data, b.minis)):
+            self.result.leave_errors.append(f"pending row of CQ {b.cq} overwritten before its drain")
+        self.closeq.remove(b)
+        del self.where[b]
+        if self.drop_one and b.cq == 1 and not getattr(self, "dropped", False):
+            self.dropped = True
+            return
+        self.port.push(cycle, Cqe(cycle, b.cq, data, b.reason, b, cycle))
+
+    def pick_drain(self, cycle):
+        """Decide next cycle's drain from this cycle's registers."""
+        if not self.closeq:
+            self.head = None
+            return
+        head = self.closeq[0]
+        if head is not self.head:
+            self.head = head
+            self.head_since = cycle
+        if not self.port.room() or head.closed_at >= cycle:
+            return
+        choice = None
+        old = False
+        if self.age_tick is None:
+            pass
+        elif self.age_from == "head":
+            old = cycle - self.head_since >= self.age_tick
+        elif self.age_from == "cycle":
+            old = cycle // self.age_tick - head.closed_at // self.age_tick >= 2
+        else:
+            old = self.ready_cycles // self.age_tick - head.stamp // self.age_tick >= 2
+        if old:
+            choice = head
+        elif self.lines_first:
+            choice = self.line_choice(cycle)
+        if choice is None:
+            choice = head
+        kind, idx = self.where[choice]
+        reads = self.rot(choice.cq, 0, choice.base) if kind == "line" else self.rot(idx, 0, len(choice.minis))
+        self.macros.take(cycle + self.drain_ahead, reads, "drain")
+        self.drain_reg = (choice, (kind, idx))
+
+    def line_choice(self, cycle):
+        """Oldest closed batch in a line that may pass the batches before it."""
+        seen = set()
+        for b in self.closeq:
+            if b.closed_at >= cycle:
+                break
+            line = self.where[b][0] == "line"
+            if "one_bit_order" in self.faults:
+                if line and not b.flag:
+                    return b
+            elif line and b.cq not in seen:
+                return b
+            seen.add(b.cq)
+        return None
+
+    # ---- timer close of the CQ picked last cycle
+
+    def timer_close(self, cycle, stage_cqs):
+        cq = self.pick_reg
+        if cq is None:
+            return 0
+        if cq not in self.due:
+            self.pick_reg = None
+            return 0
+        b = self.line[self.cq_line[cq]] if cq in self.cq_line else self.in_row.get(cq)
+        if b is None:
+            self.due.discard(cq)
+            self.pick_reg = None
+            return 0
+        if cq in stage_cqs and not self.stage_close:
+            if "pass_over" not in self.faults:
+                b.held += 1
+            else:
+                self.pick_reg = None
+                self.rr = (cq + 1) % NUM_CQ
+            return 0
+        if len(self.closeq) >= self.qdepth:
+            return 0
+        if cq in stage_cqs:
+            self.result.stage_timer_closes += 1
+        if cq in self.cq_line:
+            self.close(b, CLOSE_TIMER, cycle, ("line", self.cq_line[cq]))
+        else:
+            self.close(b, CLOSE_TIMER, cycle, ("row", cq))
+        self.rr = (cq + 1) % NUM_CQ
+        self.pick_reg = None
+        return 1
+
+    # ---- flushes of closed lines, and the move of a quiet open line
+
+    def flush(self, cycle, stage_cqs):
+        ports = self.ports - 1               # the other port is the skid's
+        short = self.short_ports
+        picked = self.drain_reg[0] if self.drain_reg and "flush_drain_pick" not in self.faults else None
+        if self.move_wanted and ports > 0 and self.move_line(cycle, stage_cqs):
+            ports -= 1
+        for b in self.closeq:
+            if ports <= 0 and short <= 0:
+                break
+            if b.closed_at + self.leave_delay > cycle:
+                break
+            kind, l = self.where[b]
+            if kind != "line" or b is picked or len(b.minis) > self.flush_max:
+                continue
+            use_short = len(b.minis) <= 2 and b.base == 0 and short > 0
+            if not use_short and ports <= 0:
+                continue
+            if b.base:
+                writes = self.rot(b.cq, b.base, len(b.minis))
+                if self.macros.free(cycle, writes):
+                    self.macros.take(cycle, writes, "flush")
+                    self.write_row(b.cq, b.base, b.minis[b.base:])
+                    self.row[b.cq] = ("closed", b)
+                    self.leave_line(b, ("row", b.cq), l, cycle)
+                    ports -= 1
+                continue
+            row = self.find_row(cycle, len(b.minis))
+            if row is None:
+                continue
+            self.macros.take(cycle, self.rot(row, 0, len(b.minis)), "flush")
+            self.write_row(row, 0, b.minis)
+            self.row[row] = ("closed", b)
+            self.leave_line(b, ("row", row), l, cycle)
+            if use_short:
+                short -= 1
+            else:
+                ports -= 1
+
+    def leave_line(self, b, loc, l, cycle):
+        self.where[b] = loc
+        self.array_map.add(b.cq)
+        self.release_line(l, cycle)
+
+    def find_row(self, cycle, n):
+        """A row free in the registered map whose rotation puts n slots on
+        free macros. Rows of CQs with no line and no open batch come first."""
+        for start in range(MACROS):
+            if not self.macros.free(cycle, self.rot(start, 0, n)):
+                continue
+            for quiet in (True, False):
+                for row in range(start, NUM_CQ, MACROS):
+                    if self.row[row] is None and row not in self.freed_now and row not in self.in_row \
+                            and not (quiet and row in self.cq_line):
+                        return row
+        return None
+
+    def move_line(self, cycle, stage_cqs):
+        """Write the quietest open line batch into its CQ's own row."""
+        best = None
+        for l, b in enumerate(self.line):
+            if b is None or self.closed[l] or b.cq in stage_cqs:
+                continue
+            if not (self.row[b.cq] is None and b.base == 0 or self.row[b.cq] == ("own", b.cq)):
+                continue
+            if b.cq in self.freed_now:
+                continue
+            if self.move_victim == "round_robin":
+                key = (l - self.move_next) % self.n
+                if best is None or key < best[2]:
+                    best = (l, b, key)
+            elif best is None or b.last < best[1].last:
+                best = (l, b, 0)
+        if best is None:
+            return False
+        l, b, _ = best
+        self.move_next = (l + 1) % self.n
+        writes = self.rot(b.cq, b.base, len(b.minis))
+        if not self.macros.free(cycle, writes):
+            return False
+        self.macros.take(cycle, writes, "move")
+        self.write_row(b.cq, b.base, b.minis[b.base:])
+        b.base = len(b.minis)
+        self.fill[b.cq] = b.base
+        self.in_row[b.cq] = b
+        self.row[b.cq] = ("own", b.cq)
+        del self.cq_line[b.cq]
+        self.release_line(l, cycle)
+        self.result.line_moves += 1
+        self.move_wanted = False
+        self.wait_count = 0
+        return True
+
+    # ---- lanes
+
+    def grant(self, cycle, timer_closes):
         free_lines = [l for l in range(self.n) if self.line[l] is None and self.free_at[l] <= cycle]
         lines_limit = min(len(free_lines), 4)
         closes_limit = 4 - timer_closes
         room = self.qdepth - len(self.closeq)
-        sum_l = sum_c = 0
+        opens_room = 8
+        if self.far_period and "far_write_at_open" in self.faults:
+            opens_room = FAR_QUEUE - len(self.writeq)
+        sum_l = sum_c = sum_o = 0
         seen = set()
         granted = []
         blocked = False
+        starved = False
         for e in self.stage:
             if e.cq in seen:
                 continue
@@ -849,97 +1456,37 @@ class Leave(StageMixin):
                 else:
                     need_l += 1
             need_c = close_first + close_second
-            macros_ok = all(self.macros.free(m) for m in through)
+            need_o = (b is None) + two
+            macros_ok = all(self.macros.free(cycle, m) for m in through)
             plain = need_l == 0 and need_c == 0 and not through
-            if plain or (not blocked and sum_l + need_l <= lines_limit
-                         and sum_c + need_c <= min(closes_limit, room) and macros_ok):
+            fits = (sum_l + need_l <= lines_limit and sum_c + need_c <= min(closes_limit, room)
+                    and macros_ok and sum_o + need_o <= opens_room)
+            if plain or (not blocked and fits):
                 sum_l += need_l
                 sum_c += need_c
+                sum_o += need_o
                 for m in through:
-                    self.macros.take(m, "entry")
+                    self.macros.take(cycle, m, "entry")
                 granted.append(e)
+                self.result.stage_wait_max = max(self.result.stage_wait_max, cycle - self.stage_at)
                 self.apply_new(e, hit, bool(through) and not second_through, second_through,
                                cycle, free_lines)
             else:
+                if not blocked and sum_l + need_l > lines_limit:
+                    starved = True
                 sum_l += need_l
                 sum_c += need_c
+                sum_o += need_o
                 blocked = True
         for e in granted:
             self.stage.remove(e)
-
-        # ---- 4. closed batches leave their lines: flush into the pool.
-        # A short port reads the first two slots of a line only.
-        short = self.short_ports
-        for b in list(self.closeq):
-            if ports <= 0 and short <= 0:
-                break
-            kind, l = self.where[id(b)]
-            if kind != "line" or b.closed_at + self.leave_delay > cycle:
-                continue
-            if len(b.minis) > self.flush_max:
-                continue
-            use_short = len(b.minis) <= 2 and b.base == 0 and short > 0
-            if not use_short and ports <= 0:
-                continue
-            if b.base:
-                writes = self.rot(b.cq, b.base, len(b.minis))
-                if self.macros.free(writes):
-                    self.macros.take(writes, "flush")
-                    self.row[b.cq] = ("closed", b)
-                    self.where[id(b)] = ("row", b.cq)
-                    self.release_line(l, cycle)
-                    ports -= 1
-                continue
-            row = self.find_row(len(b.minis))
-            if row is None:
-                continue
-            self.macros.take(self.rot(row, 0, len(b.minis)), "flush")
-            self.row[row] = ("closed", b)
-            self.where[id(b)] = ("row", row)
-            self.release_line(l, cycle)
-            if use_short:
-                short -= 1
-            else:
-                ports -= 1
-
-        occupied = sum(1 for b in self.line if b is not None)
-        r.peak_lines = max(r.peak_lines, occupied)
-        r.peak_closed_lines = max(r.peak_closed_lines, sum(self.closed))
-        r.peak_open_lines = max(r.peak_open_lines, occupied - sum(self.closed))
-        r.peak_rows = max(r.peak_rows, sum(1 for x in self.row if x is not None))
-        r.peak_queue = max(r.peak_queue, len(self.closeq))
-        self.macros.end_cycle()
-
-    def row_ok(self, cq):
-        state = self.row[cq]
-        return state is None or state == ("own", cq)
-
-    def find_row(self, n):
-        """A free row whose rotation puts n slots on free macros, rows not
-        owned by a CQ with an open batch. Rows of quiet CQs are used first."""
-        for start in range(MACROS):
-            if not self.macros.free(self.rot(start, 0, n)):
-                continue
-            for row in range(start, NUM_CQ, MACROS):
-                if self.row[row] is None and row not in self.in_row and row not in self.cq_line:
-                    return row
-            for row in range(start, NUM_CQ, MACROS):
-                if self.row[row] is None and row not in self.in_row:
-                    return row
-        return None
-
-    def release_line(self, l, cycle):
-        self.line[l] = None
-        self.closed[l] = False
-        self.free_at[l] = cycle + 1
-
-    def emit(self, b, cycle):
-        self.closeq.remove(b)
-        self.where.pop(id(b))
-        if self.drop_one and b.cq == 1 and not getattr(self, "dropped", False):
-            self.dropped = True
-            return
-        self.port.push(cycle, Cqe(cycle, b.cq, b.minis, b.reason))
+        # a line batch that has closed leaves by itself, so only a wait
+        # behind open batches counts
+        if not starved:
+            self.wait_count = 0
+        elif self.port.ready or not self.wait_ready:
+            self.wait_count += 1
+        self.move_wanted = self.line_wait is not None and self.wait_count >= self.line_wait
 
     def apply_new(self, e, hit, through, second_through, cycle, free_lines):
         minis = list(e.minis)
@@ -963,7 +1510,9 @@ class Leave(StageMixin):
             self.cq_line[cq] = l
             loc = ("line", l)
         b.minis.append(first)
+        b.last = cycle
         if through:
+            self.write_row(cq, len(b.minis) - 1, [first])
             b.base = len(b.minis)
             self.fill[cq] = b.base
         if first.retires or len(b.minis) == 8:
@@ -973,6 +1522,7 @@ class Leave(StageMixin):
             b2 = self.open_batch(cq, cycle)
             b2.minis.append(second)
             if second_through:
+                self.write_row(cq, 0, [second])
                 b2.base = 1
                 self.fill[cq] = 1
                 self.in_row[cq] = b2
@@ -986,49 +1536,262 @@ class Leave(StageMixin):
             if second.retires:
                 self.close(b2, CLOSE_CONSUMED, cycle, loc2)
 
+    # ---- timer registers for the next cycle, latest stage first
+
+    def timer_registers(self, cycle):
+        epoch = cycle // EPOCH
+
+        # round-robin pick, from the due flags of this cycle
+        if self.pick_reg is None and self.due:
+            cq = min(self.due, key=lambda c: (c - self.rr) % NUM_CQ)
+            self.pick_reg = cq
+            b = self.open_of.get(cq)
+            if b is not None and b.picked is None:
+                b.picked = cycle
+
+        # sweep result of last cycle's read
+        if self.sweep_read is not None:
+            cq, deadline_epoch = self.sweep_read
+            self.sweep_read = None
+            if "stale_sweep_result" in self.faults or (cq in self.far and cq not in self.touched):
+                if deadline_epoch <= epoch:
+                    self.far.discard(cq)
+                    self.long.discard(cq)
+                    self.set_due(cq, cycle)
+                elif deadline_epoch - epoch < NEAR_EPOCHS:
+                    self.far.discard(cq)
+                    self.long.discard(cq)
+                    self.set_code(cq, deadline_epoch % CODE_EPOCHS)
+
+        # batch-state macro: a far write, or a sweep read at least every
+        # second cycle
+        if self.writeq and (not self.far or self.sweep_last):
+            cq, deadline_epoch = self.writeq.popleft()
+            self.state_mem[cq] = deadline_epoch
+            self.far.add(cq)
+            self.long.discard(cq)
+            self.sweep_last = False
+            self.result.far_writes += 1
+        elif self.far:
+            cq = min(self.far, key=lambda c: (c - self.sweep_ptr) % NUM_CQ)
+            self.sweep_read = (cq, self.state_mem[cq])
+            self.sweep_ptr = (cq + 1) % NUM_CQ
+            self.sweep_last = True
+            self.result.sweep_reads += 1
+        else:
+            self.sweep_last = False
+
+        # a CQ past its checkpoint queues its full deadline, rounded up
+        # because only its open epoch is known
+        if self.checkpoint and len(self.writeq) < FAR_QUEUE:
+            cq = min(self.checkpoint)
+            self.checkpoint.discard(cq)
+            start = epoch - (epoch - self.code[cq]) % CODE_EPOCHS - CHECKPOINT_EPOCHS
+            deadline_epoch = ceil_div(start * EPOCH + EPOCH + self.period, EPOCH)
+            self.writeq.append((cq, deadline_epoch))
+            if "far_at_push" in self.faults:
+                self.far.add(cq)
+
+        # compare of the codes with the epoch: due flag, or the checkpoint
+        for cq in self.match:
+            if cq in self.touched or not self.valid[cq] or cq in self.far:
+                continue
+            if cq in self.long:
+                self.checkpoint.add(cq)
+                self.set_code(cq, None)
+            elif cq in self.hopping:
+                self.hopping.discard(cq)
+                self.set_code(cq, (self.code[cq] + NEAR_EPOCHS) % CODE_EPOCHS)
+            else:
+                self.set_due(cq, cycle)
+
+    def set_due(self, cq, cycle):
+        self.due.add(cq)
+        b = self.open_of.get(cq)
+        if b is not None and b.due_at is None:
+            b.due_at = cycle + 1
+
+
+# ----------------------------------------------------------------------------
+# Candidates and evaluation
+# ----------------------------------------------------------------------------
+
+AGE_TICK = 32         # close-queue age tick, in cycles with cqe_ready high
+LINE_WAIT = 8         # cycles a lane waits for a line before a line move
+
+# Candidate A: 20 lines, two line ports (skid and one flush), lines first.
+CANDIDATE_A = dict(lines=20, line_ports=2, lines_first=True, age_tick=AGE_TICK, line_wait=LINE_WAIT,
+                   stage_close=True, hop=True)
+# Candidate B: 24 lines, two line ports and two short flush ports (two
+# slots each), lines first.
+CANDIDATE_B = dict(lines=24, line_ports=2, short_ports=2, lines_first=True, age_tick=AGE_TICK,
+                   line_wait=LINE_WAIT, stage_close=True, hop=True)
+
+CONFIGS = [("old24", Old24, {}), ("A", Leave, CANDIDATE_A), ("B", Leave, CANDIDATE_B)]
+
+
+def judge(stream, merger_class, **options):
+    """Run and judge one stream. Returns (result, order passed, errors)."""
+    result, expected = run(stream, merger_class, **options)
+    errors = []
+    for check in (lambda: check_cqes(result, expected, stream.period), lambda: check_limits(result, stream)):
+        try:
+            check()
+        except CheckError as error:
+            errors.append(str(error))
+    return result, not order_errors(result, expected), errors
+
+
+def evaluate(stream, merger_class, **options):
+    result, _, errors = judge(stream, merger_class, **options)
+    if errors:
+        raise CheckError("; ".join(errors))
+    return result
+
+
+def cases():
+    """Directed streams of the review findings, with the limits each sets."""
+    workload_4000 = workload_stream("workload_4000", 4700, 4000, (499, 4000))
+    workload_4000.limits = {"rate": 4.0}
+    return [one_stride_stream(), quiet_lines_stream(300), quiet_lines_stream(5000), workload_4000,
+            far_reopen_stream(), due_at_once_stream(period=1900), due_in_stage_stream(),
+            due_at_once_stream(), due_at_once_stream(one_slot=True)] \
+        + [reset_stream(k) for k in RESET_OFFSETS]
+
+
+def timer_terms(queue=48):
+    """Each term of the delay from a deadline to the timer CQE, from the
+    rules of candidate B, with 256 CQs due and cqe_ready high. The timer
+    close goes through the stage, so a waiting lane adds no term. The far
+    term is the rounding of a long batch's far deadline."""
+    terms = {
+        "epoch": EPOCH,                          # flag at the first boundary, seen a cycle later
+        "far": EPOCH,                            # long mode only: far deadline rounded up
+        "round_robin": NUM_CQ - 1,               # one timer close a cycle for the CQs ahead
+        "pick": 1,
+        "close_queue": 2 * AGE_TICK + queue + 2,
+        "drain": 1,
+        "skid": 2,
+    }
+    terms["total"] = sum(terms.values())
+    return terms
+
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
-def summary(result):
-    per_cycle = {k: v / result.cycles for k, v in result.access.items()}
-    return (f"{result.name:16s} {result.merger:6s} rate {result.rate:5.3f}  lines {result.peak_lines:2d} "
-            f"(open {result.peak_open_lines:2d}, closed {result.peak_closed_lines:2d})  rows {result.peak_rows:3d}  "
-            f"queue {result.peak_queue:3d}  late {result.timer_late_max:4d} ({result.timer_late_count}/"
-            f"{result.timer_closes})  macro use {result.busy_macro_cycles / result.cycles / MACROS:4.2f} "
-            f"full {result.full_cycles / result.cycles:4.2f}  "
-            + " ".join(f"{k} {v:4.2f}" for k, v in sorted(per_cycle.items())))
+HEADER = (f"{'stream':20s} {'arch':5s} {'rate':>5s} {'order':5s} {'array':>5s} {'peak':>4s} "
+          f"{'drain':>5s} {'stage':>5s} {'late':>5s} {'bound':>9s}  check")
 
 
-def evaluate(stream, merger_class, **options):
-    result, expected = run(stream, merger_class, **options)
-    check_cqes(result, expected, stream.period)
-    return result
+def summary(result, order, errors):
+    per_cycle = sum(result.access.values()) / result.cycles
+    late = "-" if result.late_max is None else f"{result.late_max:5d}"
+    bound = "-" if result.late_over is None else f"{result.late_over + TIMER_WINDOW:4d}/{TIMER_WINDOW}"
+    rate = "-" if result.rate is None else f"{result.rate:5.3f}"
+    return (f"{result.name:20s} {result.merger:5s} {rate:>5s} {'pass' if order else 'FAIL':5s} "
+            f"{per_cycle:5.2f} {result.peak_macros:4d} {result.drain_wait_max:5d} "
+            f"{result.stage_wait_max:5d} {late:>5s} {bound:>9s}  "
+            + ("pass" if not errors else "FAIL " + "; ".join(errors)))
 
 
-# Candidate A: 20 lines, two line ports (skid and one flush), lines first.
-CANDIDATE_A = dict(lines=20, line_ports=2, lines_first=True)
-# Candidate B: 24 lines, two line ports and two short flush ports (two
-# slots each), lines first.
-CANDIDATE_B = dict(lines=24, line_ports=2, short_ports=2, lines_first=True)
+def details(result):
+    per_cycle = {k: v / result.cycles for k, v in sorted(result.access.items())}
+    return (f"{'':20s} lines {result.peak_lines} (open {result.peak_open_lines}, closed "
+            f"{result.peak_closed_lines}), rows {result.peak_rows}, queue {result.peak_queue}, "
+            f"timer closes {result.timer_closes}, moves {result.line_moves}, far writes "
+            f"{result.far_writes}, sweep reads {result.sweep_reads}, uses "
+            + " ".join(f"{k} {v:4.2f}" for k, v in per_cycle.items()))
 
-CONFIGS = [("old24", Old24, {}), ("A", Leave, CANDIDATE_A), ("B", Leave, CANDIDATE_B)]
+
+VARIATIONS = [
+    ("B as above", {}),
+    ("age as head time, 8 cycles (M2 as worded)", dict(age_from="head", age_tick=8)),
+    ("age as head time, 14 cycles", dict(age_from="head", age_tick=14)),
+    ("age ticks in every cycle", dict(age_from="cycle")),
+    ("no age limit", dict(age_tick=None)),
+    ("drain decided in its own cycle", dict(drain_ahead=False)),
+    ("line wait counted with cqe_ready high only", dict(wait_ready=True)),
+    ("line wait of 16 cycles", dict(line_wait=16)),
+    ("no line moves", dict(line_wait=None)),
+    ("no age limit, no moves, drain in its own cycle", dict(age_tick=None, line_wait=None, drain_ahead=False)),
+]
+
+
+SEEDED = ("B as above", "no age limit", "drain decided in its own cycle", "no line moves",
+          "no age limit, no moves, drain in its own cycle")
+
+
+def variations():
+    """Rates of B with one rule changed, and the stalled streams over seeds."""
+    chosen = [streams()[0], streams()[1]] + streams(True)
+    print(f"{'variation of B':48s} " + " ".join(f"{s.name:>15s}" for s in chosen))
+    for label, change in VARIATIONS:
+        rates = []
+        for stream in chosen:
+            result, _, errors = judge(stream, Leave, **dict(CANDIDATE_B, **change))
+            rates.append(f"{result.rate:5.3f}" + ("*" if errors else " "))
+        print(f"{label:48s} " + " ".join(f"{r:>15s}" for r in rates), flush=True)
+    print("(* a check failed)\n")
+
+    print("Stalled streams, mean rate over seeds 1 to 8")
+    for label, change in [v for v in VARIATIONS if v[0] in SEEDED]:
+        means = []
+        for index in range(4):
+            rates = []
+            for seed in range(1, 9):
+                stream = streams(True)[index]
+                stream.seed = seed
+                rates.append(judge(stream, Leave, **dict(CANDIDATE_B, **change))[0].rate)
+            means.append(sum(rates) / len(rates))
+        print(f"{label:48s} " + " ".join(f"{m:15.3f}" for m in means), flush=True)
+
+    print("\nTimer cases with one rule changed (late: most cycles after the deadline)")
+    for label, change, stream in (
+            ("B, timer close through the stage", {}, due_in_stage_stream()),
+            ("pointer held on a staged due CQ", dict(stage_close=False), due_in_stage_stream()),
+            ("B, one hop below 3,712 cycles, no macro", {}, due_at_once_stream(period=1900)),
+            ("256 CQs at 1,900 cycles through the macro", dict(hop=False), due_at_once_stream(period=1900))):
+        result, _, errors = judge(stream, Leave, **dict(CANDIDATE_B, **change))
+        print(f"{label:48s} {stream.name:22s} late {result.late_max:5d}  "
+              + ("pass" if not errors else "FAIL " + "; ".join(errors)), flush=True)
+    return 0
 
 
 def main(argv):
-    configs = [c for c in CONFIGS if not argv or c[0] in argv]
+    if argv == ["variations"]:
+        return variations()
+    labels = [a for a in argv if a != "cases"] or ["old24", "B"]
+    configs = [c for c in CONFIGS if c[0] in labels]
     failed = 0
+    print(HEADER)
     for stalls in (False, True):
         for stream in streams(stalls):
             for label, cls, options in configs:
-                try:
-                    result = evaluate(stream, cls, **options)
-                    result.merger = label
-                    print(summary(result), flush=True)
-                except CheckError as error:
-                    failed += 1
-                    print(f"{stream.name:16s} {label:6s} CHECK FAIL {error}", flush=True)
+                result, order, errors = judge(stream, cls, **options)
+                result.merger = label
+                failed += bool(errors)
+                print(summary(result, order, errors), flush=True)
+    if argv and "cases" not in argv:
+        return 1 if failed else 0
+
+    print("\nDirected cases, candidate B")
+    print(HEADER)
+    terms = {}
+    for stream in cases():
+        result, order, errors = judge(stream, Leave, **CANDIDATE_B)
+        result.merger = "B"
+        failed += bool(errors)
+        print(summary(result, order, errors), flush=True)
+        print(details(result))
+        if stream.name.startswith("due_at_once") and stream.period == 1000:
+            terms[stream.name] = result.terms
+
+    print("\nTimer delay from deadline to CQE, 256 CQs due at once, cqe_ready high (cycles)")
+    print(f"  {'term':12s} {'by rule':>8s} " + " ".join(f"{name:>20s}" for name in terms))
+    for name, bound in timer_terms().items():
+        print(f"  {name:12s} {bound:8d} " + " ".join(f"{t.get(name, 0):20d}" for t in terms.values()))
     return 1 if failed else 0
 
 

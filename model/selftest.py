@@ -104,6 +104,11 @@ def detected(stream, merger, **options):
     return False
 
 
+def candidate(*faults, **options):
+    """Candidate B, with faults of the draft put back."""
+    return dict(close_path.CANDIDATE_B, faults=faults, **options)
+
+
 def check_close_path_calibrated():
     # the old merger's model gives the bench's 3.253 on the workload
     result = close_path.evaluate(close_path.streams()[0], close_path.Old24)
@@ -112,6 +117,7 @@ def check_close_path_calibrated():
 
 def check_close_path_candidate_clean():
     assert not detected(short_workload(), close_path.Leave, **close_path.CANDIDATE_B)
+    assert not detected(short_workload(True), close_path.Leave, **close_path.CANDIDATE_B)
 
 
 def check_close_path_detects_two_cqes_a_cycle():
@@ -129,11 +135,102 @@ def check_close_path_detects_macro_overuse():
     assert detected(short_workload(), close_path.Leave, macro_limit=2, **close_path.CANDIDATE_B)
 
 
+def check_close_path_order_rule():
+    # M1: with the one-bit flag a CQE passes an older one of its CQ
+    for stalls in (False, True):
+        assert detected(short_workload(stalls), close_path.Leave, **candidate("one_bit_order"))
+
+
+def check_close_path_drain_age():
+    # M2: without the age limit a row batch waits behind line batches
+    stream = close_path.one_stride_stream(steps=300)
+    assert not detected(stream, close_path.Leave, **close_path.CANDIDATE_B)
+    limit = 2 * close_path.AGE_TICK + 48 + 2
+    assert detected(stream, close_path.Leave, **candidate(age_tick=None, drain_limit=limit))
+
+
+def check_close_path_line_move():
+    # M3: without the move the lane waits for a quiet batch's timer
+    stream = close_path.quiet_lines_stream(5000)
+    assert not detected(stream, close_path.Leave, **close_path.CANDIDATE_B)
+    assert detected(stream, close_path.Leave, **candidate(line_wait=None))
+
+
+def check_close_path_leaves_once():
+    # M4: a flush of the batch picked for the drain is seen
+    assert detected(short_workload(), close_path.Leave, **candidate("flush_drain_pick"))
+
+
+def check_close_path_rows_free_at_end():
+    # M5: a drain that keeps its own row leaves rows taken at the end
+    stream = close_path.cq_stream("cq_256_short", 256, steps=300)
+    assert not detected(stream, close_path.Leave, **close_path.CANDIDATE_B)
+    assert detected(stream, close_path.Leave, **candidate("keep_own_row"))
+
+
+def check_close_path_row_data():
+    # a write-through into a row that holds a closed batch is read back
+    # wrong at the drain
+    stream = close_path.cq_stream("cq_256_short_stalls", 256, stalls=True, steps=300)
+    assert not detected(stream, close_path.Leave, **close_path.CANDIDATE_B)
+    assert detected(stream, close_path.Leave, **candidate("write_over_closed"))
+
+
+def check_close_path_far_writes():
+    # M6: a far write at every open costs the rate at a period of 4,000
+    stream = close_path.workload_stream("short_4000", 900, 4000, (99, 600))
+    stream.limits = {"rate": 4.0}
+    assert not detected(stream, close_path.Leave, **close_path.CANDIDATE_B)
+    assert detected(stream, close_path.Leave, **candidate("far_write_at_open"))
+
+
+def check_close_path_far_marks():
+    # M7: a stale deadline read by the sweep closes a batch early. The case
+    # is timed for a period of 2,000 cycles through the far path, which B
+    # takes above 3,712 cycles, so hop mode is off here.
+    stream = close_path.far_reopen_stream(2000)
+    assert not detected(stream, close_path.Leave, **candidate(hop=False))
+    assert detected(stream, close_path.Leave, **candidate("far_at_push", hop=False))
+    assert detected(stream, close_path.Leave, **candidate("stale_sweep_result", hop=False))
+    assert not detected(close_path.far_reopen_stream(), close_path.Leave, **close_path.CANDIDATE_B)
+
+
+def check_close_path_timer_cleared():
+    # M8: a due flag left by a lane's close closes the next batch early.
+    # B closes a due CQ through the stage, so the lane's own close of a
+    # due batch is reached with the pointer held on it, the draft's rule.
+    stream = close_path.due_in_stage_stream()
+    assert not detected(stream, close_path.Leave, **close_path.CANDIDATE_B)
+    assert not detected(stream, close_path.Leave, **candidate(stage_close=False))
+    assert detected(stream, close_path.Leave, **candidate("keep_timer_at_close", stage_close=False))
+    assert detected(stream, close_path.Leave, **candidate("pass_over", stage_close=False))
+
+
+def check_close_path_timer_bound():
+    # M9: 256 due CQs beside one-slot traffic miss deadline + 600 without
+    # the age limit of M2
+    stream = close_path.due_at_once_stream(one_slot=True)
+    assert not detected(stream, close_path.Leave, **close_path.CANDIDATE_B)
+    assert detected(stream, close_path.Leave, **candidate(age_tick=None))
+
+
+def check_close_path_reset():
+    # M10: a CQE ring or drain register kept through the reset is seen
+    for offset in (0, 47):
+        assert not detected(close_path.reset_stream(offset), close_path.Leave, **close_path.CANDIDATE_B)
+    assert detected(close_path.reset_stream(47), close_path.Leave, reset_ring=False, **close_path.CANDIDATE_B)
+    assert detected(close_path.reset_stream(0), close_path.Leave, **candidate("keep_drain_reg"))
+
+
 CHECKS = [check_drops, check_fit_and_retire, check_filler, check_full_nothing_posted,
           check_filler_then_whole_buffer, check_workload_filler_rate, check_refused_buffer_code,
           check_batches, check_detects_bad_rule, check_close_path_calibrated,
           check_close_path_candidate_clean, check_close_path_detects_two_cqes_a_cycle,
-          check_close_path_detects_dropped_cqe, check_close_path_detects_macro_overuse]
+          check_close_path_detects_dropped_cqe, check_close_path_detects_macro_overuse,
+          check_close_path_order_rule, check_close_path_drain_age, check_close_path_line_move,
+          check_close_path_leaves_once, check_close_path_rows_free_at_end, check_close_path_row_data,
+          check_close_path_far_writes, check_close_path_far_marks, check_close_path_timer_cleared,
+          check_close_path_timer_bound, check_close_path_reset]
 
 
 def main():
