@@ -1,6 +1,14 @@
-===========================================
-Completion merger, draft revision (run 033)
-===========================================
+===================================
+Completion merger, revision 1.1
+===================================
+
+This revision replaces Section 5 of Fanworm-SRQ Specification, the timer
+text included, for release 1.1. Closed batches leave their lines for the CQE
+skid or for a row of the pending array, so the lines hold only open batches
+and the backlog of closed batches at four descriptors per cycle no longer
+needs a line each. It answers findings M1 to M13 of Fanworm-SRQ Design
+Review, Section 5, which stood against the draft of run 033 (Section 5.12
+lists the answers).
 
 5 Completion merger
 ===================
@@ -9,10 +17,10 @@ A bank emits one completion entry for each placed packet. The entry holds the
 packet's mini-CQE and, when the packet follows a retired buffer, the filler
 before it. A drop that retires a buffer (case 5 of Section 2.2) emits an
 entry with the filler alone. The collector takes up to four entries, or eight
-mini-CQEs, per cycle.
+mini-CQEs, per cycle, and the merger's stage holds one entry per lane.
 
-Batches close on the conditions of the table below, as before. When the
-eighth mini-CQE also retires a buffer, the reason is 1.
+A batch closes on the conditions of the table below. When the eighth mini-CQE
+also retires a buffer, the reason is 1.
 
 +----------------------------------------------------------+----------------------+
 | Close condition                                          | Reason code          |
@@ -25,165 +33,288 @@ eighth mini-CQE also retires a buffer, the reason is 1.
 | the moderation deadline has passed                       | 2 (timer)            |
 +----------------------------------------------------------+----------------------+
 
+Each close enters the close queue (Section 5.2). The CQE skid takes one
+closed batch per cycle, so the close queue, the lines and the rows of the
+pending array together hold the batches that close faster than that.
+
 5.1 Lines
 ---------
 
-Open batches are built in 24 assembly lines of flops (23 is the least at
-which the model keeps 4.0; candidate A has 20). Each line holds a CQ tag,
-eight 60-bit slots, a count and a base, the number of the batch's slots
-already in the CQ's own pending row. A line holds no deadline. A mini-CQE
-whose CQ holds an open line is appended to it. Up to eight mini-CQEs are
-appended per cycle, several to one line if needed. A mini-CQE whose CQ holds
-no line takes a free line. When no line is free it is written through to
-its CQ's own row (Section 5.3), and the CQ keeps its batch there. No line is
-ever evicted.
+Open batches are built in 24 assembly lines of flops. A line holds a CQ tag,
+eight 60-bit slots, a count, a base (the number of the batch's slots already
+in the CQ's own row, Section 5.3) and a flag that the CQ's own row may take
+the line's batch. A line holds no deadline. A mini-CQE whose CQ holds an open
+line is appended to it. Up to eight mini-CQEs are appended per cycle, several
+to one line if needed. A mini-CQE whose CQ holds no line takes a free line,
+and when none is free it is written through to its CQ's own row (Section
+5.3). No line is ever evicted, but a lane that waits for a line moves one
+open batch out (Section 5.4).
 
-A batch that closes in a line leaves the line in the next cycle, either to
-the CQE skid (a drain) or into a row of the pending array (a flush). The
-line is free for the grant of the cycle after that. A closed batch therefore
-stays in its line for one cycle unless the macros or the line ports are busy.
-The model's peak is 8 closed lines in the workload. A line is read by
-four ports:
+A batch that closes in a line in cycle t leaves the line from cycle t + 1,
+to the skid (a drain) or into a row of the pending array (a flush). The line
+is free for the grant of the cycle after the leave. A closed batch stays in
+its line while the drain and the flushes of that cycle cannot take it. A
+line is read by four ports, listed below.
 
 +--------------------+-----------------------------+------------------------------+
 | Port               | Reads                       | Use                          |
 +====================+=============================+==============================+
 | Skid port          | all eight slots, 480 bits   | drain of a closed line       |
 +--------------------+-----------------------------+------------------------------+
-| Flush port         | all eight slots, 480 bits   | flush of any closed line     |
+| Flush port         | all eight slots, 480 bits   | flush of a closed line, or   |
+|                    |                             | the move of an open one      |
+|                    |                             | (Section 5.4)                |
 +--------------------+-----------------------------+------------------------------+
-| Short ports 0, 1   | slots 0 and 1, 120 bits     | flush of a batch of one or   |
-|                    |                             | two slots with base 0        |
+| Short ports 0, 1   | slots 0 and 1, 120 bits     | flush of a closed batch of   |
+|                    |                             | one or two slots with base 0 |
 +--------------------+-----------------------------+------------------------------+
 
-The short ports carry the filler bursts, in which half of the closes are
-two-slot batches. Without them the model gives 3.904 at 20 lines and 3.862
-at 24 lines, and with one of them 3.952.
+The short ports carry the filler bursts, in which about half of the closes
+are two-slot batches. Without them the rate on the workload is 3.862 at 24
+lines and 3.748 at 20 (run 033).
 
-5.2 Pending array and row pool
+5.2 Close queue and drain order
+-------------------------------
+
+Every close enters a close queue of 48 entries of flops, in close order. An
+entry holds the batch's place (a line or a row), its CQ, count, base and
+reason, a first flag and two age bits. The queue is
+also the count of closed batches, which bounds the rows that closed batches
+take. At most four closes enter per cycle, and a close that finds no room is
+not granted (Section 5.8).
+
+**First flag.** An entry is first when no older entry of the queue holds its
+CQ. The flag is set at the push when neither an entry of the queue nor an
+earlier close of the same cycle holds the CQ. When an entry drains, the
+oldest remaining entry of the same CQ, if any, becomes first. Only first
+entries drain, so the CQEs of one CQ leave in the order in which their
+batches closed, wherever each batch waits.
+
+**Age.** A broadcast tick comes every 32 cycles in which ``cqe_ready`` is
+high. At the first tick after its close an entry becomes aging, and at the
+next it becomes old, so an entry is old after 33 to 64 such cycles and stays
+old. The bits cannot wrap, however long ``cqe_ready`` stays low.
+
+**Drain.** One batch per cycle is drained into the skid (the CQE register and
+a two-entry skid, a ring of three places) while the ring has room. The drain
+takes, in this order:
+
+1. the head of the queue, when it is old;
+2. else the oldest first entry whose batch is still in a line and closed at
+   least one cycle before;
+3. else the head of the queue.
+
+The head is always first. A line batch is read by the skid port, with a read
+of its base slots from its CQ's own row when its base is above zero. A row
+batch is read from its n macros. Either way the row that held slots of the
+batch returns to the free map in the cycle of the read, so a drained CQ can
+write through again at once. Rule 1 bounds the wait of every batch. Once an
+entry is old, every entry ahead of it closed earlier and is old too, so the
+head drains by rule 1 in every cycle until the entry itself drains. An entry
+therefore drains within 2 × 32 + 48 + 2 = 114 cycles of its close, not
+counting cycles with ``cqe_ready`` low. Rule 2 gives the rate, because a batch drained from its
+line costs no macro access. A picked entry is marked at once, so the pick
+of the next cycle passes over it.
+
+5.3 Pending array and row pool
 ------------------------------
 
 The pending array is 8 ``fakeram_256x64`` macros, 256 rows of eight 64-bit
-slots. Slot k of row r lies in macro (r + k) mod 8, so a batch of n slots
-in row r touches macros r mod 8 to (r + n - 1) mod 8 and no others. A
-one-slot or two-slot batch touches one or two macros, and several short
-flushes, or a flush and a short drain, share a cycle.
+slots. Slot k of row r lies in macro (r + k) mod 8, so a batch of n slots in
+row r touches macros r mod 8 to (r + n − 1) mod 8 and no others. A one-slot or
+two-slot batch touches one or two macros, and several short flushes, or a
+flush and a short drain, share a cycle.
 
-Row c is the CQ's own row for CQ c. It holds the slots that CQ c wrote
-through, and a batch closed there stays there until it is drained. A
-256-bit free map marks each row that holds nothing. A flush takes any free
-row whose residue r mod 8 puts the batch on macros that are free in that
-cycle. It chooses first among the rows of CQs that hold no line and no
-open batch, so that a row is seldom borrowed by a CQ that needs it. Eight
-32-bit priority encoders, one per residue, give a free row of each residue.
-A closed batch with base above zero flushes only its line part, into its
-CQ's own row, at the fixed macros of slots base to count - 1.
+Row c is the own row of CQ c. A CQ writes through only when its own row is
+free or holds its own open batch, and a mini-CQE written through goes to slot
+``fill`` of that row, where ``fill`` is the CQ's fill count in flops. A batch
+that closes there stays there until it is drained. A 256-bit free map marks
+each row that holds nothing.
 
-A CQ can write through only when its own row is free or holds its own open
-batch. If the row holds a closed batch, its own or one flushed there by
-another CQ, the lane waits for a line or for the drain.
+A flush of a closed line batch with base 0 takes any free row whose residue
+r mod 8 puts the batch on macros that are free in that cycle. It chooses
+first among the rows of CQs that hold no open batch, so that a row is seldom
+taken from a CQ that needs it. Eight 32-bit priority encoders, one per
+residue, give a free row of each residue, and their results are registered
+a cycle ahead of the flush. A closed batch with base above zero flushes only
+its line part, into its CQ's own row, at the macros of slots base to
+count − 1.
 
-5.3 Close queue and drain order
--------------------------------
+When a flush takes row r while CQ r holds a line, that line's own-row flag is
+cleared, and it is set again when row r returns to the free map.
 
-Every close enters a close queue of 48 entries of flops, in close order.
-An entry holds the batch's place (line number or row number), CQ, count,
-base and reason. The queue is also the count of closed batches, which
-bounds the rows that closed batches take.
+5.4 A lane that waits for a line
+--------------------------------
 
-One batch per cycle is drained into the CQE skid (the CQE register and a
-two-entry skid, a three-place ring as before) while the ring has room. The
-drain takes the oldest entry whose batch is still in a line and whose CQ has
-no older entry in the array (a flag per line, set at the close from a
-256-bit map of CQs with an entry in the array and cleared when that entry
-drains). If there is none, it takes the oldest entry. A batch in a line is
-read by the skid port with no macro access, or with the read of its base
-slots from its CQ's own row. A batch in a row is read from its n macros,
-and the row returns to the free map.
+A lane that needs a line finds none free when every line holds an open batch
+and its CQ cannot write through. This happens when its own row holds a
+closed batch of its own or of another CQ, or when the filler and packet of
+one entry close one batch in the row and open the next. Without help the lane
+would wait for some line's batch to close on its timer, up to the moderation
+period.
 
-**CQE order on one CQ.** The CQEs of one CQ leave in the order in which
-their batches closed. A batch in a line passes an older batch of another CQ
-in the array, never one of its own CQ. The model checks this on every run.
+When a lane has waited 8 cycles for a line, the flush port moves one open line
+batch into its CQ's own row, and the line is free for the waiting lane. The
+moved batch is the next, in round-robin order, of the open lines whose
+own-row flag is set, whose CQ has no lane in the stage and which are not
+closing in that cycle. Its slots base to count − 1 go to the macros of those
+slots in its own row, and the CQ's fill count becomes the line's count. The
+move has the priority of a flush and comes after the flushes of closed lines
+(Section 5.5). The moved CQ goes on by write-through or takes a line again
+later, so its mini-CQEs keep their order.
 
-**A CQ that closes again while its first close waits.** The first batch is
-an entry of the queue, in a line, in a pool row or in the CQ's own row. The
-CQ's next batch opens in a free line, or, when none is free, is written
-through to the CQ's own row if that row holds nothing of an older batch.
-Otherwise its lane waits. The second close enters the queue behind the first
-and drains after it, by the order rule. Any number of closes of one CQ can
-wait, one queue entry each.
+When no open line has its flag set, the lane waits for a drain or a timer
+close to free a row or a line.
 
-Drops are never possible. A lane that cannot place its mini-CQEs, or whose
-close finds the queue full, is not granted, and the stage holds it.
+5.5 Access schedule of the pending macros
+-----------------------------------------
 
-5.4 Access budget of a pending macro
-------------------------------------
+Each pending macro takes one access per cycle. Every use is decided from
+registers in the cycle before its access and registered into the macro's
+address, data and enable, and the drain is decided one cycle earlier still.
+The uses of one access cycle M are listed below in priority order, and each
+sees the uses above it as taken.
 
-Each pending macro takes one access per cycle. The uses are granted in the
-order of the table. The drain is decided a cycle ahead from registers, and
-the later uses see its macros as taken.
++----------+--------------------------+----------+--------------------------+-----------------------------+
+| Priority | Use                      | Decided  | Macros                   | Decided from                |
++==========+==========================+==========+==========================+=============================+
+| 1        | Drain read of a row      | M − 2    | n slots from r mod 8, or | queue entries and places    |
+|          | batch, or of a line      |          | the base slots of row c  |                             |
+|          | batch's base slots       |          |                          |                             |
++----------+--------------------------+----------+--------------------------+-----------------------------+
+| 2        | Move of an open line     | M − 1    | slots base to count − 1  | the wait count and the      |
+|          | (Section 5.4)            |          | of its own row           | lines                       |
++----------+--------------------------+----------+--------------------------+-----------------------------+
+| 3        | Flushes of closed lines, | M − 1    | n slots from r mod 8     | closed lines, the free map  |
+|          | oldest first, through    |          | (r chosen to fit), or    | and residue rows of M − 2   |
+|          | the flush port or a      |          | base to count − 1 of the |                             |
+|          | short port               |          | own row                  |                             |
++----------+--------------------------+----------+--------------------------+-----------------------------+
+| 4        | Write-through of a       | M − 1    | one: (c + fill) mod 8    | the grant                   |
+|          | mini-CQE, one per lane   | (grant)  |                          |                             |
++----------+--------------------------+----------+--------------------------+-----------------------------+
 
-+----------+---------------------------+-------------------------+-----------------------+
-| Priority | Use                       | Macros of one use       | Uses per cycle        |
-+==========+===========================+=========================+=======================+
-| 1        | Drain read of a batch in  | n slots from r mod 8,   | 1 (the skid takes one |
-|          | a row, or of the base     | or base slots of row c  | CQE a cycle)          |
-|          | slots of a line's batch   |                         |                       |
-+----------+---------------------------+-------------------------+-----------------------+
-| 2        | Write-through of a        | one: (c + fill) mod 8   | up to 4, one per lane |
-|          | mini-CQE (no line free)   |                         | in lane order         |
-+----------+---------------------------+-------------------------+-----------------------+
-| 3        | Flush through the flush   | n slots from r mod 8    | 1                     |
-|          | port                      | (r chosen to fit)       |                       |
-+----------+---------------------------+-------------------------+-----------------------+
-| 4        | Flush through a short     | 1 or 2 from r mod 8     | 2                     |
-|          | port                      |                         |                       |
-+----------+---------------------------+-------------------------+-----------------------+
-| --       | Timer                     | none (flops, and the    | 0                     |
-|          |                           | batch-state macro for   |                       |
-|          |                           | long periods)           |                       |
-+----------+---------------------------+-------------------------+-----------------------+
-| --       | Eviction                  | none (no evictions)     | 0                     |
-+----------+---------------------------+-------------------------+-----------------------+
+The moves and flushes are decided early in cycle M − 1 from registers, so
+the grant of that cycle sees their macros as taken. Write-through happens
+only when every line is taken, so its last place costs it little. A batch
+picked for the drain is no flush candidate, and each closed batch leaves its
+line exactly once. The skid port reads a drained line in cycle M − 1, and a
+grant of that cycle may take the line for the cycle after. The timer uses no
+pending macro.
 
-A full batch takes all eight macros to flush and all eight to drain. In the
-workload at 4.0, 42% of cycles use every macro and the array averages 3.9
-accesses a cycle of the 8 (run 033).
+A full batch takes all eight macros to flush and all eight to drain. Run 057
+gives the accesses per cycle of each stream.
 
-5.5 Moderation timer
+5.6 Moderation timer
 --------------------
 
-A batch's deadline is NOW + MOD_PERIOD, taken when its first mini-CQE is
-granted. MOD_PERIOD must be below 2^31. Each CQ has a due code in flops: a
-valid bit, a 5-bit epoch code and a due flag. An epoch is 64 cycles, and E is
-NOW >> 6. When MOD_PERIOD is at most 1,856 cycles (29 epochs), the code is
-ceil(deadline / 64) mod 32 and the CQ is near. Every cycle each near CQ
-compares its code with E mod 32 and sets its due flag on a match. The flag
-is therefore set within 64 cycles after the deadline and never before it,
-and a code is compared at every epoch until it matches, with no aliasing
-inside 32 epochs.
+A batch's deadline is NOW + MOD_PERIOD, taken in the cycle in which its first
+mini-CQE is granted. MOD_PERIOD must be below 2^31. The deadline has passed
+when NOW − deadline, read as a signed 32-bit number, is zero or more.
 
-Longer periods use the far path. The full deadline is written into the
-batch-state macro (256 x 32, by CQ) through a four-entry write queue, and
-the CQ is marked far. A lane that would overfill the queue waits. The sweep
-reads far CQs only and turns a CQ near once its deadline is less than 29
-epochs away. The sweep has every cycle in which the write queue is empty and
-at least every second cycle, so a round over 256 CQs takes at most 512
-cycles, well inside the 29 epochs (1,856 cycles).
+An epoch is 64 cycles, and E is NOW >> 6. Each CQ has a timer state in flops:
+a valid bit, a 5-bit code, a due flag and a mode. A code is compared with
+E mod 32 every cycle. It is always written at most 29 epochs ahead of its
+match, so it cannot alias inside the 32 epochs of the compare. The mode that
+a batch opens in depends on MOD_PERIOD (P) alone, as listed below.
 
-One due CQ is closed per cycle, chosen round-robin. It takes one of the
-cycle's four closes ahead of the lanes, and no lane of that CQ may be in the
-stage. A batch in a line closes there. A batch in the CQ's own row closes in
-place with no macro access. Either way it enters the close queue. The
-timer close of a batch is delayed by at most 64 cycles of epoch, the due
-CQs ahead of it (one a cycle, at most 256 cycles), the close queue (at
-most 48 cycles) and the time cqe_ready is low, which the bound excludes. That is within the 600 cycles of the bound with
-256 due CQs at once, which is why the bound holds for any number of active
-CQs. Run 033 has no late close, and its 256-CQ case is not calibrated to the
-RTL.
++---------+----------------------+--------------------------------------+------------------------------------------+
+| Mode    | Opened with          | Code                                 | At the match                             |
++=========+======================+======================================+==========================================+
+| near    | P ≤ 1,856 (29        | ceil(deadline / 64) mod 32           | the due flag is set                      |
+|         | epochs)              |                                      |                                          |
++---------+----------------------+--------------------------------------+------------------------------------------+
+| hop     | 1,856 < P ≤ 3,712    | ceil((deadline − 1,856) / 64) mod 32 | near, with the code plus 29, which is    |
+|         |                      |                                      | ceil(deadline / 64) mod 32               |
++---------+----------------------+--------------------------------------+------------------------------------------+
+| long    | P > 3,712            | ceil((open + 1,792) / 64) mod 32     | writing                                  |
++---------+----------------------+--------------------------------------+------------------------------------------+
+| writing | (from long)          | kept                                 | no compare; left when the far deadline   |
+|         |                      |                                      | is written                               |
++---------+----------------------+--------------------------------------+------------------------------------------+
+| far     | (from writing)       | none                                 | no compare; the sweep turns it near      |
++---------+----------------------+--------------------------------------+------------------------------------------+
 
-5.6 Back-pressure
------------------
+In near and hop modes the due flag is set within 64 cycles after the
+deadline and never before it, with no macro access.
+
+Most batches close full or on a retire long before 28 epochs, so only a long
+batch that is still open at its checkpoint, 28 epochs after its open, writes
+the batch-state macro. At the checkpoint the CQ enters writing mode, and one
+writing CQ a cycle is taken into a write queue of four entries. Its open
+epoch Eo is found from the code, which stays valid for 32 epochs, and its
+far deadline is held in epochs as ceil(((Eo + 1) × 64 + P) / 64). The due
+flag of a long batch therefore comes at most 128 cycles after its deadline
+and never before it. A CQ turns far in the cycle in which its write is made,
+and a close removes its CQ's write from the queue.
+
+The batch-state macro takes a queued write when the sweep read it in the
+cycle before, or when no CQ is far, and a sweep read otherwise, so the sweep
+reads at least every second cycle. The sweep reads the far CQs only. A round
+over the 256 CQs takes at most 512 cycles. A far CQ whose far deadline is
+less than 29 epochs ahead turns near, with the code of its far deadline, and
+one whose far deadline has passed is set due at once. The result of a read
+is used only if the CQ is still far and its batch was not touched in that
+cycle. A long batch turns far at most about 2,400 cycles after its open, and
+its deadline is more than 3,712 cycles after it, so the sweep turns it near
+in time. The batch-state macro is not cleared at reset, because only a far
+CQ is read and every far mode begins with a write.
+
+**Clears.** Every close of a CQ's batch, full, retire or timer, clears its
+valid bit, due flag and mode. The open of the next batch in the same cycle
+writes its new state after that clear. A sweep read turns a CQ near only if
+the CQ is still far when the data returns, so the read of a batch that has
+closed is ignored.
+
+**Timer close.** One due CQ is closed per cycle, picked round-robin from a
+pointer into the pick register and closed in the next cycle. The timer close
+takes one of the cycle's four close places ahead of the lanes. A batch in a
+line closes there, and a batch in the CQ's own row closes in place with no
+macro access. Either way it enters the close queue. A lane of the same CQ
+that is granted in the cycle of the timer close sees the batch as closed, so
+its mini-CQEs open the next batch. A due CQ is therefore never passed over
+while its lane waits in the stage. A due CQ whose batch has already closed
+has its flag cleared by that close and is not picked.
+
+5.7 Timer bound
+---------------
+
+A timer close must leave the block within 600 cycles after its deadline, not
+counting the cycles in which ``cqe_ready`` is low. The terms of the delay are
+listed below for the worst case, with all 256 CQs due in one epoch and
+``cqe_ready`` high.
+
++----------------------------------------------------------+------------------+
+| Term                                                     | Cycles at most   |
++==========================================================+==================+
+| Deadline to the due flag, seen a cycle later             | 64               |
++----------------------------------------------------------+------------------+
+| Far deadline rounding (long mode only)                   | 64               |
++----------------------------------------------------------+------------------+
+| Round-robin pick over 256 due CQs, one close a cycle     | 255              |
++----------------------------------------------------------+------------------+
+| Pick register                                            | 1                |
++----------------------------------------------------------+------------------+
+| Close to drain: old after 64, then 48 entries and the    | 114              |
+| pick                                                     |                  |
++----------------------------------------------------------+------------------+
+| Drain read                                               | 1                |
++----------------------------------------------------------+------------------+
+| Skid to the CQE pins                                     | 2                |
++----------------------------------------------------------+------------------+
+| Sum                                                      | 501              |
++----------------------------------------------------------+------------------+
+
+The round-robin term holds because with ``cqe_ready`` high one batch drains
+every cycle, so the queue has room for the one timer close of each cycle,
+which goes ahead of the lanes. The close-to-drain term is Rule 1 of Section
+5.2. The stage adds no term, because a lane of a due CQ does not hold the
+pick (Section 5.6). The sum leaves 99 cycles of the 600, and 163 for a near or hop batch. Run
+057 measures each term in the cycle model, and the testbench's
+``timer_late_max`` checks the RTL.
+
+5.8 Back-pressure and pool exhaustion
+-------------------------------------
 
 While ``cqe_ready`` is low the ring fills first. Closed batches then leave
 their lines for pool rows, and the close queue fills. When the queue is full
@@ -193,103 +324,161 @@ collector's reserved entries hold everything in flight, and the ports stop
 accepting once their credits are used. A placement is not delayed by
 back-pressure.
 
-5.7 Pool empty
---------------
+The pool can run out only when open batches in own rows and closed batches in
+rows take all 256 rows, which needs many CQs with written-through batches
+under a CQE stall. A closed batch that finds no free row then stays in its
+line, a CQ with no line waits for one, and the close queue caps the rows that
+closed batches take at 48. The drains free rows at one a cycle once
+``cqe_ready`` returns. Nothing is dropped or reordered.
 
-The pool can run out only when open batches held in own rows and closed
-batches in rows take all 256 rows, which needs many CQs with spilled batches
-under a CQE stall. This happened in the model's 256-CQ run with stalls. A
-closed batch that finds no free row then stays in its line, a CQ with no line
-waits for one, and the close queue (48 entries) caps the rows that closed
-batches take. The drains free rows at one a cycle once ``cqe_ready``
-returns. Nothing is dropped or reordered.
-
-5.8 Reset
+5.9 Reset
 ---------
 
-A core reset clears the lines, the close queue, the free map (all rows
-free), the per-line array flags, the CQ map of array entries, the due codes,
-the fill counts, the far write queue and the ring. The pending and
-batch-state macros are not cleared, because no row is read before it is
-written. Mini-CQEs not yet written in a CQE are lost, as before (Section
-7.3).
+A core reset clears every register of the close path, listed below. The
+pending and batch-state macros are not cleared, because no row is read before
+it is written and no deadline is read outside far mode.
 
-5.9 Size against today's merger
--------------------------------
++--------------------------------------+-------------------------------------------------+
+| Part                                 | Registers cleared                               |
++======================================+=================================================+
+| Input                                | row, spare row and stage valid bits             |
++--------------------------------------+-------------------------------------------------+
+| Lines                                | open and closed bits, counts, bases, own-row    |
+|                                      | flags, free-line state, the leave and move      |
+|                                      | registers                                       |
++--------------------------------------+-------------------------------------------------+
+| Close queue                          | valid bits, pointers, first flags, the drain    |
+|                                      | pick and its macro set                          |
++--------------------------------------+-------------------------------------------------+
+| Pool                                 | free map (all rows free), fill counts, residue  |
+|                                      | candidates, flush and reservation registers     |
++--------------------------------------+-------------------------------------------------+
+| Timer                                | valid bits, due flags, modes, the round-robin   |
+|                                      | pointer, the pick register, the write queue,    |
+|                                      | the sweep pointer and its read in flight        |
++--------------------------------------+-------------------------------------------------+
+| Output                               | the ring (cqe_valid low), the CQE count         |
++--------------------------------------+-------------------------------------------------+
 
-Estimate from run 002's cost per line (about 1,020 cells a line between 16
-and 24 lines), a one-hot N:1 multiplexer at about N/2 cells a bit, and a flop
-with its enable at about 1.3 cells. Today's merger is 54,157 cells of the
-block's 108,594, and the budget is 110,000.
+``cqe_valid`` is low from the first cycle in which the merger's reset register
+is asserted until a batch closed after the reset drains. A macro read issued
+in the cycle before the reset returns its data into registers that are held
+in reset, so it is lost. The core reset's minimum length of Section 7.4 holds
+every merger register in reset for at least 26 cycles, which covers the
+three cycles of the longest read in flight. Mini-CQEs not yet written in a
+CQE are lost, as before (Section 7.3).
 
-+---------------------------------------------+------------+------------+----------------+
-| Item                                        | Flops      | Cells B    | Cells A        |
-+=============================================+============+============+================+
-| Lines (24 or 20), today 24                  | 0 / -2,100 | 0          | -4,000         |
-+---------------------------------------------+------------+------------+----------------+
-| Line deadlines and their check              | -768       | -1,100     | -1,100         |
-+---------------------------------------------+------------+------------+----------------+
-| Close FIFO of lines, sweep, request,        | -400       | -2,400     | -2,400         |
-| victim choice, timer flags                  |            |            |                |
-+---------------------------------------------+------------+------------+----------------+
-| Flush port (480 bits, N:1)                  | 0          | +6,700     | +5,600         |
-+---------------------------------------------+------------+------------+----------------+
-| Two short ports (120 bits each)             | 0          | +3,400     | 0              |
-+---------------------------------------------+------------+------------+----------------+
-| Rotation of write and read data at the      | 0          | +4,300     | +4,300         |
-| eight macros                                |            |            |                |
-+---------------------------------------------+------------+------------+----------------+
-| Close queue, 48 x 24 bits, and its pushes   | +1,150     | +2,800     | +2,800         |
-+---------------------------------------------+------------+------------+----------------+
-| Free map, residue search (3 or 1 a cycle)   | +256       | +2,000     | +1,000         |
-+---------------------------------------------+------------+------------+----------------+
-| CQ map of array entries and line flags      | +280       | +600       | +600           |
-+---------------------------------------------+------------+------------+----------------+
-| Due codes, compare, round-robin pick        | +1,536     | +3,200     | +3,200         |
-+---------------------------------------------+------------+------------+----------------+
-| Far write queue                             | +150       | +300       | +300           |
-+---------------------------------------------+------------+------------+----------------+
-| **Change**                                  | about +2.2k| **+19,800**| **+10,300**    |
-+---------------------------------------------+------------+------------+----------------+
-| Merger                                      |            | ~74,000    | ~64,500        |
-+---------------------------------------------+------------+------------+----------------+
-| Block (108,594 today, budget 110,000)       |            | ~128,400   | ~118,900       |
-+---------------------------------------------+------------+------------+----------------+
+5.10 Size
+---------
 
-Both exceed the budget. The line read multiplexers and the rotation at the
-macros take most of it. This section is to be settled before the RTL starts,
-either with a smaller form that the model shows at 4.0 or with a change of
-the budget.
+The estimate below takes run 002's cost per line, a one-hot N:1 multiplexer
+at about N/2 cells a bit, and a flop with its enable at about 1.3 cells. The
+merger of release 1.0 holds 69,439 cells of the block's 109,239 in the flat
+netlist (run 058). The synthesis of the revised merger replaces the
+estimate, and Fanworm-SRQ Specification, Section 4 gives the cells of every
+unit.
 
-5.10 Timing at 900 ps
++---------------------------------------------+------------+----------------+
+| Item                                        | Flops      | Cells          |
++=============================================+============+================+
+| Line deadlines and their check              | −768       | −1,100         |
++---------------------------------------------+------------+----------------+
+| Close FIFO of lines, sweep, request,        | −400       | −2,400         |
+| victim choice, timer flags                  |            |                |
++---------------------------------------------+------------+----------------+
+| Flush port (480 bits, 24:1)                 | 0          | +6,700         |
++---------------------------------------------+------------+----------------+
+| Two short ports (120 bits each)             | 0          | +3,400         |
++---------------------------------------------+------------+----------------+
+| Rotation of write and read data at the      | 0          | +4,300         |
+| eight macros                                |            |                |
++---------------------------------------------+------------+----------------+
+| Close queue, 48 × 27 bits, pushes, first    | +1,296     | +3,300         |
+| flags, ages and the drain pick              |            |                |
++---------------------------------------------+------------+----------------+
+| Free map, residue search, own-row flags     | +300       | +2,100         |
++---------------------------------------------+------------+----------------+
+| Timer state, 256 × 10 bits, compare, pick   | +2,560     | +4,700         |
++---------------------------------------------+------------+----------------+
+| Far write queue and sweep                   | +150       | +300           |
++---------------------------------------------+------------+----------------+
+| **Change**                                  | +2,626     | **+20,900**    |
++---------------------------------------------+------------+----------------+
+| Merger                                      |            | about 90,300   |
++---------------------------------------------+------------+----------------+
+| Block                                       |            | about 130,100  |
++---------------------------------------------+------------+----------------+
+
+The block is above the 110,000 cells that one sign-off run was planned to fit.
+It is taken only as far as one whole sign-off run of it completes on the
+build machine, and that run's peak memory and time are recorded.
+
+5.11 Timing at 900 ps
 ---------------------
 
-The paths that this draft adds or lengthens are listed below.
+The paths that this revision adds or lengthens are listed below.
 
-* Flush decision: choose the closed lines (close order), find a free row per
-  residue that fits the macros left by the drain and the write-through, and
-  drive the macro address and data in the next cycle. The model takes it in
-  one cycle after the close. With one more cycle the rate falls to 3.928, so
-  the candidate rows of each residue and the drain's macros must come from
-  registers.
-* Write-through: the lane grant now depends on the macro budget left by the
-  drain, in lane order, on top of today's prefix sums of lines and closes.
-  The grant is today's longest path.
-* Lines-first drain: the eligibility flag per line must be a flop, and the
-  choice a priority pick over 24 flags and the queue head.
+* Drain pick: rule 1 is a compare of the head's close time, rule 2 a
+  priority pick over 48 entries of three registered bits each (first, in a
+  line, closed a cycle ago). The pick is registered, with its macro set, a
+  cycle before the macro access.
+* Flush decision: the oldest closed line of each size class, the registered
+  free row of each residue and the drain's registered macros give the rows
+  and macros. Priority encoders over 32 rows run a cycle ahead, on the free
+  map of the cycle before.
+* Write-through: the lane grant checks one macro against the drain's
+  registered macro set, on top of today's prefix sums of lines and closes.
 * Line read ports: three more N:1 selections of line slots into the macros'
-  write data, rotated by row, in the east column next to the pending
-  macros, with about 1,000 more wires from the lines.
-* Due codes: 256 five-bit compares against one broadcast E mod 32, a
-  fan-out of 256, registered before the round-robin pick.
+  write data, rotated by row, in the east column next to the pending macros.
+* Timer: 256 five-bit compares against one broadcast E mod 32, registered
+  before the round-robin pick, which is registered again before the close.
 
-5.11 Status
------------
+5.12 Answers to the review
+--------------------------
 
-This section is a draft to replace Section 5 of Fanworm-SRQ Specification,
-its timer text included. It describes candidate B of run 033
-(``CANDIDATE_B`` of the close-path model), the one candidate that the model
-shows at 4.0 descriptors per cycle. Candidate A differs in its 20 lines and
-in having no short ports, and reaches 3.748. The estimated size of both is
-above the block's budget (Section 5.9), so the draft is not yet approved for
-the RTL.
+The table below gives, for each finding of Fanworm-SRQ Design Review,
+Section 5, the section that answers it and the model run that exercises it.
+
++------+--------------------------------------------------+-----------+------------------------------+
+| No.  | Answer                                           | Section   | Run 057 case                 |
++======+==================================================+===========+==============================+
+| M1   | first flag per queue entry, set at the push and  | 5.2       | order check on every stream  |
+|      | at the drain of the CQ's older entry             |           |                              |
++------+--------------------------------------------------+-----------+------------------------------+
+| M2   | the head drains first once old, 33 to 64 ready   | 5.2       | 256 CQs, one-stride buffers  |
+|      | cycles after its close                           |           |                              |
++------+--------------------------------------------------+-----------+------------------------------+
+| M3   | a lane waiting 8 cycles moves an open line batch | 5.4       | quiet lines at periods 300   |
+|      | into its own row                                 |           | and 5,000                    |
++------+--------------------------------------------------+-----------+------------------------------+
+| M4   | schedule with decision cycles and priorities     | 5.5       | macro and leave checks       |
++------+--------------------------------------------------+-----------+------------------------------+
+| M5   | a drain frees its rows in the cycle of the read  | 5.2       | rows free at the end of      |
+|      |                                                  |           | every run                    |
++------+--------------------------------------------------+-----------+------------------------------+
+| M6   | far deadline written only for a batch open after | 5.6       | workload at a period of      |
+|      | 28 epochs, hop mode below 3,712 cycles           |           | 4,000                        |
++------+--------------------------------------------------+-----------+------------------------------+
+| M7   | far mode set in the cycle of the write, a close  | 5.6       | reopen at the sweep read, at |
+|      | drops its queued write, the sweep reads far CQs  |           | 4,000 and, with hop mode     |
+|      | only and uses a result only while still far      |           | off, at 2,000                |
++------+--------------------------------------------------+-----------+------------------------------+
+| M8   | every close clears valid, due and mode; an open  | 5.6       | due while waiting, then a    |
+|      | writes after the clear                           |           | retire                       |
++------+--------------------------------------------------+-----------+------------------------------+
+| M9   | the timer close goes through the stage, so no    | 5.6, 5.7  | 256 CQs due in one epoch,    |
+|      | pick is held; bound summed with the pick         |           | alone and beside one-slot    |
+|      | register and the age limit                       |           | traffic                      |
++------+--------------------------------------------------+-----------+------------------------------+
+| M10  | reset list, cqe_valid in and after reset, reads  | 5.9       | reset in each cycle of a     |
+|      | in flight                                        |           | burst                        |
++------+--------------------------------------------------+-----------+------------------------------+
+| M11  | 3.748 is the rate at 20 lines without short      | 5.1       | none                         |
+|      | ports                                            |           |                              |
++------+--------------------------------------------------+-----------+------------------------------+
+| M12  | the own row is defined in Section 5.3, and the   | 5.3       | none                         |
+|      | write-through rule is stated there once          |           |                              |
++------+--------------------------------------------------+-----------+------------------------------+
+| M13  | timer state counted at 10 bits per CQ, queue     | 5.10      | synthesis of the merger      |
+|      | entry at 27 bits                                 |           | replaces the estimate        |
++------+--------------------------------------------------+-----------+------------------------------+
