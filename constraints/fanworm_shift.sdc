@@ -35,8 +35,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # scan_en is high for the whole shift, but it is left free here so that its
 # buffer tree is timed, setup and hold, to every SE pin and clock-gate test
 # enable at both corners. The capture paths are then timed at the shift
-# period as well. scan_en is timed on clk, so its path to the SE pins of
-# chain 15 (mgmt_clk) is a crossing, bounded below without a hold check.
+# period as well. scan_en is timed on clk, and also on mgmt_clk for the hold
+# at the SE pins of chain 15 (see the crossings below).
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -92,6 +92,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks mgmt_clk]
 # 15 before the next mgmt_clk edge. Its crossing is bounded at the shift
 # period less 10%, which leaves its tree about 4.5 ns.
 set_max_delay 9000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]
+
+# The hold false path from clk to mgmt_clk above also drops the hold of
+# scan_en at chain 15. Both clocks come from the tester's one timing set, so
+# scan_en changes no earlier than its hold value of 0 after the mgmt_clk
+# edge as well. This second, minimum-only arrival on mgmt_clk times that
+# hold from the port, and the setup bound above is left as it is.
+set_input_delay {*}$mgmt_clock -min 0 -add_delay [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

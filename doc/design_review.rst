@@ -149,9 +149,11 @@ the run that shows the result.
 | L1   | scan_en was timed in no mode: case | The shift SDC leaves scan_en free  | Run 053: shift setup     | closed |
 |      | analysis held it at 0 in func and  | and times it on clk. The flow      | +144.7 ps at SS, hold    |        |
 |      | at 1 in shift.                     | repairs its hold (run 042). Its    | +9.7 ps at FF, every     |        |
-|      |                                    | crossing to the 125 SE pins of     | audit passes. Hold at    |        |
-|      |                                    | chain 15 (mgmt_clk) is bounded at  | chain 15 is not timed.   |        |
-|      |                                    | 9,000 ps (runs 047 and 051).       |                          |        |
+|      |                                    | crossing to the 125 SE pins of     | audit passes. Run 059:   |        |
+|      |                                    | chain 15 (mgmt_clk) is bounded at  | hold at chain 15 timed,  |        |
+|      |                                    | 9,000 ps (runs 047 and 051), and   | +206.9 ps at FF and      |        |
+|      |                                    | its hold there is timed on         | +430.1 ps at SS on the   |        |
+|      |                                    | mgmt_clk (run 059).                | release 1.0 layout.      |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | L2   | scan_out[5] reached 392 ps of slew | A BUFx4f at each scan_out pin, and | Run 040 electrical: no   | pass   |
 |      | at SS, driven over about 270 um,   | the shift SDC holds the scan       | scan output over 320 ps  |        |

@@ -197,9 +197,10 @@ to the library's 320 ps slew limit with the 4 fF load. The shift SDC
 leaves ``scan_en`` free, so its tree is timed, setup and hold, to the SE
 pins of chains 0 to 14 on ``clk``. It reaches the 125 SE pins of chain 15
 across the crossing to ``mgmt_clk``, bounded for setup at 9,000 ps from the
-pin (the shift period less 10%, clock latency left out) without a hold
-check, so the tester must change ``scan_en`` only while ``mgmt_clk`` is
-stopped. ``scan_en`` high selects shift at 100 MHz on both clocks. It also
+pin (the shift period less 10%, clock latency left out). In shift the tester
+drives both clocks from one timing set, so ``scan_en`` is also timed for hold
+on ``mgmt_clk`` at those pins, with a hold value of 0 after the ``mgmt_clk``
+edge. ``scan_en`` high selects shift at 100 MHz on both clocks. It also
 holds all SRAM enables low and opens all clock gates. ``scan_en`` must be tied low in
 functional use. Each scan cell has only a QN output, so data shifted through
 a chain of n cells comes out inverted when n is odd. The chain order and
