@@ -296,3 +296,94 @@ cleared. The access budget of the pending macros is given with a priority
 per use, and the model matches it with no overuse. A batch's 5-bit timer
 code cannot alias, and its flag is set within 64 cycles after the
 deadline and never before.
+
+
+6 Review of the merger revision 1.1
+===================================
+
+The revised section (Completion merger, revision 1.1) was reviewed against
+the requirements alone, by a reviewer who had no part in it and was given
+only those two documents. Cases were worked through its rules in reduced
+scratch models of the drain pipeline, the close queue and the timer
+arithmetic, outside the repository. No RTL existed. The findings are listed
+below with the fix written into the section. Each stays open until its test
+has run on the RTL.
+
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| No.  | Finding                             | Fix in the section                  | Test                                | Severity |
++======+=====================================+=====================================+=====================================+==========+
+| N1   | From the pick to the pins takes 4   | Five output places, and a pick only | Unit bench: full queue with         | fault    |
+|      | cycles, so a ring of three places   | while fewer than five CQEs are held | cqe_ready high gives one CQE a      |          |
+|      | either loses CQEs when cqe_ready    | or on their way (5.2, 5.5). Bound   | cycle; cqe_ready dropped in each of |          |
+|      | falls or drains 0.6 a cycle, and    | recounted with 4 cycles to the pins | the 4 cycles after a pick, no CQE   |          |
+|      | the bound rises to 629 cycles.      | (5.7).                              | lost or doubled.                    |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N2   | A batch closed in t is in t + 1     | Drain pick and flush decision side  | Model and bench: each closed batch  | fault    |
+|      | both the rule-2 drain and the       | by side in M − 2; the flushes pass  | leaves its line once, all rows free |          |
+|      | oldest flush candidate, and leaves  | over the head and the rule-2        | at the end of every run.            |          |
+|      | its line twice.                     | candidate (5.5).                    |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N3   | A line granted to CQ 5 in the cycle | The flag is cleared by a flush      | Model assertion: a move or          | fault    |
+|      | in which a flush fills row 5 keeps  | decided in the grant's cycle too,   | write-through writes only a free    |          |
+|      | its own-row flag, and a later move  | and a move or write-through writes  | row or its own open batch.          |          |
+|      | overwrites the closed batch there.  | only a free row or its own (5.3).   |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N4   | A pick of CQ 3 whose batch closes   | The pick is dropped when its CQ's   | Unit bench: the eighth and a        | fault    |
+|      | full in the pick cycle closes the   | batch closes in the pick cycle or   | further mini-CQE of a due CQ in the |          |
+|      | next, fresh batch by its timer.     | later (5.6).                        | pick cycle; no early timer CQE.     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N5   | A far write made in the cycle of a  | A write marks far only a CQ still   | Model at a period of 4,000: close   | fault    |
+|      | close and reopen marks the new      | in writing mode, and a close or     | and reopen in the queue and write   |          |
+|      | batch far with the old deadline, a  | open drops the CQ's write (5.6).    | cycles; timer CQE within its bound. |          |
+|      | timer CQE 1,759 cycles early.       |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N6   | MOD_PERIOD written while a long     | The outcome is given: a timer close | Unit bench: period written during   | fault    |
+|      | batch is open changes its far       | between open plus the smaller and   | an open long batch, both ways.      |          |
+|      | deadline at the checkpoint.         | the larger period and the bound     |                                     |          |
+|      |                                     | (5.6).                              |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N7   | If the next entry of a CQ became    | A link set at the push makes the    | Single queue, one-stride buffers:   | ambiguity|
+|      | first only at the read, one CQ      | next entry first in the cycle after | one CQE a cycle, in order.          |          |
+|      | would drain one batch in 2 or 3     | the pick (5.2).                     |                                     |          |
+|      | cycles.                             |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N8   | Drains from the middle of a queue   | The queue is compacting, and a      | Model: 256 CQs due beside one-slot  | ambiguity|
+|      | with pointers leave holes, and the  | picked entry leaves it at the pick  | traffic, a timer close granted in   |          |
+|      | timer close then finds no room.     | (5.2).                              | every cycle.                        |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N9   | Section 5.4 put the move after the  | The move stands ahead of the        | Model: quiet lines with cqe_ready   | contra-  |
+|      | flushes, the schedule ahead of      | flushes in both (5.4, 5.5).         | low, the waiting lane granted       | diction  |
+|      | them.                               |                                     | within about 10 cycles.             |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N10  | The grant saw the moves and flushes | Moves and flushes are decided in    | Synthesis at SS of the merger.      | fault    |
+|      | decided in its own cycle, about 30  | M − 2 with the drain, and the grant |                                     |          |
+|      | gate levels.                        | sees registers only (5.5).          |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N11  | The open epoch was not fixed from   | Far deadline ceil(((Ec − 28) × 64   | Model: all 64 open phases at 3,713, | ambiguity|
+|      | the code, and one reading gives 190 | + P) / 64) from the checkpoint      | 4,000 and 2^31 − 1 cycles, due 0 to |          |
+|      | cycles of delay.                    | epoch Ec (5.6).                     | 127 cycles after the deadline.      |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N12  | The size table's columns do not sum | Table corrected to +27,300 cells,   | Synthesis of the revised merger.    | fault    |
+|      | and two rows are below their own    | a block of about 136,500 (5.10).    |                                     |          |
+|      | cost figures.                       |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N13  | cqe_valid at reset, CQEs held in    | Given, with the tick counter in the | Unit bench: reset in each cycle of  | ambiguity|
+|      | the output, NOW and the tick        | reset list (5.9).                   | a burst; four-state simulation.     |          |
+|      | counter were left open.             |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N14  | The conditions of the rate of 4.0   | Stated, with the model's rate with  | Top-level bench, test=workload.     | note     |
+|      | and the rate with short ports were  | short ports (5.1).                  |                                     |          |
+|      | not given.                          |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+| N15  | A code can lead by 30 epochs, rule  | Wording corrected, queue entry at   | None.                               | note     |
+|      | 1 reads age bits, and an entry      | 36 bits.                            |                                     |          |
+|      | needs more than 27 bits.            |                                     |                                     |          |
++------+-------------------------------------+-------------------------------------+-------------------------------------+----------+
+
+The review recomputed the near and hop codes for every period up to 3,712
+cycles and every open phase (due 0 to 63 cycles late, never early, no
+alias), the long mode with the checkpoint epoch (0 to 126 cycles late), the
+timer bound's sum and its age argument (452 cycles in its reduced model of
+256 due CQs with one drain a cycle), and found the order of one CQ's CQEs,
+the handling of a sweep read in flight, the own-row write-throughs, the
+back-pressure without deadlock and the reset list otherwise sound.

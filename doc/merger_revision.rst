@@ -70,51 +70,59 @@ line is read by four ports, listed below.
 +--------------------+-----------------------------+------------------------------+
 
 The short ports carry the filler bursts, in which about half of the closes
-are two-slot batches. Without them the rate on the workload is 3.862 at 24
-lines and 3.748 at 20 (run 033).
+are two-slot batches. With both, the cycle model gives 4.000 on the workload
+and in step (run 057), and without them 3.862 at 24 lines and 3.748 at 20
+(run 033). The rate of four descriptors per cycle also needs, as before,
+no more than one close per cycle on average, because the CQE port writes
+one CQE per cycle, and so at least four packets per buffer and batch.
 
 5.2 Close queue and drain order
 -------------------------------
 
 Every close enters a close queue of 48 entries of flops, in close order. An
 entry holds the batch's place (a line or a row), its CQ, count, base and
-reason, a first flag and two age bits. The queue is
-also the count of closed batches, which bounds the rows that closed batches
-take. At most four closes enter per cycle, and a close that finds no room is
-not granted (Section 5.8).
+reason, a first flag, two age bits and a link to the next entry of its CQ.
+The queue is compacting: an entry that is picked for the drain leaves it in
+the cycle of the pick, and the entries behind it move up one place. The queue
+is also the count of closed batches, which bounds the rows that closed
+batches take. At most four closes enter per cycle, and a close that finds no
+room is not granted (Section 5.8).
 
 **First flag.** An entry is first when no older entry of the queue holds its
 CQ. The flag is set at the push when neither an entry of the queue nor an
-earlier close of the same cycle holds the CQ. When an entry drains, the
-oldest remaining entry of the same CQ, if any, becomes first. Only first
-entries drain, so the CQEs of one CQ leave in the order in which their
-batches closed, wherever each batch waits.
+earlier close of the same cycle holds the CQ. Otherwise the youngest older
+entry of the CQ takes a link to the new one. When an entry is picked for the
+drain, the entry it links to is first from the next cycle, so one CQ can
+drain a batch in every cycle. Only first entries drain, so the CQEs of one CQ
+leave in the order in which their batches closed, wherever each batch waits.
 
 **Age.** A broadcast tick comes every 32 cycles in which ``cqe_ready`` is
 high. At the first tick after its close an entry becomes aging, and at the
 next it becomes old, so an entry is old after 33 to 64 such cycles and stays
 old. The bits cannot wrap, however long ``cqe_ready`` stays low.
 
-**Drain.** One batch per cycle is drained into the skid (the CQE register and
-a two-entry skid, a ring of three places) while the ring has room. The drain
-takes, in this order:
+**Drain.** The CQE output holds five CQEs: the CQE register, which drives
+``cqe_data`` at the east edge, and a four-entry skid behind it. A drain is
+picked when fewer than five CQEs are held there or on their way from earlier
+picks, so one CQE leaves every cycle while ``cqe_ready`` stays high. A
+picked batch reaches the pins four cycles after its pick (Section 5.5). The
+drain takes, in this order:
 
 1. the head of the queue, when it is old;
-2. else the oldest first entry whose batch is still in a line and closed at
-   least one cycle before;
+2. else the oldest first entry whose batch is still in a line with base 0
+   and closed before the cycle of the pick;
 3. else the head of the queue.
 
 The head is always first. A line batch is read by the skid port, with a read
-of its base slots from its CQ's own row when its base is above zero. A row
-batch is read from its n macros. Either way the row that held slots of the
-batch returns to the free map in the cycle of the read, so a drained CQ can
-write through again at once. Rule 1 bounds the wait of every batch. Once an
-entry is old, every entry ahead of it closed earlier and is old too, so the
-head drains by rule 1 in every cycle until the entry itself drains. An entry
-therefore drains within 2 × 32 + 48 + 2 = 114 cycles of its close, not
-counting cycles with ``cqe_ready`` low. Rule 2 gives the rate, because a batch drained from its
-line costs no macro access. A picked entry is marked at once, so the pick
-of the next cycle passes over it.
+of its base slots from its CQ's own row when its base is above zero (only as
+the head). A row batch is read from its n macros. Either way the row that
+held slots of the batch returns to the free map in the cycle of the read, so
+a drained CQ can write through again at once. Rule 1 bounds the wait of
+every batch. Once an entry is old, every entry ahead of it closed earlier
+and is old too, so the head drains by rule 1 in every cycle until the entry
+itself drains. An entry is therefore picked within 2 × 32 + 48 + 2 = 114
+cycles of its close, not counting cycles with ``cqe_ready`` low. Rule 2
+gives the rate, because a batch drained from its line costs no macro access.
 
 5.3 Pending array and row pool
 ------------------------------
@@ -140,8 +148,11 @@ a cycle ahead of the flush. A closed batch with base above zero flushes only
 its line part, into its CQ's own row, at the macros of slots base to
 count − 1.
 
-When a flush takes row r while CQ r holds a line, that line's own-row flag is
-cleared, and it is set again when row r returns to the free map.
+A line's own-row flag is set at its grant from the free map and cleared when
+a flush takes row c, also a flush decided in the cycle of the grant. A move
+or a write-through writes only into a row that is free, or that holds its
+own CQ's open batch, after every flush decided before it, so it never
+overwrites a closed batch.
 
 5.4 A lane that waits for a line
 --------------------------------
@@ -159,8 +170,8 @@ moved batch is the next, in round-robin order, of the open lines whose
 own-row flag is set, whose CQ has no lane in the stage and which are not
 closing in that cycle. Its slots base to count − 1 go to the macros of those
 slots in its own row, and the CQ's fill count becomes the line's count. The
-move has the priority of a flush and comes after the flushes of closed lines
-(Section 5.5). The moved CQ goes on by write-through or takes a line again
+move has the priority of Section 5.5, ahead of the flushes of closed lines.
+The moved CQ goes on by write-through or takes a line again
 later, so its mini-CQEs keep their order.
 
 When no open line has its flag set, the lane waits for a drain or a timer
@@ -169,37 +180,45 @@ close to free a row or a line.
 5.5 Access schedule of the pending macros
 -----------------------------------------
 
-Each pending macro takes one access per cycle. Every use is decided from
-registers in the cycle before its access and registered into the macro's
-address, data and enable, and the drain is decided one cycle earlier still.
-The uses of one access cycle M are listed below in priority order, and each
-sees the uses above it as taken.
+Each pending macro takes one access per cycle. The drain, the move and the
+flushes of access cycle M are decided together in cycle M − 2 from
+registers, and registered. The grant of cycle M − 1 then sees their macros
+in registers, and its write-throughs take what is left. The uses are listed
+below in priority order, and each sees the uses above it as taken.
 
 +----------+--------------------------+----------+--------------------------+-----------------------------+
 | Priority | Use                      | Decided  | Macros                   | Decided from                |
 +==========+==========================+==========+==========================+=============================+
 | 1        | Drain read of a row      | M − 2    | n slots from r mod 8, or | queue entries and places    |
-|          | batch, or of a line      |          | the base slots of row c  |                             |
-|          | batch's base slots       |          |                          |                             |
+|          | batch, or of the head    |          | the base slots of row c  |                             |
+|          | line batch's base slots  |          |                          |                             |
 +----------+--------------------------+----------+--------------------------+-----------------------------+
-| 2        | Move of an open line     | M − 1    | slots base to count − 1  | the wait count and the      |
-|          | (Section 5.4)            |          | of its own row           | lines                       |
+| 2        | Move of an open line     | M − 2    | slots base to count − 1  | the wait count, the lines   |
+|          | (Section 5.4)            |          | of its own row           | and the head's macros       |
 +----------+--------------------------+----------+--------------------------+-----------------------------+
-| 3        | Flushes of closed lines, | M − 1    | n slots from r mod 8     | closed lines, the free map  |
-|          | oldest first, through    |          | (r chosen to fit), or    | and residue rows of M − 2   |
-|          | the flush port or a      |          | base to count − 1 of the |                             |
+| 3        | Flushes of closed lines, | M − 2    | n slots from r mod 8     | closed lines, the free map, |
+|          | oldest first, through    |          | (r chosen to fit), or    | the residue rows of M − 3   |
+|          | the flush port or a      |          | base to count − 1 of the | and the head's macros       |
 |          | short port               |          | own row                  |                             |
 +----------+--------------------------+----------+--------------------------+-----------------------------+
-| 4        | Write-through of a       | M − 1    | one: (c + fill) mod 8    | the grant                   |
-|          | mini-CQE, one per lane   | (grant)  |                          |                             |
+| 4        | Write-through of a       | M − 1    | one: (c + fill) mod 8    | the grant, against the      |
+|          | mini-CQE, one per lane   | (grant)  |                          | registered uses above       |
 +----------+--------------------------+----------+--------------------------+-----------------------------+
 
-The moves and flushes are decided early in cycle M − 1 from registers, so
-the grant of that cycle sees their macros as taken. Write-through happens
-only when every line is taken, so its last place costs it little. A batch
-picked for the drain is no flush candidate, and each closed batch leaves its
-line exactly once. The skid port reads a drained line in cycle M − 1, and a
-grant of that cycle may take the line for the cycle after. The timer uses no
+The drain pick and the flush decision run side by side, so the flushes
+cannot see which batch the drain takes. The drain takes either the head or
+the rule-2 candidate, so the flushes pass over both, and they treat the
+head's macros as taken. A rule-2 drain has base 0 and takes no macro. A batch
+that closes in cycle t is a candidate of both from cycle t + 1, and each
+closed batch leaves its line exactly once. The residue rows are registered in
+cycle M − 3, so a flush in M − 2 passes over a row that a flush took in
+M − 3.
+
+The skid port reads a drained line, and the flush port a flushed one, in
+cycle M − 1, and a grant of that cycle may take the line for the cycle
+after. A drain picked in cycle M − 2 reaches the pins in cycle M + 2: its
+macros are read in M, their data is loaded into the CQE register or the skid
+at the end of M + 1, and the CQE is at the pins in M + 2. The timer uses no
 pending macro.
 
 A full batch takes all eight macros to flush and all eight to drain. Run 057
@@ -214,7 +233,7 @@ when NOW − deadline, read as a signed 32-bit number, is zero or more.
 
 An epoch is 64 cycles, and E is NOW >> 6. Each CQ has a timer state in flops:
 a valid bit, a 5-bit code, a due flag and a mode. A code is compared with
-E mod 32 every cycle. It is always written at most 29 epochs ahead of its
+E mod 32 every cycle. It is always written at most 30 epochs ahead of its
 match, so it cannot alias inside the 32 epochs of the compare. The mode that
 a batch opens in depends on MOD_PERIOD (P) alone, as listed below.
 
@@ -241,12 +260,14 @@ deadline and never before it, with no macro access.
 Most batches close full or on a retire long before 28 epochs, so only a long
 batch that is still open at its checkpoint, 28 epochs after its open, writes
 the batch-state macro. At the checkpoint the CQ enters writing mode, and one
-writing CQ a cycle is taken into a write queue of four entries. Its open
-epoch Eo is found from the code, which stays valid for 32 epochs, and its
-far deadline is held in epochs as ceil(((Eo + 1) × 64 + P) / 64). The due
-flag of a long batch therefore comes at most 128 cycles after its deadline
-and never before it. A CQ turns far in the cycle in which its write is made,
-and a close removes its CQ's write from the queue.
+writing CQ a cycle is taken into a write queue of four entries. The epoch Ec
+of its checkpoint is found from the code, which stays valid for 32 epochs,
+and its far deadline is held in epochs as ceil(((Ec − 28) × 64 + P) / 64).
+Because (Ec − 28) × 64 lies within the 64 cycles from the open, the due flag
+of a long batch comes 0 to 127 cycles after its deadline and never before it.
+A write makes its CQ far only if the CQ is still in writing mode in the cycle
+of the write, and a close or an open of the CQ removes its write from the
+queue, so the write of a closed batch never marks the next one.
 
 The batch-state macro takes a queued write when the sweep read it in the
 cycle before, or when no CQ is far, and a sweep read otherwise, so the sweep
@@ -266,8 +287,17 @@ writes its new state after that clear. A sweep read turns a CQ near only if
 the CQ is still far when the data returns, so the read of a batch that has
 closed is ignored.
 
+**Register writes.** MOD_PERIOD is read at a batch's open, and for a long
+batch again at its checkpoint. A batch that is open while MOD_PERIOD is
+written closes on its timer no earlier than its open plus the smaller of
+the two periods, and no later than its open plus the larger one and the
+bound of Section 5.7. NOW is meant to be written only while no batch is
+open, because the codes follow NOW.
+
 **Timer close.** One due CQ is closed per cycle, picked round-robin from a
-pointer into the pick register and closed in the next cycle. The timer close
+pointer into the pick register and closed in the next cycle. The pick is
+dropped if its CQ's batch closes in the cycle of the pick or later, so a
+stale pick never closes the next batch. The timer close
 takes one of the cycle's four close places ahead of the lanes. A batch in a
 line closes there, and a batch in the CQ's own row closes in place with no
 macro access. Either way it enters the close queue. A lane of the same CQ
@@ -300,16 +330,17 @@ listed below for the worst case, with all 256 CQs due in one epoch and
 +----------------------------------------------------------+------------------+
 | Drain read                                               | 1                |
 +----------------------------------------------------------+------------------+
-| Skid to the CQE pins                                     | 2                |
+| Skid to the CQE pins                                     | 3                |
 +----------------------------------------------------------+------------------+
-| Sum                                                      | 501              |
+| Sum                                                      | 502              |
 +----------------------------------------------------------+------------------+
 
-The round-robin term holds because with ``cqe_ready`` high one batch drains
-every cycle, so the queue has room for the one timer close of each cycle,
-which goes ahead of the lanes. The close-to-drain term is Rule 1 of Section
+The round-robin term holds because with ``cqe_ready`` high the five-place
+output takes one drain every cycle, and a drained entry leaves the
+compacting queue at its pick, so the queue has room for the one timer close
+of each cycle, which goes ahead of the lanes. The close-to-drain term is Rule 1 of Section
 5.2. The stage adds no term, because a lane of a due CQ does not hold the
-pick (Section 5.6). The sum leaves 99 cycles of the 600, and 163 for a near or hop batch. Run
+pick (Section 5.6). The sum leaves 98 cycles of the 600, and 162 for a near or hop batch. Run
 057 measures each term in the cycle model, and the testbench's
 ``timer_late_max`` checks the RTL.
 
@@ -357,16 +388,21 @@ it is written and no deadline is read outside far mode.
 |                                      | pointer, the pick register, the write queue,    |
 |                                      | the sweep pointer and its read in flight        |
 +--------------------------------------+-------------------------------------------------+
-| Output                               | the ring (cqe_valid low), the CQE count         |
+| Output                               | the five-place output (cqe_valid low), the      |
+|                                      | drains in flight, the CQE count, the age tick   |
+|                                      | counter                                         |
 +--------------------------------------+-------------------------------------------------+
 
 ``cqe_valid`` is low from the first cycle in which the merger's reset register
-is asserted until a batch closed after the reset drains. A macro read issued
-in the cycle before the reset returns its data into registers that are held
-in reset, so it is lost. The core reset's minimum length of Section 7.4 holds
-every merger register in reset for at least 26 cycles, which covers the
-three cycles of the longest read in flight. Mini-CQEs not yet written in a
-CQE are lost, as before (Section 7.3).
+is asserted, the leaf stage of the reset tree of Section 7.2, until a batch
+closed after the reset drains. Before that cycle the merger runs on, and a
+CQE may still be taken. A macro read issued in the cycle before the reset
+returns its data into registers that are held in reset, so it is lost. The
+core reset's minimum length of Section 7.4 holds every merger register in
+reset for at least 26 cycles, which covers the three cycles of the longest
+read in flight. The CQEs held in the output or on their way to it are lost
+with the mini-CQEs not yet written in a CQE (Section 7.3). NOW is cleared
+with the core registers.
 
 5.10 Size
 ---------
@@ -393,41 +429,49 @@ unit.
 | Rotation of write and read data at the      | 0          | +4,300         |
 | eight macros                                |            |                |
 +---------------------------------------------+------------+----------------+
-| Close queue, 48 × 27 bits, pushes, first    | +1,296     | +3,300         |
-| flags, ages and the drain pick              |            |                |
+| Close queue, 48 × 36 bits, compacting,      | +1,728     | +6,400         |
+| pushes, first flags, links, ages and the    |            |                |
+| drain pick                                  |            |                |
 +---------------------------------------------+------------+----------------+
 | Free map, residue search, own-row flags     | +300       | +2,100         |
 +---------------------------------------------+------------+----------------+
-| Timer state, 256 × 10 bits, compare, pick   | +2,560     | +4,700         |
+| Timer state, 256 × 10 bits, compare, pick   | +2,560     | +6,300         |
 +---------------------------------------------+------------+----------------+
 | Far write queue and sweep                   | +150       | +300           |
 +---------------------------------------------+------------+----------------+
-| **Change**                                  | +2,626     | **+20,900**    |
+| Two more output places of 494 bits          | +988       | +1,300         |
 +---------------------------------------------+------------+----------------+
-| Merger                                      |            | about 90,300   |
+| **Change**                                  | +4,558     | **+27,300**    |
 +---------------------------------------------+------------+----------------+
-| Block                                       |            | about 130,100  |
+| Merger                                      |            | about 96,700   |
++---------------------------------------------+------------+----------------+
+| Block                                       |            | about 136,500  |
 +---------------------------------------------+------------+----------------+
 
 The block is above the 110,000 cells that one sign-off run was planned to fit.
-It is taken only as far as one whole sign-off run of it completes on the
-build machine, and that run's peak memory and time are recorded.
+Fewer banks cannot bring it back, because the banks hold about 26,000 cells
+(run 058). It is taken only as far as one whole sign-off run of it completes
+on the build machine, and that run's peak memory and time are recorded. The
+cells of release 1.0 that serve no function (about 1,400, run 058) are
+recovered first.
 
 5.11 Timing at 900 ps
 ---------------------
 
 The paths that this revision adds or lengthens are listed below.
 
-* Drain pick: rule 1 is a compare of the head's close time, rule 2 a
-  priority pick over 48 entries of three registered bits each (first, in a
-  line, closed a cycle ago). The pick is registered, with its macro set, a
-  cycle before the macro access.
-* Flush decision: the oldest closed line of each size class, the registered
-  free row of each residue and the drain's registered macros give the rows
-  and macros. Priority encoders over 32 rows run a cycle ahead, on the free
-  map of the cycle before.
-* Write-through: the lane grant checks one macro against the drain's
-  registered macro set, on top of today's prefix sums of lines and closes.
+* Drain pick: rule 1 reads the head's age bits, rule 2 is a priority pick
+  over 48 entries of registered bits (first, in a line with base 0, closed
+  before the cycle), and a first flag that the last pick's link sets. The
+  pick and its macro set are registered two cycles before the macro access.
+* Flush decision, in the same cycle as the drain pick: the oldest closed
+  lines other than the head and the rule-2 candidate, the registered free
+  row of each residue and the head's macros give the rows and macros. The
+  residue encoders over 32 rows run a cycle ahead, on the free map of the
+  cycle before.
+* Write-through: the lane grant checks one macro against the registered
+  macro sets of the drain, the move and the flushes, on top of today's prefix
+  sums of lines and closes.
 * Line read ports: three more N:1 selections of line slots into the macros'
   write data, rotated by row, in the east column next to the pending macros.
 * Timer: 256 five-bit compares against one broadcast E mod 32, registered
@@ -438,6 +482,8 @@ The paths that this revision adds or lengthens are listed below.
 
 The table below gives, for each finding of Fanworm-SRQ Design Review,
 Section 5, the section that answers it and the model run that exercises it.
+The findings of the review of this revision, N1 to N15, stand with their
+fixes in Section 6 of that document.
 
 +------+--------------------------------------------------+-----------+------------------------------+
 | No.  | Answer                                           | Section   | Run 057 case                 |
