@@ -11,7 +11,9 @@ module fw_ingress_xbar #(
   input  logic                                  scan_en,
 
   input  logic [3:0]                            head_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][63:0]                      head_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [3:0][BANK_BITS-1:0]             head_bank,
   output logic [3:0]                            head_grant,
 
@@ -158,12 +160,15 @@ module fw_ingress_xbar #(
   // --------------------------------------------------------------------------
 
   // A head is loaded whenever it is valid, so hold_data[p] is the granted
-  // descriptor in the cycle after its grant. Banks read it only then.
+  // descriptor in the cycle after its grant. Banks read it only then. The
+  // hash field is not held and reads zero. Context writes take the side
+  // registers below, which keep all 64 bits.
 
   for (genvar p = 0; p < 4; p++) begin : hold
 
-    logic        gated_clk;
-    logic [63:0] data;
+    logic                             gated_clk;
+    logic [fw_pkg::DESC_HASH_LSB-1:0] fields;
+    logic [fw_pkg::FLAGS_W-1:0]       flags;
 
     fw_clock_gate u_clock_gate (
       .clk         (clk),
@@ -173,10 +178,11 @@ module fw_ingress_xbar #(
     );
 
     always_ff @(posedge gated_clk) begin
-      data <= head_data[p];
+      fields <= head_data[p][fw_pkg::DESC_HASH_LSB-1:0];
+      flags  <= head_data[p][fw_pkg::DESC_FLAGS_LSB +: fw_pkg::FLAGS_W];
     end
 
-    assign hold_data[p] = data;
+    assign hold_data[p] = {flags, fw_pkg::HASH_W'(0), fields};
 
   end
 

@@ -13,7 +13,9 @@ module fw_port #(
 
   input  logic                 desc_valid,
   output logic                 desc_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]          desc_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                 plc_valid,
   output logic [63:0]          plc_data,
@@ -42,6 +44,9 @@ module fw_port #(
   // is loaded in every cycle that desc_ready is high, and one loaded without
   // desc_valid is skipped by the read pointer one cycle later. The pointers
   // are flops, so the head and its bank reach the arbiters early.
+  //
+  // The hash field is neither used nor reported (Fanworm-SRQ Interface,
+  // Section 4.1), so it is not stored, and head_data carries zeros there.
 
   logic [1:0][63:0] entry_data;
   logic [1:0]       entry_valid;
@@ -68,9 +73,10 @@ module fw_port #(
 
   for (genvar k = 0; k < 2; k++) begin : entry
 
-    logic        gated_clk;
-    logic        valid;
-    logic [63:0] data;
+    logic                             gated_clk;
+    logic                             valid;
+    logic [fw_pkg::DESC_HASH_LSB-1:0] fields;
+    logic [fw_pkg::FLAGS_W-1:0]       flags;
 
     fw_clock_gate u_clock_gate (
       .clk         (clk),
@@ -80,12 +86,13 @@ module fw_port #(
     );
 
     always_ff @(posedge gated_clk) begin
-      valid <= desc_valid;
-      data  <= desc_data;
+      valid  <= desc_valid;
+      fields <= desc_data[fw_pkg::DESC_HASH_LSB-1:0];
+      flags  <= desc_data[fw_pkg::DESC_FLAGS_LSB +: fw_pkg::FLAGS_W];
     end
 
     assign entry_valid[k] = valid;
-    assign entry_data[k]  = data;
+    assign entry_data[k]  = {flags, fw_pkg::HASH_W'(0), fields};
 
     always_ff @(posedge clk) begin
       if (rst) begin
