@@ -28,7 +28,9 @@ module fw_port #(
   input  logic                 head_grant,
 
   input  logic                 result_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]          result_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic                 accept_pulse,
   output logic [31:0]          accept_count,
@@ -148,8 +150,18 @@ module fw_port #(
 
   // The data register also loads the zeros that follow a placement, so
   // plc_data reads zero whenever plc_valid is low.
+  //
+  // A stride count never exceeds 257 (256 strides of 64 bytes and a
+  // headroom stride), so the top three bits of the strides field are always
+  // zero, as are bits 63 to 54. These bits are driven as constants.
 
-  logic plc_gated_clk;
+  localparam int STRIDE_COUNT_W = 9;
+  localparam int PLC_LOW_W      = fw_pkg::PLC_STRIDES_LSB + STRIDE_COUNT_W;
+  localparam int PLC_HIGH_W     = fw_pkg::PLC_QUEUE_LSB + fw_pkg::QUEUE_W - fw_pkg::PLC_DROP_BIT;
+
+  logic                  plc_gated_clk;
+  logic [PLC_LOW_W-1:0]  plc_low;
+  logic [PLC_HIGH_W-1:0] plc_high;
 
   fw_clock_gate u_plc_gate (
     .clk         (clk),
@@ -167,8 +179,12 @@ module fw_port #(
   end
 
   always_ff @(posedge plc_gated_clk) begin
-    plc_data <= result_data;
+    plc_low  <= result_data[PLC_LOW_W-1:0];
+    plc_high <= result_data[fw_pkg::PLC_DROP_BIT +: PLC_HIGH_W];
   end
+
+  assign plc_data = {(64 - fw_pkg::PLC_DROP_BIT - PLC_HIGH_W)'(0), plc_high,
+                     (fw_pkg::PLC_DROP_BIT - PLC_LOW_W)'(0), plc_low};
 
   // --------------------------------------------------------------------------
   // Statistics

@@ -11,7 +11,9 @@ module fw_result_xbar #(
 
   input  logic [NUM_BANKS-1:0]       result_valid,
   input  logic [NUM_BANKS-1:0][1:0]  result_port,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_BANKS-1:0][63:0] result_placement,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic [3:0]                 port_result_valid,
   output logic [3:0][63:0]           port_result_data
@@ -26,7 +28,9 @@ module fw_result_xbar #(
 
   logic [3:0][NUM_BANKS-1:0] match;
   logic [3:0]                next_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][63:0]          next_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -52,11 +56,18 @@ module fw_result_xbar #(
   end
 
   // The gate stays open for one cycle after a result, so the data register
-  // returns to zero when its port has nothing.
+  // returns to zero when its port has nothing. Bits 38 to 36 and 63 to 54
+  // of a placement are always zero and are driven as constants, because a
+  // stride count never exceeds 257.
+  localparam int STRIDE_COUNT_W = 9;
+  localparam int PLC_LOW_W      = fw_pkg::PLC_STRIDES_LSB + STRIDE_COUNT_W;
+  localparam int PLC_HIGH_W     = fw_pkg::PLC_QUEUE_LSB + fw_pkg::QUEUE_W - fw_pkg::PLC_DROP_BIT;
+
   for (genvar p = 0; p < 4; p++) begin : port
 
-    logic        gated_clk;
-    logic [63:0] data;
+    logic                  gated_clk;
+    logic [PLC_LOW_W-1:0]  low;
+    logic [PLC_HIGH_W-1:0] high;
 
     fw_clock_gate u_clock_gate (
       .clk         (clk),
@@ -66,10 +77,12 @@ module fw_result_xbar #(
     );
 
     always_ff @(posedge gated_clk) begin
-      data <= next_data[p];
+      low  <= next_data[p][PLC_LOW_W-1:0];
+      high <= next_data[p][fw_pkg::PLC_DROP_BIT +: PLC_HIGH_W];
     end
 
-    assign port_result_data[p] = data;
+    assign port_result_data[p] = {(64 - fw_pkg::PLC_DROP_BIT - PLC_HIGH_W)'(0), high,
+                                  (fw_pkg::PLC_DROP_BIT - PLC_LOW_W)'(0), low};
 
   end
 
