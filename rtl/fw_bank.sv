@@ -690,18 +690,26 @@ module fw_bank
   logic [STRIDE_CNT_W-1:0] e4_strides_by_code [8];
   logic [3:0]              e4_width_by_code   [8];
 
+  // The length is part of the payload register
+  assign e4_length = e4_payload[DESC_LENGTH_LSB +: LENGTH_W];
+
+  // The top bit of a length is at most LENGTH_W - 1, so the width of code c
+  // is at most LENGTH_W - 6 - c, and each register holds only the bits that
+  // value needs.
   for (genvar code = 0; code < 8; code++) begin : stride_code
+    localparam int WIDTH_W = $clog2(LENGTH_W - 5 - code);
+
     logic [STRIDE_CNT_W-1-code:0] strides;
-    logic [3:0]                   width;
+    logic [WIDTH_W-1:0]           width;
 
     assign e4_strides_by_code[code] = STRIDE_CNT_W'(strides);
-    assign e4_width_by_code[code]   = width;
+    assign e4_width_by_code[code]   = 4'(width);
 
     always_ff @(posedge e4_clk) begin
       strides <= (STRIDE_CNT_W - code)'(e3_length >> (6 + code))
                + (STRIDE_CNT_W - code)'(|e3_length[5 + code:0] | (e3_length == '0));
-      width   <= (e3_top_bit > 4'(5 + code) + 4'(e3_power_of_two))
-               ? e3_top_bit - 4'(5 + code) - 4'(e3_power_of_two) : '0;
+      width   <= WIDTH_W'((e3_top_bit > 4'(5 + code) + 4'(e3_power_of_two))
+                          ? e3_top_bit - 4'(5 + code) - 4'(e3_power_of_two) : '0);
     end
   end
 
@@ -1054,7 +1062,6 @@ module fw_bank
     e4_field_select <= e3_vector;
     e4_payload      <= e3_payload;
     e4_below        <= e3_below;
-    e4_length       <= e3_length;
   end
 
   // ==========================================================================
