@@ -312,7 +312,10 @@ module fw_core_regs #(
   // Global settings
   // --------------------------------------------------------------------------
 
-  logic period_gated_clk;
+  // A period write with bit 31 set is refused, so that bit is a constant
+  // zero and has no flop.
+  logic        period_gated_clk;
+  logic [30:0] period;
 
   fw_clock_gate u_period_gate (
     .clk         (clk),
@@ -323,11 +326,13 @@ module fw_core_regs #(
 
   always_ff @(posedge period_gated_clk) begin
     if (rst) begin
-      moderation_period <= MOD_PERIOD_RESET;
+      period <= MOD_PERIOD_RESET[30:0];
     end else begin
-      moderation_period <= xwdata;
+      period <= xwdata[30:0];
     end
   end
+
+  assign moderation_period = {1'b0, period};
 
   always_ff @(posedge clk) begin
     if (rst) begin
