@@ -259,20 +259,24 @@ deadline and never before it, with no macro access.
 
 Most batches close full or on a retire long before 28 epochs, so only a long
 batch that is still open at its checkpoint, 28 epochs after its open, writes
-the batch-state macro. At the checkpoint the CQ enters writing mode, and one
-writing CQ a cycle is taken into a write queue of four entries. The epoch Ec
-of its checkpoint is found from the code, which stays valid for 32 epochs,
-and its far deadline is held in epochs as ceil(((Ec − 28) × 64 + P) / 64).
+the batch-state macro. At the checkpoint the CQ enters writing mode. The
+sweep pointer visits the 256 CQs in turn, and a writing CQ under it is taken
+into the one write register, whose write goes to the macro in the next cycle
+in which the sweep does not read. The epoch Ec of its checkpoint is found
+from the code, which stays valid for 32 epochs, and its far deadline is held
+in epochs as ceil(((Ec − 28) × 64 + P) / 64), with P read when the write is
+taken.
 Because (Ec − 28) × 64 lies within the 64 cycles from the open, the due flag
 of a long batch comes 0 to 127 cycles after its deadline and never before it.
 A write makes its CQ far only if the CQ is still in writing mode in the cycle
-of the write, and a close or an open of the CQ removes its write from the
-queue, so the write of a closed batch never marks the next one.
+of the write, so the write of a closed batch never marks the next one. Its
+row is then written but never read, because only a far CQ is read.
 
-The batch-state macro takes a queued write when the sweep read it in the
-cycle before, or when no CQ is far, and a sweep read otherwise, so the sweep
-reads at least every second cycle. The sweep reads the far CQs only. A round
-over the 256 CQs takes at most 512 cycles. A far CQ whose far deadline is
+The batch-state macro takes the held write when the sweep read in the cycle
+before or stands on a CQ that is not far, and a sweep read of a far CQ
+otherwise, so reads and writes each get at least every second cycle. The
+sweep reads the far CQs only. A round over the 256 CQs takes at most 512
+cycles, and a writing CQ waits at most one round. A far CQ whose far deadline is
 less than 29 epochs ahead turns near, with the code of its far deadline, and
 one whose far deadline has passed is set due at once. The result of a read
 is used only if the CQ is still far and its batch was not touched in that
@@ -283,12 +287,13 @@ CQ is read and every far mode begins with a write.
 
 **Clears.** Every close of a CQ's batch, full, retire or timer, clears its
 valid bit, due flag and mode. The open of the next batch in the same cycle
-writes its new state after that clear. A sweep read turns a CQ near only if
+writes its new state after that clear. Opens and closes are registered and
+applied a cycle later, so no timer logic follows the grant. A sweep read turns a CQ near only if
 the CQ is still far when the data returns, so the read of a batch that has
 closed is ignored.
 
 **Register writes.** MOD_PERIOD is read at a batch's open, and for a long
-batch again at its checkpoint. A batch that is open while MOD_PERIOD is
+batch again when its far write is taken. A batch that is open while MOD_PERIOD is
 written closes on its timer no earlier than its open plus the smaller of
 the two periods, and no later than its open plus the larger one and the
 bound of Section 5.7. NOW is meant to be written only while no batch is
@@ -385,7 +390,7 @@ it is written and no deadline is read outside far mode.
 |                                      | candidates, flush and reservation registers     |
 +--------------------------------------+-------------------------------------------------+
 | Timer                                | valid bits, due flags, modes, the round-robin   |
-|                                      | pointer, the pick register, the write queue,    |
+|                                      | pointer, the pick register, the write register, |
 |                                      | the sweep pointer and its read in flight        |
 +--------------------------------------+-------------------------------------------------+
 | Output                               | the five-place output (cqe_valid low), the      |
@@ -437,11 +442,11 @@ unit.
 +---------------------------------------------+------------+----------------+
 | Timer state, 256 × 10 bits, compare, pick   | +2,560     | +6,300         |
 +---------------------------------------------+------------+----------------+
-| Far write queue and sweep                   | +150       | +300           |
+| Far write register and sweep                | +40        | +300           |
 +---------------------------------------------+------------+----------------+
 | Two more output places of 494 bits          | +988       | +1,300         |
 +---------------------------------------------+------------+----------------+
-| **Change**                                  | +4,558     | **+27,300**    |
+| **Change**                                  | +4,448     | **+27,300**    |
 +---------------------------------------------+------------+----------------+
 | Merger                                      |            | about 96,700   |
 +---------------------------------------------+------------+----------------+
