@@ -207,12 +207,23 @@ below in priority order, and each sees the uses above it as taken.
 
 The drain pick and the flush decision run side by side, so the flushes
 cannot see which batch the drain takes. The drain takes either the head or
-the rule-2 candidate, so the flushes pass over both, and they treat the
-head's macros as taken. A rule-2 drain has base 0 and takes no macro. A batch
-that closes in cycle t is a candidate of both from cycle t + 1, and each
-closed batch leaves its line exactly once. The residue rows are registered in
-cycle M − 3, so a flush in M − 2 passes over a row that a flush took in
-M − 3.
+the rule-2 candidate, so the flushes pass over both. A rule-2 drain has base
+0 and takes no macro. The flushes treat the head's macros as taken only when
+the drain may take the head: when the head is old, or when a register set in
+the cycle before says that no rule-2 candidate is left, because the pick of
+that cycle took the last one and no first line batch with base 0 entered the
+queue. When that register promised a candidate that a flush has since taken,
+and the head needs macros, the drain leaves out that cycle. Counting the
+head's macros in every cycle would hold a full row batch at the head against
+most flushes, and the model then gives 3.479 on the workload (run 060). A
+batch that closes in cycle t is a candidate of both from cycle t + 1, and
+each closed batch leaves its line exactly once.
+
+The residue rows are registered in cycle M − 3 from the free map, which does
+not yet show the rows taken in that cycle. A flush in M − 2 therefore passes
+over the rows that a flush, the move or a write-through took in M − 3, and
+over the own rows of the CQs with a lane in the stage, whose grant may write
+through in that cycle.
 
 The skid port reads a drained line, and the flush port a flushed one, in
 cycle M − 1, and a grant of that cycle may take the line for the cycle

@@ -9,7 +9,7 @@ batch leaves its line for the skid or for a row of the pending array. Both
 share the front end and the CQE port, and every run is judged by
 check_cqes() and check_limits().
 
-Run from the repository root: python3 -m model.close_path [old24 A B cases | variations]
+Run from the repository root: python3 -m model.close_path [old24 A B B2 cases | variations]
 """
 
 import random
@@ -56,6 +56,7 @@ class Stream:
     fast_banks: bool = False         # every context lookup hits
     reset_at: int = None             # core reset of RESET_LEN cycles
     limits: dict = field(default_factory=dict)
+    cycles: int = 200000             # a run that never empties ends here
 
 
 def workload_queue(port, index):
@@ -130,8 +131,8 @@ def far_reopen_stream(period=4000):
     sweep reads it; the new batch goes far in turn."""
     contexts = {1290: Context(enable=1, buffer_code=2, cq=7, wqe=0, producer=50)}
     # the filler's close meets the first sweep read of the far CQ: open at
-    # cycle 9, checkpoint at epoch 28, push, write, read, then the close
-    ports = [[(1290, 128, 0), (1290, 192, CHECKPOINT_EPOCHS * EPOCH + 4 - 9)], [], [], []]
+    # cycle 9, checkpoint at epoch 29, push, write, read, then the close
+    ports = [[(1290, 128, 0), (1290, 192, (CHECKPOINT_EPOCHS + 1) * EPOCH + 4 - 9)], [], [], []]
     stream = Stream(f"far_reopen_{period}", period, ports, contexts, None, "start")
     stream.limits = {"reopen_hits": 1}
     return stream
@@ -192,6 +193,93 @@ def reset_stream(offset, window=(300, 420)):
 
 
 RESET_OFFSETS = (0, 1, 2, 13, 47, 88, 119)
+LONG_PERIODS = (3713, 4000, 2 ** 31 - 1)
+
+
+def single_cq_stream(name="single_cq", ready_low=(), steps=2000):
+    """One CQ on one port, one-stride buffers at one descriptor a cycle:
+    every packet closes a one-slot batch, and one CQE must leave a cycle."""
+    contexts = {1280: Context(enable=1, buffer_code=0, cq=0, wqe=0, producer=50)}
+    ports = [[(1280, 64) for _ in range(steps)], [], [], []]
+    stream = Stream(name, 300, ports, contexts, (100, 1500), "start", fast_banks=True)
+    if ready_low:
+        stream.cqe_ready = "windows"
+        stream.ready_low = ready_low
+    else:
+        stream.limits = {"rate": 1.0}
+    return stream
+
+
+FIRST_PICK = 10       # the first one-slot batch of single_cq closes at cycle 9
+
+
+def ready_drop_stream(after):
+    """cqe_ready low from the given cycle after a pick: first after the pick
+    of a lone batch, then in full flow for 1 to 4 and 40 cycles."""
+    starts = [FIRST_PICK + after] + [400 * k + after for k in range(1, 6)]
+    lengths = (3, 1, 2, 3, 4, 40)
+    stream = single_cq_stream(f"ready_drop_{after}",
+                              tuple((start, start + length) for start, length in zip(starts, lengths)))
+    stream.ports[0][0] = (1280, 64, 0)
+    stream.ports[0][1] = (1280, 64, 100)
+    return stream
+
+
+def empty_queue_stream():
+    """One batch of four slots closes into an empty close queue. It drains
+    from its line at the first pick, four cycles from the pins."""
+    contexts = {1280: Context(enable=1, buffer_code=2, cq=3, wqe=0, producer=50)}
+    ports = [[(1280, 64)] * 4, [], [], []]
+    stream = Stream("empty_queue", 300, ports, contexts, None, "start", fast_banks=True, cycles=4000)
+    stream.limits = {"pins": 5}
+    return stream
+
+
+def far_write_reopen_stream(offset, period=4000):
+    """CQ 7 goes long, and its batch closes on a filler and reopens in the
+    cycle of its checkpoint push (offset 0) or of its far write (1)."""
+    contexts = {1290: Context(enable=1, buffer_code=2, cq=7, wqe=0, producer=50)}
+    # open at cycle 9, checkpoint match at epoch 29, push a cycle later,
+    # write the cycle after
+    close = 29 * EPOCH + 1 + offset
+    ports = [[(1290, 128, 0), (1290, 192, close - 9)], [], [], []]
+    stream = Stream(f"far_write_reopen_{offset}", period, ports, contexts, None, "start",
+                    fast_banks=True)
+    stream.limits = {"write_reopens": 1}
+    return stream
+
+
+def open_phases_stream(period):
+    """64 long batches, opened one in each cycle phase of an epoch."""
+    contexts = {}
+    ports = [[], [], [], []]
+    for phase in range(EPOCH):
+        contexts[1280 + phase] = Context(enable=1, buffer_code=11, cq=phase, wqe=0, producer=50)
+        ports[0].append((1280 + phase, 64, (EPOCH + 1) * phase))
+    stream = Stream(f"open_phases_{period}", period, ports, contexts, None, "start", fast_banks=True)
+    stream.limits = {"due_window": (0, 2 * EPOCH - 1)}
+    return stream
+
+
+def quiet_row_stream(period=5000):
+    """Every line holds a quiet open batch, and CQ 100's own row holds its
+    closed batch while cqe_ready is low. CQ 100's next packet needs a line."""
+    contexts = {}
+    ports = [[] for _ in range(4)]
+    for cq in range(24):
+        contexts[1280 + cq] = Context(enable=1, buffer_code=11, cq=cq, wqe=0, producer=50)
+        ports[cq % 4].append((1280 + cq, 64))
+    # one-slot batches that fill the CQE output while cqe_ready is low
+    for index in range(8):
+        contexts[1600 + index] = Context(enable=1, buffer_code=0, cq=200 + index, wqe=0, producer=50)
+        ports[1 + index % 3].append((1600 + index, 64, 20))
+    contexts[1500] = Context(enable=1, buffer_code=2, cq=100, wqe=0, producer=50)
+    for length in (64, 64, 64, 64, 64):
+        ports[0].append((1500, length, 40))
+    stream = Stream(f"quiet_row_{period}", period, ports, contexts, None, "start",
+                    cqe_ready="windows", ready_low=((30, 600),))
+    stream.limits = {"stage_wait": 12}
+    return stream
 
 
 # ----------------------------------------------------------------------------
@@ -278,12 +366,14 @@ def check_cqes(result, expected, period):
               else (cqe.reason in (CLOSE_FULL, CLOSE_TIMER)) if n == 8 else cqe.reason == CLOSE_TIMER)
         if not ok:
             errors.append(f"CQE of CQ {cqe.cq} count {n} reason {cqe.reason}")
-        if cqe.reason == CLOSE_TIMER and cqe.cycle < cqe.minis[0].placed + period - 2:
+        # the deadline is taken at the grant of the batch's first mini-CQE
+        deadline = cqe.batch.deadline if cqe.batch else cqe.minis[0].placed + period - 2
+        if cqe.reason == CLOSE_TIMER and cqe.cycle < deadline:
             errors.append(f"timer close of CQ {cqe.cq} before its deadline (cycle {cqe.cycle})")
     errors += order_errors(result, expected)
     if result.macro_overuse:
         errors.append(f"{result.macro_overuse} macro-cycles with more than one access")
-    errors += result.leave_errors + result.state_errors
+    errors += result.leave_errors + result.state_errors + result.row_errors
     if errors:
         raise CheckError("; ".join(errors[:4]) + (f" (+{len(errors) - 4})" if len(errors) > 4 else ""))
 
@@ -306,6 +396,19 @@ def check_limits(result, stream):
         errors.append("no due CQ met its own lane in the stage, case not reached")
     if "reopen_hits" in limits and result.reopen_hits < limits["reopen_hits"]:
         errors.append(f"{result.reopen_hits} reopens under a sweep read, case not reached")
+    if "write_reopens" in limits and result.write_reopens < limits["write_reopens"]:
+        errors.append(f"{result.write_reopens} reopens of a writing CQ, case not reached")
+    if "pins" in limits and result.pins_max > limits["pins"]:
+        errors.append(f"close to the pins {result.pins_max} cycles, limit {limits['pins']}")
+    if "timer_room" in limits and result.timer_refusals > limits["timer_room"]:
+        errors.append(f"a timer pick found the close queue full in {result.timer_refusals} cycles")
+    if "due_window" in limits:
+        low, high = limits["due_window"]
+        if result.due_first is None:
+            errors.append("no timer batch fell due, case not reached")
+        elif result.due_first < low or result.due_last > high:
+            errors.append(f"due flags {result.due_first} to {result.due_last} cycles after the "
+                          f"deadline, limits {low} to {high}")
     if errors:
         raise CheckError("; ".join(errors))
 
@@ -357,9 +460,15 @@ class Result:
     due_held: int = 0            # due CQs closed by their own lane while the stage held them
     stage_timer_closes: int = 0  # timer closes of a CQ whose lane waited in the stage
     reopen_hits: int = 0         # far CQs closed while their sweep read was in flight
+    write_reopens: int = 0       # closes of a CQ in writing mode or with its far write queued
+    timer_refusals: int = 0      # cycles a timer pick found no room in the close queue
+    due_first: int = None        # earliest due flag of a timer batch, cycles after its deadline
+    due_last: int = None
+    pins_max: int = 0            # close to the pins, less cycles with cqe_ready low
     reset_at: int = None
     leave_errors: list = field(default_factory=list)
     state_errors: list = field(default_factory=list)
+    row_errors: list = field(default_factory=list)
 
 
 # ----------------------------------------------------------------------------
@@ -455,11 +564,18 @@ class FrontEnd:
 
 
 class CqePort:
-    """Output ring of three (CQE register and two-entry skid)."""
+    """CQE register and its skid. Old24 has three places and counts them
+    after this cycle's CQE has left. Leave sets five places, counted from
+    the registers: CQEs held, those read and those picked."""
 
     def __init__(self, stream, result, ports_per_cycle=1):
         self.ring = deque()
         self.inflight = []       # (cycle it lands, Cqe)
+        self.reserved = 0        # picked, not yet read
+        self.places = 3
+        self.count = "after_pop"
+        self.count_start = 0
+        self.held_start = 0
         self.rng = random.Random(stream.seed)
         self.mode = stream.cqe_ready
         self.low = stream.ready_low
@@ -468,14 +584,24 @@ class CqePort:
         self.per_cycle = ports_per_cycle
 
     def room(self):
-        return len(self.ring) + len(self.inflight) <= 2
+        if self.count == "after_pop":
+            return len(self.ring) + len(self.inflight) + self.reserved < self.places
+        if self.count == "held":
+            return self.held_start < self.places
+        return self.count_start < self.places
+
+    def reserve(self):
+        self.reserved += 1
 
     def push(self, cycle, cqe):
-        self.inflight.append((cycle + 1, cqe))
+        self.reserved = max(0, self.reserved - 1)
+        if cqe is not None:
+            self.inflight.append((cycle + 1, cqe))
 
     def reset(self):
         self.ring.clear()
         self.inflight = []
+        self.reserved = 0
 
     def sample(self, cycle):
         if self.mode == "random":
@@ -486,6 +612,8 @@ class CqePort:
             self.result.stall_cycles += 1
 
     def step(self, cycle):
+        self.held_start = len(self.ring)
+        self.count_start = len(self.ring) + len(self.inflight) + self.reserved
         self.sample(cycle)
         if self.ready:
             for _ in range(self.per_cycle):
@@ -496,6 +624,10 @@ class CqePort:
         landed = [c for c in self.inflight if c[0] <= cycle]
         self.inflight = [c for c in self.inflight if c[0] > cycle]
         for when, cqe in landed:
+            if len(self.ring) >= self.places:
+                self.result.leave_errors.append(f"CQE of CQ {cqe.cq} lost at cycle {when}, "
+                                                f"{self.places} CQEs held")
+                continue
             cqe.cycle = when + 1
             self.ring.append(cqe)
 
@@ -532,7 +664,7 @@ class Macros:
         self.book = {}
 
 
-def run(stream, merger_class, limit_cycles=200000, **options):
+def run(stream, merger_class, **options):
     result = Result(stream.name, merger_class.__name__)
     result.reset_at = stream.reset_at
     front = FrontEnd(stream)
@@ -542,7 +674,7 @@ def run(stream, merger_class, limit_cycles=200000, **options):
     cycle = 0
     stall_before = []
     reset_end = None
-    while cycle < limit_cycles:
+    while cycle < stream.cycles:
         stall_before.append(result.stall_cycles)
         if cycle == stream.reset_at:
             if reset_ring:
@@ -591,9 +723,14 @@ def run(stream, merger_class, limit_cycles=200000, **options):
             continue
         wait = cqe.drained - b.closed_at - stalls(b.closed_at, cqe.drained)
         result.drain_wait_max = max(result.drain_wait_max, wait)
+        result.pins_max = max(result.pins_max, cqe.cycle - b.closed_at - stalls(b.closed_at, cqe.cycle))
         if cqe.reason != CLOSE_TIMER:
             continue
         result.timer_closes += 1
+        if b.due_at is not None:
+            due = b.due_at - b.deadline
+            result.due_first = due if result.due_first is None else min(result.due_first, due)
+            result.due_last = due if result.due_last is None else max(result.due_last, due)
         late = cqe.cycle - b.deadline
         over = late - stalls(b.opened, cqe.cycle) - TIMER_WINDOW
         result.late_max = late if result.late_max is None else max(result.late_max, late)
@@ -633,6 +770,7 @@ class Batch:
     held: int = 0           # cycles the pick waited for the stage
     flag: bool = False      # older batch of its CQ in the array (one-bit rule)
     stamp: int = 0          # cycles with cqe_ready high before its close
+    seq: int = 0            # place in close order
 
 
 class StageMixin:
@@ -932,11 +1070,15 @@ class Old24(StageMixin):
 # Candidate: lines hold open batches only, pool rows, rotated slots
 # ----------------------------------------------------------------------------
 
+OUTPUT_PLACES = 5     # CQE register and four-entry skid
+PICK_TO_ACCESS = 2    # drain, move and flushes are decided two cycles before their macro access
+
 # Faults of the draft that a Leave can be given, each to show that its check
 # fails without the review's fix
 FAULTS = {
     "one_bit_order": "a line batch may drain first when its CQ's one-bit flag was clear at its close (M1)",
-    "flush_drain_pick": "a flush may take the batch picked for next cycle's drain (M4)",
+    "flush_drain_pick": "the flushes may take the head or the rule-2 candidate, which the drain may pick "
+                        "in the same cycle (M4, N2)",
     "keep_own_row": "the drain of a line batch with base slots keeps its own row (M5)",
     "write_over_closed": "a CQ writes through into its own row while that holds a closed batch",
     "far_write_at_open": "every open of a long period writes its full deadline (M6)",
@@ -944,27 +1086,44 @@ FAULTS = {
     "stale_sweep_result": "a sweep result is applied to a CQ that closed meanwhile (M7)",
     "keep_timer_at_close": "a close by a lane leaves the CQ's timer state (M8)",
     "pass_over": "the pointer passes a due CQ that the stage holds (M9)",
-    "keep_drain_reg": "a core reset keeps the drain register (M10)",
+    "keep_drain_reg": "a core reset keeps the drain picks in flight (M10)",
+    "output_three": "the output holds three CQEs, the CQE register and a two-entry skid (N1)",
+    "output_count_held": "a drain is picked while fewer CQEs are held than places, those on their way "
+                         "not counted (N1)",
+    "rule2_with_base": "rule 2 also drains a line batch with base slots, whose macros the flushes do "
+                       "not see (N2)",
+    "no_row_pass_over": "a flush takes a residue row that a flush took the cycle before (N2)",
+    "flag_kept": "a line granted in the cycle of a flush into its own row keeps its own-row flag (N3)",
+    "keep_far_write": "a close leaves its CQ's far write queued, and the write marks the CQ far in any "
+                      "mode (N5)",
+    "first_at_read": "the next entry of a CQ becomes first only at the macro read of its older "
+                     "entry (N7)",
+    "queue_pointers": "the close queue is a ring with pointers, so a drain from the middle leaves a "
+                      "hole that holds its place (N8)",
+    "move_after_flushes": "the move takes the flush port only when no flush does (N9)",
+    "open_epoch_late": "the far deadline counts the open from the epoch after Ec - 28 (N11)",
 }
 
 
 class Leave(StageMixin):
     """Lines hold open batches only, closed ones leave for skid or pool.
 
-    Pending-macro uses by macro cycle t (booked in Macros):
+    Pending-macro uses of access cycle M (booked in Macros), each seeing
+    the uses above it as taken:
 
-      use            decided in  from                               sees as taken
-      drain read     t - 1       close queue and places at t - 1    nothing
-      line move      t           registered wait count and lines    drain
-      flush          t           closed lines, free map of t - 1    drain, move
-      write-through  t           the grant                          drain, move, flushes
+      use            decided  from
+      drain read     M - 2    close queue and places
+      line move      M - 2    wait count, own-row flags, the head's macros
+      flushes        M - 2    closed lines, residue rows of M - 3, the head's macros
+      write-through  M - 1    the grant, against the registered uses above
     """
 
     def __init__(self, stream, result, port, lines=16, queue=48, line_ports=2, short_ports=0,
                  writethrough=True, lines_first=False, leave_delay=1, flush_max=8,
-                 age_tick=None, age_from="ready", line_wait=None, move_victim="quiet",
-                 wait_ready=False, drain_ahead=True, stage_close=False, hop=False,
-                 drain_limit=None, macro_limit=1, drop_one=False, faults=()):
+                 age_tick=None, age_from="ready", line_wait=None, move_victim="round_robin",
+                 wait_ready=False, stage_close=False, hop=False, drain_limit=None,
+                 macro_limit=1, drop_one=False, head_macros="always", rule2_ahead=False,
+                 residue_rows=1, flush_search=None, row_guard=False, faults=()):
         unknown = set(faults) - set(FAULTS)
         if unknown:
             raise ValueError(f"unknown faults {sorted(unknown)}")
@@ -984,10 +1143,14 @@ class Leave(StageMixin):
         self.line_wait = line_wait
         self.move_victim = move_victim
         self.wait_ready = wait_ready
-        self.drain_ahead = drain_ahead
         self.stage_close = stage_close
         self.hop = hop
         self.drop_one = drop_one
+        self.head_rule = head_macros
+        self.rule2_ahead = rule2_ahead
+        self.row_guard = row_guard
+        self.residue_count = residue_rows
+        self.flush_search = flush_search
         self.faults = set(faults)
         self.far_period = self.period > NEAR_EPOCHS * EPOCH
         if drain_limit is None and age_tick is not None:
@@ -996,6 +1159,8 @@ class Leave(StageMixin):
             drain_limit = (queue * (age_tick + 1) if age_from == "head" else 2 * age_tick + queue) + 2
         result.drain_limit = drain_limit
         result.timer_bound = True
+        port.places = 3 if "output_three" in self.faults else OUTPUT_PLACES
+        port.count = "held" if "output_count_held" in self.faults else "registered"
         self.macros = Macros(result, macro_limit)
         # macro contents are not cleared by a reset
         self.mem = [[None] * MACROS for _ in range(NUM_CQ)]
@@ -1007,20 +1172,31 @@ class Leave(StageMixin):
         self.line = [None] * n
         self.closed = [False] * n
         self.free_at = [0] * n
+        self.own_flag = [False] * n
         self.cq_line = {}
         self.fill = [0] * NUM_CQ
         self.in_row = {}                     # cq -> open Batch held (partly) in row cq
         self.row = [None] * NUM_CQ           # None, ('own', cq), ('base', Batch), ('closed', Batch)
-        self.closeq = []                     # Batch records, close order
+        self.closeq = []                     # Batch records, close order, compacting
+        self.next_seq = 0
         self.where = {}                      # Batch -> ('line', l) or ('row', r)
         self.array_map = set()               # one-bit rule: CQs with a batch in the array
-        self.drain_reg = None                # (Batch, place) drained next cycle
+        self.drains = deque()                # (pick cycle, Batch, place) until the macro read
+        self.writes = {}                     # access cycle -> [(row, first slot, minis)]
+        self.residue = [[] for _ in range(MACROS)]   # residue rows registered last cycle
+        self.flushed_rows = set()            # rows the flushes of last cycle took
+        self.flush_rows = set()              # rows the flushes of this cycle take
+        self.own_rows = set()                # rows the move and write-throughs of this cycle take
+        self.owned_rows = set()              # and of last cycle
+        self.claims = {}                     # rows taken by this cycle's decisions -> state before
+        self.candidate = None                # rule-2 candidate registered last cycle
+        self.predicted = False               # a rule-2 candidate was left after last cycle's pick
         self.head = None
         self.head_since = 0
         self.ready_cycles = 0
-        self.freed_now = set()
         self.wait_count = 0
         self.move_wanted = False
+        self.move_next = 0
         # timer
         self.valid = [False] * NUM_CQ
         self.code = [0] * NUM_CQ
@@ -1029,8 +1205,8 @@ class Leave(StageMixin):
         self.far = set()
         self.long = set()                    # code is the 28-epoch checkpoint
         self.hopping = set()                 # code is 29 epochs short of the deadline
-        self.move_next = 0
         self.checkpoint = set()              # checkpoint passed, far write wanted
+        self.writing = set()                 # writing mode, from the checkpoint to the write
         self.writeq = deque()                # (cq, deadline epoch)
         self.sweep_ptr = 0
         self.sweep_read = None
@@ -1044,24 +1220,24 @@ class Leave(StageMixin):
         self.init_stage()
 
     def reset(self, cycle):
-        kept = self.drain_reg
+        kept = self.drains
         self.clear()
         if "keep_drain_reg" in self.faults:
-            self.drain_reg = kept
+            self.drains = kept
 
     def idle(self):
         return not self.stage and not self.rowq and not self.closeq and not self.cq_line \
-            and not self.in_row and self.drain_reg is None
+            and not self.in_row and not self.drains and not self.writes
 
     def state_errors(self, when):
         checks = (
             ("lines", any(b is not None for b in self.line) or self.cq_line),
-            ("close queue", self.closeq or self.where or self.drain_reg),
+            ("close queue", self.closeq or self.where or self.drains),
             ("rows", any(r is not None for r in self.row) or self.in_row),
-            ("write-through", not all(self.row_ok(cq) for cq in range(NUM_CQ))),
+            ("write-through", not all(self.row_ok(cq, self.row[cq]) for cq in range(NUM_CQ))),
             ("fill counts", any(self.fill)),
             ("due codes", any(self.valid) or self.due or self.far or self.long or self.hopping
-                          or self.checkpoint),
+                          or self.checkpoint or self.writing),
             ("far path", self.writeq or self.sweep_read is not None),
             ("timer pick", self.pick_reg is not None),
             ("stage", self.stage or self.rowq),
@@ -1073,12 +1249,22 @@ class Leave(StageMixin):
 
     # ---- timer state per CQ
 
+    def long_code(self, cycle):
+        return ceil_div(cycle + CHECKPOINT_EPOCHS * EPOCH, EPOCH) % CODE_EPOCHS
+
+    def far_epoch(self, checkpoint_epoch):
+        """Far deadline in epochs, from the epoch of the checkpoint match."""
+        opened = checkpoint_epoch - CHECKPOINT_EPOCHS + ("open_epoch_late" in self.faults)
+        return ceil_div(opened * EPOCH + self.period, EPOCH)
+
     def timer_open(self, b, cycle):
         cq = b.cq
         self.open_of[cq] = b
         self.touched.add(cq)
+        self.writing.discard(cq)
         if self.far_period and "far_write_at_open" in self.faults:
             self.writeq.append((cq, ceil_div(b.deadline, EPOCH)))
+            self.writing.add(cq)
             self.set_code(cq, None)
             self.valid[cq] = True
             return
@@ -1087,7 +1273,7 @@ class Leave(StageMixin):
             code = ceil_div(b.deadline - NEAR_EPOCHS * EPOCH, EPOCH) % CODE_EPOCHS
             self.hopping.add(cq)
         elif self.far_period:
-            code = (cycle // EPOCH + CHECKPOINT_EPOCHS) % CODE_EPOCHS
+            code = self.long_code(cycle)
             self.long.add(cq)
         else:
             code = ceil_div(b.deadline, EPOCH) % CODE_EPOCHS
@@ -1107,7 +1293,8 @@ class Leave(StageMixin):
         self.long.discard(cq)
         self.hopping.discard(cq)
         self.checkpoint.discard(cq)
-        if any(w[0] == cq for w in self.writeq):
+        self.writing.discard(cq)
+        if "keep_far_write" not in self.faults and any(w[0] == cq for w in self.writeq):
             self.writeq = deque(w for w in self.writeq if w[0] != cq)
         if self.pick_reg == cq:
             self.pick_reg = None
@@ -1131,10 +1318,14 @@ class Leave(StageMixin):
         b.reason = reason
         b.closed_at = cycle
         b.stamp = self.ready_cycles
+        b.seq = self.next_seq
+        self.next_seq += 1
         if reason != CLOSE_TIMER and cq in self.due and self.pick_reg == cq and b.held:
             self.result.due_held += 1
         if self.sweep_read is not None and self.sweep_read[0] == cq:
             self.result.reopen_hits += 1
+        if cq in self.writing or any(w[0] == cq for w in self.writeq):
+            self.result.write_reopens += 1
         self.timer_clear(cq, reason)
         self.closeq.append(b)
         self.where[b] = loc
@@ -1150,20 +1341,46 @@ class Leave(StageMixin):
         self.in_row.pop(cq, None)
         self.fill[cq] = 0
 
+    def room(self):
+        if "queue_pointers" in self.faults and self.closeq:
+            return self.qdepth - (self.next_seq - min(b.seq for b in self.closeq))
+        return self.qdepth - len(self.closeq)
+
     def release_line(self, l, cycle):
+        # the line is read in the next cycle, and a grant of that cycle may
+        # take it
         self.line[l] = None
         self.closed[l] = False
+        self.own_flag[l] = False
         self.free_at[l] = cycle + 1
 
-    def row_ok(self, cq):
-        state = self.row[cq]
+    def row_ok(self, cq, state):
         if "write_over_closed" in self.faults:
             return state is None or state[0] != "own" or state == ("own", cq)
         return state is None or state == ("own", cq)
 
+    def seen_row(self, cq):
+        """Row state as the grant sees it: the decisions of its own cycle are
+        not yet registered."""
+        return self.claims[cq] if cq in self.claims else self.row[cq]
+
+    def row_error(self, use, cq, row, cycle):
+        kind, owner = self.row[row] or ("free", None)
+        held = {"free": "no base slots", "own": f"an open batch of CQ {owner}",
+                "base": "the base slots of a closed batch", "closed": "a closed batch"}[kind]
+        if kind in ("base", "closed"):
+            held += f" of CQ {owner.cq}"
+        self.result.row_errors.append(f"{use} of CQ {cq} into row {row}, which holds {held}, at cycle {cycle}")
+
     def write_row(self, r, first, minis):
         for k, mini in enumerate(minis):
             self.mem[r][first + k] = mini
+
+    def schedule_write(self, cycle, r, first, minis):
+        self.writes.setdefault(cycle, []).append((r, first, list(minis)))
+
+    def macros_free(self, cycle, macros, head_macros):
+        return self.macros.free(cycle, macros) and not set(macros) & head_macros
 
     # ---- one cycle
 
@@ -1173,7 +1390,6 @@ class Leave(StageMixin):
         self.advance_stage(cycle)
         stage_cqs = {e.cq for e in self.stage}
         self.touched = set()
-        self.freed_now = set()
         self.ready_cycles += self.port.ready
         if cycle % EPOCH == 0:
             epoch = cycle // EPOCH % CODE_EPOCHS
@@ -1181,15 +1397,24 @@ class Leave(StageMixin):
         else:
             self.match = ()
 
-        if self.drain_ahead:
-            self.drain(cycle)
-            self.pick_drain(cycle)
-        else:
-            self.pick_drain(cycle)
-            self.drain(cycle)
+        # residue encoders on this cycle's free map, for next cycle's flushes
+        residue = self.residue
+        self.residue = self.residue_rows()
+        self.flushed_rows = self.flush_rows
+        self.flush_rows = set()
+        self.owned_rows = self.own_rows
+        self.own_rows = set()
+        self.claims = {}
+
+        self.accesses(cycle)
+        self.decide(cycle, stage_cqs, residue, self.owned_rows | stage_cqs if self.row_guard else set())
         timer_closes = self.timer_close(cycle, stage_cqs)
-        self.flush(cycle, stage_cqs)
         self.grant(cycle, timer_closes)
+        if not self.predicted:
+            # a first line batch with base 0 pushed in this cycle
+            fresh = [b for b in self.closeq if b.closed_at == cycle]
+            self.predicted = self.line_choice(cycle + 1, fresh, {b.cq for b in self.closeq
+                                                                 if b.closed_at < cycle}) is not None
         self.timer_registers(cycle)
 
         occupied = sum(1 for b in self.line if b is not None)
@@ -1200,85 +1425,250 @@ class Leave(StageMixin):
         r.peak_queue = max(r.peak_queue, len(self.closeq))
         self.macros.end_cycle(cycle)
 
-    # ---- drain: read in the cycle after its decision
+    # ---- macro accesses of this cycle: drain reads, then writes
 
-    def drain(self, cycle):
-        if self.drain_reg is None:
-            return
-        b, loc = self.drain_reg
-        self.drain_reg = None
+    def accesses(self, cycle):
+        while self.drains and self.drains[0][0] + PICK_TO_ACCESS <= cycle:
+            picked, b, loc = self.drains.popleft()
+            self.read(b, loc, picked, cycle)
+        for r, first, minis in self.writes.pop(cycle, ()):
+            self.write_row(r, first, minis)
+
+    def read(self, b, loc, picked, cycle):
         if self.where.get(b) != loc:
-            self.result.leave_errors.append(f"batch of CQ {b.cq} picked for the drain left its place "
-                                            f"at cycle {cycle}")
+            self.result.leave_errors.append(f"batch of CQ {b.cq} picked for the drain at cycle {picked} "
+                                            f"left its place before the read")
             return
         kind, idx = loc
         if kind == "line":
             data = [self.mem[b.cq][k] for k in range(b.base)] + b.minis[b.base:]
-            # the skid port reads the line in this cycle, so a grant of this
-            # cycle may write it at the cycle's end
-            self.release_line(idx, cycle - self.drain_ahead)
             if b.base and "keep_own_row" not in self.faults:
                 self.row[b.cq] = None
-                self.freed_now.add(b.cq)
         else:
             data = [self.mem[idx][k] for k in range(len(b.minis))]
             self.row[idx] = None
-            self.freed_now.add(idx)
             self.array_map.discard(b.cq)
         if any(x is not y for x, y in zip(data, b.minis)):
             self.result.leave_errors.append(f"pending row of CQ {b.cq} overwritten before its drain")
-        self.closeq.remove(b)
         del self.where[b]
         if self.drop_one and b.cq == 1 and not getattr(self, "dropped", False):
             self.dropped = True
+            self.port.push(cycle, None)
             return
-        self.port.push(cycle, Cqe(cycle, b.cq, data, b.reason, b, cycle))
+        self.port.push(cycle, Cqe(cycle, b.cq, data, b.reason, b, picked + 1))
 
-    def pick_drain(self, cycle):
-        """Decide next cycle's drain from this cycle's registers."""
-        if not self.closeq:
+    # ---- drain pick, move and flushes of access cycle + 2, side by side
+
+    def decide(self, cycle, stage_cqs, residue, guarded):
+        entries = list(self.closeq)
+        if not entries:
             self.head = None
-            return
-        head = self.closeq[0]
-        if head is not self.head:
-            self.head = head
+        elif entries[0] is not self.head:
+            self.head = entries[0]
             self.head_since = cycle
-        if not self.port.room() or head.closed_at >= cycle:
-            return
-        choice = None
-        old = False
-        if self.age_tick is None:
-            pass
-        elif self.age_from == "head":
-            old = cycle - self.head_since >= self.age_tick
-        elif self.age_from == "cycle":
-            old = cycle // self.age_tick - head.closed_at // self.age_tick >= 2
+        reading = {b.cq for _, b, _ in self.drains} if "first_at_read" in self.faults else set()
+        head = entries[0] if entries and entries[0].closed_at < cycle else None
+        if not self.lines_first:
+            candidate = None
+        elif self.rule2_ahead:
+            candidate = self.candidate if self.candidate in entries \
+                and self.where[self.candidate][0] == "line" else None
         else:
-            old = self.ready_cycles // self.age_tick - head.stamp // self.age_tick >= 2
-        if old:
-            choice = head
-        elif self.lines_first:
-            choice = self.line_choice(cycle)
-        if choice is None:
-            choice = head
-        kind, idx = self.where[choice]
-        reads = self.rot(choice.cq, 0, choice.base) if kind == "line" else self.rot(idx, 0, len(choice.minis))
-        self.macros.take(cycle + self.drain_ahead, reads, "drain")
-        self.drain_reg = (choice, (kind, idx))
+            candidate = self.line_choice(cycle, entries, reading)
 
-    def line_choice(self, cycle):
-        """Oldest closed batch in a line that may pass the batches before it."""
-        seen = set()
-        for b in self.closeq:
+        # drain pick, and the head's macros as the move and flushes see them
+        head_taken = head is not None
+        if head is not None and self.head_rule == "predicted":
+            head_taken = self.head_old(cycle, head) or not self.predicted
+        choice = None
+        if head is not None and self.port.room():
+            choice = head if self.head_old(cycle, head) or candidate is None else candidate
+            if choice is head and not head_taken and self.place_macros(head) or choice.cq in reading:
+                choice = None
+        if self.head_rule == "picked":
+            head_taken = head is not None and choice is head
+        head_macros = set(self.place_macros(head)) if head_taken else set()
+        place = self.where[choice] if choice is not None else None
+        later = [b for b in entries if b is not choice and b.closed_at < cycle]
+        if self.rule2_ahead:
+            self.candidate = self.line_choice(cycle, later, reading)
+        self.predicted = self.line_choice(cycle, later, reading) is not None
+
+        # The flushes cannot see the drain's choice, so they pass over both
+        # batches that it may take.
+        passed = set() if "flush_drain_pick" in self.faults else {head, candidate}
+        ports = self.ports - 1               # the other port is the skid's
+        moved = None
+        if self.move_wanted and ports > 0 and "move_after_flushes" not in self.faults:
+            moved = self.move_line(cycle, stage_cqs, head_macros)
+            ports -= moved is not None
+        ports = self.flush(cycle, entries, ports, passed, head_macros, residue, guarded | {moved})
+        if self.move_wanted and ports > 0 and "move_after_flushes" in self.faults:
+            self.move_line(cycle, stage_cqs, head_macros)
+        if choice is not None:
+            self.pick(choice, place, cycle)
+
+    def head_old(self, cycle, head):
+        if self.age_tick is None:
+            return False
+        if self.age_from == "head":
+            return cycle - self.head_since >= self.age_tick
+        if self.age_from == "cycle":
+            return cycle // self.age_tick - head.closed_at // self.age_tick >= 2
+        return self.ready_cycles // self.age_tick - head.stamp // self.age_tick >= 2
+
+    def place_macros(self, b):
+        kind, idx = self.where[b]
+        if kind == "line":
+            return self.rot(b.cq, 0, b.base)
+        return self.rot(idx, 0, len(b.minis))
+
+    def line_choice(self, cycle, entries, reading):
+        """Rule 2: the oldest first entry whose batch is in a line with base 0."""
+        seen = set(reading)
+        for b in entries:
             if b.closed_at >= cycle:
                 break
-            line = self.where[b][0] == "line"
+            line = self.where[b][0] == "line" and (b.base == 0 or "rule2_with_base" in self.faults)
             if "one_bit_order" in self.faults:
                 if line and not b.flag:
                     return b
             elif line and b.cq not in seen:
                 return b
             seen.add(b.cq)
+        return None
+
+    def pick(self, b, place, cycle):
+        kind, idx = place
+        reads = self.rot(b.cq, 0, b.base) if kind == "line" else self.rot(idx, 0, len(b.minis))
+        if reads:
+            self.macros.take(cycle + PICK_TO_ACCESS, reads, "drain")
+        # the queue is compacting: the entry leaves at its pick
+        self.closeq.remove(b)
+        if kind == "line":
+            self.release_line(idx, cycle)
+        self.drains.append((cycle, b, (kind, idx)))
+        self.port.reserve()
+
+    def move_line(self, cycle, stage_cqs, head_macros):
+        """Move the next open line batch, round-robin, into its own row."""
+        best = None
+        for l, b in enumerate(self.line):
+            if b is None or self.closed[l] or not self.own_flag[l]:
+                continue
+            if b.cq in stage_cqs or b.cq == self.pick_reg:
+                continue
+            if self.move_victim == "round_robin":
+                key = (l - self.move_next) % self.n
+            else:
+                key = b.last
+            if best is None or key < best[2]:
+                best = (l, b, key)
+        if best is None:
+            return None
+        l, b, _ = best
+        writes = self.rot(b.cq, b.base, len(b.minis))
+        if not self.macros_free(cycle + PICK_TO_ACCESS, writes, head_macros):
+            return None
+        self.move_next = (l + 1) % self.n
+        state = self.row[b.cq]
+        if not (state is None and b.base == 0 or state == ("own", b.cq)):
+            self.row_error("move", b.cq, b.cq, cycle)
+        self.claims.setdefault(b.cq, state)
+        self.own_rows.add(b.cq)
+        self.macros.take(cycle + PICK_TO_ACCESS, writes, "move")
+        self.schedule_write(cycle + PICK_TO_ACCESS, b.cq, b.base, b.minis[b.base:])
+        b.base = len(b.minis)
+        self.fill[b.cq] = b.base
+        self.in_row[b.cq] = b
+        self.row[b.cq] = ("own", b.cq)
+        del self.cq_line[b.cq]
+        self.release_line(l, cycle)
+        self.result.line_moves += 1
+        self.move_wanted = False
+        self.wait_count = 0
+        return b.cq
+
+    def flush(self, cycle, entries, ports, passed, head_macros, residue, guarded):
+        """Flushes of closed lines, oldest first. Returns the flush ports left."""
+        short = self.short_ports
+        looked = {"port": 0, "short": 0}
+        access = cycle + PICK_TO_ACCESS
+        for b in entries:
+            if ports <= 0 and short <= 0:
+                break
+            if b.closed_at + self.leave_delay > cycle:
+                break
+            kind, l = self.where.get(b, (None, None))
+            if kind != "line" or b in passed or len(b.minis) > self.flush_max:
+                continue
+            use_short = len(b.minis) <= 2 and b.base == 0 and short > 0
+            if not use_short and ports <= 0:
+                continue
+            size = "short" if use_short else "port"
+            if self.flush_search is not None:
+                # candidates each port examines
+                if looked[size] >= self.flush_search * (self.short_ports if use_short else 1):
+                    continue
+                looked[size] += 1
+            if b.base:
+                writes = self.rot(b.cq, b.base, len(b.minis))
+                if self.macros_free(access, writes, head_macros):
+                    self.macros.take(access, writes, "flush")
+                    self.schedule_write(access, b.cq, b.base, b.minis[b.base:])
+                    self.row[b.cq] = ("closed", b)
+                    self.leave_line(b, ("row", b.cq), l, cycle)
+                    ports -= 1
+                continue
+            row = self.find_row(access, len(b.minis), residue, head_macros, guarded)
+            if row is None:
+                continue
+            if self.row[row] is not None:
+                self.row_error("flush", b.cq, row, cycle)
+            self.claims.setdefault(row, self.row[row])
+            self.flush_rows.add(row)
+            if row in self.cq_line:
+                self.own_flag[self.cq_line[row]] = False
+            self.macros.take(access, self.rot(row, 0, len(b.minis)), "flush")
+            self.schedule_write(access, row, 0, b.minis)
+            self.row[row] = ("closed", b)
+            self.leave_line(b, ("row", row), l, cycle)
+            if use_short:
+                short -= 1
+            else:
+                ports -= 1
+        return ports
+
+    def leave_line(self, b, loc, l, cycle):
+        self.where[b] = loc
+        self.array_map.add(b.cq)
+        self.release_line(l, cycle)
+
+    def residue_rows(self):
+        """The registered free rows of each residue, from this cycle's map.
+        Rows of CQs that hold no open batch come first."""
+        rows = []
+        for start in range(MACROS):
+            quiet = []
+            busy = []
+            for row in range(start, NUM_CQ, MACROS):
+                if self.row[row] is None:
+                    (busy if row in self.cq_line else quiet).append(row)
+                    if len(quiet) == self.residue_count:
+                        break
+            rows.append((quiet + busy)[:self.residue_count])
+        return rows
+
+    def find_row(self, access, n, residue, head_macros, guarded):
+        for start in range(MACROS):
+            if not self.macros_free(access, self.rot(start, 0, n), head_macros):
+                continue
+            for row in residue[start]:
+                if row in guarded or row in self.flush_rows:
+                    continue
+                if row in self.flushed_rows and "no_row_pass_over" not in self.faults:
+                    continue
+                return row
         return None
 
     # ---- timer close of the CQ picked last cycle
@@ -1302,7 +1692,8 @@ class Leave(StageMixin):
                 self.pick_reg = None
                 self.rr = (cq + 1) % NUM_CQ
             return 0
-        if len(self.closeq) >= self.qdepth:
+        if self.room() <= 0:
+            self.result.timer_refusals += 1
             return 0
         if cq in stage_cqs:
             self.result.stage_timer_closes += 1
@@ -1314,107 +1705,13 @@ class Leave(StageMixin):
         self.pick_reg = None
         return 1
 
-    # ---- flushes of closed lines, and the move of a quiet open line
-
-    def flush(self, cycle, stage_cqs):
-        ports = self.ports - 1               # the other port is the skid's
-        short = self.short_ports
-        picked = self.drain_reg[0] if self.drain_reg and "flush_drain_pick" not in self.faults else None
-        if self.move_wanted and ports > 0 and self.move_line(cycle, stage_cqs):
-            ports -= 1
-        for b in self.closeq:
-            if ports <= 0 and short <= 0:
-                break
-            if b.closed_at + self.leave_delay > cycle:
-                break
-            kind, l = self.where[b]
-            if kind != "line" or b is picked or len(b.minis) > self.flush_max:
-                continue
-            use_short = len(b.minis) <= 2 and b.base == 0 and short > 0
-            if not use_short and ports <= 0:
-                continue
-            if b.base:
-                writes = self.rot(b.cq, b.base, len(b.minis))
-                if self.macros.free(cycle, writes):
-                    self.macros.take(cycle, writes, "flush")
-                    self.write_row(b.cq, b.base, b.minis[b.base:])
-                    self.row[b.cq] = ("closed", b)
-                    self.leave_line(b, ("row", b.cq), l, cycle)
-                    ports -= 1
-                continue
-            row = self.find_row(cycle, len(b.minis))
-            if row is None:
-                continue
-            self.macros.take(cycle, self.rot(row, 0, len(b.minis)), "flush")
-            self.write_row(row, 0, b.minis)
-            self.row[row] = ("closed", b)
-            self.leave_line(b, ("row", row), l, cycle)
-            if use_short:
-                short -= 1
-            else:
-                ports -= 1
-
-    def leave_line(self, b, loc, l, cycle):
-        self.where[b] = loc
-        self.array_map.add(b.cq)
-        self.release_line(l, cycle)
-
-    def find_row(self, cycle, n):
-        """A row free in the registered map whose rotation puts n slots on
-        free macros. Rows of CQs with no line and no open batch come first."""
-        for start in range(MACROS):
-            if not self.macros.free(cycle, self.rot(start, 0, n)):
-                continue
-            for quiet in (True, False):
-                for row in range(start, NUM_CQ, MACROS):
-                    if self.row[row] is None and row not in self.freed_now and row not in self.in_row \
-                            and not (quiet and row in self.cq_line):
-                        return row
-        return None
-
-    def move_line(self, cycle, stage_cqs):
-        """Write the quietest open line batch into its CQ's own row."""
-        best = None
-        for l, b in enumerate(self.line):
-            if b is None or self.closed[l] or b.cq in stage_cqs:
-                continue
-            if not (self.row[b.cq] is None and b.base == 0 or self.row[b.cq] == ("own", b.cq)):
-                continue
-            if b.cq in self.freed_now:
-                continue
-            if self.move_victim == "round_robin":
-                key = (l - self.move_next) % self.n
-                if best is None or key < best[2]:
-                    best = (l, b, key)
-            elif best is None or b.last < best[1].last:
-                best = (l, b, 0)
-        if best is None:
-            return False
-        l, b, _ = best
-        self.move_next = (l + 1) % self.n
-        writes = self.rot(b.cq, b.base, len(b.minis))
-        if not self.macros.free(cycle, writes):
-            return False
-        self.macros.take(cycle, writes, "move")
-        self.write_row(b.cq, b.base, b.minis[b.base:])
-        b.base = len(b.minis)
-        self.fill[b.cq] = b.base
-        self.in_row[b.cq] = b
-        self.row[b.cq] = ("own", b.cq)
-        del self.cq_line[b.cq]
-        self.release_line(l, cycle)
-        self.result.line_moves += 1
-        self.move_wanted = False
-        self.wait_count = 0
-        return True
-
     # ---- lanes
 
     def grant(self, cycle, timer_closes):
         free_lines = [l for l in range(self.n) if self.line[l] is None and self.free_at[l] <= cycle]
         lines_limit = min(len(free_lines), 4)
         closes_limit = 4 - timer_closes
-        room = self.qdepth - len(self.closeq)
+        room = self.room()
         opens_room = 8
         if self.far_period and "far_write_at_open" in self.faults:
             opens_room = FAR_QUEUE - len(self.writeq)
@@ -1433,13 +1730,14 @@ class Leave(StageMixin):
             cnt = len(b.minis) if b else 0
             close_first = e.minis[0].retires or cnt == 7
             close_second = two and e.minis[1].retires
+            own = self.row_ok(e.cq, self.seen_row(e.cq))
             # where each mini goes: line (hit or new) or through to the row
             need_l = 0
             through = []
             if not hit:
                 if sum_l + need_l < lines_limit:
                     need_l += 1
-                elif self.writethrough and self.row_ok(e.cq):
+                elif self.writethrough and own:
                     through.append(self.rot(e.cq, cnt, cnt + 1))
                 else:
                     need_l += 1
@@ -1447,7 +1745,7 @@ class Leave(StageMixin):
             if two:
                 # the packet opens the next batch: a line, or its own row
                 # when the filler's batch leaves no slot in it
-                row_clear = (b is None or b.base == 0) and self.row_ok(e.cq)
+                row_clear = (b is None or b.base == 0) and own
                 if sum_l + need_l < lines_limit:
                     need_l += 1
                 elif self.writethrough and row_clear and not through:
@@ -1457,7 +1755,7 @@ class Leave(StageMixin):
                     need_l += 1
             need_c = close_first + close_second
             need_o = (b is None) + two
-            macros_ok = all(self.macros.free(cycle, m) for m in through)
+            macros_ok = all(self.macros.free(cycle + 1, m) for m in through)
             plain = need_l == 0 and need_c == 0 and not through
             fits = (sum_l + need_l <= lines_limit and sum_c + need_c <= min(closes_limit, room)
                     and macros_ok and sum_o + need_o <= opens_room)
@@ -1466,7 +1764,7 @@ class Leave(StageMixin):
                 sum_c += need_c
                 sum_o += need_o
                 for m in through:
-                    self.macros.take(cycle, m, "entry")
+                    self.macros.take(cycle + 1, m, "entry")
                 granted.append(e)
                 self.result.stage_wait_max = max(self.result.stage_wait_max, cycle - self.stage_at)
                 self.apply_new(e, hit, bool(through) and not second_through, second_through,
@@ -1488,6 +1786,24 @@ class Leave(StageMixin):
             self.wait_count += 1
         self.move_wanted = self.line_wait is not None and self.wait_count >= self.line_wait
 
+    def write_through(self, cq, slot, mini, cycle):
+        # written a cycle after the grant, after every flush decided before
+        state = self.row[cq]
+        if not (state is None or state == ("own", cq)) and "write_over_closed" not in self.faults:
+            self.row_error("write-through", cq, cq, cycle)
+        self.own_rows.add(cq)
+        self.schedule_write(cycle + 1, cq, slot, [mini])
+
+    def take_line(self, cq, b, free_lines):
+        l = free_lines.pop(0)
+        self.line[l] = b
+        self.cq_line[cq] = l
+        state = self.seen_row(cq)
+        self.own_flag[l] = state is None and b.base == 0 or state == ("own", cq) and b.base > 0
+        if cq in self.flush_rows and "flag_kept" not in self.faults:
+            self.own_flag[l] = False
+        return l
+
     def apply_new(self, e, hit, through, second_through, cycle, free_lines):
         minis = list(e.minis)
         first = minis.pop(0)
@@ -1499,20 +1815,18 @@ class Leave(StageMixin):
         elif through:
             b = self.in_row.get(cq) or self.open_batch(cq, cycle)
             self.in_row[cq] = b
-            self.row[cq] = ("own", cq)
             loc = ("row", cq)
         else:
-            l = free_lines.pop(0)
             b = self.in_row.pop(cq, None)
             if b is None:
                 b = self.open_batch(cq, cycle)
-            self.line[l] = b
-            self.cq_line[cq] = l
+            l = self.take_line(cq, b, free_lines)
             loc = ("line", l)
         b.minis.append(first)
         b.last = cycle
         if through:
-            self.write_row(cq, len(b.minis) - 1, [first])
+            self.write_through(cq, len(b.minis) - 1, first, cycle)
+            self.row[cq] = ("own", cq)
             b.base = len(b.minis)
             self.fill[cq] = b.base
         if first.retires or len(b.minis) == 8:
@@ -1522,16 +1836,14 @@ class Leave(StageMixin):
             b2 = self.open_batch(cq, cycle)
             b2.minis.append(second)
             if second_through:
-                self.write_row(cq, 0, [second])
+                self.write_through(cq, 0, second, cycle)
                 b2.base = 1
                 self.fill[cq] = 1
                 self.in_row[cq] = b2
                 self.row[cq] = ("own", cq)
                 loc2 = ("row", cq)
             else:
-                l2 = free_lines.pop(0)
-                self.line[l2] = b2
-                self.cq_line[cq] = l2
+                l2 = self.take_line(cq, b2, free_lines)
                 loc2 = ("line", l2)
             if second.retires:
                 self.close(b2, CLOSE_CONSUMED, cycle, loc2)
@@ -1564,12 +1876,14 @@ class Leave(StageMixin):
                     self.set_code(cq, deadline_epoch % CODE_EPOCHS)
 
         # batch-state macro: a far write, or a sweep read at least every
-        # second cycle
+        # second cycle. A write marks far only a CQ still in writing mode.
         if self.writeq and (not self.far or self.sweep_last):
             cq, deadline_epoch = self.writeq.popleft()
             self.state_mem[cq] = deadline_epoch
-            self.far.add(cq)
-            self.long.discard(cq)
+            if cq in self.writing or "keep_far_write" in self.faults:
+                self.far.add(cq)
+                self.long.discard(cq)
+                self.writing.discard(cq)
             self.sweep_last = False
             self.result.far_writes += 1
         elif self.far:
@@ -1581,14 +1895,13 @@ class Leave(StageMixin):
         else:
             self.sweep_last = False
 
-        # a CQ past its checkpoint queues its full deadline, rounded up
-        # because only its open epoch is known
+        # a CQ past its checkpoint queues its far deadline, found from the
+        # epoch of the checkpoint match
         if self.checkpoint and len(self.writeq) < FAR_QUEUE:
             cq = min(self.checkpoint)
             self.checkpoint.discard(cq)
-            start = epoch - (epoch - self.code[cq]) % CODE_EPOCHS - CHECKPOINT_EPOCHS
-            deadline_epoch = ceil_div(start * EPOCH + EPOCH + self.period, EPOCH)
-            self.writeq.append((cq, deadline_epoch))
+            matched = epoch - (epoch - self.code[cq]) % CODE_EPOCHS
+            self.writeq.append((cq, self.far_epoch(matched)))
             if "far_at_push" in self.faults:
                 self.far.add(cq)
 
@@ -1598,6 +1911,7 @@ class Leave(StageMixin):
                 continue
             if cq in self.long:
                 self.checkpoint.add(cq)
+                self.writing.add(cq)
                 self.set_code(cq, None)
             elif cq in self.hopping:
                 self.hopping.discard(cq)
@@ -1626,8 +1940,13 @@ CANDIDATE_A = dict(lines=20, line_ports=2, lines_first=True, age_tick=AGE_TICK, 
 # slots each), lines first.
 CANDIDATE_B = dict(lines=24, line_ports=2, short_ports=2, lines_first=True, age_tick=AGE_TICK,
                    line_wait=LINE_WAIT, stage_close=True, hop=True)
+# B2 is B with two changes to the schedule. The head's macros count as
+# taken only when a register says that the drain may take the head, and a
+# flush passes over the rows that the move and write-throughs may take.
+CANDIDATE_B2 = dict(CANDIDATE_B, head_macros="predicted", row_guard=True)
 
-CONFIGS = [("old24", Old24, {}), ("A", Leave, CANDIDATE_A), ("B", Leave, CANDIDATE_B)]
+CONFIGS = [("old24", Old24, {}), ("A", Leave, CANDIDATE_A), ("B", Leave, CANDIDATE_B),
+           ("B2", Leave, CANDIDATE_B2)]
 
 
 def judge(stream, merger_class, **options):
@@ -1653,10 +1972,15 @@ def cases():
     """Directed streams of the review findings, with the limits each sets."""
     workload_4000 = workload_stream("workload_4000", 4700, 4000, (499, 4000))
     workload_4000.limits = {"rate": 4.0}
+    due_one_slot = due_at_once_stream(one_slot=True)
+    due_one_slot.limits["timer_room"] = 0
     return [one_stride_stream(), quiet_lines_stream(300), quiet_lines_stream(5000), workload_4000,
             far_reopen_stream(), due_at_once_stream(period=1900), due_in_stage_stream(),
-            due_at_once_stream(), due_at_once_stream(one_slot=True)] \
-        + [reset_stream(k) for k in RESET_OFFSETS]
+            due_at_once_stream(), due_one_slot] \
+        + [reset_stream(k) for k in RESET_OFFSETS] \
+        + [single_cq_stream()] + [ready_drop_stream(k) for k in range(1, 5)] + [empty_queue_stream()] \
+        + [far_write_reopen_stream(k) for k in (0, 1)] \
+        + [open_phases_stream(period) for period in (3713, 4000)] + [quiet_row_stream()]
 
 
 def timer_terms(queue=48):
@@ -1671,7 +1995,7 @@ def timer_terms(queue=48):
         "pick": 1,
         "close_queue": 2 * AGE_TICK + queue + 2,
         "drain": 1,
-        "skid": 2,
+        "skid": 3,
     }
     terms["total"] = sum(terms.values())
     return terms
@@ -1705,64 +2029,103 @@ def details(result):
             + " ".join(f"{k} {v:4.2f}" for k, v in per_cycle.items()))
 
 
+SCHEDULES = [
+    ("B, the schedule of the section", CANDIDATE_B),
+    ("B with the row guard", dict(CANDIDATE_B, row_guard=True)),
+    ("B, rule-2 candidate registered a cycle ahead", dict(CANDIDATE_B, rule2_ahead=True, row_guard=True)),
+    ("B, head's macros only when the drain takes it", dict(CANDIDATE_B, head_macros="picked", row_guard=True)),
+    ("B2", CANDIDATE_B2),
+    ("B2 without the row guard", dict(CANDIDATE_B2, row_guard=False)),
+    ("B2, one flush candidate a port", dict(CANDIDATE_B2, flush_search=1)),
+    ("B2, two free rows a residue", dict(CANDIDATE_B2, residue_rows=2)),
+]
+
 VARIATIONS = [
-    ("B as above", {}),
     ("age as head time, 8 cycles (M2 as worded)", dict(age_from="head", age_tick=8)),
     ("age as head time, 14 cycles", dict(age_from="head", age_tick=14)),
     ("age ticks in every cycle", dict(age_from="cycle")),
     ("no age limit", dict(age_tick=None)),
-    ("drain decided in its own cycle", dict(drain_ahead=False)),
     ("line wait counted with cqe_ready high only", dict(wait_ready=True)),
     ("line wait of 16 cycles", dict(line_wait=16)),
+    ("quietest line moved, not round-robin", dict(move_victim="quiet")),
     ("no line moves", dict(line_wait=None)),
-    ("no age limit, no moves, drain in its own cycle", dict(age_tick=None, line_wait=None, drain_ahead=False)),
+    ("no age limit, no moves", dict(age_tick=None, line_wait=None)),
 ]
 
+SEEDED = [("B, the schedule of the section", CANDIDATE_B), ("B2", CANDIDATE_B2),
+          ("B2, no age limit", dict(CANDIDATE_B2, age_tick=None)),
+          ("B2, no line moves", dict(CANDIDATE_B2, line_wait=None)),
+          ("B2, no age limit, no moves", dict(CANDIDATE_B2, age_tick=None, line_wait=None))]
 
-SEEDED = ("B as above", "no age limit", "drain decided in its own cycle", "no line moves",
-          "no age limit, no moves, drain in its own cycle")
+
+def rates_line(label, options, chosen):
+    rates = []
+    for stream in chosen:
+        result, _, errors = judge(stream, Leave, **options)
+        rates.append(f"{result.rate:5.3f}" + ("*" if errors else " "))
+    print(f"{label:48s} " + " ".join(f"{r:>15s}" for r in rates), flush=True)
 
 
 def variations():
-    """Rates of B with one rule changed, and the stalled streams over seeds."""
-    chosen = [streams()[0], streams()[1]] + streams(True)
-    print(f"{'variation of B':48s} " + " ".join(f"{s.name:>15s}" for s in chosen))
+    """Rates of the schedules and of B2 with one rule changed, and the
+    stalled streams over seeds."""
+    chosen = streams() + streams(True)
+    print(f"{'schedule':48s} " + " ".join(f"{s.name:>15s}" for s in chosen))
+    for label, options in SCHEDULES:
+        rates_line(label, options, chosen)
+    print(f"\n{'variation of B2':48s} " + " ".join(f"{s.name:>15s}" for s in chosen))
     for label, change in VARIATIONS:
-        rates = []
-        for stream in chosen:
-            result, _, errors = judge(stream, Leave, **dict(CANDIDATE_B, **change))
-            rates.append(f"{result.rate:5.3f}" + ("*" if errors else " "))
-        print(f"{label:48s} " + " ".join(f"{r:>15s}" for r in rates), flush=True)
+        rates_line(label, dict(CANDIDATE_B2, **change), chosen)
     print("(* a check failed)\n")
 
     print("Stalled streams, mean rate over seeds 1 to 8")
-    for label, change in [v for v in VARIATIONS if v[0] in SEEDED]:
+    for label, options in SEEDED:
         means = []
         for index in range(4):
             rates = []
             for seed in range(1, 9):
                 stream = streams(True)[index]
                 stream.seed = seed
-                rates.append(judge(stream, Leave, **dict(CANDIDATE_B, **change))[0].rate)
+                rates.append(judge(stream, Leave, **options)[0].rate)
             means.append(sum(rates) / len(rates))
         print(f"{label:48s} " + " ".join(f"{m:15.3f}" for m in means), flush=True)
 
     print("\nTimer cases with one rule changed (late: most cycles after the deadline)")
     for label, change, stream in (
-            ("B, timer close through the stage", {}, due_in_stage_stream()),
+            ("B2, timer close through the stage", {}, due_in_stage_stream()),
             ("pointer held on a staged due CQ", dict(stage_close=False), due_in_stage_stream()),
-            ("B, one hop below 3,712 cycles, no macro", {}, due_at_once_stream(period=1900)),
+            ("B2, one hop below 3,712 cycles, no macro", {}, due_at_once_stream(period=1900)),
             ("256 CQs at 1,900 cycles through the macro", dict(hop=False), due_at_once_stream(period=1900))):
-        result, _, errors = judge(stream, Leave, **dict(CANDIDATE_B, **change))
+        result, _, errors = judge(stream, Leave, **dict(CANDIDATE_B2, **change))
         print(f"{label:48s} {stream.name:22s} late {result.late_max:5d}  "
               + ("pass" if not errors else "FAIL " + "; ".join(errors)), flush=True)
     return 0
 
 
+def due_phases(period, **options):
+    """Due flag of a long batch after its deadline, for each open phase in
+    an epoch, from the code and far deadline of a Leave. The far path is
+    taken at epoch level: the sweep turns the CQ near in time, and the code
+    of the far deadline matches at its epoch."""
+    stream = Stream("phases", period, [[], [], [], []], {}, None, "start")
+    result = Result(stream.name, "Leave")
+    merger = Leave(stream, result, CqePort(stream, result), **options)
+    delays = []
+    for phase in range(EPOCH):
+        opened = 1000 * EPOCH + phase
+        deadline = opened + period + 1
+        code = merger.long_code(opened)
+        checkpoint = opened // EPOCH + 1
+        while checkpoint % CODE_EPOCHS != code:
+            checkpoint += 1
+        delays.append(merger.far_epoch(checkpoint) * EPOCH + 1 - deadline)
+    return delays
+
+
 def main(argv):
     if argv == ["variations"]:
         return variations()
-    labels = [a for a in argv if a != "cases"] or ["old24", "B"]
+    labels = [a for a in argv if a != "cases"] or ["old24", "B", "B2"]
     configs = [c for c in CONFIGS if c[0] in labels]
     failed = 0
     print(HEADER)
@@ -1776,22 +2139,28 @@ def main(argv):
     if argv and "cases" not in argv:
         return 1 if failed else 0
 
-    print("\nDirected cases, candidate B")
-    print(HEADER)
     terms = {}
-    for stream in cases():
-        result, order, errors = judge(stream, Leave, **CANDIDATE_B)
-        result.merger = "B"
-        failed += bool(errors)
-        print(summary(result, order, errors), flush=True)
-        print(details(result))
-        if stream.name.startswith("due_at_once") and stream.period == 1000:
-            terms[stream.name] = result.terms
+    for label, options in (("B", CANDIDATE_B), ("B2", CANDIDATE_B2)):
+        print(f"\nDirected cases, candidate {label}")
+        print(HEADER)
+        for stream in cases():
+            result, order, errors = judge(stream, Leave, **options)
+            result.merger = label
+            failed += bool(errors)
+            print(summary(result, order, errors), flush=True)
+            print(details(result))
+            if label == "B2" and stream.name.startswith("due_at_once") and stream.period == 1000:
+                terms[stream.name] = result.terms
 
-    print("\nTimer delay from deadline to CQE, 256 CQs due at once, cqe_ready high (cycles)")
+    print("\nTimer delay from deadline to CQE, 256 CQs due at once, cqe_ready high, B2 (cycles)")
     print(f"  {'term':12s} {'by rule':>8s} " + " ".join(f"{name:>20s}" for name in terms))
     for name, bound in timer_terms().items():
         print(f"  {name:12s} {bound:8d} " + " ".join(f"{t.get(name, 0):20d}" for t in terms.values()))
+
+    print("\nDue flag of a long batch after its deadline, all 64 open phases (cycles)")
+    for period in LONG_PERIODS:
+        delays = due_phases(period, **CANDIDATE_B2)
+        print(f"  period {period:10d}   {min(delays):4d} to {max(delays):4d}")
     return 1 if failed else 0
 
 

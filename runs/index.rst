@@ -105,9 +105,11 @@ layouts from a clean checkout. Run 055 is ``make signoff`` in a clean
 checkout of release 1.0 (commit abed89a): it rebuilt both layouts, equal to
 those of run 049 and its ECO, and signed them off, and run 056 put the same
 build to the release bars. Runs 032 to 034, 041, 043 and 048 were a drop map, a cycle
-model and four bench runs. Runs 057 to 059 made no layout: the close-path
-model with the review's fixes, the cells of release 1.0 by unit, and the
-hold of ``scan_en`` at chain 15 timed on the layout of release 1.0. (7) Hold buffers inserted after the tree and at
+model and four bench runs. Runs 057 to 061 made no layout: the close-path
+model with the review's fixes, the cells of release 1.0 by unit, the hold of
+``scan_en`` at chain 15 timed on the layout of release 1.0, the close-path
+model on the register schedule of revision 1.1, and the cells recovered
+outside the merger. (7) Hold buffers inserted after the tree and at
 global route, from the flow's log.
 
 The runs used the following RTL and settings.
