@@ -197,12 +197,12 @@
  # Close-path model
  # ----------------------------------------------------------------------------
  
-@@ -133,7 +213,11 @@
-           check_filler_then_whole_buffer, check_workload_filler_rate, check_refused_buffer_code,
-           check_batches, check_detects_bad_rule, check_close_path_calibrated,
-           check_close_path_candidate_clean, check_close_path_detects_two_cqes_a_cycle,
--          check_close_path_detects_dropped_cqe, check_close_path_detects_macro_overuse]
-+          check_close_path_detects_dropped_cqe, check_close_path_detects_macro_overuse,
+@@ -339,7 +419,11 @@
+           check_close_path_timer_bound, check_close_path_reset, check_close_path_output,
+           check_close_path_ready_drop, check_close_path_rule2_base, check_close_path_residue_rows,
+           check_close_path_own_row_flag, check_close_path_row_guard, check_close_path_far_write_reopen,
+-          check_close_path_queue_room, check_close_path_quiet_row, check_close_path_open_phases]
++          check_close_path_queue_room, check_close_path_quiet_row, check_close_path_open_phases,
 +          check_headroom_exact_fit, check_headroom_miss_by_one, check_headroom_offset_steps,
 +          check_headroom_whole_buffer, check_headroom_filler_then_whole_buffer,
 +          check_headroom_filler_nothing_posted, check_headroom_one_stride_buffers,
