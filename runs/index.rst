@@ -109,7 +109,8 @@ model and four bench runs. Runs 057 to 061 made no layout: the close-path
 model with the review's fixes, the cells of release 1.0 by unit, the hold of
 ``scan_en`` at chain 15 timed on the layout of release 1.0, the close-path
 model on the register schedule of revision 1.1, and the cells recovered
-outside the merger. (7) Hold buffers inserted after the tree and at
+outside the merger. Run 062 built the RTL of merger revision 1.1 and took it
+to the testbenches, synthesis and global routing, which failed. (7) Hold buffers inserted after the tree and at
 global route, from the flow's log.
 
 The runs used the following RTL and settings.
