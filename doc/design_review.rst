@@ -387,3 +387,9 @@ timer bound's sum and its age argument (452 cycles in its reduced model of
 256 due CQs with one drain a cycle), and found the order of one CQ's CQEs,
 the handling of a sweep read in flight, the own-row write-throughs, the
 back-pressure without deadlock and the reset list otherwise sound.
+
+The RTL of the revision (run 062) passed the merger's unit testbench and the
+locked top-level testbench at 4.0 descriptors per cycle, but the tests of
+N1, N4 and N6 at the merger's ports were not written, and the revision was
+not taken into the block because it does not fit the frozen outline. The
+findings therefore stay open with the revision.

@@ -2,8 +2,9 @@
 Completion merger, revision 1.1
 ===================================
 
-This revision replaces Section 5 of Fanworm-SRQ Specification, the timer
-text included, for release 1.1. Closed batches leave their lines for the CQE
+This revision was drawn up to replace Section 5 of Fanworm-SRQ
+Specification, the timer text included, for release 1.1. Its RTL reached the
+goal in the testbench but did not fit the block (Section 5.13). Closed batches leave their lines for the CQE
 skid or for a row of the pending array, so the lines hold only open batches
 and the backlog of closed batches at four descriptors per cycle no longer
 needs a line each. It answers findings M1 to M13 of Fanworm-SRQ Design
@@ -544,3 +545,16 @@ fixes in Section 6 of that document.
 | M13  | timer state counted at 10 bits per CQ, queue     | 5.10      | synthesis of the merger      |
 |      | entry at 27 bits                                 |           | replaces the estimate        |
 +------+--------------------------------------------------+-----------+------------------------------+
+
+5.13 Status
+-----------
+
+The RTL of this revision (run 062, kept as a patch beside that record)
+passes the locked testbench at 4.0 descriptors per cycle on the workload
+and in step, with every run passing and no timer close past its bound. It
+synthesizes to 162,420 cells, of which the merger and its timer take
+124,318, misses 900 ps by 257 ps after placement, and its global routing
+fails in the frozen outline with 16% of the die above what detailed routing
+can fill. The block of release 1.1 therefore keeps the merger of release
+1.0, and this section does not replace Section 5 of Fanworm-SRQ
+Specification.

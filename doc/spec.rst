@@ -28,7 +28,10 @@ cells of the growth are the eight merger lines added after the trial (about
 trial synthesis and was not counted unit by unit. The two fixes made
 after the freeze, for fault V2 and for the timer sweep, bring the final
 synthesis to 109,239 cells, 35,232 of them registers (46,321 µm² at SS).
-The planned size is therefore 109,239 cells for this architecture. The RTL also elaborates with
+Release 1.1 drops the registers that served no function outside the merger
+(run 061), and its RTL synthesizes to 108,097 cells, 34,643 of them
+registers. The planned size is therefore 108,097 cells for this
+architecture, and Section 4 gives the cells of every unit. The RTL also elaborates with
 ``NUM_BANKS`` = 8 (8 banks of 4 macros). Ports, registers and formats are
 given in Fanworm-SRQ Interface.
 
@@ -227,6 +230,40 @@ below.
 |                                | pins                                               |                                |
 +--------------------------------+----------------------------------------------------+--------------------------------+
 
+The synthesized cells of each unit are given below for release 1.0 (run
+058), for this release, whose RTL drops the registers that served no
+function outside the merger (run 061), and for the merger of revision 1.1
+(run 062), which the block does not use. Each split is that of the flat
+netlist, grouped by module after optimisation across the borders, and the
+cells that join two units stand under the top level.
+
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Unit                                    | Release 1.0     | This release    | Merger revision |
+|                                         |                 |                 | 1.1             |
++=========================================+=================+=================+=================+
+| Ports (fw_port x4)                      | 2,144           | 1,850           | 1,892           |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Crossbars (ingress, result)             | 1,456           | 1,136           | 1,166           |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Banks (fw_bank x4)                      | 25,870          | 25,409          | 25,401          |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Collector (fw_cpl_collect)              | 5,706           | 5,728           | 5,686           |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Merger (fw_merger, with fw_cq_timer in  | 69,439          | 69,433          | 124,318         |
+| revision 1.1)                           |                 |                 |                 |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Post (fw_post)                          | 185             | 179             | 179             |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Registers (fw_regs, fw_core_regs,       | 1,234           | 1,236           | 1,240           |
+| synchronizers)                          |                 |                 |                 |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Clock gates (fw_clock_gate)             | 1,328           | 1,306           | 845             |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Top level (fanworm)                     | 1,877           | 1,820           | 1,693           |
++-----------------------------------------+-----------------+-----------------+-----------------+
+| Block                                   | 109,239         | 108,097         | 162,420         |
++-----------------------------------------+-----------------+-----------------+-----------------+
+
 5 Completion merger
 ===================
 
@@ -377,6 +414,13 @@ takes it. The backlog peaks at about 33 closed batches, which the 24 lines
 cannot hold. The merger then stops taking entries, and the ports stop
 accepting once their credits are used. Holding the peak would take 52 lines,
 about 115,000 cells for the merger alone, which does not fit the block's size.
+A merger whose lines hold only open batches, with closed batches leaving for
+the CQE port or a pool of pending rows (Completion merger, revision 1.1),
+reaches 4.0 on the workload and in step in the testbench, but its RTL
+synthesizes to 162,420 cells, misses 900 ps by 257 ps after placement and
+does not route in the frozen outline (run 062). That is the third attempt
+at the goal, after the 52 lines and the closed-batch buffer of run 002, so
+the block keeps the merger described here and the goal stays open.
 
 Because the CQE port writes one CQE per cycle, four descriptors per cycle also
 need at least four packets per buffer. When more CQs hold open batches than
