@@ -205,76 +205,79 @@ model = ["tb/models/fakeram7_256x32.v"]
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_113751_", "_113752_", "_113753_", "_113865_", "_118247_", "_118248_",
-  "_118249_", "_119481_", "_119482_", "_119483_", "_121582_", "_121583_",
-  "_121584_", "_134387_", "_146462_", "_151732_", "_151734_", "_152142_",
-  "_152143_", "_152144_", "_152145_", "_152146_", "_152147_", "_152148_",
-  "_152149_", "_152157_", "_152158_", "_152159_", "_152163_", "_152164_",
-  "_152165_", "_152166_", "_152314_", "_152505_", "_152622_", "_152724_",
-  "_153102_", "_153820_", "_153821_", "_153822_", "_153823_", "_154950_",
-  "_156235_", "_156264_", "_156265_", "_156266_", "_156267_", "_156268_",
-  "_156269_", "_156270_", "_156271_", "_156272_", "_156273_", "_159031_",
-  "_159033_", "_159034_", "_159035_", "_159036_", "_159037_", "_159038_",
-  "_159328_", "_159382_", "_159383_", "_159407_", "_159408_", "_159409_",
-  "_161659_", "_161660_", "_161661_", "_161691_", "_161692_", "_161698_",
-  "_161699_", "_162126_", "_162127_", "_162149_", "_162150_", "_162151_",
-  "_162152_", "_162376_", "_162377_", "_162378_", "_162786_", "_163224_",
-  "_163225_", "_163226_", "_163227_", "_163228_", "_163229_", "_163230_",
-  "_163231_", "_163232_", "_163233_", "_163234_", "_163235_", "_163236_",
-  "_163237_", "_163238_", "_163239_", "_163240_", "_163241_", "_163242_",
-  "_163243_", "_163244_", "_163245_", "_163246_", "_163247_", "_163248_",
-  "_163249_", "_163250_", "_163251_", "_163252_", "_163253_", "_163254_",
-  "_163255_", "_163256_", "_163262_", "_163263_", "_163264_", "_163265_",
-  "_163266_", "_163267_", "_163268_", "_163269_", "_163270_", "_163271_",
-  "_163272_", "_163273_", "_163283_", "_163284_", "_163285_", "_163286_",
-  "_163287_", "_163288_", "_163289_", "_163290_", "_163291_", "_163292_",
-  "_163293_", "_163294_", "_163295_", "_163296_", "_163297_", "_163298_",
-  "_163299_", "_163300_", "_163301_", "_163302_", "_163303_", "_163304_",
-  "_163305_", "_163306_", "_163307_", "_163308_", "_163309_", "_163310_",
-  "_163311_", "_163312_", "_163313_", "_163314_", "_163315_", "_163316_",
-  "_163317_", "_163318_", "_163319_", "_163320_", "_163321_", "_164537_",
-  "_164952_", "_164953_", "_164964_", "_165141_", "_165142_", "_165143_",
-  "_165144_", "_165145_", "_165147_", "_165148_", "_165149_", "_165150_",
-  "_165151_", "_165152_", "_165153_", "_165154_", "_165155_", "_165156_",
-  "_165199_", "_165200_", "_165206_", "_165207_", "_168249_", "_168250_",
-  "_168251_", "_168252_", "_168253_", "_168254_", "_168255_", "_168256_",
-  "_168257_", "_168258_", "_168259_", "_168260_", "_168261_", "_168262_",
-  "_168263_", "_168264_", "_168265_", "_168266_", "_168267_", "_168268_",
-  "_168269_", "_168270_", "_168271_", "_168272_", "_168273_", "_168274_",
-  "_168275_", "_168276_", "_168277_", "_168278_", "_168279_", "_168280_",
-  "_168281_", "_168282_", "_168283_", "_168284_", "_168285_", "_168881_",
-  "_168882_", "_168883_", "_168884_", "_168885_", "_168886_", "_168887_",
-  "_168888_", "_168889_", "_168890_", "_168891_", "_168892_", "_168893_",
-  "_168894_", "_168895_", "_168896_", "_168897_", "_168900_", "_168901_",
-  "_168902_", "_168903_", "_168904_", "_168905_", "_168906_", "_168907_",
-  "_168908_", "_168909_", "_168910_", "_168911_", "_168912_", "_168913_",
-  "_168914_", "_168915_", "_168916_", "_168917_", "_168918_", "_168919_",
-  "_168920_", "_168921_", "_168922_", "_168923_", "_168924_", "_168925_",
-  "_168926_", "_168927_", "_168998_", "_168999_", "_169000_", "_169018_",
-  "_169019_", "_169020_", "_170767_", "_170768_", "_170769_", "_170770_",
-  "_170771_", "_170772_", "_170773_", "_170774_", "_170775_", "_170854_",
-  "_170855_", "_170856_", "_170857_", "_170858_", "_170859_", "_170869_",
-  "_170870_", "_170871_", "_170872_", "_170873_", "_170874_", "_170875_",
-  "_170876_", "_170877_", "_170878_", "_170879_", "_171192_", "_171193_",
-  "_171194_", "_171195_", "_171198_", "_171199_", "_171200_", "_171201_",
-  "_171202_", "_171203_", "_171204_", "_171215_", "_171216_", "_171217_",
-  "_171218_", "_171219_", "_171220_", "_171221_", "_171448_", "_171449_",
-  "_171450_", "_171451_", "_171452_", "_171453_", "_171454_", "_172042_",
-  "_172043_", "_173318_", "_173319_", "_173320_", "_173321_", "_176685_",
-  "_176686_", "_176704_", "_176705_", "_176706_", "_176707_", "_176708_",
-  "_176709_", "_176710_", "_176711_", "_176712_", "_176714_", "_176715_",
-  "_177157_", "_177170_", "_177171_", "_177172_", "_178360_", "_178361_",
-  "_178362_", "_178363_", "_178364_", "_178365_", "_178366_", "_178369_",
-  "_178370_", "_178371_", "_178372_", "_178373_", "_178374_", "_178375_",
-  "_178376_", "_178377_", "_178378_", "_178379_", "_178380_", "_178381_",
-  "_178382_", "_178383_", "_178384_", "_178385_", "_178386_", "_178387_",
-  "_178388_", "_178389_", "_178391_", "_178392_", "_180095_", "_180096_",
-  "_180098_", "_180099_", "_180100_", "_180101_", "_180102_", "_181121_",
-  "_181122_", "_181123_", "_181124_", "_181125_", "_182759_", "rebuffer16015",
-  "rebuffer16142", "rebuffer22855", "rebuffer27657", "rebuffer27658",
-  "rebuffer27693", "rebuffer7703", "rebuffer8252", "rebuffer8414",
-  "rebuffer8416", "rebuffer8417", "rebuffer8418", "rebuffer8419",
-  "rebuffer8440", "rebuffer8443"
+  "_112531_", "_112532_", "_112533_", "_112591_", "_122314_", "_122315_",
+  "_122316_", "_122920_", "_122921_", "_122922_", "_122929_", "_122930_",
+  "_122931_", "_145559_", "_149310_", "_153005_", "_153281_", "_153283_",
+  "_153311_", "_153312_", "_153313_", "_153314_", "_153315_", "_153316_",
+  "_153317_", "_153318_", "_153319_", "_153320_", "_153321_", "_153322_",
+  "_153323_", "_153324_", "_153325_", "_153326_", "_153327_", "_153328_",
+  "_153329_", "_153330_", "_153331_", "_153332_", "_153333_", "_153334_",
+  "_153335_", "_153336_", "_153337_", "_153338_", "_153339_", "_153340_",
+  "_153341_", "_153342_", "_153343_", "_153344_", "_153345_", "_153346_",
+  "_153347_", "_153348_", "_153349_", "_153350_", "_153351_", "_153352_",
+  "_153353_", "_153354_", "_153355_", "_153356_", "_153357_", "_153358_",
+  "_153359_", "_153360_", "_153361_", "_153362_", "_153363_", "_153364_",
+  "_153365_", "_153366_", "_153367_", "_153368_", "_153369_", "_153370_",
+  "_153371_", "_153611_", "_153612_", "_153613_", "_153614_", "_153619_",
+  "_153620_", "_153621_", "_153622_", "_153623_", "_153624_", "_156067_",
+  "_156069_", "_156071_", "_156072_", "_156073_", "_156074_", "_156075_",
+  "_156078_", "_156093_", "_156094_", "_156095_", "_156096_", "_156097_",
+  "_156135_", "_156136_", "_156137_", "_156138_", "_156139_", "_156140_",
+  "_156141_", "_156142_", "_156143_", "_156144_", "_156145_", "_156146_",
+  "_156147_", "_156148_", "_156224_", "_156225_", "_156226_", "_156227_",
+  "_156228_", "_156229_", "_156230_", "_156231_", "_156232_", "_156233_",
+  "_156234_", "_156235_", "_156236_", "_156237_", "_156238_", "_156239_",
+  "_156240_", "_156241_", "_156242_", "_156243_", "_156244_", "_161169_",
+  "_161171_", "_161278_", "_161279_", "_161280_", "_161281_", "_161282_",
+  "_161283_", "_161284_", "_161285_", "_161286_", "_161522_", "_161647_",
+  "_161648_", "_161649_", "_161650_", "_163585_", "_163586_", "_163587_",
+  "_163588_", "_163589_", "_163590_", "_163591_", "_163592_", "_163593_",
+  "_163594_", "_163595_", "_163596_", "_163597_", "_163598_", "_163816_",
+  "_163817_", "_163818_", "_163819_", "_163820_", "_163821_", "_163822_",
+  "_163823_", "_163824_", "_163825_", "_163826_", "_164091_", "_164093_",
+  "_164123_", "_164177_", "_164178_", "_164179_", "_164180_", "_164183_",
+  "_164184_", "_164185_", "_164186_", "_164187_", "_164188_", "_164189_",
+  "_164190_", "_164191_", "_164192_", "_164193_", "_164194_", "_164195_",
+  "_164196_", "_164197_", "_164198_", "_164199_", "_164200_", "_164201_",
+  "_164202_", "_164203_", "_164653_", "_164654_", "_164655_", "_164656_",
+  "_164657_", "_164658_", "_164659_", "_164660_", "_164661_", "_164662_",
+  "_164663_", "_164664_", "_164665_", "_164666_", "_164667_", "_164668_",
+  "_164669_", "_164670_", "_164671_", "_164672_", "_164673_", "_164674_",
+  "_164675_", "_164676_", "_164677_", "_164678_", "_164679_", "_164680_",
+  "_164681_", "_164682_", "_164683_", "_164684_", "_164685_", "_164686_",
+  "_164687_", "_164688_", "_164689_", "_164693_", "_164694_", "_164695_",
+  "_164696_", "_164697_", "_164713_", "_164714_", "_164715_", "_164717_",
+  "_164718_", "_164719_", "_164720_", "_164721_", "_164722_", "_164723_",
+  "_166214_", "_166215_", "_166328_", "_166344_", "_166345_", "_166346_",
+  "_166347_", "_166348_", "_166349_", "_166361_", "_166362_", "_166363_",
+  "_166364_", "_166365_", "_166366_", "_166367_", "_166368_", "_166378_",
+  "_166379_", "_166392_", "_166463_", "_166464_", "_166465_", "_166466_",
+  "_168180_", "_168181_", "_168182_", "_168183_", "_168184_", "_168185_",
+  "_168186_", "_168187_", "_168188_", "_168189_", "_168190_", "_168191_",
+  "_168192_", "_168236_", "_168237_", "_168238_", "_168239_", "_168240_",
+  "_168241_", "_168242_", "_168243_", "_168455_", "_168456_", "_168496_",
+  "_168497_", "_168892_", "_169784_", "_169788_", "_169790_", "_169791_",
+  "_169792_", "_169793_", "_169794_", "_169800_", "_169801_", "_169802_",
+  "_169803_", "_169804_", "_170126_", "_170172_", "_170173_", "_170174_",
+  "_170175_", "_170176_", "_170177_", "_170178_", "_170179_", "_170180_",
+  "_170181_", "_170182_", "_170183_", "_170184_", "_170185_", "_170186_",
+  "_170187_", "_170188_", "_170189_", "_170190_", "_170236_", "_170237_",
+  "_170238_", "_170239_", "_170280_", "_170281_", "_170282_", "_170283_",
+  "_170284_", "_170285_", "_170286_", "_170287_", "_170288_", "_170289_",
+  "_170290_", "_170291_", "_170292_", "_170293_", "_170294_", "_170295_",
+  "_170296_", "_170298_", "_170299_", "_170300_", "_170301_", "_170302_",
+  "_173972_", "_173973_", "_174100_", "_174258_", "_174259_", "_174260_",
+  "_174261_", "_174262_", "_174263_", "_174264_", "_174265_", "_174266_",
+  "_174267_", "_174268_", "_174269_", "_174275_", "_174276_", "_174277_",
+  "_174278_", "_174279_", "_174280_", "_174281_", "_174282_", "_174391_",
+  "_174465_", "_174466_", "_175817_", "_175822_", "_175823_", "_175824_",
+  "_175825_", "_175826_", "_175827_", "_175851_", "_177645_", "_178925_",
+  "_178926_", "_178927_", "_178931_", "_178932_", "_178936_", "_178950_",
+  "hold38986", "hold39053", "hold39056", "hold39273", "hold39286",
+  "hold39297", "hold39327", "hold39339", "hold39363", "hold39424",
+  "hold39450", "rebuffer15099", "rebuffer22313", "rebuffer22314",
+  "rebuffer26545", "rebuffer7314", "rebuffer7315", "rebuffer7753",
+  "rebuffer7754", "rebuffer7821", "rebuffer7920", "rebuffer7997"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
