@@ -91,6 +91,12 @@ later ones at 8.
 | 049 | routed ECO,     | +26.2    | --        | +9.9    | 2,229   | --        | 0      | 52,382, 67% |
 |     | final (3)       |          |           |         | (7)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 062 | global route,   | -257 (1) | --        | --      | 139 (1) | failed    | --     | 58,504, 75% |
+|     | failed          |          |           |         |         |           |        | (1)         |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 063 | routed ECO,     | +20.5    | --        | +10.3   | 1,405   | --        | 0      | 51,958, 66% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -110,7 +116,8 @@ model with the review's fixes, the cells of release 1.0 by unit, the hold of
 ``scan_en`` at chain 15 timed on the layout of release 1.0, the close-path
 model on the register schedule of revision 1.1, and the cells recovered
 outside the merger. Run 062 built the RTL of merger revision 1.1 and took it
-to the testbenches, synthesis and global routing, which failed. (7) Hold buffers inserted after the tree and at
+to the testbenches, synthesis and global routing, which failed. Run 063 is
+``make signoff`` in a clean checkout of release 1.1 (commit 61a8b3a). (7) Hold buffers inserted after the tree and at
 global route, from the flow's log.
 
 The runs used the following RTL and settings.
@@ -183,4 +190,10 @@ The runs used the following RTL and settings.
 | 046 | as run 045; tree built from LVT and SLVT buffers only                 |
 +-----+-----------------------------------------------------------------------+
 | 049 | timer sweep fix (run 043), 109,239 cells; as run 046                  |
++-----+-----------------------------------------------------------------------+
+| 062 | merger revision 1.1 (patch beside the record), 162,420 cells; as run  |
+|     | 049, at 6 threads                                                     |
++-----+-----------------------------------------------------------------------+
+| 063 | release 1.1: unused registers removed (run 061), 108,097 cells; as    |
+|     | run 049, with the chain 15 hold of scan_en in the shift SDC           |
 +-----+-----------------------------------------------------------------------+
