@@ -128,17 +128,17 @@ The timing models are written from constraints without a driving cell,
 because a driving cell on the clock port would be counted into every arc.
 Exceptions with ``-through`` or ``-to`` (the crossings of the register port
 and the reset bounds) are left out of the models, which makes them
-pessimistic there. The clock latency of the layout of release 1.0 (run
-055) at SS is 280.0 to 442.3 ps at the clk registers (mean 392.8 ps) and
-152.8 to 156.2 ps at the mgmt_clk registers, by the flow's own timer. The
-ECO's latencies are within 0.2 ps of these. The chip's clock tree must
+pessimistic there. The clock latency of the layout of release 1.1 (run
+063) at SS is 285.0 to 443.1 ps at the clk registers (mean 396.9 ps) and
+182.0 to 186.1 ps at the mgmt_clk registers, by the flow's own timer. The
+ECO's latencies are within 0.6 ps of these. The chip's clock tree must
 balance against these latencies, which the models carry. As a sign that
 each model holds its own corner's delays, the clock-to-output of
 ``cqe_valid``, at a clock slew of 0 and the smallest load of its table, is
-587.1 ps in fanworm_slow.lib and 338.9 ps in fanworm_fast.lib of run 055.
+564.1 ps in fanworm_slow.lib and 327.1 ps in fanworm_fast.lib of run 063.
 
-The block's own hold margin is +9.7 ps at FF in both modes, and its setup
-margin +28.1 ps at SS (the ECO +27.4 ps), in run 055. The chip's flat
+The block's own hold margin is +9.1 ps at FF in both modes, and its setup
+margin +37.2 ps at SS (the ECO +37.5 ps), in run 063. The chip's flat
 timing, with its own wires at the block's edge, should recheck hold at the
 block's ports and inside it, since that margin is small.
 
@@ -171,10 +171,10 @@ is an estimate, and their 50 ps input hold is met by an early SRAM clock
 
 The VDD and VSS pins lie on the M8 and M9 mesh, and M8 and M9 carry no
 signals. The block's static drop must stay within 3% of the supply on each
-rail when it is fed at these pins. Sign-off run 055 of release 1.0 read
-0.81% (5.6 mV) at 324.3 mW on the throughput workload, about a quarter of
-that limit, and the rest is left to the chip grid. The ECO read the same
-drop at 324.4 mW. 291.1 mW of that power is in the SRAMs,
+rail when it is fed at these pins. Sign-off run 063 of release 1.1 read
+0.97% (6.8 mV) at 323.1 mW on the throughput workload, about a third of
+that limit, and the rest is left to the chip grid. The ECO read 0.97% at
+323.1 mW. 291.1 mW of that power is in the SRAMs,
 taken from their typical-only views, so the power and the drop are
 estimates.
 

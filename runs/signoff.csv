@@ -4,19 +4,19 @@ fanworm,bench_in_step_per_cycle,3.277
 fanworm,bench_placement_latency_max,8
 fanworm,bench_single_queue_per_cycle,1
 fanworm,bench_timer_late_max,0
-fanworm,cell_area_um2,23632.4
+fanworm,cell_area_um2,23138.3
 fanworm,core_area_um2,78522
 fanworm,die_area_um2,81032.1
-fanworm,excepted_endpoints,1263
+fanworm,excepted_endpoints,71225
 fanworm,exceptions,18
-fanworm,hold_slack_ns,0.009654
+fanworm,hold_slack_ns,0.0091
 fanworm,max_delays_ns,13.9
 fanworm,period_ns,0.9
-fanworm,power_mw,324.304
-fanworm,setup_slack_ns,0.028063
-fanworm,synth_cells,109198
-fanworm,timed_endpoints,184650
-fanworm,wire_length_um,2.0024e+06
+fanworm,power_mw,323.087
+fanworm,setup_slack_ns,0.037225
+fanworm,synth_cells,108056
+fanworm,timed_endpoints,181793
+fanworm,wire_length_um,2.02229e+06
 fanworm_eco,bench_desc_per_cycle,3.253
 fanworm_eco,bench_headroom_desc_per_cycle,3.349
 fanworm_eco,bench_headroom_placement_latency_max,8
@@ -24,17 +24,17 @@ fanworm_eco,bench_in_step_per_cycle,3.277
 fanworm_eco,bench_placement_latency_max,8
 fanworm_eco,bench_single_queue_per_cycle,1
 fanworm_eco,bench_timer_late_max,0
-fanworm_eco,cell_area_um2,23710.4
-fanworm_eco,cells_changed,1605
+fanworm_eco,cell_area_um2,23208.9
+fanworm_eco,cells_changed,1578
 fanworm_eco,core_area_um2,78522
 fanworm_eco,die_area_um2,81032.1
-fanworm_eco,excepted_endpoints,1263
+fanworm_eco,excepted_endpoints,71225
 fanworm_eco,exceptions,18
-fanworm_eco,hold_slack_ns,0.009654
+fanworm_eco,hold_slack_ns,0.009401
 fanworm_eco,max_delays_ns,13.9
 fanworm_eco,period_ns,0.9
-fanworm_eco,power_mw,324.364
-fanworm_eco,setup_slack_ns,0.027425
-fanworm_eco,synth_cells,109358
-fanworm_eco,timed_endpoints,184650
-fanworm_eco,wire_length_um,2.0168e+06
+fanworm_eco,power_mw,323.147
+fanworm_eco,setup_slack_ns,0.037453
+fanworm_eco,synth_cells,108156
+fanworm_eco,timed_endpoints,181793
+fanworm_eco,wire_length_um,2.03633e+06
