@@ -129,8 +129,8 @@ because a driving cell on the clock port would be counted into every arc.
 Exceptions with ``-through`` or ``-to`` (the crossings of the register port
 and the reset bounds) are left out of the models, which makes them
 pessimistic there. The clock latency of the layout of release 1.1 (run
-063) at SS is 285.0 to 443.1 ps at the clk registers (mean 396.9 ps) and
-182.0 to 186.1 ps at the mgmt_clk registers, by the flow's own timer. The
+063) at SS is 285.0 to 443.1 ps at the clk registers (mean 396.8 ps) and
+182.0 to 186.7 ps at the mgmt_clk registers, by the flow's own timer. The
 ECO's latencies are within 0.6 ps of these. The chip's clock tree must
 balance against these latencies, which the models carry. As a sign that
 each model holds its own corner's delays, the clock-to-output of

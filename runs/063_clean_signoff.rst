@@ -34,19 +34,22 @@ Own checks
 ==========
 
 The flow checks of the two layouts printed the lines below (the base
-design first, then the ECO).
+design first, then the ECO). An earlier version of this record gave the two
+blocks the other way round; the run's log, in which ``make flow-checks``
+of the base design comes before the ECO's ``make eco-flow-checks``, and
+run 064 settle the order.
 
 ::
-
-    PASS   flow-wns-setup         20.5  slow 20.5 ps, fast 152.4 ps
-    PASS   flow-wns-hold          10.3  slow 37.9 ps, fast 10.3 ps
-    PASS   flow-sram-lead          3.1  lead 88.3 to 111.9 ps at 41 SRAMs
-    PASS   flow-clock-tree         6.2  clk insertion 285.0 / 396.9 / 443.1 ps (least, mean, most) at 34562 registers, 98% from -20.7 to +33.8 ps of the mean; mgmt_clk 182.0 to 186.1 ps
 
     PASS   flow-wns-setup         20.5  slow 20.5 ps, fast 152.0 ps
     PASS   flow-wns-hold          10.3  slow 37.9 ps, fast 10.3 ps
     PASS   flow-sram-lead          3.2  lead 88.2 to 111.8 ps at 41 SRAMs
     PASS   flow-clock-tree         6.1  clk insertion 285.0 / 396.8 / 443.1 ps (least, mean, most) at 34562 registers, 98% from -20.7 to +33.9 ps of the mean; mgmt_clk 182.0 to 186.7 ps
+
+    PASS   flow-wns-setup         20.5  slow 20.5 ps, fast 152.4 ps
+    PASS   flow-wns-hold          10.3  slow 37.9 ps, fast 10.3 ps
+    PASS   flow-sram-lead          3.1  lead 88.3 to 111.9 ps at 41 SRAMs
+    PASS   flow-clock-tree         6.2  clk insertion 285.0 / 396.9 / 443.1 ps (least, mean, most) at 34562 registers, 98% from -20.7 to +33.8 ps of the mean; mgmt_clk 182.0 to 186.1 ps
 
 The scan flush passed on all 16 chains, the four-state run passed, the
 layout netlist of the base design was EQUIVALENT to its RTL with
