@@ -117,7 +117,10 @@ model with the review's fixes, the cells of release 1.0 by unit, the hold of
 model on the register schedule of revision 1.1, and the cells recovered
 outside the merger. Run 062 built the RTL of merger revision 1.1 and took it
 to the testbenches, synthesis and global routing, which failed. Run 063 is
-``make signoff`` in a clean checkout of release 1.1 (commit 61a8b3a). (7) Hold buffers inserted after the tree and at
+``make signoff`` in a clean checkout of release 1.1 (commit 61a8b3a). Run
+064 is ``make signoff`` and ``make release`` in a clean checkout of commit
+936d822: it rebuilt both layouts byte for byte equal to those of run 063,
+so it has no row of its own. (7) Hold buffers inserted after the tree and at
 global route, from the flow's log.
 
 The runs used the following RTL and settings.
