@@ -237,7 +237,6 @@ module fw_bank
 
   logic [NUM_MACROS-1:0]  macro_read;
   logic [NUM_MACROS-1:0]  macro_write;
-  logic [NUM_MACROS-1:0]  macro_store;
   logic [63:0]            macro_read_data [NUM_MACROS];
   logic [ROW_W-1:0]       read_row;
   logic [ROW_W-1:0]       block_row  [NUM_BLOCKS];
@@ -246,16 +245,13 @@ module fw_bank
 
   assign clearing = ~clear_done_q & ~rst;
 
-  // A read of the same cycle wins over a write-back, which is then dropped
-  assign macro_store = macro_write & ~macro_read;
-
   // The write-back registers of a block drive only that block's macros
   for (genvar k = 0; k < NUM_MACROS; k++) begin : ctx_macro
     fw_sram_256x64 u_ctx_sram (
       .clk        (clk),
       .scan_en    (scan_en),
       .enable     (clearing | macro_read[k] | macro_write[k]),
-      .write      (clearing | macro_store[k]),
+      .write      (clearing | macro_write[k]),
       .address    (clearing ? clear_row : (macro_read[k] ? read_row : block_row[k / BLOCK_MACROS])),
       .write_data (block_data[k / BLOCK_MACROS]),
       .read_data  (macro_read_data[k])
@@ -323,20 +319,17 @@ module fw_bank
 
   // Victim: an invalid entry first, else a clean one that is not in use.
   // Dirty entries stay until written back, so every lookup still sees them.
-  // The entry whose write-back lands this cycle also stays when the request
-  // uses the same macro, because a miss there drops that write and the entry
-  // must then be dirty again.
+  // A merge beside a hit leaves the hit entry alone.
   logic [ENTRIES-1:0] write_back_pending;
-  logic               write_back_exposed;
   logic [ENTRIES-1:0] free_vector;
   logic [ENTRIES-1:0] victim;
 
-  assign write_back_exposed = e3_alloc_valid & macro_write[macro_of(e3_tag)];
-  assign free_vector        = ~cache_dirty & ~in_use & ~(write_back_exposed ? write_back_pending : '0);
-  assign victim             = (~&cache_valid) ? lowest_entry(~cache_valid) : lowest_entry(free_vector);
+  assign free_vector = ~cache_dirty & ~in_use & ~(e3_valid ? hit_vector : '0);
+  assign victim      = (~&cache_valid) ? lowest_entry(~cache_valid) : lowest_entry(free_vector);
 
-  // Post merge in a cycle without a lookup. Whether enough entries are free
-  // is decided a cycle ahead, to keep the table off the write-back path.
+  // Post merge in a cycle whose lookup reads no macro, that is without a
+  // lookup or with a hit. Whether enough entries are free is decided a cycle
+  // ahead, to keep the table off the write-back path.
   logic [SLOTS-1:0]   merge_slot;
   logic               merge_go;
   logic [TAG_W-1:0]   merge_tag;
@@ -363,7 +356,7 @@ module fw_bank
   end
 
   assign merge_blocked = |(merge_slot & slot_blocked);
-  assign merge_go      = ~e3_alloc_valid & merge_ready_q & ~merge_blocked;
+  assign merge_go      = (~e3_alloc_valid | e3_hit) & merge_ready_q & ~merge_blocked;
 
   // Allocation, taking over a waiting post of the same queue
   logic [SLOTS-1:0]   table_match;
@@ -381,7 +374,7 @@ module fw_bank
 
   assign table_take   = e3_miss ? table_match : (merge_go ? merge_slot : '0);
   assign alloc_go     = e3_miss | merge_go;
-  assign alloc_tag    = e3_alloc_valid ? e3_tag : merge_tag;
+  assign alloc_tag    = e3_miss ? e3_tag : merge_tag;
   assign alloc_posted = |table_take;
 
   always_comb begin
@@ -405,45 +398,91 @@ module fw_bank
   // Write-back
   // ==========================================================================
 
-  // The dirty entry is picked a cycle before its copy, and copied a cycle
-  // before its macro write. The copy is checked again and skipped when the
-  // entry is in use or is hit by the request in E3. The next lookup is not
-  // known early enough to be checked, so a miss of it that reads the same
-  // macro drops the write, and the entry is marked dirty again. A merge in
-  // the write cycle waits instead. The dirty bit is cleared at the copy, so
-  // a post or result landing in that cycle makes the entry dirty again and
-  // it is written once more later.
+  // Two dirty entries in different macros are picked a cycle before the
+  // copy, and the copy is a cycle before the macro write. The copy is
+  // checked again and skipped when the entry is in use or is hit by the
+  // request in E3. The lookup granted in the copy cycle reads in the write
+  // cycle, so the first pick is copied unless its macro is that lookup's,
+  // and the second pick otherwise. A merge in the write cycle waits. The
+  // dirty bit is cleared at the copy, so a post or result landing in that
+  // cycle makes the entry dirty again and it is written once more later.
 
-  // Copy of the picked entry
+  // Copy of the chosen entry
   logic [ENTRIES-1:0]    write_back_pick;
+  logic [ENTRIES-1:0]    write_back_spare;
   logic [ENTRIES-1:0]    write_back_vector;
   logic                  write_back_go;
   logic [TAG_W-1:0]      write_back_tag;
   logic [63:0]           write_back_data;
   logic [NUM_MACROS-1:0] write_back_macro;
 
+  logic [TAG_W-1:0]      pick_tag;
+  logic [63:0]           pick_data;
+  logic [TAG_W-1:0]      spare_tag;
+  logic [63:0]           spare_data;
+
   always_comb begin
-    write_back_tag  = '0;
-    write_back_data = '0;
+    pick_tag   = '0;
+    pick_data  = '0;
+    spare_tag  = '0;
+    spare_data = '0;
     for (int k = 0; k < ENTRIES; k++) begin
       if (write_back_pick[k]) begin
-        write_back_tag  = write_back_tag  | cache_tag[k];
-        write_back_data = write_back_data | join_context(cache_body[k], cache_producer[k]);
+        pick_tag  = pick_tag  | cache_tag[k];
+        pick_data = pick_data | join_context(cache_body[k], cache_producer[k]);
+      end
+      if (write_back_spare[k]) begin
+        spare_tag  = spare_tag  | cache_tag[k];
+        spare_data = spare_data | join_context(cache_body[k], cache_producer[k]);
       end
     end
   end
 
-  assign write_back_go     = |(write_back_pick & cache_dirty & ~in_use & ~(e3_valid ? hit_vector : '0));
-  assign write_back_vector = write_back_go ? write_back_pick : '0;
+  // Macro of the lookup that enters E3 in the next cycle, unless it is sure
+  // to hit: its entry is dirty or busy, so no allocation or post takes it.
+  logic [TAG_W-1:0]   lookup_tag;
+  logic               lookup_hits;
+  logic [ENTRIES-1:0] entry_clash;
 
-  // Pick for the next cycle, rotating from the current pick. The entries of
-  // the staged post and of the E5 result count as dirty already, so that they
-  // can be copied as soon as they change. Entries in use next cycle are left
-  // out.
+  assign lookup_tag = side_access ? side_hold_queue[QUEUE_W-1:BANK_BITS]
+                                  : hold_data[grant_port][QUEUE_W-1:BANK_BITS];
+
+  always_comb begin
+    lookup_hits = 1'b0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      lookup_hits = lookup_hits
+                  | (cache_valid[k] & (cache_tag[k] == lookup_tag)
+                     & (cache_dirty[k] | in_use[k] | (e3_valid & hit_vector[k])));
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_clash[k] = grant_lookup & ~lookup_hits & (macro_of(cache_tag[k]) == macro_of(lookup_tag));
+    end
+  end
+
+  logic [ENTRIES-1:0] copy_ready;
+  logic               pick_ready;
+  logic               spare_ready;
+
+  assign copy_ready  = cache_dirty & ~in_use & ~(e3_valid ? hit_vector : '0) & ~entry_clash;
+  assign pick_ready  = |(write_back_pick & copy_ready);
+  assign spare_ready = |(write_back_spare & copy_ready);
+
+  assign write_back_go     = pick_ready | spare_ready;
+  assign write_back_vector = pick_ready ? write_back_pick : (spare_ready ? write_back_spare : '0);
+  assign write_back_tag    = pick_ready ? pick_tag : spare_tag;
+  assign write_back_data   = pick_ready ? pick_data : spare_data;
+
+  // Picks for the next cycle, rotating from the entry copied now, or from
+  // the first pick. The entries of the staged post and of the E5 result
+  // count as dirty already, so that they can be copied as soon as they
+  // change. Entries in use next cycle are left out. The second pick is the
+  // next candidate in another macro than the first.
   logic [ENTRIES-1:0] pick_candidates;
+  logic [ENTRIES-1:0] pick_base;
   logic [ENTRIES-1:0] pick_after;
-  logic [ENTRIES-1:0] pick_if_copied;
-  logic [ENTRIES-1:0] pick_if_kept;
+  logic [ENTRIES-1:0] pick_next;
+  logic [ENTRIES-1:0] spare_next;
+  logic [ENTRIES-1:0] same_macro;
 
   function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] candidates,
                                                      input logic [ENTRIES-1:0] after);
@@ -454,16 +493,30 @@ module fw_bank
                           | (staged_post_valid ? post_hit_vector : '0)
                           | (e5_valid ? entry_onehot(e5_entry) : '0))
                          & ~(e4_valid ? entry_onehot(e4_entry) : '0)
-                         & ~(e3_valid ? hit_vector : '0);
-  assign pick_after      = ~(write_back_pick | (write_back_pick - 1'b1));
-  assign pick_if_copied  = rotate_pick(pick_candidates & ~write_back_pick, pick_after);
-  assign pick_if_kept    = rotate_pick(pick_candidates, pick_after);
+                         & ~(e3_valid ? hit_vector : '0)
+                         & ~write_back_vector;
+  assign pick_base       = write_back_go ? write_back_vector : write_back_pick;
+  assign pick_after      = ~(pick_base | (pick_base - 1'b1));
+  assign pick_next       = rotate_pick(pick_candidates, pick_after);
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      same_macro[k] = 1'b0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        same_macro[k] = same_macro[k] | (pick_next[j] & (macro_of(cache_tag[j]) == macro_of(cache_tag[k])));
+      end
+    end
+  end
+
+  assign spare_next = rotate_pick(pick_candidates & ~same_macro, pick_after);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_back_pick <= '0;
+      write_back_pick  <= '0;
+      write_back_spare <= '0;
     end else begin
-      write_back_pick <= write_back_go ? pick_if_copied : pick_if_kept;
+      write_back_pick  <= pick_next;
+      write_back_spare <= spare_next;
     end
   end
 
@@ -482,12 +535,6 @@ module fw_bank
       write_back_pending <= write_back_vector;
     end
   end
-
-  // Only a miss in E3 can read a macro that is being written, because a
-  // merge waits for the write
-  logic write_back_lost;
-
-  assign write_back_lost = write_back_exposed & ~e3_hit;
 
   for (genvar b = 0; b < NUM_BLOCKS; b++) begin : write_back_block
     logic              load;
@@ -604,7 +651,7 @@ module fw_bank
   logic alloc_post_match;
 
   assign e3_post_match    = e3_tag == staged_post_tag;
-  assign alloc_post_match = e3_alloc_valid ? e3_post_match : |(merge_slot & post_table_match);
+  assign alloc_post_match = e3_miss ? e3_post_match : |(merge_slot & post_table_match);
   assign post_on_alloc    = alloc_go & alloc_post_match;
   assign post_on_victim   = alloc_go & |(post_hit_vector & victim);
 
@@ -890,7 +937,6 @@ module fw_bank
   always_comb begin
     dirty_next = cache_dirty & ~(write_back_go ? write_back_vector : '0);
     dirty_next = dirty_next | post_entry | (alloc_posted ? alloc_vector : '0);
-    dirty_next = dirty_next | (write_back_lost ? write_back_pending : '0);
     if (e5_valid & result_changes) begin
       dirty_next = dirty_next | result_vector;
     end
@@ -1172,25 +1218,20 @@ module fw_bank
   end
 
   // Free entries as seen by the next cycle's lookup. The count starts from
-  // the registers, and each operation of this cycle takes at most one of the
-  // entries counted. The entry of E5 is left out even when its result keeps
-  // it clean, and a post that arrives now is taken to use an entry unless
-  // it arrives short, when it leaves idle entries alone. The entry copied for
-  // write-back is added unless the staged post may hit it, and a write that a
-  // read drops takes it back.
-  //
-  // The copied entry is added even when the next lookup uses its macro. That
-  // lookup is often a hit on the same queue, and holding the entry back would
-  // raise an idle request that keeps descriptors waiting in E1. A miss drops
-  // the write instead, the count of that cycle takes the entry back, and
-  // RESERVE has room for the one count that held it.
+  // the registers and takes off every entry that an operation of this cycle
+  // makes busy or dirty. The entry of E5 is left out even when its result
+  // keeps it clean, and a post that arrives now is taken to use an entry
+  // unless it arrives short, when it leaves idle entries alone. A staged
+  // short post still updates the entry whose write-back lands now, which is
+  // clean since its copy, so that entry is taken off too. The entry copied
+  // for write-back is added unless the staged post may hit it.
   //
   // The count is kept as a thermometer (bit n set when at least n entries
   // are free), so each late term only shifts it by one place.
   localparam int FREE_W = ENTRIES + 2;
 
   logic [ENTRIES-1:0] free_now;
-  logic               operation_takes;
+  logic               lookup_takes;
   logic               post_takes;
   logic               write_back_gives;
   logic [FREE_W-1:0]  free_from_registers;
@@ -1222,8 +1263,9 @@ module fw_bank
 
   assign free_from_registers = {1'b0, free_sorted, 1'b1};
 
-  assign operation_takes  = (e3_valid & ~|(hit_vector & ~free_now)) | merge_go;
-  assign post_takes       = staged_post_valid & ~staged_post_short & |(free_now & post_hit_vector);
+  assign lookup_takes     = e3_valid & ~|(hit_vector & ~free_now);
+  assign post_takes       = staged_post_valid
+                          & |(free_now & post_hit_vector & (staged_post_short ? write_back_pending : '1));
   assign write_back_gives = write_back_go
                           & ~(staged_post_valid & |(post_hit_vector & write_back_pick));
 
@@ -1237,13 +1279,13 @@ module fw_bank
     end
   end
 
-  // A dropped write comes with a miss, which takes an entry as well
+  // A merge beside a hit takes an entry besides the lookup's
   logic [FREE_W-1:0] free_after_operation;
 
   always_comb begin
-    if (write_back_lost) begin
+    if (lookup_takes && merge_go) begin
       free_after_operation = free_after_posts >> 2;
-    end else if (operation_takes) begin
+    end else if (lookup_takes || merge_go) begin
       free_after_operation = free_after_posts >> 1;
     end else begin
       free_after_operation = free_after_posts;
@@ -1350,10 +1392,8 @@ module fw_bank
     e3_miss |-> |free_vector);
 
   one_macro_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    (macro_read & macro_store) == '0);
+    (macro_read & macro_write) == '0);
 
-  write_back_lost_found: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    write_back_lost == |(macro_write & macro_read));
 
   one_body_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     (fill_vector & result_vector) == '0);
@@ -1372,10 +1412,6 @@ module fw_bank
 
   table_slot_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     post_to_table |-> (|post_table_match | ~table_full));
-
-  write_back_unread: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    write_back_lost |-> (dirty_next & write_back_pending) == write_back_pending
-                      && (alloc_vector & write_back_pending) == '0);
 
   lookup_decoded: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     grant_lookup == (grant_valid

@@ -125,7 +125,6 @@ module fw_merger #(
   line_set_t                  last_now;
 
   logic [NUM_CQ-1:0][2:0]     fill_count;
-  logic [NUM_CQ-1:0]          timer_flag;
 
   // spill state writes land a cycle late, so readers forward them
   logic                       clear_valid;
@@ -313,9 +312,20 @@ module fw_merger #(
   logic        request_killed;
   logic        request_live;
 
+  // A second CQ found due waits behind the request and moves up when the
+  // request is done, so closes can follow each other in every cycle.
+  logic        next_valid;
+  logic [7:0]  next_cq;
+  logic [2:0]  next_fill;
+  logic        next_killed;
+  logic        next_live;
+  logic        request_free;
+
   // a spill close seen only now cancels the request for its CQ
   assign request_killed = clear_valid && (clear_tag == request_cq);
   assign request_live   = request_valid && !request_killed;
+  assign next_killed    = clear_valid && (clear_tag == next_cq);
+  assign next_live      = next_valid && !next_killed;
 
   // ==========================================================================
   // Free-line FIFO
@@ -708,6 +718,8 @@ module fw_merger #(
   logic [3:0][7:0]   victim_copy;
   logic              victim_valid;
   logic              evict_wanted;
+  logic              sweep_blocked;
+  logic              hold_refill;
 
   line_index_t       drain_line;
   line_set_t         drain_select;
@@ -799,7 +811,7 @@ module fw_merger #(
     victim_usable = victim_valid && (|victim_now) && !victim_blocked;
 
     drain = (close_count != '0) && output_room && !drain_conflict;
-    evict = !drain && evict_wanted && victim_usable;
+    evict = !drain && evict_wanted && victim_usable && !(hold_refill && evict_base == 3'd0);
 
     // A usable victim is exactly victim_select. The batch fields are read
     // only behind d2_valid, so they take the victim's without a check.
@@ -1102,7 +1114,10 @@ module fw_merger #(
         line_closed[l] <= closed_next;
         if (!line_open[l] || leaving_before[l]) begin
           line_expired[l] <= 1'b0;
-        end else if (check_line == line_index_t'(l) && check_expired && !line_fresh) begin
+        end else if (check_line == line_index_t'(l) && check_expired && !line_fresh
+                     && !line_spilled[l]) begin
+          // A batch with spilled slots keeps the deadline of its first
+          // spill, which only the sweep reads, so its line is not checked.
           line_expired[l] <= 1'b1;
         end
       end
@@ -1502,18 +1517,18 @@ module fw_merger #(
   logic [7:0]  sweep_cq;
   logic [NUM_CQ-1:0] swept_select;
   logic        sweep_read;
-  logic        sweep_dispatch;
   logic        sweep_expired;
+  logic        sweep_rewind;
   logic [31:0] state_read;
   logic        state_write;
-
-  // The sweep's flag updates are applied a cycle late, so the sweep decision
-  // drives no 256-way write enable. The pointer has moved on by then, so no
-  // read sees the old flag.
-  logic              flag_clear;
-  logic              flag_set;
-  logic [NUM_CQ-1:0] flag_clear_select;
-  logic [NUM_CQ-1:0] flag_set_select;
+  logic        hold_write;
+  logic        hold_valid;
+  logic [7:0]  hold_tag;
+  logic [31:0] hold_deadline;
+  logic        sweep_first;
+  logic        read_forward;
+  logic [31:0] forward_deadline;
+  logic [31:0] swept_deadline;
 
   // At most one spill close is granted a cycle, by the timer or else by the
   // first active lane that spills, so the tag is chosen before the grant.
@@ -1544,48 +1559,29 @@ module fw_merger #(
   always_ff @(posedge clk) begin
     if (rst) begin
       fill_count <= '0;
-      timer_flag <= '0;
     end else begin
       if (spill_valid) begin
         fill_count[spill_tag] <= spill_count;
       end
-      for (int c = 0; c < NUM_CQ; c++) begin
-        if (flag_clear && flag_clear_select[c]) begin
-          timer_flag[c] <= 1'b0;
-        end
-        if (flag_set && flag_set_select[c]) begin
-          timer_flag[c] <= 1'b1;
-        end
-      end
-      // a spill close in this cycle wins over a late set
       if (clear_valid) begin
         fill_count[clear_tag] <= '0;
-        timer_flag[clear_tag] <= 1'b0;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      flag_clear <= 1'b0;
-      flag_set   <= 1'b0;
-    end else begin
-      flag_clear <= sweep_dispatch;
-      flag_set   <= sweep_expired && (request_valid || sweep_dispatch);
-    end
-    flag_clear_select <= sweep_select;
-    flag_set_select   <= swept_select;
   end
 
   // ==========================================================================
   // Timer sweep
   // ==========================================================================
 
-  // The sweep visits spilled CQs only and reads their stored deadline in a
-  // cycle without a deadline write. A flag set while the request register is
-  // busy is dispatched when the sweep comes round again.
+  // The sweep visits spilled CQs only and reads their stored deadline. A
+  // deadline write stops it at most once at each CQ: in the next cycle the
+  // read goes first and the write waits in hold_write's register. A first
+  // spill that would find that register full is held back a cycle
+  // (hold_refill). So a round takes at most 512 cycles, and more only where
+  // a CQ falls due while the request and the place behind it are taken. That
+  // CQ is read again, with the pointer set back to it, until it is taken,
+  // and the read of the next CQ in that cycle is dropped.
   logic       sweep_spilled;
-  logic       pointer_flag;
   logic [2:0] pointer_fill;
   logic [2:0] swept_fill;
 
@@ -1594,69 +1590,121 @@ module fw_merger #(
 
   assign pointer_fill   = fill_at(sweep_pointer, sweep_select);
   assign swept_fill     = fill_at(sweep_cq, swept_select);
-  assign pointer_flag   = |(timer_flag & sweep_select);
   assign sweep_spilled  = (pointer_fill != 3'd0);
-  assign sweep_dispatch = sweep_spilled && pointer_flag && !request_valid;
-  assign sweep_read     = sweep_spilled && !pointer_flag && !state_write;
+  assign sweep_read     = sweep_spilled && (sweep_first || (!hold_valid && !state_write));
+  assign sweep_blocked  = sweep_spilled && !sweep_read;
+  assign hold_refill    = sweep_blocked && hold_valid && state_write;
+  assign swept_deadline = read_forward ? forward_deadline : state_read;
   assign sweep_expired  = sweep_pending && (swept_fill != 3'd0)
-                       && ($signed(now - state_read) >= 0);
+                       && ($signed(now - swept_deadline) >= 0);
+  assign sweep_rewind   = sweep_expired && request_valid && next_valid;
 
   logic sweep_move;
 
-  assign sweep_move = !sweep_spilled || sweep_read || sweep_dispatch;
+  assign sweep_move = !sweep_spilled || sweep_read;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_pointer <= '0;
       sweep_select  <= NUM_CQ'(1);
+    end else if (sweep_rewind) begin
+      sweep_pointer <= sweep_cq;
+      sweep_select  <= swept_select;
     end else if (sweep_move) begin
       sweep_pointer <= sweep_pointer + 8'd1;
       sweep_select  <= {sweep_select[NUM_CQ-2:0], sweep_select[NUM_CQ-1]};
     end
   end
 
+  // The sweep's CQ goes to the request register when that is free and
+  // nothing waits, and otherwise behind it.
+  logic sweep_to_request;
+  logic sweep_to_next;
+
+  assign request_free     = !request_valid || request_done || request_killed;
+  assign sweep_to_request = sweep_expired && request_free && !next_live;
+  assign sweep_to_next    = sweep_expired && !sweep_rewind && !sweep_to_request;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_pending <= 1'b0;
       request_valid <= 1'b0;
+      next_valid    <= 1'b0;
     end else begin
-      sweep_pending <= sweep_read;
+      sweep_pending <= sweep_read && !sweep_rewind;
 
-      if (request_valid && (request_done || request_killed)) begin
-        request_valid <= 1'b0;
-      end else if (!request_valid && (sweep_dispatch || sweep_expired)) begin
-        logic [7:0] cq;
-        cq            = sweep_dispatch ? sweep_pointer : sweep_cq;
+      if (request_free && next_live) begin
         request_valid <= 1'b1;
-        request_cq    <= cq;
-        request_copy  <= cq;
-        request_fill  <= (evict && evict_tag == cq) ? evict_count[2:0]
-                       : (sweep_dispatch ? pointer_fill : swept_fill);
-      end else if (request_valid && evict && evict_tag == request_cq) begin
+        request_cq    <= next_cq;
+        request_copy  <= next_cq;
+        request_fill  <= (evict && evict_tag == next_cq) ? evict_count[2:0] : next_fill;
+      end else if (sweep_to_request) begin
+        request_valid <= 1'b1;
+        request_cq    <= sweep_cq;
+        request_copy  <= sweep_cq;
+        request_fill  <= (evict && evict_tag == sweep_cq) ? evict_count[2:0] : swept_fill;
+      end else if (request_free) begin
+        request_valid <= 1'b0;
+      end else if (evict && evict_tag == request_cq) begin
         request_fill <= evict_count[2:0];
+      end
+
+      if (sweep_to_next) begin
+        next_valid <= 1'b1;
+        next_cq    <= sweep_cq;
+        next_fill  <= (evict && evict_tag == sweep_cq) ? evict_count[2:0] : swept_fill;
+      end else if (request_free || next_killed) begin
+        next_valid <= 1'b0;
+      end else if (evict && evict_tag == next_cq) begin
+        next_fill <= evict_count[2:0];
       end
     end
     sweep_cq     <= sweep_pointer;
     swept_select <= sweep_select;
   end
 
+  // Deadline writes: a waiting write goes ahead of a new one, which then
+  // waits in its place, and a read that the sweep was refused goes first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_first <= 1'b0;
+      hold_valid  <= 1'b0;
+    end else begin
+      sweep_first <= sweep_blocked;
+      if (state_write && (hold_valid || sweep_read)) begin
+        hold_valid <= 1'b1;
+      end else if (hold_write) begin
+        hold_valid <= 1'b0;
+      end
+    end
+    if (state_write && (hold_valid || sweep_read)) begin
+      hold_tag      <= d2_tag;
+      hold_deadline <= d2_deadline;
+    end
+    // a read beside a waiting or new write of its CQ takes that deadline
+    read_forward     <= (state_write && d2_tag == sweep_pointer) || (hold_valid && hold_tag == sweep_pointer);
+    forward_deadline <= (state_write && d2_tag == sweep_pointer) ? d2_deadline : hold_deadline;
+  end
+
   // Lines whose tag will equal request_cq in the next cycle, for the timer
-  // request. Both the held and the loading CQ are compared, and the late
-  // load decision, registered as well, picks one. request_copy serves these
-  // compares only, away from the request_cq fanout.
+  // request. The held, the waiting and the loading CQ are compared, and the
+  // late load decision, registered as well, picks one. request_copy serves
+  // these compares only, away from the request_cq fanout.
   line_set_t match_held;
+  line_set_t match_next;
   line_set_t match_loaded;
+  logic      request_moved;
   logic      request_loaded;
 
-  assign request_match = request_loaded ? match_loaded : match_held;
+  assign request_match = request_moved ? match_next : (request_loaded ? match_loaded : match_held);
 
   always_ff @(posedge clk) begin
-    logic [7:0] cq;
-    cq             = sweep_dispatch ? sweep_pointer : sweep_cq;
-    request_loaded <= !rst && !request_valid && (sweep_dispatch || sweep_expired);
+    request_moved  <= !rst && request_free && next_live;
+    request_loaded <= !rst && sweep_to_request;
     for (int l = 0; l < LINES; l++) begin
       match_held[l]   <= (tag_now[l] == request_copy);
-      match_loaded[l] <= (tag_now[l] == cq);
+      match_next[l]   <= (tag_now[l] == next_cq);
+      match_loaded[l] <= (tag_now[l] == sweep_cq);
     end
   end
 
@@ -1736,15 +1784,19 @@ module fw_merger #(
   end
 
   // deadline stored at the first spill of a batch only
+  logic state_store;
+
   assign state_write = d2_valid && d2_evict && (d2_base == 3'd0);
+  assign hold_write  = hold_valid && !sweep_read;
+  assign state_store = hold_write || (state_write && !sweep_read);
 
   fw_sram_256x32 u_batch_state_sram (
     .clk        (clk),
     .scan_en    (scan_en),
-    .enable     (state_write | sweep_read),
-    .write      (state_write),
-    .address    (state_write ? d2_tag : sweep_pointer),
-    .write_data (d2_deadline),
+    .enable     (state_store | sweep_read),
+    .write      (state_store),
+    .address    (state_store ? (hold_write ? hold_tag : d2_tag) : sweep_pointer),
+    .write_data (hold_write ? hold_deadline : d2_deadline),
     .read_data  (state_read)
   );
 
@@ -1889,8 +1941,8 @@ module fw_merger #(
         else $error("CQE output queue overflow");
       assert (head_valid == (output_count != 2'd0))
         else $error("CQE valid out of step with the output queue");
-      assert (!(sweep_spilled && pointer_flag && sweep_move && !sweep_dispatch))
-        else $error("sweep passed CQ %0d with its timer flag set", sweep_pointer);
+      assert (!(state_write && hold_valid && sweep_read))
+        else $error("deadline write of CQ %0d lost beside a waiting one", d2_tag);
       for (int l = 0; l < LINES; l++) begin
         assert (!(line_open[l] && line_closed[l]))
           else $error("line %0d both open and closed", l);
