@@ -476,13 +476,12 @@ module fw_bank
   // the first pick. The entries of the staged post and of the E5 result
   // count as dirty already, so that they can be copied as soon as they
   // change. Entries in use next cycle are left out. The second pick is the
-  // next candidate in another macro than the first.
-  logic [ENTRIES-1:0] pick_candidates;
-  logic [ENTRIES-1:0] pick_base;
-  logic [ENTRIES-1:0] pick_after;
-  logic [ENTRIES-1:0] pick_next;
-  logic [ENTRIES-1:0] spare_next;
-  logic [ENTRIES-1:0] same_macro;
+  // lowest candidate in another macro than the first. Both are worked out
+  // for each copy outcome, which the late copy decision then selects.
+  logic [ENTRIES-1:0]              pick_candidates;
+  logic [ENTRIES-1:0][ENTRIES-1:0] macro_match;
+  logic [2:0][ENTRIES-1:0]         option_pick;
+  logic [2:0][ENTRIES-1:0]         option_spare;
 
   function automatic logic [ENTRIES-1:0] rotate_pick(input logic [ENTRIES-1:0] candidates,
                                                      input logic [ENTRIES-1:0] after);
@@ -493,30 +492,48 @@ module fw_bank
                           | (staged_post_valid ? post_hit_vector : '0)
                           | (e5_valid ? entry_onehot(e5_entry) : '0))
                          & ~(e4_valid ? entry_onehot(e4_entry) : '0)
-                         & ~(e3_valid ? hit_vector : '0)
-                         & ~write_back_vector;
-  assign pick_base       = write_back_go ? write_back_vector : write_back_pick;
-  assign pick_after      = ~(pick_base | (pick_base - 1'b1));
-  assign pick_next       = rotate_pick(pick_candidates, pick_after);
+                         & ~(e3_valid ? hit_vector : '0);
 
   always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      same_macro[k] = 1'b0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        same_macro[k] = same_macro[k] | (pick_next[j] & (macro_of(cache_tag[j]) == macro_of(cache_tag[k])));
+    for (int j = 0; j < ENTRIES; j++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        macro_match[j][k] = macro_of(cache_tag[j]) == macro_of(cache_tag[k]);
       end
     end
   end
 
-  assign spare_next = rotate_pick(pick_candidates & ~same_macro, pick_after);
+  // Options: 0 nothing copied, 1 the first pick copied, 2 the second
+  always_comb begin
+    for (int option = 0; option < 3; option++) begin
+      logic [ENTRIES-1:0] copied;
+      logic [ENTRIES-1:0] base;
+      logic [ENTRIES-1:0] left;
+      logic [ENTRIES-1:0] same;
+      copied = (option == 1) ? write_back_pick : ((option == 2) ? write_back_spare : '0);
+      base   = (option == 2) ? write_back_spare : write_back_pick;
+      left   = pick_candidates & ~copied;
+      option_pick[option] = rotate_pick(left, ~(base | (base - 1'b1)));
+      same = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        same = same | (option_pick[option][j] ? macro_match[j] : '0);
+      end
+      option_spare[option] = lowest_entry(left & ~same);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_back_pick  <= '0;
       write_back_spare <= '0;
+    end else if (pick_ready) begin
+      write_back_pick  <= option_pick[1];
+      write_back_spare <= option_spare[1];
+    end else if (spare_ready) begin
+      write_back_pick  <= option_pick[2];
+      write_back_spare <= option_spare[2];
     end else begin
-      write_back_pick  <= pick_next;
-      write_back_spare <= spare_next;
+      write_back_pick  <= option_pick[0];
+      write_back_spare <= option_spare[0];
     end
   end
 
