@@ -237,6 +237,7 @@ module fw_bank
 
   logic [NUM_MACROS-1:0]  macro_read;
   logic [NUM_MACROS-1:0]  macro_write;
+  logic [NUM_MACROS-1:0]  macro_store;
   logic [63:0]            macro_read_data [NUM_MACROS];
   logic [ROW_W-1:0]       read_row;
   logic [ROW_W-1:0]       block_row  [NUM_BLOCKS];
@@ -245,13 +246,16 @@ module fw_bank
 
   assign clearing = ~clear_done_q & ~rst;
 
+  // A read of the same cycle wins over a write-back, which is then dropped
+  assign macro_store = macro_write & ~macro_read;
+
   // The write-back registers of a block drive only that block's macros
   for (genvar k = 0; k < NUM_MACROS; k++) begin : ctx_macro
     fw_sram_256x64 u_ctx_sram (
       .clk        (clk),
       .scan_en    (scan_en),
       .enable     (clearing | macro_read[k] | macro_write[k]),
-      .write      (clearing | macro_write[k]),
+      .write      (clearing | macro_store[k]),
       .address    (clearing ? clear_row : (macro_read[k] ? read_row : block_row[k / BLOCK_MACROS])),
       .write_data (block_data[k / BLOCK_MACROS]),
       .read_data  (macro_read_data[k])
@@ -317,15 +321,38 @@ module fw_bank
                 | (e5_valid   ? entry_onehot(e5_entry)   : '0)
                 | (fill_valid ? entry_onehot(fill_entry) : '0);
 
-  // Victim: an invalid entry first, else a clean one that is not in use.
-  // Dirty entries stay until written back, so every lookup still sees them.
-  // A merge beside a hit leaves the hit entry alone.
+  // Entries that the lookup granted now, which enters E3 in the next cycle,
+  // matches
+  logic [TAG_W-1:0]   lookup_tag;
+  logic [ENTRIES-1:0] lookup_match;
+
+  assign lookup_tag = side_access ? side_hold_queue[QUEUE_W-1:BANK_BITS]
+                                  : hold_data[grant_port][QUEUE_W-1:BANK_BITS];
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      lookup_match[k] = grant_lookup & cache_valid[k] & (cache_tag[k] == lookup_tag);
+    end
+  end
+
+  // Victim: an invalid entry first, else a clean one that is not in use,
+  // other than the next lookup's where there is a choice. Dirty entries stay
+  // until written back, so every lookup still sees them. A merge beside a
+  // hit leaves the hit entry alone. The entry whose
+  // write-back lands this cycle also stays when the request uses the same
+  // macro, because a miss there drops that write and the entry must then be
+  // dirty again.
   logic [ENTRIES-1:0] write_back_pending;
+  logic               write_back_exposed;
   logic [ENTRIES-1:0] free_vector;
   logic [ENTRIES-1:0] victim;
 
-  assign free_vector = ~cache_dirty & ~in_use & ~(e3_valid ? hit_vector : '0);
-  assign victim      = (~&cache_valid) ? lowest_entry(~cache_valid) : lowest_entry(free_vector);
+  assign write_back_exposed = e3_alloc_valid & macro_write[macro_of(e3_tag)];
+  assign free_vector        = ~cache_dirty & ~in_use & ~(write_back_exposed ? write_back_pending : '0)
+                            & ~(e3_valid ? hit_vector : '0);
+  assign victim             = (~&cache_valid) ? lowest_entry(~cache_valid)
+                            : (|(free_vector & ~lookup_match) ? lowest_entry(free_vector & ~lookup_match)
+                                                               : lowest_entry(free_vector));
 
   // Post merge in a cycle whose lookup reads no macro, that is without a
   // lookup or with a hit. Whether enough entries are free is decided a cycle
@@ -398,14 +425,17 @@ module fw_bank
   // Write-back
   // ==========================================================================
 
-  // Two dirty entries in different macros are picked a cycle before the
-  // copy, and the copy is a cycle before the macro write. The copy is
-  // checked again and skipped when the entry is in use or is hit by the
-  // request in E3. The lookup granted in the copy cycle reads in the write
-  // cycle, so the first pick is copied unless its macro is that lookup's,
-  // and the second pick otherwise. A merge in the write cycle waits. The
-  // dirty bit is cleared at the copy, so a post or result landing in that
-  // cycle makes the entry dirty again and it is written once more later.
+  // Two dirty entries, in different macros where there are such, are picked
+  // a cycle before the copy, and the copy is a cycle before the macro write.
+  // The copy is checked again and skipped when the entry is in use or is hit
+  // by the request in E3. The lookup granted in the copy cycle reads in the
+  // write cycle when it misses, so the first pick is copied unless its macro
+  // is that of a lookup that no cached entry matches, and the second pick
+  // otherwise. A lookup whose entry is replaced in the copy cycle misses all
+  // the same and drops the write, and the entry is marked dirty again. A
+  // merge in the write cycle waits. The dirty bit is cleared at the copy, so
+  // a post or result landing in that cycle makes the entry dirty again and
+  // it is written once more later.
 
   // Copy of the chosen entry
   logic [ENTRIES-1:0]    write_back_pick;
@@ -438,24 +468,13 @@ module fw_bank
     end
   end
 
-  // Macro of the lookup that enters E3 in the next cycle, unless it is sure
-  // to hit: its entry is dirty or busy, so no allocation or post takes it.
-  logic [TAG_W-1:0]   lookup_tag;
-  logic               lookup_hits;
+  // Macro of the lookup that enters E3 in the next cycle, unless a cached
+  // entry matches it
   logic [ENTRIES-1:0] entry_clash;
 
-  assign lookup_tag = side_access ? side_hold_queue[QUEUE_W-1:BANK_BITS]
-                                  : hold_data[grant_port][QUEUE_W-1:BANK_BITS];
-
   always_comb begin
-    lookup_hits = 1'b0;
     for (int k = 0; k < ENTRIES; k++) begin
-      lookup_hits = lookup_hits
-                  | (cache_valid[k] & (cache_tag[k] == lookup_tag)
-                     & (cache_dirty[k] | in_use[k] | (e3_valid & hit_vector[k])));
-    end
-    for (int k = 0; k < ENTRIES; k++) begin
-      entry_clash[k] = grant_lookup & ~lookup_hits & (macro_of(cache_tag[k]) == macro_of(lookup_tag));
+      entry_clash[k] = grant_lookup & ~|lookup_match & (macro_of(cache_tag[k]) == macro_of(lookup_tag));
     end
   end
 
@@ -476,8 +495,9 @@ module fw_bank
   // the first pick. The entries of the staged post and of the E5 result
   // count as dirty already, so that they can be copied as soon as they
   // change. Entries in use next cycle are left out. The second pick is the
-  // lowest candidate in another macro than the first. Both are worked out
-  // for each copy outcome, which the late copy decision then selects.
+  // lowest candidate in another macro than the first, or else the next
+  // candidate after it. Both are worked out for each copy outcome, which the
+  // late copy decision then selects.
   logic [ENTRIES-1:0]              pick_candidates;
   logic [ENTRIES-1:0][ENTRIES-1:0] macro_match;
   logic [2:0][ENTRIES-1:0]         option_pick;
@@ -517,7 +537,9 @@ module fw_bank
       for (int j = 0; j < ENTRIES; j++) begin
         same = same | (option_pick[option][j] ? macro_match[j] : '0);
       end
-      option_spare[option] = lowest_entry(left & ~same);
+      option_spare[option] = |(left & ~same) ? lowest_entry(left & ~same)
+                           : rotate_pick(left & ~option_pick[option],
+                                         ~(option_pick[option] | (option_pick[option] - 1'b1)));
     end
   end
 
@@ -552,6 +574,12 @@ module fw_bank
       write_back_pending <= write_back_vector;
     end
   end
+
+  // Only a miss in E3 can read a macro that is being written, because a
+  // merge waits for the write
+  logic write_back_lost;
+
+  assign write_back_lost = write_back_exposed & ~e3_hit;
 
   for (genvar b = 0; b < NUM_BLOCKS; b++) begin : write_back_block
     logic              load;
@@ -954,6 +982,7 @@ module fw_bank
   always_comb begin
     dirty_next = cache_dirty & ~(write_back_go ? write_back_vector : '0);
     dirty_next = dirty_next | post_entry | (alloc_posted ? alloc_vector : '0);
+    dirty_next = dirty_next | (write_back_lost ? write_back_pending : '0);
     if (e5_valid & result_changes) begin
       dirty_next = dirty_next | result_vector;
     end
@@ -1241,7 +1270,10 @@ module fw_bank
   // unless it arrives short, when it leaves idle entries alone. A staged
   // short post still updates the entry whose write-back lands now, which is
   // clean since its copy, so that entry is taken off too. The entry copied
-  // for write-back is added unless the staged post may hit it.
+  // for write-back is added unless the staged post may hit it, and a write
+  // that a read drops takes it back. A write is dropped only when the lookup
+  // that reads its macro matched an entry at the copy that was replaced in
+  // the same cycle, and RESERVE has room for the one count that held it.
   //
   // The count is kept as a thermometer (bit n set when at least n entries
   // are free), so each late term only shifts it by one place.
@@ -1296,11 +1328,12 @@ module fw_bank
     end
   end
 
-  // A merge beside a hit takes an entry besides the lookup's
+  // A dropped write comes with a miss, which takes an entry as well, and a
+  // merge beside a hit takes one besides the lookup's
   logic [FREE_W-1:0] free_after_operation;
 
   always_comb begin
-    if (lookup_takes && merge_go) begin
+    if (write_back_lost || (lookup_takes && merge_go)) begin
       free_after_operation = free_after_posts >> 2;
     end else if (lookup_takes || merge_go) begin
       free_after_operation = free_after_posts >> 1;
@@ -1314,12 +1347,14 @@ module fw_bank
   // The table is counted with a new slot whenever the staged post may need
   // one, less the slot taken by an allocation. A merge is offered only for a
   // slot that is sure to stay, and a slot that may be taken this cycle waits
-  // a cycle.
+  // a cycle. Merges go beside hits, so a busy table asks for an idle cycle
+  // only once it has stayed busy through a cycle without a merge.
   logic             table_add;
   logic             table_loses;
   logic             table_two;
   logic             table_three;
   logic             table_busy;
+  logic             table_waited_q;
   logic [SLOTS-1:0] merge_next;
 
   assign table_add   = staged_post_valid & (alloc_go | ~|post_hit_vector | staged_post_short)
@@ -1335,12 +1370,14 @@ module fw_bank
     if (rst) begin
       clear_done_q   <= 1'b0;
       idle_request_q <= 1'b0;
+      table_waited_q <= 1'b0;
       post_short_q   <= 1'b0;
       merge_ready_q  <= 1'b0;
       merge_slot_q   <= '0;
     end else begin
       clear_done_q   <= clear_done_q | (clear_row == '1);
-      idle_request_q <= ~free_next[RESERVE] | table_busy;
+      idle_request_q <= ~free_next[RESERVE] | (table_busy & table_waited_q);
+      table_waited_q <= table_busy & ~merge_go;
       post_short_q   <= ~free_next[POST_RESERVE];
       merge_ready_q  <= (|merge_next) & free_next[MERGE_RESERVE];
       merge_slot_q   <= lowest_slot(merge_next);
@@ -1409,7 +1446,14 @@ module fw_bank
     e3_miss |-> |free_vector);
 
   one_macro_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    (macro_read & macro_write) == '0);
+    (macro_read & macro_store) == '0);
+
+  write_back_lost_found: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    write_back_lost == |(macro_write & macro_read));
+
+  write_back_unread: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    write_back_lost |-> (dirty_next & write_back_pending) == write_back_pending
+                      && (alloc_vector & write_back_pending) == '0);
 
 
   one_body_write: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
