@@ -43,6 +43,10 @@ simulate_bench = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK
     -I rtl --top fanworm_tb $(1) tb/models/fakeram_256x64.v tb/models/fakeram7_256x32.v \
     tb/models/icg_cell.v tb/fanworm_tb.sv $(2) > $(3) 2>&1
 
+# $(call bench_define,NAME,VALUE): a define for the testbench's build, given
+# among the plusargs of simulate_bench
+bench_define = +define+$(1)=$(2)
+
 # $(call simulate_merger,RTL_DIR,RTL_FILES,PLUSARGS,LOG): the merger's unit
 # testbench on the RTL.
 simulate_merger = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
