@@ -26,7 +26,7 @@ CELL_MODELS     = $(CHECKS_DIR)/asap7_cells.v
 
 .PHONY: layout-views scan-flush scan-flush-fault sim-four-state sim-four-state-fault equivalence \
         equivalence-fault check-vt check-vt-fault placement-record placement-record-fault \
-        post-pressure merger-bench merger-bench-fault
+        post-pressure bench-faults merger-bench merger-bench-fault
 
 # ----------------------------------------------------------------------------
 # Layout views
@@ -103,6 +103,41 @@ post-pressure:
 	    ; status=$$?; grep -E "^(ERROR|test |BENCH)" $(CHECKS_DIR)/post_pressure.log \
 	    || grep -v warning $(CHECKS_DIR)/post_pressure.log | tail -20; \
 	    test $$status -eq 0 && grep -q "^BENCH PASS" $(CHECKS_DIR)/post_pressure.log
+
+# ----------------------------------------------------------------------------
+# Port faults at both bank counts
+# ----------------------------------------------------------------------------
+
+# Each test runs on the delivered block and on a build with eight banks,
+# whose count the testbench takes from the define FANWORM_BANKS. A run
+# passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
+# assertion fails it as well, and any failed run fails the target. The
+# sign-off runs hold the same rounds with four banks, the timer load as a
+# figure only.
+FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 lone_port
+FAULT_BANKS = 4 8
+
+bench-faults:
+	mkdir -p $(CHECKS_DIR)/faults
+	@failed=""; \
+	for banks in $(FAULT_BANKS); do \
+	    for run in $(FAULT_TESTS); do \
+	        plusargs="+test=$$(echo $$run | sed 's/,/ +/g')"; \
+	        if [ $$banks -ne 4 ]; then plusargs="$$plusargs $(call bench_define,FANWORM_BANKS,$$banks)"; fi; \
+	        name=$$(echo $$run | tr ',=' '__')_banks$$banks; \
+	        log=$(CHECKS_DIR)/faults/$$name.log; \
+	        $(call simulate_bench,$(RTL_FILES),$$plusargs,$$log); status=$$?; \
+	        if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	            echo "PASS  $$name"; \
+	        else \
+	            echo "FAIL  $$name"; failed="$$failed $$name"; \
+	        fi; \
+	        { grep -m 3 "^ERROR" $$log; grep -E "^(RATE|FIGURE|timer load|lone port|lone_port|test )" $$log; } \
+	            | sed 's/^/      /'; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-faults: failed:$$failed"; exit 1; fi; \
+	echo "bench-faults: all $$(( $(words $(FAULT_TESTS)) * $(words $(FAULT_BANKS)) )) runs pass"
 
 # ----------------------------------------------------------------------------
 # Merger unit testbench

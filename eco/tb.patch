@@ -1,6 +1,6 @@
 --- a/tb/fanworm_tb.sv
 +++ b/tb/fanworm_tb.sv
-@@ -215,6 +215,7 @@
+@@ -225,6 +225,7 @@
      strides  = (int'(length) + (1 << shift) - 1) >> shift;
      if (strides == 0)
        strides = 1;
@@ -8,7 +8,7 @@
      size     = 1 << ctx[7:4];
      next_wqe = wqe + 16'd1;
  
-@@ -306,6 +307,16 @@
+@@ -316,6 +317,16 @@
    post_t         pending_posts [$];
  
    int      minis_outstanding = 0;
@@ -25,7 +25,7 @@
    bit      tracking = 1'b0;
    bit      judging = 1'b0;
    bit      mgmt_judging = 1'b0;
-@@ -429,6 +440,24 @@
+@@ -439,6 +450,24 @@
  
      queue = sent.desc[12:0];
      commit_posts(queue, cycle - POST_VISIBLE);
@@ -50,7 +50,7 @@
      candidates.push_back(-1);
      foreach (pending_posts[index])
        if (pending_posts[index].queue == queue)
-@@ -1062,6 +1091,7 @@
+@@ -1072,6 +1101,7 @@
    // --------------------------------------------------------------------------
  
    localparam int CASE_LINES = 16384;
@@ -58,7 +58,7 @@
    logic [135:0] case_steps [CASE_LINES];
  
    task automatic run_case(input string path);
-@@ -1121,6 +1151,8 @@
+@@ -1131,6 +1161,8 @@
    // Traffic patterns
    // --------------------------------------------------------------------------
  
@@ -67,7 +67,7 @@
    // Port N sends to eight queues of banks N and N + 4, two queues to each of
    // four completion queues of its own.
    function automatic int workload_queue(input int port, input int index);
-@@ -1128,10 +1160,13 @@
+@@ -1138,10 +1170,13 @@
    endfunction
  
    task automatic workload_setup(input int wqe_base, input int ahead);
@@ -84,7 +84,7 @@
      repeat_posts(ahead);
    endtask
  
-@@ -1175,11 +1210,11 @@
+@@ -1185,11 +1220,11 @@
      while (port_sent[0].size() == 0)
        @(posedge clk);
      measure_window(500 - 1, 4000);
@@ -98,7 +98,7 @@
    endtask
  
    task automatic test_single_queue();
-@@ -1203,13 +1238,13 @@
+@@ -1213,13 +1248,13 @@
    endtask
  
    task automatic test_fillers();
@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -1955,6 +1990,49 @@
-     wait_completions();
+@@ -2234,6 +2269,49 @@
+     lone_port_spread(1'b1);
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -1966,6 +2044,10 @@
+@@ -2245,6 +2323,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -172,13 +172,13 @@
 +      case_dir = "tests/cases";
 +    if (!$value$plusargs("headroom=%d", headroom_all))
 +      headroom_all = 0;
-     watchdog_cycles = 400000;
-     fork
-       begin
-@@ -1996,6 +2078,7 @@
-       "shared_cq":    test_shared_cq();
-       "spills":       test_spills();
-       "post_pressure": test_post_pressure();
+     if (!$value$plusargs("thrash_start=%d", thrash_start))
+       thrash_start = 32'd41;
+     if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
+@@ -2287,6 +2369,7 @@
+       "spill_period": test_spill_period();
+       "timer_load":   test_timer_load();
+       "lone_port":    test_lone_port();
 +      "headroom":     test_headroom();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase

@@ -86,7 +86,17 @@ module fanworm_tb;
   wire               reg_error;
   wire  [15:0]       scan_out;
 
+  // The sign-off runs build the block as delivered, with four banks. Another
+  // bank count is given to the simulator as the define FANWORM_BANKS.
+`ifdef FANWORM_BANKS
+  localparam int NUM_BANKS = `FANWORM_BANKS;
+
+  fanworm #(.NUM_BANKS(NUM_BANKS)) dut (
+`else
+  localparam int NUM_BANKS = 4;
+
   fanworm dut (
+`endif
     .clk           (clk),
     .rst_n         (rst_n),
     .mgmt_clk      (mgmt_clk),
@@ -1238,6 +1248,9 @@ module fanworm_tb;
     end
     context_check(queue, mirror[queue]);
     wait_completions();
+
+    // one port alone on its bank
+    test_lone_port();
   endtask
 
   // Queue i of a CQ-rate run sits in bank i mod 8 and completes to CQ i, so
@@ -1332,6 +1345,9 @@ module fanworm_tb;
     set_period(300);
     cq_rate(20, "cq_20", 3.254);
     cq_rate(256, "cq_256", 0.609);
+
+    // the same CQs under a lighter load, as a figure
+    timer_load(10, 12000, 1'b0);
   endtask
 
   // The wait before each read grows by one cycle, so the samples of the
@@ -1678,6 +1694,13 @@ module fanworm_tb;
     return bank + 4 * macro + 32 * row;
   endfunction
 
+  // The same for the built bank count, where a bank has BANK_MACROS macros
+  localparam int BANK_MACROS = 32 / NUM_BANKS;
+
+  function automatic int macro_queue(input int bank, input int macro, input int row);
+    return bank + NUM_BANKS * macro + 32 * row;
+  endfunction
+
   // Each round posts the busy queue of every chosen bank once, after posts
   // to queues of that bank that are not cached. The busy queue has
   // one-stride buffers and nothing posted ahead, and a port sends to it all
@@ -1983,6 +2006,232 @@ module fanworm_tb;
       for (int queue = 0; queue < 40; queue++)
         send(2, bank_queue(queue % 4, (queue / 4) % 8, 130 + queue / 32), 64, round);
     wait_completions();
+
+    // spilled batch reloaded after the period is lowered
+    test_spill_period();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Faults at the ports
+  // --------------------------------------------------------------------------
+
+  // The traffic generators below step on the falling edge of clk, so that
+  // the drivers take what they queue at the next rising edge in any
+  // simulator and the traffic does not depend on the order of processes.
+
+  // traffic settings, from plusargs
+  int unsigned thrash_start;
+  int          thrash_cycles;
+  int          load_percent;
+
+  // Four ports and the post port work on fourteen queues of one context
+  // macro, so the bank's cache thrashes while posts land on its entries.
+  // Queue 24 + 32 * row lies in macro 6 of bank 0 with four banks and in
+  // macro 3 with eight. Every placement and the final contexts are checked
+  // against the mirror, so an entry filled over another queue's context
+  // shows at the ports with assertions off as well.
+  task automatic test_thrash_posts();
+    int          queues [14];
+    int          queue;
+    int          length;
+    int unsigned state;
+
+    // The fault needs an exact sequence of cycles, so the core starts from
+    // a reset wherever the test runs, and the same start value gives the
+    // same traffic.
+    core_reset(0.0);
+    wait_core_ready();
+
+    set_period(120);
+    for (int index = 0; index < 14; index++) begin
+      queues[index] = 24 + 32 * (1 + 3 * index);
+      context_write(queues[index], context_word(1'b1, 0, 5 + index % 4, 40 + index, 0, 0, 40), 1'b0);
+    end
+    repeat (20) @(posedge clk);
+
+    state = thrash_start;
+    for (int step = 0; step < thrash_cycles; step++) begin
+      @(negedge clk);
+      for (int port = 0; port < 4; port++)
+        if (port_stream[port].size() == 0) begin
+          queue = queues[draw(state, 13)];
+          length = int'(draw(state, 399));
+          send(port, queue, length, step % 32);
+        end
+      if (post_stream.size() == 0 && draw(state, 99) < 45) begin
+        queue = queues[draw(state, 13)];
+        post(queue, int'(mirror[queue][31:16]) + 1 + int'(draw(state, 29)));
+      end
+    end
+    for (int n = 0; n < 4; n++)
+      port_stream[n].delete();
+    wait_completions();
+    foreach (queues[index])
+      context_check(queues[index], mirror[queues[index]]);
+  endtask
+
+  // A batch spills with the deadline of MOD_PERIOD 3000, the period is then
+  // lowered to 100, and the batch takes a line again. It must not close on
+  // its timer before the deadline it took at its first mini-CQE.
+  task automatic test_spill_period();
+    int first_queue;
+
+    set_period(3000);
+    first_queue = macro_queue(0, 0, 240);
+    context_write(first_queue, context_word(1'b1, 0, 11, 0, 0, 0, 50), 1'b0);
+    for (int cq = 1; cq <= 40; cq++)
+      context_write(6000 + cq, context_word(1'b1, 0, 11, cq, 0, 0, 50), 1'b0);
+    repeat (20) @(posedge clk);
+
+    send(0, first_queue, 64, 1);
+    repeat (30) @(posedge clk);
+    for (int cq = 1; cq <= 40; cq++)
+      send(cq % 4, 6000 + cq, 64, 2);
+    repeat (60) @(posedge clk);
+    set_period(100);
+    repeat (40) @(posedge clk);
+    send(0, first_queue, 64, 3);
+
+    // the batches of the old period close about 3000 cycles after opening
+    repeat (3000) @(posedge clk);
+    wait_completions();
+  endtask
+
+  // Each port offers a 64-byte descriptor with the given chance in percent
+  // in every cycle, to its own 64 of the 256 CQ-rate queues in turn. At
+  // MOD_PERIOD 300 nearly every batch closes on its timer while evictions
+  // keep the batch-state macro and the timer request busy. Late closes
+  // count in timer_late_max, and fail the run when strict is set.
+  task automatic timer_load(input int percent, input int cycles, input bit strict);
+    int          next_index [4];
+    int unsigned state;
+    int          late_before;
+
+    set_period(300);
+    timer_bound_strict = strict;
+    late_before = timer_late_closes;
+    state = 32'd11;
+    next_index = '{0, 0, 0, 0};
+    fork
+      measure_window(0, cycles);
+      for (int step = 0; step < cycles; step++) begin
+        @(negedge clk);
+        for (int port = 0; port < 4; port++)
+          if (draw(state, 99) < percent) begin
+            send(port, cq_queue(port + 4 * next_index[port]), 64, 1);
+            next_index[port] = (next_index[port] + 1) % 64;
+          end
+      end
+    join
+    wait_completions();
+    timer_bound_strict = 1'b0;
+    $display("timer load of %0d%% a port: %0d late timer closes, timer_late_max %0d",
+             percent, timer_late_closes - late_before, timer_late_max);
+  endtask
+
+  task automatic test_timer_load();
+    set_period(300);
+    for (int index = 0; index < 256; index++)
+      context_write(cq_queue(index), context_word(1'b1, 0, 11, index, 0, 0, 50), 1'b0);
+    timer_load(load_percent, 12000, 1'b1);
+  endtask
+
+  // One port alone sends to four queues of macro 0 in every cycle, so every
+  // lookup after the first four hits. From cycle 300 on, posts go with a
+  // chance of 1% a cycle to 64 queues of the other macros of the bank, which
+  // no lookup reads. There is no bank contention, so every placement must
+  // leave 8 cycles after its acceptance.
+  task automatic lone_port_posts();
+    int          hot [4];
+    int unsigned state;
+    int          index;
+    int          target;
+
+    set_period(400);
+    for (index = 0; index < 4; index++) begin
+      hot[index] = macro_queue(0, 0, 200 + index);
+      context_write(hot[index], context_word(1'b1, 0, 11, 60 + index, 0, 0, 50), 1'b0);
+    end
+    repeat (20) @(posedge clk);
+
+    latency_check = 1'b1;
+    latency_max = 0;
+    state = 32'd5;
+    index = 0;
+    for (int step = 0; step < 3300; step++) begin
+      @(negedge clk);
+      if (port_stream[0].size() == 0) begin
+        send(0, hot[index % 4], 64, index % 32);
+        index++;
+      end
+      if (step >= 300 && draw(state, 99) == 0) begin
+        target = int'(draw(state, 63));
+        post(macro_queue(0, 1 + target % (BANK_MACROS - 1), 230 + target / (BANK_MACROS - 1)),
+             int'(draw(state, 65535)));
+      end
+    end
+    port_stream[0].delete();
+    wait_idle();
+    latency_check = 1'b0;
+    $display("lone port with posts: longest latency %0d cycles", latency_max);
+    wait_completions();
+  endtask
+
+  // One port alone sends to 16 queues of its bank, 16 / BANK_MACROS to a
+  // macro, and each descriptor goes to a queue whose macro none of the three
+  // before it used. Each macro then has three cycles in four for its
+  // write-backs, so the port must keep one descriptor per cycle and the
+  // latency of 8 cycles.
+  task automatic lone_port_spread(input bit in_turn);
+    int          queues [16];
+    int          recent [3];
+    int          index;
+    int unsigned state;
+    string       name;
+    real         rate;
+
+    set_period(400);
+    for (index = 0; index < 16; index++) begin
+      queues[index] = macro_queue(0, index % BANK_MACROS, 220 + index / BANK_MACROS);
+      context_write(queues[index], context_word(1'b1, 0, 11, 64 + index, 0, 0, 50), 1'b0);
+    end
+    repeat (20) @(posedge clk);
+
+    state = 32'd9;
+    recent = '{-1, -1, -1};
+    for (int step = 0; step < 2400; step++) begin
+      if (in_turn) begin
+        index = step % 16;
+      end else begin
+        do
+          index = int'(draw(state, 15));
+        while ((index % BANK_MACROS) inside {recent[0], recent[1], recent[2]});
+      end
+      recent = '{index % BANK_MACROS, recent[0], recent[1]};
+      send(0, queues[index], 64, step % 32);
+    end
+
+    latency_check = 1'b1;
+    latency_max = 0;
+    while (port_sent[0].size() == 0)
+      @(posedge clk);
+    measure_window(200 - 1, 2000);
+    rate = window_rate(2000);
+    name = in_turn ? "lone_port_in_turn" : "lone_port_spread";
+    $display("RATE %s %0.3f", name, rate);
+    if (rate < 0.99)
+      fail($sformatf("%s: %0.3f descriptors per cycle from one port on its own bank, at least 0.99 expected",
+                     name, rate));
+    wait_idle();
+    latency_check = 1'b0;
+    $display("%s: longest latency %0d cycles", name, latency_max);
+    wait_completions();
+  endtask
+
+  task automatic test_lone_port();
+    lone_port_posts();
+    lone_port_spread(1'b0);
+    lone_port_spread(1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1996,6 +2245,12 @@ module fanworm_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("thrash_start=%d", thrash_start))
+      thrash_start = 32'd41;
+    if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
+      thrash_cycles = 16000;
+    if (!$value$plusargs("load_percent=%d", load_percent))
+      load_percent = 10;
     watchdog_cycles = 400000;
     fork
       begin
@@ -2008,6 +2263,7 @@ module fanworm_tb;
       end
     join_none
 
+    $display("test %s with %0d banks", test_name, NUM_BANKS);
     first_reset(test_name == "reset_both");
     case (test_name)
       "workload":     test_workload();
@@ -2022,10 +2278,15 @@ module fanworm_tb;
       "posts": begin
         test_posts();
         test_post_pressure();
+        test_thrash_posts();
       end
       "shared_cq":    test_shared_cq();
       "spills":       test_spills();
       "post_pressure": test_post_pressure();
+      "thrash_posts": test_thrash_posts();
+      "spill_period": test_spill_period();
+      "timer_load":   test_timer_load();
+      "lone_port":    test_lone_port();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
