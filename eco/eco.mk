@@ -19,7 +19,9 @@ ECO_BENCH_RUNS = test=workload test=single_queue test=fillers test=cache test=me
                  test=headroom test=workload,headroom=1
 
 .PHONY: eco-frozen-list eco-sources eco-bench eco-model-test eco-synth eco-cones eco-layout eco-final \
-        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault eco-own-checks eco-views
+        eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault eco-own-checks eco-views \
+        eco-scan-flush eco-scan-flush-fault eco-sim-four-state eco-sim-four-state-fault eco-check-vt \
+        eco-check-vt-fault
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -130,7 +132,8 @@ eco-final: eco-layout
 	        && cp $(ECO_ORFS_RESULT)/6_final.gds $(ECO_GDS)'
 
 # The removed cells of the ECO stage into the except list of the ECO's
-# frozen table, after each rebuild of the base
+# frozen table, and the changed-cells cap from its base cell count, after
+# each rebuild of the base
 eco-frozen-list: eco-layout
 	python3 scripts/eco_frozen_except.py $(ECO_ORFS_WORK)/reports/asap7/fanworm/eco/eco_headroom.rpt \
 	    signoff/fanworm_eco.toml
@@ -142,7 +145,9 @@ eco-frozen-list: eco-layout
 ECO_FLOW_CHECKS = $(ECO_BUILD)/flow_checks
 ECO_CHECKS_DIR  = $(ECO_BUILD)/checks
 ECO_CHECK_VARS  = ORFS_RESULT=$(ECO_ORFS_RESULT) CHECKS_DIR=$(ECO_CHECKS_DIR)
-ECO_OWN_CHECKS  = eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault
+ECO_OWN_CHECKS  = eco-flow-checks eco-equivalence eco-equivalence-fault eco-placement eco-placement-fault \
+                  eco-scan-flush eco-scan-flush-fault eco-sim-four-state eco-sim-four-state-fault \
+                  eco-check-vt eco-check-vt-fault
 
 # The project's own checks of the ECO layout, each run whatever the others
 # gave, and counted
@@ -190,6 +195,42 @@ eco-placement-fault:
 	cat $(ECO_CHECKS_DIR)/moved.txt
 	grep -q "^FAIL  macro .* moved from" $(ECO_CHECKS_DIR)/moved.txt
 	grep -q "^FAIL  pin reg_ack moved from" $(ECO_CHECKS_DIR)/moved.txt
+
+# The ECO stage leaves SI, SE and the chain order of the base database, and
+# its flow writes no scan record of its own. The ECO netlist is therefore
+# flushed against the base's record.
+ECO_SCAN_VARS = $(ECO_CHECK_VARS) SCAN_RECORD=$(SCAN_RECORD)
+
+eco-scan-flush:
+	$(MAKE) --no-print-directory scan-flush $(ECO_SCAN_VARS)
+
+# Chain 3 loses one flop in a copy of the ECO netlist.
+eco-scan-flush-fault:
+	$(MAKE) --no-print-directory scan-flush-fault $(ECO_SCAN_VARS)
+
+# The patched RTL from unknown state
+eco-sim-four-state: eco-sources
+	mkdir -p $(ECO_CHECKS_DIR)
+	$(call simulate_four_state,$(ECO_SRC)/rtl,$(ECO_RTL_FILES),$(ECO_CHECKS_DIR)/four_state.log) \
+	    ; status=$$?; grep -v warning $(ECO_CHECKS_DIR)/four_state.log | tail -20; \
+	    test $$status -eq 0 && grep -q "^FOUR-STATE PASS" $(ECO_CHECKS_DIR)/four_state.log
+
+# reg_error loses its reset in a copy of the patched RTL.
+eco-sim-four-state-fault: eco-sources
+	mkdir -p $(ECO_CHECKS_DIR)
+	python3 tests/cases/remove_reset.py $(ECO_SRC)/rtl $(ECO_CHECKS_DIR)/rtl_unreset
+	! $(call simulate_four_state,$(ECO_CHECKS_DIR)/rtl_unreset,$(patsubst rtl/%,$(ECO_CHECKS_DIR)/rtl_unreset/%,$(RTL_FILES)),$(ECO_CHECKS_DIR)/four_state_fault.log)
+	grep -v warning $(ECO_CHECKS_DIR)/four_state_fault.log | tail -20
+	grep -q "reg_error is x" $(ECO_CHECKS_DIR)/four_state_fault.log
+	grep -q "^FOUR-STATE FAIL" $(ECO_CHECKS_DIR)/four_state_fault.log
+
+# SLVT share of the ECO layout, and of a copy with every second RVT cell
+# made SLVT
+eco-check-vt:
+	$(MAKE) --no-print-directory check-vt $(ECO_CHECK_VARS)
+
+eco-check-vt-fault:
+	$(MAKE) --no-print-directory check-vt-fault $(ECO_CHECK_VARS)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

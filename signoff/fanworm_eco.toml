@@ -193,6 +193,27 @@ name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
 # ----------------------------------------------------------------------------
+# Goals of the specification beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# The throughput workload with the ports in step must also reach four
+# descriptors per cycle (test=merger).
+[[goal]]
+figure = "bench_in_step_per_cycle"
+min    = 4.0
+
+# No timer close later than the deadline plus 600 cycles, in any run.
+[[goal]]
+figure = "bench_max_timer_late_max"
+max    = 0
+
+# With headroom set in every context of the workload, each placement still
+# leaves within 8 cycles of its descriptor, on all four ports.
+[[goal]]
+figure = "bench_headroom_placement_latency_max"
+max    = 8
+
+# ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
 
@@ -281,11 +302,10 @@ except = [
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
-# Cells added, removed and resized together stay under 3% of the base's
-# cells without fill, decap and taps: 141,389 by the ECO stage's count on
-# the base of run 049, 143,305 on that of run 045, so at most 4,241. The
-# cones take about 1,100 cells, and their repair and the old cones' removal
-# the rest: 2,400 + 1,200 + 600 = 4,200 (2.97%).
+# Each kind of change has a budget of its own. cells_changed holds the three
+# together strictly under 3% of the base's cells without fill, decap and
+# taps, as the base cells line of eco_headroom.rpt counts them, and make
+# eco-frozen-list writes its max from that line along with the except list.
 [[goal]]
 figure = "cells_added"
 max    = 2400
@@ -301,7 +321,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4241
+max    = 4110
 
 # ----------------------------------------------------------------------------
 # Power
