@@ -47,10 +47,12 @@ The resets and their minimum lengths are listed below. Both are active low.
 Each clock must run while its reset is asserted, because the resets act
 synchronously inside the block. Either reset may be applied alone, and in any
 order with the other. After ``rst_n`` rises the block clears its queue contexts
-for 256 cycles and accepts no descriptor or post until STATUS[0] reads 1,
-about 262 ``clk`` cycles later. All queues are then disabled until they are
-written over the register port. A management reset alone leaves traffic
-running.
+for 256 cycles and accepts its first descriptor or post at the 262nd ``clk``
+edge, or at the 263rd when the reset synchronizer loses the first edge after
+the rise. STATUS[0] reads 1 in a read acknowledged at the fourth ``mgmt_clk``
+edge after the 262nd ``clk`` edge or later (Fanworm-SRQ Specification, Section
+7.4). All queues are then disabled until they are written over the register
+port. A management reset alone leaves traffic running.
 
 The descriptor and post ports accept no transfer after the fifth ``clk`` edge
 that follows the fall of ``rst_n``, and the register port lowers ``reg_ack``
@@ -145,8 +147,8 @@ block's ports and inside it, since that margin is small.
 6 Macros
 ========
 
-The block holds the 41 macros below. Each sits flush with the north or south
-core edge and keeps a 2 µm halo.
+The block holds the 41 macros below. Each stands against the north or south
+core edge, or 0.48 µm off the macro that does, and keeps a 2 µm halo.
 
 +------------------+------------------+-------+------------+----------------------------------------------+
 | Function         | Master           | Count | Size (µm)  | Placement                                    |
@@ -155,11 +157,14 @@ core edge and keeps a 2 µm halo.
 |                  |                  |       |            | to 3 north and 4 to 7 south, west column of  |
 |                  |                  |       |            | each block mirrored (MY)                     |
 +------------------+------------------+-------+------------+----------------------------------------------+
-| pending array    | fakeram_256x64   | 8     | 16.72 × 42 | east of the banks, macros 0 to 3 north and 4 |
-|                  |                  |       |            | to 7 south, in the form of a bank            |
+| pending array    | fakeram_256x64   | 8     | 16.72 × 42 | macros 0 to 3 north and 4 to 7 south, 0, 1,  |
+|                  |                  |       |            | 4 and 5 east of the banks and mirrored (MY), |
+|                  |                  |       |            | 2, 3, 6 and 7 upright (R0) against the east  |
+|                  |                  |       |            | core edge, pins facing the merger channel    |
+|                  |                  |       |            | between the two columns                      |
 +------------------+------------------+-------+------------+----------------------------------------------+
-| batch state      | fakeram7_256x32  | 1     | 8.36 × 42  | north edge, east of the pending array,       |
-|                  |                  |       |            | mirrored (MY), pins facing east              |
+| batch state      | fakeram7_256x32  | 1     | 8.36 × 42  | north edge, in the middle of the merger      |
+|                  |                  |       |            | channel, upright (R0), pins facing west      |
 +------------------+------------------+-------+------------+----------------------------------------------+
 
 The macro views are typical only. Timing through them carries a 10% derate and

@@ -165,9 +165,10 @@ ports once their credits are used (Fanworm-SRQ Specification, Section 5.2).
 ``pN_plc_valid`` is high for one cycle for each descriptor accepted at port N,
 and ``pN_plc_data`` holds the placement in that cycle. A port's placements
 leave in the order of acceptance. A descriptor accepted at the edge that ends
-cycle t leaves in cycle t + 8 when its bank grants it at once, and later under
-bank contention. The placement output has no ready, and the receiver must take
-each placement.
+cycle t leaves in cycle t + 8 at the latest, and later only under bank
+contention, whose cases are given in Fanworm-SRQ Specification, Section 6.
+The wait under contention has no bound. The placement output has no ready,
+and the receiver must take each placement.
 
 3.3 Register port
 -----------------
@@ -255,7 +256,8 @@ Fanworm-SRQ Specification, Section 2.
 +------------+--------------------+------------------------------------------------------------+
 | [31:16]    | WQE index w        | buffer being filled                                        |
 +------------+--------------------+------------------------------------------------------------+
-| [42:32]    | stride offset o    | first free stride of buffer w                              |
+| [42:32]    | stride offset o    | first free stride of buffer w, below 1 << b. A context     |
+|            |                    | write with o of 1 << b or more is forbidden.               |
 +------------+--------------------+------------------------------------------------------------+
 | [58:43]    | producer index p   | one past the last posted WQE                               |
 +------------+--------------------+------------------------------------------------------------+
@@ -361,7 +363,8 @@ Specification, Section 5.
 
 The registers are listed below by word address. Registers on the mgmt side
 are reset by ``mgmt_rst_n`` and those on the core side by ``rst_n``. Unused
-bits read 0 and are ignored on a write. The counters are 32 bits wide and wrap.
+bits read 0 and are ignored on a write, except in CTX_CMD. The counters are 32
+bits wide and wrap.
 
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
 | Address    | Name        | Access | Side | Reset       | Content                                            |
@@ -370,8 +373,12 @@ bits read 0 and are ignored on a write. The counters are 32 bits wide and wrap.
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
 | 0x001      | SCRATCH     | RW     | mgmt | 0           | no effect                                          |
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
-| 0x002      | STATUS      | RO     | mgmt | 0           | [0] core ready, the core is out of reset and its   |
-|            |             |        |      |             | context clear is done                              |
+| 0x002      | STATUS      | RO     | mgmt |             | [0] core ready, the core is out of reset and its   |
+|            |             |        |      |             | context clear is done. It follows the core through |
+|            |             |        |      |             | a synchronizer and is not reset by mgmt_rst_n, so  |
+|            |             |        |      |             | a management reset alone leaves it at 1, and core  |
+|            |             |        |      |             | accesses are answered from the first access after  |
+|            |             |        |      |             | that reset.                                        |
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
 | 0x010      | MOD_PERIOD  | RW     | core | 1024        | moderation period in clk cycles, below 2^31        |
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
@@ -385,7 +392,9 @@ bits read 0 and are ignored on a write. The counters are 32 bits wide and wrap.
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
 | 0x023      | CTX_CMD     | WO     | core |             | 1 reads the context of CTX_QUEUE into CTX_DATA_LO  |
 |            |             |        |      |             | and CTX_DATA_HI, 2 writes CTX_DATA_LO and          |
-|            |             |        |      |             | CTX_DATA_HI into that context, reads return 0      |
+|            |             |        |      |             | CTX_DATA_HI into that context, reads return 0. The |
+|            |             |        |      |             | command is the whole 32-bit word, and any other    |
+|            |             |        |      |             | value is refused.                                  |
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
 | 0x030 + 2N | PN_ACCEPT   | RO     | core | 0           | descriptors accepted at port N (N = 0 to 3)        |
 +------------+-------------+--------+------+-------------+----------------------------------------------------+
@@ -430,8 +439,10 @@ Where the order is free, a checker must accept either.
 |                                | keep their order.                                                      |
 +--------------------------------+------------------------------------------------------------------------+
 | Several ports send to one bank | The bank grants round-robin over the ports and the side slot. The wait |
-|                                | adds latency in E1 only. A bank that requests idle cycles is granted   |
-|                                | nothing until its request falls.                                       |
+|                                | adds latency in E1 only. A bank that asks for idle cycles is granted   |
+|                                | nothing until its request falls. It asks while too few of its cache    |
+|                                | entries are free or two posts wait in its post table through a cycle   |
+|                                | without a merge (Fanworm-SRQ Specification, Sections 3 and 6).         |
 +--------------------------------+------------------------------------------------------------------------+
 | A post and a descriptor on one | A post accepted at the pins in cycle t is seen by every placement that |
 | queue                          | leaves in cycle t + 8 or later. An earlier placement may see it or     |
@@ -446,7 +457,9 @@ Where the order is free, a checker must accept either.
 |                                | after reg_ack rose see the new one.                                    |
 +--------------------------------+------------------------------------------------------------------------+
 | A register context read and    | Returns the context as left by every operation before it in the        |
-| traffic on one queue           | queue's stream, with the same bounds as a write.                       |
+| traffic on one queue           | queue's stream, with the same bounds as a write. A post accepted 8 or  |
+|                                | more cycles before reg_req rises is in the read, and a later one may   |
+|                                | be.                                                                    |
 +--------------------------------+------------------------------------------------------------------------+
 | A register context write and a | Whether the post lands before or after the write is free.              |
 | post to one queue              |                                                                        |

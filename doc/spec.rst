@@ -80,12 +80,12 @@ w and p is modulo 2^16, and o stays below size, which is at most 2,048.
 +------+----------------+------------------------+--------------------------+----------------------------+
 
 A packet mini-CQE carries the queue, its WQE index and offset, the byte count
-L and the descriptor flags. A filler mini-CQE carries the WQE index and offset
-of the unused strides, with a byte count of 0, the filler bit set and flags of
-0. A mini-CQE that retires a buffer closes its batch (Section 5). The filler
-retires the old buffer in cases 5 and 6, and a packet retires its own buffer
-when it uses the last stride. A drop in case 5 keeps the filler so that the
-host learns that the buffer is finished.
+L and the descriptor flags. A filler mini-CQE carries the queue and the WQE
+index and offset of the unused strides, with a byte count of 0, the filler bit
+set and flags of 0. A mini-CQE that retires a buffer closes its batch (Section
+5). The filler retires the old buffer in cases 5 and 6, and a packet retires
+its own buffer when it uses the last stride. A drop in case 5 keeps the filler
+so that the host learns that the buffer is finished.
 
 The producer index changes only by posts and register writes. The enable,
 stride, buffer and CQ fields change only by register writes. The headroom bit
@@ -126,8 +126,8 @@ edge that accepts a descriptor from the input pins.
 +------+--------------------------+------------------------+----------------------------------------------+
 
 A descriptor accepted at the edge that ends cycle t leaves as a placement in
-cycle t + 8 when its bank grants it at once. Bank contention and idle-cycle
-requests add waiting in E1 only, and nothing stalls a descriptor after its
+cycle t + 8 when its bank grants it at once. Waiting under bank contention
+(Section 6) is spent in E1 only, and nothing stalls a descriptor after its
 grant. All banks have the same depth, and a port's placements therefore leave
 in the order its descriptors were accepted.
 
@@ -135,10 +135,11 @@ The crossbar grants each bank round-robin over the four ports and a side slot,
 which carries register context accesses. With each grant it registers whether
 the bank looks up a queue in the next cycle, so that the bank starts its E3
 decisions from flops and does not decode the hold registers at the far end of
-the street. A bank that asks for idle cycles gets
-no grant at all, neither a descriptor nor a register access, until its request
-falls, because every lookup can take a cache entry that the bank needs for a
-write-back.
+the street. A bank asks for idle cycles while fewer than four of its cache
+entries are free (Section 3.1), or while two of its four post-table slots stay
+taken through a cycle without a merge (Section 3.2). It then gets no grant at
+all, neither a descriptor nor a register access, until its request falls,
+because every lookup can take a cache entry.
 
 A port accepts a descriptor only while a completion entry is reserved for it
 in the collector. The pool holds 12 entries per port, which covers the round
@@ -148,17 +149,28 @@ acceptance and does not hold back any stage after it.
 3.1 Context cache and offset loop
 ---------------------------------
 
-The context macros have a single port, and a read and a write-back of one macro
-cannot share an edge. Each bank therefore keeps its recently used contexts in
-an eight-entry cache of flops, looked up at E3. The macro is read only on a
-miss. A dirty entry stays in the cache until it is written back in a cycle when
-its macro is not read, and the bank requests idle cycles from the crossbar when
-few clean entries remain. The count of clean entries takes the entry copied
-for write-back as free even when the next lookup reads its macro, because that
-lookup is usually a hit on the same queue. A miss there drops the write, the
-count of the next cycle takes the entry back, and the reserve of four entries
-covers the cycle in between. The entry to write back is chosen and copied into a
-write register of its block of four macros one cycle before the macro write.
+The context macros have a single port, and a read and a write-back of one
+macro cannot share an edge. Each bank therefore keeps its recently used
+contexts in an eight-entry cache of flops, looked up at E3. The macro is read
+only on a miss. A dirty entry stays in the cache until it is written back, and
+an entry is free when it is clean and not in use. The victim of a miss is an
+invalid entry, or else the lowest free one, other than the entry that the next
+lookup matches where there is a choice.
+
+Two dirty entries, in different macros where there are such, are picked one
+cycle before the copy. In the copy cycle one of them is copied into a write
+register of its block of four macros, and the macro is written in the next
+cycle. The lookup granted in the copy cycle reads its macro in the write cycle
+when it misses, so the first pick is copied unless its macro is that of a
+lookup that no cached entry matches, and the second pick otherwise. A lookup
+whose matching entry is replaced in the copy cycle misses all the same, and
+its read then drops the write, which leaves the entry dirty. The count of free
+entries for the next lookup takes off every entry that an operation of the
+cycle makes busy or dirty, and takes back a dropped write. This includes the
+entry whose write-back lands in that cycle when a post arriving with fewer than
+five entries free updates it, although that entry is clean since its copy. The
+reserve of four entries covers the cycle in which a dropped write was still
+counted as free.
 
 The result register E6 feeds its own input stage in the next cycle, which is
 the one-cycle offset loop, and it updates the cache. The loop starts from a
@@ -171,11 +183,14 @@ The bank registers each incoming post together with its tag compares and
 applies it in the next cycle. A post updates the cached context of its queue
 when there is one, on the producer field after the loop select, so that a
 descriptor one cycle behind keeps it. Otherwise it waits in the bank's
-four-entry post table and is merged in the first idle macro cycle. A post that
-arrives while its context is being fetched updates the cache entry allocated
-at the miss, and a waiting post-table entry moves into the cache entry when a
-miss fills it. A bank whose post table is nearly full, or which holds a
-register access, requests an idle cycle.
+four-entry post table. A waiting entry is merged in a cycle whose lookup reads
+no macro, that is a cycle without a lookup or with a lookup that hits, while
+at least five cache entries are free and its macro is not written. The merge
+takes a cache entry, which the count of free entries takes off together with
+the lookup's. A bank whose table holds two entries through a cycle without a
+merge asks for an idle cycle. A post that arrives while its context is being fetched
+updates the cache entry allocated at the miss, and a waiting post-table entry
+moves into the cache entry when a miss fills it.
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
 in cycle t + 8 or later (Fanworm-SRQ Interface, Section 6). The registered
@@ -321,34 +336,41 @@ the merger. The deadline has passed when NOW − deadline, read as a signed
 32-bit number, is zero or more, which is why MOD_PERIOD must be below 2^31.
 The lines' deadlines are checked one line per cycle in turn. A spilled batch
 writes its deadline into the batch-state macro at its first spill only
-(``base`` = 0). The sweep keeps checking the stored deadline until the batch
-closes, even while the CQ holds a line again.
+(``base`` = 0). A line taken by a batch with spilled slots is left out of the
+line check, and the sweep checks that batch against the stored deadline until
+it closes.
 
 The sweep visits the 256 CQs in turn and passes a CQ with no spilled slots in
-one cycle. It reads the stored deadline of a spilled CQ in a cycle in which
-the macro is not written, and waits while it is. An expired CQ is handed to
-the one timer request register, or its timer flag in flops is set when that
-register is busy. The sweep stops at a flagged CQ until the register is free
-and then hands the CQ over. A round of the sweep therefore lasts 256 cycles
-plus the cycles it waits for the macro or for the register.
+one cycle. It reads the stored deadline of a spilled CQ. A deadline write
+stops that read at most once per CQ, because in the next cycle the read goes
+first and the write waits in a one-entry register. A first spill that would
+find that register full is held back a cycle. A read of a CQ whose deadline
+waits in the register or is being written takes that deadline. A CQ found
+expired goes to the timer request register, or to the one place behind it.
+When both are taken, the pointer is set back to that CQ, which is read again
+until it is taken. A round of the sweep therefore takes, by construction, at
+most 512 cycles (256 and one lost cycle per CQ), plus two cycles for each time
+a due CQ finds the request register and the place behind it taken.
 
 A batch never closes on its timer before its deadline, and must close within
-600 cycles after it. A spilled batch closes at most two rounds after its
-deadline, plus a few cycles for the request and the drain. It is read as
-expired within one round, and when the register is busy at that read, it is
-handed over in the next. Two of the longest rounds exceed 600 cycles, so the
-bound is met by measurement and not by construction. The values measured in
-test=merger with 256 active CQs and a moderation period of 300 cycles are
-given below.
+600 cycles after it. The bound holds at the close. The time from the close to
+the CQE at the pins is free, even while ``cqe_ready`` is high, because a drain
+waits for the closed lines ahead of it and for evictions that write its
+pending macros. A spilled batch is found expired within one round of its
+deadline, but its close also waits for the request register and, when its CQ
+holds no line, for a free line, so the bound of 600 cycles is met by
+measurement. The values below were measured in test=merger, whose last two
+phases keep 256 CQs active at a moderation period of 300 cycles, the second at
+0.4 descriptors per cycle, with the simulator's default seed.
 
 +--------------------------------------------------------+-----------------+
 | Quantity                                               | Value (cycles)  |
 +========================================================+=================+
-| Longest sweep round (486 to 501 over simulator seeds   | 499             |
+| Longest sweep round (405 to 423 over simulator seeds   | 417             |
 | 1 to 12)                                               |                 |
 +--------------------------------------------------------+-----------------+
-| Latest timer close of a spilled batch after its        | 525             |
-| deadline (534 over simulator seeds 1 to 12)            |                 |
+| Latest timer close of a spilled batch after its        | 391             |
+| deadline (391 to 426 over simulator seeds 1 to 12)     |                 |
 +--------------------------------------------------------+-----------------+
 | Latest timer close past the bound (``timer_late_max``) | 0               |
 +--------------------------------------------------------+-----------------+
@@ -358,16 +380,34 @@ given below.
 
 While ``cqe_ready`` is low the closes stall first, then the lines, then the
 collector, whose reserved entries hold everything in flight. The ports then
-stop accepting descriptors once their credits are used. A placement is not
-delayed by back-pressure.
+stop accepting descriptors once their credits are used. A descriptor that
+drops without a filler returns its credit as soon as its bank has placed it,
+so drops are still accepted while ``cqe_ready`` is low, until the credits are
+held by descriptors that wait for the merger. A placement is not delayed by
+back-pressure.
 
 6 Throughput and latency
 ========================
 
-A placement leaves the output pins 8 cycles after its descriptor reached the
-input pins when its bank grants it at once. The offset loop takes one cycle,
-so the next descriptor of a queue uses the updated offset in the following
-cycle.
+A descriptor accepted at the edge that ends cycle t leaves as a placement in
+cycle t + 8 at the latest, unless its bank is under contention. Bank contention
+covers the two cases below and no others:
+
+* another port or a register access is granted the same bank;
+* the bank asks for idle cycles (Section 3), because one macro is asked for
+  more accesses than it can serve, for example when more of its queues are in
+  use than the bank's cache holds, so that each needs a read and a write-back
+  of that single-port macro, or because posts wait in its post table while
+  too few cache entries are free for a merge.
+
+Misses spread over a bank's macros are not contention, because the write-back
+then has a pick in a macro that the lookup does not read. Posts to uncached
+queues are merged beside lookups that hit. The merge needs five free entries,
+so a port that keeps four queues of its bank in turn leaves too few, and posts
+to that bank then wait until an entry is written back. One post in 100 cycles
+keeps such a port at 8 cycles (test=cache), and one in 50 or more does not. The
+offset loop takes one cycle, so the next descriptor of a queue uses the updated
+offset in the following cycle.
 
 The throughput workload sets the rate goal. Port N sends to eight queues of
 bank N, one in each of its macros, visited in turn, and the four ports run in
@@ -382,29 +422,37 @@ over 4,000 cycles after 500 cycles of warm-up, and its goal is 4.0
 queue the rate must be 1.0 (``single_queue_per_cycle``). The in-step run of
 test=merger is reported as ``in_step_per_cycle`` with a goal of 4.0.
 
-The rates below were measured with the testbench on the frozen RTL, in
-descriptors accepted per cycle over each run's measurement window.
+The rates below were measured with the testbench and the simulator's default
+seed, in descriptors accepted per cycle over each run's measurement window. In
+the runs of test=cache, port 1 sends 1,500-byte packets to queues of macro 4
+of bank 1, each with buffers of 2,048 strides of 64 bytes and 200 buffers
+posted, and the window runs from the first to the last descriptor accepted.
 
-+----------------------------------------------------+--------------------+----------------+
-| Condition                                          | Run                | Rate           |
-+====================================================+====================+================+
-| Throughput workload, ports in step, buffers        | test=workload      | 3.253          |
-| aligned (goal 4.0)                                 |                    |                |
-+----------------------------------------------------+--------------------+----------------+
-| The same traffic, moderation period of 600 cycles  | test=merger        | 3.277          |
-+----------------------------------------------------+--------------------+----------------+
-| 20 CQs with open batches                           | test=merger        | 3.254          |
-+----------------------------------------------------+--------------------+----------------+
-| 256 CQs with open batches                          | test=merger        | 0.609 to 0.617 |
-+----------------------------------------------------+--------------------+----------------+
-| All four ports to one queue                        | test=single_queue  | 1.000          |
-+----------------------------------------------------+--------------------+----------------+
-| One port over 5 queues of one macro                | test=cache         | 1.000          |
-+----------------------------------------------------+--------------------+----------------+
-| One port over 16 queues of one macro in turn       | test=cache         | 0.537          |
-+----------------------------------------------------+--------------------+----------------+
-| One port over 64 queues of one macro               | test=cache         | 0.512          |
-+----------------------------------------------------+--------------------+----------------+
++----------------------------------------------------------------+-------------------+----------------+
+| Condition                                                      | Run               | Rate           |
++================================================================+===================+================+
+| Throughput workload, ports in step, buffers aligned (goal 4.0) | test=workload     | 3.253          |
++----------------------------------------------------------------+-------------------+----------------+
+| Throughput workload traffic, 1,700 descriptors a port,         | test=merger       | 3.277          |
+| MOD_PERIOD 600, over 1,400 cycles after 200 of warm-up         |                   |                |
++----------------------------------------------------------------+-------------------+----------------+
+| 20 CQs with open batches. Port N sends 64-byte packets to 5    | test=merger       | 3.254          |
+| queues of bank N in turn, one in each of macros 0 to 4, each   |                   |                |
+| with a CQ of its own and buffers of 2,048 strides of 64 bytes, |                   |                |
+| MOD_PERIOD 300, over 1,400 cycles after 100 of warm-up         |                   |                |
++----------------------------------------------------------------+-------------------+----------------+
+| 256 CQs with open batches. The same with 64 queues of bank N a | test=merger       | 0.731          |
+| port, 8 in each macro, in turn, each descriptor in the next    |                   |                |
+| macro                                                          |                   |                |
++----------------------------------------------------------------+-------------------+----------------+
+| All four ports to one queue                                    | test=single_queue | 1.000          |
++----------------------------------------------------------------+-------------------+----------------+
+| One port over 5 queues of one macro in turn, 600 descriptors   | test=cache        | 1.000          |
++----------------------------------------------------------------+-------------------+----------------+
+| One port over 16 queues of one macro in turn, 480 descriptors  | test=cache        | 0.536          |
++----------------------------------------------------------------+-------------------+----------------+
+| One port over 64 queues of one macro in turn, 512 descriptors  | test=cache        | 0.509          |
++----------------------------------------------------------------+-------------------+----------------+
 
 The throughput workload misses its goal of 4.0 descriptors per cycle. With the
 ports in step and the queues' buffers aligned, batches close up to four per
@@ -426,8 +474,9 @@ Because the CQE port writes one CQE per cycle, four descriptors per cycle also
 need at least four packets per buffer. When more CQs hold open batches than
 there are lines, lines are evicted, and the single row access per cycle to
 the pending array limits the rate. Queues that keep landing in one macro of a
-bank run at about half rate once they exceed its cache, because each miss
-needs a macro read and a later write-back.
+bank run at full rate while a port visits at most five of them in turn, and at
+about half rate with sixteen or more, because each miss needs a macro read and
+a later write-back of that macro.
 
 7 Clocks, modes and resets
 ==========================
@@ -532,8 +581,13 @@ time for each step is given below.
 +--------------------------------------------------------------------------+--------------------+
 
 The context clear adds nothing to this length, because it starts when the
-reset is released. Ports then accept again, and STATUS[0] rises, about 262 clk
-cycles after ``rst_n`` rises.
+reset is released. After ``rst_n`` rises, the leaf resets fall at the fourth
+clk edge and the banks clear rows 0 to 255 at edges 5 to 260. Port and post
+ready and core_ready rise at edge 261, so the first descriptor or post is
+accepted at edge 262, or at edge 263 when the first synchronizer flop loses
+the first edge after the rise. STATUS[0] reads 1 in a read acknowledged at the
+third ``mgmt_clk`` edge after core_ready rises or later, or the fourth when the
+first flop of its synchronizer loses an edge.
 
 The management reset needs only to reach its leaf registers. The crossing adds
 nothing, because after the reset the management side starts a core access only
@@ -583,20 +637,24 @@ an M4 track when the macros are flush with the core edges.
 +------------------------------------+------------------------------------------+----------------------------------+
 | Die                                | core and a 2.16 µm margin on each side   | 360.72 × 224.64 µm               |
 +------------------------------------+------------------------------------------+----------------------------------+
-| Bank block                         | 2 × 16.72 + 18.5 wide, 2 × 42 high       | 51.94 × 84 µm                    |
+| Bank block                         | 2 × 16.72 + 18.5 wide,                   | 51.94 × 84.48 µm                 |
+|                                    | 2 × 42 + 0.48 high                       |                                  |
 +------------------------------------+------------------------------------------+----------------------------------+
 | Channel rows inside the halos      | 18.5 − 2 × 2                             | 14.5 µm                          |
 +------------------------------------+------------------------------------------+----------------------------------+
-| Street                             | 220.32 − 2 × 84                          | 52.32 µm                         |
+| Street                             | 220.32 − 2 × 84.48                       | 51.36 µm                         |
 +------------------------------------+------------------------------------------+----------------------------------+
-| East column                        | 356.40 − 30 − 5 × 51.94 − 4 × 4          | 50.7 µm                          |
+| Merger channel                     | 356.40 − 30 − 4 × (51.94 + 4)            | 69.2 µm                          |
+|                                    | − 2 × 16.72                              |                                  |
 +------------------------------------+------------------------------------------+----------------------------------+
 | Rows outside macros and halos      | 78,522 less 36,182 of macros and halos   | about 42,300 µm² (48% filled)    |
 +------------------------------------+------------------------------------------+----------------------------------+
 
 The channel is 18.5 µm wide to leave 14.5 µm of rows, because tap insertion
-leaves rows under 14 µm without taps. The street takes the core height that
-the two macro rows leave.
+leaves rows under 14 µm without taps. The two macros of a column stand 0.48 µm
+apart, because with the macros abutted the lowest pin of the upper macro broke
+the M4 spacing to the obstruction of the lower one. The street takes the core
+height that the two macro rows leave.
 
 The regions of the floorplan are listed below.
 
@@ -607,32 +665,35 @@ The regions of the floorplan are listed below.
 +------------------+--------------------------+----------------------------------------------------------------+
 | Bank blocks      | 4 columns, each a north  | bank b in column b from the west, context macros 0 to 3 in the |
 |                  | and a south block of     | north block and 4 to 7 in the south block                      |
-|                  | 51.94 × 84               |                                                                |
+|                  | 51.94 × 84.48            |                                                                |
 +------------------+--------------------------+----------------------------------------------------------------+
-| Street           | 356.40 × 52.32           | crossbar buses, completion lanes, post path, fw_regs and       |
+| Street           | 356.40 × 51.36           | crossbar buses, completion lanes, post path, fw_regs and       |
 |                  |                          | fw_core_regs under the north clock pin                         |
 +------------------+--------------------------+----------------------------------------------------------------+
-| Pending blocks   | a north and a south      | pending macros 0 to 3 north and 4 to 7 south                   |
-|                  | block of 51.94 × 84      |                                                                |
+| Pending columns  | 2 columns, each a north  | pending macros 0 to 3 north and 4 to 7 south, with 0, 1, 4 and |
+|                  | and a south stack of     | 5 east of the banks and 2, 3, 6 and 7 against the east core    |
+|                  | 16.72 × 84.48            | edge                                                           |
 +------------------+--------------------------+----------------------------------------------------------------+
-| East column      | 50.7 × 220.32            | batch-state macro at the north core edge, assembly lines,      |
-|                  |                          | close FIFO, CQE output registers and skid, post input          |
+| Merger channel   | 69.2 × 220.32, between   | batch-state macro at the north core edge, assembly lines,      |
+|                  | the pending columns      | close FIFO, CQE output registers and skid                      |
 +------------------+--------------------------+----------------------------------------------------------------+
 
 A block holds four macros in two columns of two, with the channel between
 them. Macro pins lie on one edge, and the west column is mirrored (MY) so that
 the pins of both columns face the channel. The channel holds the bank's logic
-and opens onto the street. Macros sit flush with the north and south core
-edges, and neighbouring blocks stand 4 µm apart, a gap that their halos fill,
-which leaves no narrow rows between them. The pending array has the same
-two-block form as a bank. The batch-state macro stands upright against the
-north core edge just east of the pending array, with its halo against theirs,
-and is mirrored (MY) so that its pins face the merger in the east column. It
-is kept out of the street, where it narrowed the path of about 3,900 nets
-that cross from the banks to the east column, and it is not turned on its
-side, because its pins then have no router access. With ``NUM_BANKS`` = 8,
-banks 0 to 3 take the north blocks and banks 4 to 7 the south blocks of the
-same columns.
+and opens onto the street. Each column is a stack of two macros against the
+north or south core edge, and neighbouring blocks stand 4 µm apart, a gap that
+their halos fill, which leaves no narrow rows between them. The pending array
+keeps the west column of that form east of the banks, and its east column
+(macros 2, 3, 6 and 7) stands upright (R0) against the east core edge, so that
+the merger fills one channel between the two columns instead of lying on both
+sides of a column. The batch-state macro stands upright (R0) against the north
+core edge in the middle of that channel. Its pins lie on the west edge of the
+macro, so they face west. It is kept out of the street, where it narrowed the
+path of about 3,900 nets that cross from the banks to the merger, and it is
+not turned on its side, because its pins then have no router access. With
+``NUM_BANKS`` = 8, banks 0 to 3 take the north blocks and banks 4 to 7 the
+south blocks of the same columns.
 
 Descriptors run east along the street and turn into the bank channels, results
 return west, completions run east to the merger and posts run west. Signals
@@ -759,7 +820,8 @@ carry 10%. Figures that rest on the typical-only SRAM view are estimates.
 +--------------------------------+------------+--------------------------------------------------------------+
 | East post input to its skid    | 468 ps     | pins registered at once                                      |
 +--------------------------------+------------+--------------------------------------------------------------+
-| CQE register to east output    | 378 ps     | CQE register in the east column (cqe_ready in has the same)  |
+| CQE register to east output    | 378 ps     | CQE register at the east end of the merger channel           |
+|                                |            | (cqe_ready in has the same)                                  |
 +--------------------------------+------------+--------------------------------------------------------------+
 | Register port                  | 2,173 ps   | on mgmt_clk                                                  |
 +--------------------------------+------------+--------------------------------------------------------------+
@@ -914,7 +976,14 @@ checkout builds. The checks read the ECO database as it stands.
 +-----------------------------+-----------------------------------------------------------+
 | ``eco-placement``           | macros and pins of the ECO layout against the base's      |
 +-----------------------------+-----------------------------------------------------------+
-| ``eco-own-checks``          | the three checks above and their cases that must fail,    |
+| ``eco-scan-flush``          | shift through the 16 chains of the ECO layout's netlist,  |
+|                             | by the base's scan record                                 |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-sim-four-state``      | the patched RTL from unknown state                        |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-check-vt``            | SLVT share of the ECO layout's standard cells             |
++-----------------------------+-----------------------------------------------------------+
+| ``eco-own-checks``          | the six checks above and their cases that must fail,      |
 |                             | counted                                                   |
 +-----------------------------+-----------------------------------------------------------+
 
@@ -923,4 +992,7 @@ from the base's final DEF and keeps the ports, pins, pin order, outline,
 placement and clock tree. The gates removed by the ECO are listed there by
 name, and the list must be written again from ``eco_headroom.rpt`` when the
 base database is rebuilt. Cells added, removed and resized together must stay
-under 3% of the base's cells without fill, decap and taps.
+under 3% of the base's cells without fill, decap and taps, and ``make
+eco-frozen-list`` writes that cap from the base count in ``eco_headroom.rpt``
+together with the list. The ECO is held to the base's goals, and its
+placement latency on the headroom workload to at most 8 cycles.
