@@ -83,7 +83,10 @@ export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.50
+# The rows outside the macros are 48% filled. The target leaves the placer
+# room to keep the merger's lines together in the merger channel rather
+# than in the east end of the street.
+export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
