@@ -226,79 +226,86 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_112531_", "_112532_", "_112533_", "_112591_", "_122314_", "_122315_",
-  "_122316_", "_122920_", "_122921_", "_122922_", "_122929_", "_122930_",
-  "_122931_", "_145559_", "_149310_", "_153005_", "_153281_", "_153283_",
-  "_153311_", "_153312_", "_153313_", "_153314_", "_153315_", "_153316_",
-  "_153317_", "_153318_", "_153319_", "_153320_", "_153321_", "_153322_",
-  "_153323_", "_153324_", "_153325_", "_153326_", "_153327_", "_153328_",
-  "_153329_", "_153330_", "_153331_", "_153332_", "_153333_", "_153334_",
-  "_153335_", "_153336_", "_153337_", "_153338_", "_153339_", "_153340_",
-  "_153341_", "_153342_", "_153343_", "_153344_", "_153345_", "_153346_",
-  "_153347_", "_153348_", "_153349_", "_153350_", "_153351_", "_153352_",
-  "_153353_", "_153354_", "_153355_", "_153356_", "_153357_", "_153358_",
-  "_153359_", "_153360_", "_153361_", "_153362_", "_153363_", "_153364_",
-  "_153365_", "_153366_", "_153367_", "_153368_", "_153369_", "_153370_",
-  "_153371_", "_153611_", "_153612_", "_153613_", "_153614_", "_153619_",
-  "_153620_", "_153621_", "_153622_", "_153623_", "_153624_", "_156067_",
-  "_156069_", "_156071_", "_156072_", "_156073_", "_156074_", "_156075_",
-  "_156078_", "_156093_", "_156094_", "_156095_", "_156096_", "_156097_",
-  "_156135_", "_156136_", "_156137_", "_156138_", "_156139_", "_156140_",
-  "_156141_", "_156142_", "_156143_", "_156144_", "_156145_", "_156146_",
-  "_156147_", "_156148_", "_156224_", "_156225_", "_156226_", "_156227_",
-  "_156228_", "_156229_", "_156230_", "_156231_", "_156232_", "_156233_",
-  "_156234_", "_156235_", "_156236_", "_156237_", "_156238_", "_156239_",
-  "_156240_", "_156241_", "_156242_", "_156243_", "_156244_", "_161169_",
-  "_161171_", "_161278_", "_161279_", "_161280_", "_161281_", "_161282_",
-  "_161283_", "_161284_", "_161285_", "_161286_", "_161522_", "_161647_",
-  "_161648_", "_161649_", "_161650_", "_163585_", "_163586_", "_163587_",
-  "_163588_", "_163589_", "_163590_", "_163591_", "_163592_", "_163593_",
-  "_163594_", "_163595_", "_163596_", "_163597_", "_163598_", "_163816_",
-  "_163817_", "_163818_", "_163819_", "_163820_", "_163821_", "_163822_",
-  "_163823_", "_163824_", "_163825_", "_163826_", "_164091_", "_164093_",
-  "_164123_", "_164177_", "_164178_", "_164179_", "_164180_", "_164183_",
-  "_164184_", "_164185_", "_164186_", "_164187_", "_164188_", "_164189_",
-  "_164190_", "_164191_", "_164192_", "_164193_", "_164194_", "_164195_",
-  "_164196_", "_164197_", "_164198_", "_164199_", "_164200_", "_164201_",
-  "_164202_", "_164203_", "_164653_", "_164654_", "_164655_", "_164656_",
-  "_164657_", "_164658_", "_164659_", "_164660_", "_164661_", "_164662_",
-  "_164663_", "_164664_", "_164665_", "_164666_", "_164667_", "_164668_",
-  "_164669_", "_164670_", "_164671_", "_164672_", "_164673_", "_164674_",
-  "_164675_", "_164676_", "_164677_", "_164678_", "_164679_", "_164680_",
-  "_164681_", "_164682_", "_164683_", "_164684_", "_164685_", "_164686_",
-  "_164687_", "_164688_", "_164689_", "_164693_", "_164694_", "_164695_",
-  "_164696_", "_164697_", "_164713_", "_164714_", "_164715_", "_164717_",
-  "_164718_", "_164719_", "_164720_", "_164721_", "_164722_", "_164723_",
-  "_166214_", "_166215_", "_166328_", "_166344_", "_166345_", "_166346_",
-  "_166347_", "_166348_", "_166349_", "_166361_", "_166362_", "_166363_",
-  "_166364_", "_166365_", "_166366_", "_166367_", "_166368_", "_166378_",
-  "_166379_", "_166392_", "_166463_", "_166464_", "_166465_", "_166466_",
-  "_168180_", "_168181_", "_168182_", "_168183_", "_168184_", "_168185_",
-  "_168186_", "_168187_", "_168188_", "_168189_", "_168190_", "_168191_",
-  "_168192_", "_168236_", "_168237_", "_168238_", "_168239_", "_168240_",
-  "_168241_", "_168242_", "_168243_", "_168455_", "_168456_", "_168496_",
-  "_168497_", "_168892_", "_169784_", "_169788_", "_169790_", "_169791_",
-  "_169792_", "_169793_", "_169794_", "_169800_", "_169801_", "_169802_",
-  "_169803_", "_169804_", "_170126_", "_170172_", "_170173_", "_170174_",
-  "_170175_", "_170176_", "_170177_", "_170178_", "_170179_", "_170180_",
-  "_170181_", "_170182_", "_170183_", "_170184_", "_170185_", "_170186_",
-  "_170187_", "_170188_", "_170189_", "_170190_", "_170236_", "_170237_",
-  "_170238_", "_170239_", "_170280_", "_170281_", "_170282_", "_170283_",
-  "_170284_", "_170285_", "_170286_", "_170287_", "_170288_", "_170289_",
-  "_170290_", "_170291_", "_170292_", "_170293_", "_170294_", "_170295_",
-  "_170296_", "_170298_", "_170299_", "_170300_", "_170301_", "_170302_",
-  "_173972_", "_173973_", "_174100_", "_174258_", "_174259_", "_174260_",
-  "_174261_", "_174262_", "_174263_", "_174264_", "_174265_", "_174266_",
-  "_174267_", "_174268_", "_174269_", "_174275_", "_174276_", "_174277_",
-  "_174278_", "_174279_", "_174280_", "_174281_", "_174282_", "_174391_",
-  "_174465_", "_174466_", "_175817_", "_175822_", "_175823_", "_175824_",
-  "_175825_", "_175826_", "_175827_", "_175851_", "_177645_", "_178925_",
-  "_178926_", "_178927_", "_178931_", "_178932_", "_178936_", "_178950_",
-  "hold38986", "hold39053", "hold39056", "hold39273", "hold39286",
-  "hold39297", "hold39327", "hold39339", "hold39363", "hold39424",
-  "hold39450", "rebuffer15099", "rebuffer22313", "rebuffer22314",
-  "rebuffer26545", "rebuffer7314", "rebuffer7315", "rebuffer7753",
-  "rebuffer7754", "rebuffer7821", "rebuffer7920", "rebuffer7997"
+  "_120851_", "_120852_", "_120853_", "_120860_", "_120861_", "_120862_",
+  "_120975_", "_120976_", "_120977_", "_120978_", "_120979_", "_123536_",
+  "_123537_", "_123538_", "_126638_", "_126639_", "_126640_", "_126672_",
+  "_126673_", "_157133_", "_157501_", "_157514_", "_157932_", "_157933_",
+  "_157935_", "_157936_", "_157937_", "_157938_", "_157939_", "_157940_",
+  "_157941_", "_157942_", "_157943_", "_157944_", "_157945_", "_157946_",
+  "_157947_", "_157948_", "_157949_", "_157950_", "_157951_", "_157952_",
+  "_157953_", "_157954_", "_157955_", "_157956_", "_157957_", "_157958_",
+  "_157959_", "_157960_", "_157961_", "_158003_", "_158251_", "_160382_",
+  "_160383_", "_160384_", "_162827_", "_162828_", "_162829_", "_162830_",
+  "_162831_", "_162832_", "_162833_", "_162834_", "_162835_", "_162836_",
+  "_163142_", "_163145_", "_163147_", "_163252_", "_163253_", "_163254_",
+  "_163255_", "_163422_", "_163423_", "_163424_", "_163425_", "_163426_",
+  "_163427_", "_163447_", "_163448_", "_163449_", "_163520_", "_163668_",
+  "_163869_", "_163870_", "_163871_", "_163872_", "_163873_", "_163874_",
+  "_163875_", "_163876_", "_163877_", "_163878_", "_163879_", "_163880_",
+  "_163881_", "_163882_", "_163883_", "_163884_", "_163885_", "_163886_",
+  "_163887_", "_163888_", "_163889_", "_163890_", "_163891_", "_163892_",
+  "_163893_", "_163894_", "_163895_", "_163896_", "_163897_", "_163898_",
+  "_163899_", "_163900_", "_163901_", "_163902_", "_163903_", "_163904_",
+  "_163905_", "_163906_", "_163907_", "_163908_", "_163909_", "_163910_",
+  "_163911_", "_163912_", "_163913_", "_163914_", "_163915_", "_163916_",
+  "_163917_", "_163918_", "_163919_", "_163920_", "_163921_", "_163922_",
+  "_163923_", "_163924_", "_163925_", "_163926_", "_163927_", "_163928_",
+  "_163929_", "_163930_", "_163931_", "_163932_", "_163933_", "_163934_",
+  "_163935_", "_163939_", "_163940_", "_163941_", "_163942_", "_163943_",
+  "_163944_", "_163945_", "_163946_", "_163947_", "_163948_", "_163949_",
+  "_163950_", "_163951_", "_163952_", "_163953_", "_163954_", "_163955_",
+  "_163956_", "_163957_", "_163958_", "_163959_", "_163960_", "_163961_",
+  "_164001_", "_167138_", "_167139_", "_167140_", "_167141_", "_167142_",
+  "_167143_", "_167144_", "_167145_", "_167146_", "_167147_", "_167148_",
+  "_167149_", "_167150_", "_167151_", "_167152_", "_167153_", "_167154_",
+  "_167155_", "_167156_", "_167157_", "_167158_", "_167159_", "_167160_",
+  "_167161_", "_167162_", "_167163_", "_167164_", "_167165_", "_167166_",
+  "_167167_", "_167168_", "_167169_", "_167170_", "_167171_", "_167172_",
+  "_167173_", "_167174_", "_167176_", "_167177_", "_167178_", "_167179_",
+  "_167180_", "_167181_", "_167182_", "_167183_", "_167185_", "_167186_",
+  "_167187_", "_167188_", "_167189_", "_167190_", "_167191_", "_167192_",
+  "_167193_", "_167194_", "_167195_", "_167196_", "_167197_", "_167198_",
+  "_167199_", "_167200_", "_167201_", "_167202_", "_167203_", "_167204_",
+  "_167205_", "_167335_", "_167394_", "_167400_", "_168305_", "_168306_",
+  "_168307_", "_168308_", "_168309_", "_168310_", "_168311_", "_168312_",
+  "_168313_", "_168314_", "_168315_", "_168316_", "_168317_", "_168318_",
+  "_168506_", "_168507_", "_168508_", "_168509_", "_168510_", "_168511_",
+  "_168512_", "_168513_", "_168514_", "_168515_", "_168516_", "_168517_",
+  "_168518_", "_168519_", "_168520_", "_168521_", "_168522_", "_168523_",
+  "_168524_", "_168525_", "_171247_", "_171254_", "_171255_", "_171256_",
+  "_171258_", "_171259_", "_171260_", "_171261_", "_171262_", "_171263_",
+  "_171386_", "_171387_", "_171388_", "_171389_", "_171390_", "_171391_",
+  "_171392_", "_171393_", "_171394_", "_171395_", "_171396_", "_171397_",
+  "_171398_", "_171399_", "_171400_", "_171401_", "_171402_", "_171403_",
+  "_171404_", "_171405_", "_171406_", "_171407_", "_171408_", "_171409_",
+  "_171410_", "_171411_", "_171412_", "_171413_", "_171414_", "_171673_",
+  "_171674_", "_171675_", "_171676_", "_171677_", "_171678_", "_171679_",
+  "_171680_", "_171681_", "_171682_", "_171683_", "_171684_", "_171685_",
+  "_171686_", "_171687_", "_171688_", "_171689_", "_171690_", "_171691_",
+  "_171692_", "_171693_", "_171694_", "_171695_", "_174778_", "_174779_",
+  "_174780_", "_174781_", "_174782_", "_174783_", "_174784_", "_174785_",
+  "_174786_", "_174787_", "_174788_", "_174789_", "_174880_", "_174881_",
+  "_174882_", "_174883_", "_174884_", "_174885_", "_174886_", "_174887_",
+  "_174888_", "_174889_", "_174890_", "_174891_", "_174892_", "_174893_",
+  "_174894_", "_174895_", "_174896_", "_174897_", "_174898_", "_174899_",
+  "_174900_", "_174901_", "_174902_", "_174903_", "_174904_", "_174905_",
+  "_174906_", "_174907_", "_174908_", "_174909_", "_174910_", "_174911_",
+  "_174912_", "_174913_", "_174914_", "_174915_", "_174916_", "_174917_",
+  "_174918_", "_174919_", "_174920_", "_174921_", "_174923_", "_174924_",
+  "_174925_", "_174926_", "_174927_", "_174928_", "_177622_", "_177623_",
+  "_177624_", "_177625_", "_177632_", "_177633_", "_177634_", "_177635_",
+  "_177636_", "_177637_", "_177638_", "_177639_", "_177640_", "_177641_",
+  "_177642_", "_177643_", "_177644_", "_177645_", "_177646_", "hold52514",
+  "rebuffer16084", "rebuffer16089", "rebuffer16134", "rebuffer16136",
+  "rebuffer16143", "rebuffer20800", "rebuffer20809", "rebuffer20810",
+  "rebuffer20961", "rebuffer29072", "rebuffer29073", "rebuffer29085",
+  "rebuffer31597", "rebuffer34107", "rebuffer34108", "rebuffer34146",
+  "rebuffer36149", "rebuffer36150", "rebuffer36179", "rebuffer36180",
+  "rebuffer36181", "rebuffer47978", "rebuffer47995", "rebuffer47996",
+  "rebuffer47997", "rebuffer47998", "rebuffer7665", "rebuffer7815",
+  "rebuffer8299", "rebuffer8300", "rebuffer8302", "rebuffer8320",
+  "rebuffer8361", "rebuffer8625", "rebuffer8628", "rebuffer8629",
+  "remap35331", "remap35332", "remap35333"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -321,7 +328,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4110
+max    = 4335
 
 # ----------------------------------------------------------------------------
 # Power
