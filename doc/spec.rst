@@ -15,7 +15,7 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and 109,239 cells. It holds 8,192 queue contexts and 256
+macros and 110,991 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
@@ -30,8 +30,10 @@ after the freeze, for fault V2 and for the timer sweep, bring the final
 synthesis to 109,239 cells, 35,232 of them registers (46,321 µm² at SS).
 Release 1.1 drops the registers that served no function outside the merger
 (run 061), and its RTL synthesizes to 108,097 cells, 34,643 of them
-registers. The planned size is therefore 108,097 cells for this
-architecture, and Section 4 gives the cells of every unit. The RTL also elaborates with
+registers. The banks and the merger mended for faults seen at the ports (run
+065) bring it to 110,991 cells, 34,021 of them registers. The planned size is
+therefore 110,991 cells for this architecture, and Section 4 gives the cells
+of every unit. The RTL also elaborates with
 ``NUM_BANKS`` = 8 (8 banks of 4 macros). Ports, registers and formats are
 given in Fanworm-SRQ Interface.
 
@@ -246,38 +248,39 @@ below.
 +--------------------------------+----------------------------------------------------+--------------------------------+
 
 The synthesized cells of each unit are given below for release 1.0 (run
-058), for this release, whose RTL drops the registers that served no
-function outside the merger (run 061), and for the merger of revision 1.1
-(run 062), which the block does not use. Each split is that of the flat
-netlist, grouped by module after optimisation across the borders, and the
-cells that join two units stand under the top level.
+058), for release 1.1, whose RTL drops the registers that served no function
+outside the merger (run 061), for this RTL, whose banks and merger were
+mended for faults seen at the ports (run 065), and for the merger of
+revision 1.1 (run 062), which the block does not use. Each split is that of
+the flat netlist, grouped by module after optimisation across the borders,
+and the cells that join two units stand under the top level.
 
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Unit                                    | Release 1.0     | This release    | Merger revision |
-|                                         |                 |                 | 1.1             |
-+=========================================+=================+=================+=================+
-| Ports (fw_port x4)                      | 2,144           | 1,850           | 1,892           |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Crossbars (ingress, result)             | 1,456           | 1,136           | 1,166           |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Banks (fw_bank x4)                      | 25,870          | 25,409          | 25,401          |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Collector (fw_cpl_collect)              | 5,706           | 5,728           | 5,686           |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Merger (fw_merger, with fw_cq_timer in  | 69,439          | 69,433          | 124,318         |
-| revision 1.1)                           |                 |                 |                 |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Post (fw_post)                          | 185             | 179             | 179             |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Registers (fw_regs, fw_core_regs,       | 1,234           | 1,236           | 1,240           |
-| synchronizers)                          |                 |                 |                 |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Clock gates (fw_clock_gate)             | 1,328           | 1,306           | 845             |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Top level (fanworm)                     | 1,877           | 1,820           | 1,693           |
-+-----------------------------------------+-----------------+-----------------+-----------------+
-| Block                                   | 109,239         | 108,097         | 162,420         |
-+-----------------------------------------+-----------------+-----------------+-----------------+
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Unit                                  | Release 1.0   | Release 1.1   | This RTL      | Merger        |
+|                                       |               |               |               | revision 1.1  |
++=======================================+===============+===============+===============+===============+
+| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,883         | 1,892         |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,136         | 1,166         |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Banks (fw_bank x4)                    | 25,870        | 25,409        | 29,627        | 25,401        |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,713         | 5,686         |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 67,981        | 124,318       |
+| in revision 1.1)                      |               |               |               |               |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Post (fw_post)                        | 185           | 179           | 184           | 179           |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,214         | 1,240         |
+| synchronizers)                        |               |               |               |               |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,329         | 845           |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Top level (fanworm)                   | 1,877         | 1,820         | 1,924         | 1,693         |
++---------------------------------------+---------------+---------------+---------------+---------------+
+| Block                                 | 109,239       | 108,097       | 110,991       | 162,420       |
++---------------------------------------+---------------+---------------+---------------+---------------+
 
 5 Completion merger
 ===================
