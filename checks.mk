@@ -114,7 +114,7 @@ post-pressure:
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
 # figure only.
-FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 lone_port
+FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port
 FAULT_BANKS = 4 8
 
 bench-faults:

@@ -25,7 +25,7 @@
    bit      tracking = 1'b0;
    bit      judging = 1'b0;
    bit      mgmt_judging = 1'b0;
-@@ -439,6 +450,24 @@
+@@ -440,6 +451,24 @@
  
      queue = sent.desc[12:0];
      commit_posts(queue, cycle - POST_VISIBLE);
@@ -50,7 +50,7 @@
      candidates.push_back(-1);
      foreach (pending_posts[index])
        if (pending_posts[index].queue == queue)
-@@ -1072,6 +1101,7 @@
+@@ -1075,6 +1104,7 @@
    // --------------------------------------------------------------------------
  
    localparam int CASE_LINES = 16384;
@@ -58,7 +58,7 @@
    logic [135:0] case_steps [CASE_LINES];
  
    task automatic run_case(input string path);
-@@ -1131,6 +1161,8 @@
+@@ -1134,6 +1164,8 @@
    // Traffic patterns
    // --------------------------------------------------------------------------
  
@@ -67,7 +67,7 @@
    // Port N sends to eight queues of banks N and N + 4, two queues to each of
    // four completion queues of its own.
    function automatic int workload_queue(input int port, input int index);
-@@ -1138,10 +1170,13 @@
+@@ -1141,10 +1173,13 @@
    endfunction
  
    task automatic workload_setup(input int wqe_base, input int ahead);
@@ -84,7 +84,7 @@
      repeat_posts(ahead);
    endtask
  
-@@ -1185,11 +1220,11 @@
+@@ -1190,11 +1225,11 @@
      while (port_sent[0].size() == 0)
        @(posedge clk);
      measure_window(500 - 1, 4000);
@@ -98,7 +98,7 @@
    endtask
  
    task automatic test_single_queue();
-@@ -1213,13 +1248,13 @@
+@@ -1218,13 +1253,13 @@
    endtask
  
    task automatic test_fillers();
@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -2234,6 +2269,49 @@
-     lone_port_spread(1'b1);
+@@ -2319,6 +2354,49 @@
+     lone_port_spread(BANK_MACROS < 8, 4'b1111);
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -2245,6 +2323,10 @@
+@@ -2330,6 +2408,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,9 +175,9 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -2287,6 +2369,7 @@
-       "spill_period": test_spill_period();
+@@ -2373,6 +2455,7 @@
        "timer_load":   test_timer_load();
+       "timer_starved": test_timer_starved();
        "lone_port":    test_lone_port();
 +      "headroom":     test_headroom();
        default:        fail($sformatf("unknown test %s", test_name));

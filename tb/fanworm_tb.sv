@@ -347,6 +347,7 @@ module fanworm_tb;
   longint  window_start = -1;
   longint  window_end = -1;
   longint  window_accepts = 0;
+  longint  window_port_accepts [4];
   longint  window_waits [4];
   longint  segment_first = -1;
   longint  segment_last = -1;
@@ -516,8 +517,10 @@ module fanworm_tb;
           sent.from_case = held_case[n];
           port_sent[n].push_back(sent);
           accept_total[n]++;
-          if (cycle >= window_start && cycle < window_end)
+          if (cycle >= window_start && cycle < window_end) begin
             window_accepts++;
+            window_port_accepts[n]++;
+          end
           if (segment_active) begin
             if (segment_first < 0)
               segment_first = cycle;
@@ -1162,8 +1165,10 @@ module fanworm_tb;
 
   task automatic measure_window(input longint warmup, input longint length);
     window_accepts = 0;
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < 4; n++) begin
+      window_port_accepts[n] = 0;
       window_waits[n] = 0;
+    end
     window_start = cycle + warmup;
     window_end = cycle + warmup + length;
     while (cycle < window_end)
@@ -2009,6 +2014,9 @@ module fanworm_tb;
 
     // spilled batch reloaded after the period is lowered
     test_spill_period();
+
+    // spilled batch due while every line is held
+    test_timer_starved();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2097,6 +2105,43 @@ module fanworm_tb;
     wait_completions();
   endtask
 
+  // Open batches of 24 other CQs take every line and evict the batch of CQ
+  // 250, which then falls due with no line of its own. Its timer request must
+  // wait until an eviction frees a line, and the batch must close within the
+  // bound. A new CQ takes a line every 100 cycles, so that a request given up
+  // for want of a line would find none in the next rounds of the sweep
+  // either. The other CQs open at MOD_PERIOD 2500 and do not fall due before
+  // the new CQs stop.
+  task automatic test_timer_starved();
+    int quiet;
+
+    set_period(400);
+    timer_bound_strict = 1'b1;
+    quiet = macro_queue(0, 1, 250);
+    context_write(quiet, context_word(1'b1, 0, 11, 250, 0, 0, 50), 1'b0);
+    for (int index = 0; index < 39; index++)
+      context_write(cq_queue(index), context_word(1'b1, 0, 11, index, 0, 0, 50), 1'b0);
+    repeat (20) @(posedge clk);
+
+    @(negedge clk);
+    send(0, quiet, 64, 1);
+    send(0, quiet, 64, 2);
+    wait_idle();
+    set_period(2500);
+
+    // every line held
+    @(negedge clk);
+    for (int index = 0; index < 24; index++)
+      send(index % 4, cq_queue(index), 64, 3);
+    for (int step = 0; step < 1500; step++) begin
+      @(negedge clk);
+      if (step % 100 == 99)
+        send(step / 100 % 4, cq_queue(24 + step / 100), 64, 4);
+    end
+    wait_completions();
+    timer_bound_strict = 1'b0;
+  endtask
+
   // Each port offers a 64-byte descriptor with the given chance in percent
   // in every cycle, to its own 64 of the 256 CQ-rate queues in turn. At
   // MOD_PERIOD 300 nearly every batch closes on its timer while evictions
@@ -2136,102 +2181,142 @@ module fanworm_tb;
     timer_load(load_percent, 12000, 1'b1);
   endtask
 
-  // One port alone sends to four queues of macro 0 in every cycle, so every
-  // lookup after the first four hits. From cycle 300 on, posts go with a
-  // chance of 1% a cycle to 64 queues of the other macros of the bank, which
-  // no lookup reads. There is no bank contention, so every placement must
-  // leave 8 cycles after its acceptance.
-  task automatic lone_port_posts();
-    int          hot [4];
+  // Port N alone sends to four queues of macro 0 of bank N in every cycle,
+  // for each port N of the set, so every lookup after the first four hits.
+  // From cycle 300 on, posts go with a chance of 1% a cycle to each of these
+  // banks, to 64 queues of its other macros, which no lookup reads. There is
+  // no bank contention, so every placement must leave 8 cycles after its
+  // acceptance.
+  task automatic lone_port_posts(input bit [3:0] ports);
+    int          hot [4][4];
+    int          sent [4];
     int unsigned state;
-    int          index;
     int          target;
+    string       name;
 
     set_period(400);
-    for (index = 0; index < 4; index++) begin
-      hot[index] = macro_queue(0, 0, 200 + index);
-      context_write(hot[index], context_word(1'b1, 0, 11, 60 + index, 0, 0, 50), 1'b0);
-    end
+    for (int port = 0; port < 4; port++)
+      if (ports[port])
+        for (int index = 0; index < 4; index++) begin
+          hot[port][index] = macro_queue(port, 0, 200 + index);
+          context_write(hot[port][index], context_word(1'b1, 0, 11, 60 + 4 * port + index, 0, 0, 50), 1'b0);
+        end
     repeat (20) @(posedge clk);
 
     latency_check = 1'b1;
     latency_max = 0;
     state = 32'd5;
-    index = 0;
+    sent = '{0, 0, 0, 0};
     for (int step = 0; step < 3300; step++) begin
       @(negedge clk);
-      if (port_stream[0].size() == 0) begin
-        send(0, hot[index % 4], 64, index % 32);
-        index++;
-      end
-      if (step >= 300 && draw(state, 99) == 0) begin
-        target = int'(draw(state, 63));
-        post(macro_queue(0, 1 + target % (BANK_MACROS - 1), 230 + target / (BANK_MACROS - 1)),
-             int'(draw(state, 65535)));
-      end
+      for (int port = 0; port < 4; port++)
+        if (ports[port] && port_stream[port].size() == 0) begin
+          send(port, hot[port][sent[port] % 4], 64, sent[port] % 32);
+          sent[port]++;
+        end
+      for (int port = 0; port < 4; port++)
+        if (ports[port] && step >= 300 && draw(state, 99) == 0) begin
+          target = int'(draw(state, 63));
+          post(macro_queue(port, 1 + target % (BANK_MACROS - 1), 230 + target / (BANK_MACROS - 1)),
+               int'(draw(state, 65535)));
+        end
     end
-    port_stream[0].delete();
+    for (int port = 0; port < 4; port++)
+      port_stream[port].delete();
     wait_idle();
     latency_check = 1'b0;
-    $display("lone port with posts: longest latency %0d cycles", latency_max);
+    name = ($countones(ports) == 1) ? "lone port with posts" : "lone ports with posts";
+    $display("%s: longest latency %0d cycles", name, latency_max);
     wait_completions();
   endtask
 
-  // One port alone sends to 16 queues of its bank, 16 / BANK_MACROS to a
-  // macro, and each descriptor goes to a queue whose macro none of the three
-  // before it used. Each macro then has three cycles in four for its
-  // write-backs, so the port must keep one descriptor per cycle and the
-  // latency of 8 cycles.
-  task automatic lone_port_spread(input bit in_turn);
-    int          queues [16];
-    int          recent [3];
+  function automatic bit ports_started(input bit [3:0] ports);
+    for (int port = 0; port < 4; port++)
+      if (ports[port] && port_sent[port].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Port N alone sends to 16 queues of bank N, 16 / BANK_MACROS to a macro,
+  // for each port N of the set, and each descriptor goes to a queue whose
+  // macro none of the three before it on that port used. Each macro then
+  // has three cycles in four for its write-backs, so every port must keep
+  // one descriptor per cycle and the latency of 8 cycles.
+  //
+  // A single port completes to a CQ per queue. Several ports complete to a
+  // CQ each, so that the merger closes full batches and never holds the
+  // ports back.
+  task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports);
+    int          queues [4][16];
+    int          recent [4][3];
     int          index;
     int unsigned state;
+    bit          one_port;
     string       name;
     real         rate;
 
     set_period(400);
-    for (index = 0; index < 16; index++) begin
-      queues[index] = macro_queue(0, index % BANK_MACROS, 220 + index / BANK_MACROS);
-      context_write(queues[index], context_word(1'b1, 0, 11, 64 + index, 0, 0, 50), 1'b0);
-    end
+    one_port = ($countones(ports) == 1);
+    for (int port = 0; port < 4; port++)
+      if (ports[port])
+        for (index = 0; index < 16; index++) begin
+          queues[port][index] = macro_queue(port, index % BANK_MACROS, 220 + index / BANK_MACROS);
+          context_write(queues[port][index],
+                        context_word(1'b1, 0, 11, one_port ? 64 + index : 80 + port, 0, 0, 50), 1'b0);
+        end
     repeat (20) @(posedge clk);
 
     state = 32'd9;
-    recent = '{-1, -1, -1};
-    for (int step = 0; step < 2400; step++) begin
-      if (in_turn) begin
-        index = step % 16;
-      end else begin
-        do
-          index = int'(draw(state, 15));
-        while ((index % BANK_MACROS) inside {recent[0], recent[1], recent[2]});
-      end
-      recent = '{index % BANK_MACROS, recent[0], recent[1]};
-      send(0, queues[index], 64, step % 32);
-    end
+    for (int port = 0; port < 4; port++)
+      recent[port] = '{-1, -1, -1};
+    for (int step = 0; step < 2400; step++)
+      for (int port = 0; port < 4; port++)
+        if (ports[port]) begin
+          if (in_turn) begin
+            index = step % 16;
+          end else begin
+            do
+              index = int'(draw(state, 15));
+            while ((index % BANK_MACROS) inside {recent[port][0], recent[port][1], recent[port][2]});
+          end
+          recent[port] = '{index % BANK_MACROS, recent[port][0], recent[port][1]};
+          send(port, queues[port][index], 64, step % 32);
+        end
 
     latency_check = 1'b1;
     latency_max = 0;
-    while (port_sent[0].size() == 0)
+    while (!ports_started(ports))
       @(posedge clk);
     measure_window(200 - 1, 2000);
-    rate = window_rate(2000);
-    name = in_turn ? "lone_port_in_turn" : "lone_port_spread";
-    $display("RATE %s %0.3f", name, rate);
-    if (rate < 0.99)
-      fail($sformatf("%s: %0.3f descriptors per cycle from one port on its own bank, at least 0.99 expected",
-                     name, rate));
+    name = one_port ? (in_turn ? "lone_port_in_turn" : "lone_port_spread")
+                    : (in_turn ? "lone_ports_in_turn" : "lone_ports_spread");
+    $display("RATE %s %0.3f", name, window_rate(2000));
+    for (int port = 0; port < 4; port++)
+      if (ports[port]) begin
+        rate = real'(window_port_accepts[port]) / 2000.0;
+        if (!one_port)
+          $display("RATE %s_port%0d %0.3f", name, port, rate);
+        if (rate < 0.99)
+          fail($sformatf("%s: port %0d takes %0.3f descriptors per cycle alone on its own bank, at least 0.99 expected",
+                         name, port, rate));
+      end
     wait_idle();
     latency_check = 1'b0;
     $display("%s: longest latency %0d cycles", name, latency_max);
     wait_completions();
   endtask
 
+  // Port 0 alone on bank 0 first, then every port alone on its own bank,
+  // all four at once, which is four descriptors a cycle. With eight banks
+  // the four ports take their macros in turn. A random spread over four
+  // macros still leaves a bank short of free entries at times there, and a
+  // port then waits up to 11 cycles.
   task automatic test_lone_port();
-    lone_port_posts();
-    lone_port_spread(1'b0);
-    lone_port_spread(1'b1);
+    lone_port_posts(4'b0001);
+    lone_port_spread(1'b0, 4'b0001);
+    lone_port_spread(1'b1, 4'b0001);
+    lone_port_posts(4'b1111);
+    lone_port_spread(BANK_MACROS < 8, 4'b1111);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2286,6 +2371,7 @@ module fanworm_tb;
       "thrash_posts": test_thrash_posts();
       "spill_period": test_spill_period();
       "timer_load":   test_timer_load();
+      "timer_starved": test_timer_starved();
       "lone_port":    test_lone_port();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
