@@ -20,7 +20,7 @@ SIGNOFF_OUT    = build/signoff
 # The continuous-integration run: every step runs, and the summary line
 # counts them.
 ci:
-	python3 scripts/run_checks.py model-test function bench-faults flow-checks flow-checks-fault early \
+	python3 scripts/run_checks.py model-test function bench-faults bench-misses flow-checks flow-checks-fault early \
 	    check-floorplan check-floorplan-fault equivalence scan-flush sim-four-state check-vt \
 	    merger-bench merger-bench-fault eco-model-test eco-bench eco-own-checks
 

@@ -26,7 +26,7 @@ CELL_MODELS     = $(CHECKS_DIR)/asap7_cells.v
 
 .PHONY: layout-views scan-flush scan-flush-fault sim-four-state sim-four-state-fault equivalence \
         equivalence-fault check-vt check-vt-fault placement-record placement-record-fault \
-        post-pressure bench-faults merger-bench merger-bench-fault
+        post-pressure bench-faults bench-misses merger-bench merger-bench-fault
 
 # ----------------------------------------------------------------------------
 # Layout views
@@ -138,6 +138,43 @@ bench-faults:
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-faults: failed:$$failed"; exit 1; fi; \
 	echo "bench-faults: all $$(( $(words $(FAULT_TESTS)) * $(words $(FAULT_BANKS)) )) runs pass"
+
+# ----------------------------------------------------------------------------
+# Listed misses
+# ----------------------------------------------------------------------------
+
+# Bench runs that fail on the current RTL and stay in as misses. Each entry
+# is a test with its plusargs joined by commas, a colon, the bank count, a
+# colon and a pattern for the run's first ERROR line. A run fails as listed
+# on a nonzero exit status or BENCH FAIL, with that first ERROR line. The
+# target passes only when every listed run fails as listed. A run that
+# passes, or fails in another way, fails the target and must come off the
+# list or be looked into.
+LISTED_MISSES = lone_port_fresh:8:latency
+
+bench-misses:
+	mkdir -p $(CHECKS_DIR)/misses
+	@stale=""; \
+	for entry in $(LISTED_MISSES); do \
+	    run=$${entry%%:*}; rest=$${entry#*:}; banks=$${rest%%:*}; pattern=$${rest#*:}; \
+	    plusargs="+test=$$(echo $$run | sed 's/,/ +/g')"; \
+	    if [ $$banks -ne 4 ]; then plusargs="$$plusargs $(call bench_define,FANWORM_BANKS,$$banks)"; fi; \
+	    name=$$(echo $$run | tr ',=' '__')_banks$$banks; \
+	    log=$(CHECKS_DIR)/misses/$$name.log; \
+	    $(call simulate_bench,$(RTL_FILES),$$plusargs,$$log); status=$$?; \
+	    first=$$(grep -m 1 "^ERROR" $$log); \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "PASS  $$name: a listed miss now passes: remove it from the list"; stale="$$stale $$name"; \
+	    elif { [ $$status -ne 0 ] || grep -q "BENCH FAIL" $$log; } && echo "$$first" | grep -q -- "$$pattern"; then \
+	        echo "MISS  $$name (listed): $$first"; \
+	    else \
+	        echo "FAIL  $$name: not the listed failure, a first ERROR line with \"$$pattern\" expected"; stale="$$stale $$name"; \
+	        { grep -m 3 "^ERROR" $$log || grep -v warning $$log | tail -5; } | sed 's/^/      /'; \
+	    fi; \
+	    grep -E "^(RATE|test )|longest latency" $$log | sed 's/^/      /'; \
+	done; \
+	if [ -n "$$stale" ]; then echo "bench-misses: not as listed:$$stale"; exit 1; fi; \
+	echo "bench-misses: all $(words $(LISTED_MISSES)) listed misses seen"
 
 # ----------------------------------------------------------------------------
 # Merger unit testbench

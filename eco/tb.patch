@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -2319,6 +2354,49 @@
-     lone_port_spread(BANK_MACROS < 8, 4'b1111);
+@@ -2327,6 +2362,49 @@
+     lone_port_spread(1'b0, 4'b0001, 3);
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -2330,6 +2408,10 @@
+@@ -2338,6 +2416,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,10 +175,10 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -2373,6 +2455,7 @@
-       "timer_load":   test_timer_load();
+@@ -2382,6 +2464,7 @@
        "timer_starved": test_timer_starved();
        "lone_port":    test_lone_port();
+       "lone_port_fresh": test_lone_port_fresh();
 +      "headroom":     test_headroom();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase

@@ -2246,7 +2246,7 @@ module fanworm_tb;
   // A single port completes to a CQ per queue. Several ports complete to a
   // CQ each, so that the merger closes full batches and never holds the
   // ports back.
-  task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports);
+  task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports, input int unsigned start);
     int          queues [4][16];
     int          recent [4][3];
     int          index;
@@ -2266,7 +2266,7 @@ module fanworm_tb;
         end
     repeat (20) @(posedge clk);
 
-    state = 32'd9;
+    state = start;
     for (int port = 0; port < 4; port++)
       recent[port] = '{-1, -1, -1};
     for (int step = 0; step < 2400; step++)
@@ -2313,10 +2313,18 @@ module fanworm_tb;
   // port then waits up to 11 cycles.
   task automatic test_lone_port();
     lone_port_posts(4'b0001);
-    lone_port_spread(1'b0, 4'b0001);
-    lone_port_spread(1'b1, 4'b0001);
+    lone_port_spread(1'b0, 4'b0001, 9);
+    lone_port_spread(1'b1, 4'b0001, 9);
     lone_port_posts(4'b1111);
-    lone_port_spread(BANK_MACROS < 8, 4'b1111);
+    lone_port_spread(BANK_MACROS < 8, 4'b1111, 9);
+  endtask
+
+  // The random spread of port 0 alone, straight after reset. With eight
+  // banks a port then waits up to 11 cycles and fails the latency check,
+  // while lone_port passes there only on the state its earlier rounds leave.
+  // The eight-bank run is kept as a listed miss. Four banks pass.
+  task automatic test_lone_port_fresh();
+    lone_port_spread(1'b0, 4'b0001, 3);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2373,6 +2381,7 @@ module fanworm_tb;
       "timer_load":   test_timer_load();
       "timer_starved": test_timer_starved();
       "lone_port":    test_lone_port();
+      "lone_port_fresh": test_lone_port_fresh();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
