@@ -137,6 +137,15 @@ the deadline and the new one 434.
 4 Limits found and left open
 ============================
 
+* One port alone on its bank at eight banks, over 16 queues spread over
+  its four macros, straight after a core reset: 11 cycles for 11 of 12
+  start values, at 0.994 to 0.999 descriptors per cycle (test
+  lone_port_fresh, listed in ``make bench-misses``). At four banks all
+  twelve pass. A trace of bank 0 shows no dropped write: the free count
+  alone asks for idle cycles. Two entries are in the pipeline and the
+  reserve holds four free, so at one miss per cycle the cache keeps at most
+  two dirty entries, and each cycle without a write-back candidate outside
+  the next lookup's macro costs an idle cycle.
 * Posts beside a port that hits four queues of its bank in turn: at one post
   in 100 cycles the port keeps 8 cycles (the test), at one in 50 it reaches
   9 cycles and at one in 10 or more 12 to 13. A merge needs five free
