@@ -97,6 +97,9 @@ later ones at 8.
 | 063 | routed ECO,     | +20.5    | --        | +10.3   | 1,405   | --        | 0      | 51,958, 66% |
 |     | final (3)       |          |           |         | (7)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 066 | routed ECO,     | +5.4     | --        | +11.7   | 1,567   | 2,110     | 0      | 52,434, 67% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -120,8 +123,12 @@ to the testbenches, synthesis and global routing, which failed. Run 063 is
 ``make signoff`` in a clean checkout of release 1.1 (commit 61a8b3a). Run
 064 is ``make signoff`` and ``make release`` in a clean checkout of commit
 936d822: it rebuilt both layouts byte for byte equal to those of run 063,
-so it has no row of its own. (7) Hold buffers inserted after the tree and at
-global route, from the flow's log.
+so it has no row of its own. Run 065 made no layout: it mended the bank
+and the merger for four faults seen at the ports. Run 066 laid out that RTL
+and is ``make signoff`` in a clean checkout of commit 7559293. Its first
+layout, at a placement density of 0.50, and two placements judged at
+global routing are given in its record. (7) Hold buffers inserted after
+the tree and at global route, from the flow's log.
 
 The runs used the following RTL and settings.
 
@@ -199,4 +206,7 @@ The runs used the following RTL and settings.
 +-----+-----------------------------------------------------------------------+
 | 063 | release 1.1: unused registers removed (run 061), 108,097 cells; as    |
 |     | run 049, with the chain 15 hold of scan_en in the shift SDC           |
++-----+-----------------------------------------------------------------------+
+| 066 | bank and merger mended (run 065), 110,991 cells; as run 063, with a   |
+|     | placement density of 0.55                                             |
 +-----+-----------------------------------------------------------------------+

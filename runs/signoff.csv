@@ -4,19 +4,19 @@ fanworm,bench_in_step_per_cycle,3.277
 fanworm,bench_placement_latency_max,8
 fanworm,bench_single_queue_per_cycle,1
 fanworm,bench_timer_late_max,0
-fanworm,cell_area_um2,23138.3
+fanworm,cell_area_um2,23684.7
 fanworm,core_area_um2,78522
 fanworm,die_area_um2,81032.1
-fanworm,excepted_endpoints,71225
+fanworm,excepted_endpoints,69981
 fanworm,exceptions,18
-fanworm,hold_slack_ns,0.0091
+fanworm,hold_slack_ns,0.012053
 fanworm,max_delays_ns,13.9
 fanworm,period_ns,0.9
-fanworm,power_mw,323.087
-fanworm,setup_slack_ns,0.037225
-fanworm,synth_cells,108056
-fanworm,timed_endpoints,181793
-fanworm,wire_length_um,2.02229e+06
+fanworm,power_mw,323.15
+fanworm,setup_slack_ns,0.027142
+fanworm,synth_cells,110950
+fanworm,timed_endpoints,178685
+fanworm,wire_length_um,2.12808e+06
 fanworm_eco,bench_desc_per_cycle,3.253
 fanworm_eco,bench_headroom_desc_per_cycle,3.349
 fanworm_eco,bench_headroom_placement_latency_max,8
