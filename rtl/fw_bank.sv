@@ -43,8 +43,14 @@ module fw_bank
 
   localparam int NUM_MACROS  = NUM_CTX_MACROS / NUM_BANKS;
   localparam int TAG_W       = QUEUE_W - BANK_BITS;
-  localparam int ENTRIES     = 8;
-  localparam int ENTRY_BITS  = 3;
+
+  // Cache entries: four queues that a port keeps hitting, the reserve below,
+  // and a merge and a post beside those hits. With four macros to a bank,
+  // a port that takes them in turn reads a miss's macro again in the cycle
+  // in which its write-back would land, and the two spare entries cover that
+  // wait as well.
+  localparam int ENTRIES     = 10;
+  localparam int ENTRY_BITS  = $clog2(ENTRIES);
   localparam int SLOTS       = 4;
   localparam int BODY_W      = 48;
   localparam int STRIDE_CNT_W = 9;
@@ -58,10 +64,11 @@ module fw_bank
   // rises, two more granted operations can still arrive, and each can take
   // an entry, as can a post in the cycle before. A post that arrives with
   // fewer than POST_RESERVE entries free takes none, which leaves room for a
-  // context access granted in the first idle slot.
+  // context access granted in the first idle slot. A post and a merge are
+  // let in from the same count, so the post leaves room for the merge too.
   localparam int RESERVE       = 4;
-  localparam int POST_RESERVE  = RESERVE + 1;
   localparam int MERGE_RESERVE = RESERVE + 1;
+  localparam int POST_RESERVE  = RESERVE + 2;
 
   localparam logic [BANK_BITS-1:0] BANK_ID = BANK_BITS'(BANK_INDEX);
 
@@ -1291,22 +1298,17 @@ module fw_bank
                   & ~(e4_valid ? entry_onehot(e4_entry) : '0)
                   & ~(e5_valid ? entry_onehot(e5_entry) : '0);
 
-  // An odd-even merge sort of the free bits gives the thermometer directly
-  localparam int SORT_STEPS = 19;
-  localparam int SORT_HIGH [SORT_STEPS] = '{0, 2, 4, 6, 0, 1, 4, 5, 1, 5, 0, 1, 2, 3, 2, 3, 1, 3, 5};
-  localparam int SORT_LOW  [SORT_STEPS] = '{1, 3, 5, 7, 2, 3, 6, 7, 2, 6, 4, 5, 6, 7, 4, 5, 2, 4, 6};
-
+  // Thermometer of the free bits
   logic [ENTRIES-1:0] free_sorted;
 
   always_comb begin
-    logic high;
-    logic low;
-    free_sorted = free_now;
-    for (int step = 0; step < SORT_STEPS; step++) begin
-      high = free_sorted[SORT_HIGH[step]] | free_sorted[SORT_LOW[step]];
-      low  = free_sorted[SORT_HIGH[step]] & free_sorted[SORT_LOW[step]];
-      free_sorted[SORT_HIGH[step]] = high;
-      free_sorted[SORT_LOW[step]]  = low;
+    int free_count;
+    free_count = 0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      free_count = free_count + int'(free_now[k]);
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      free_sorted[k] = free_count > k;
     end
   end
 
@@ -1348,13 +1350,14 @@ module fw_bank
   // one, less the slot taken by an allocation. A merge is offered only for a
   // slot that is sure to stay, and a slot that may be taken this cycle waits
   // a cycle. Merges go beside hits, so a busy table asks for an idle cycle
-  // only once it has stayed busy through a cycle without a merge.
+  // only once it has stayed busy through four cycles without a merge. Posts
+  // wait at the pins meanwhile.
   logic             table_add;
   logic             table_loses;
   logic             table_two;
   logic             table_three;
   logic             table_busy;
-  logic             table_waited_q;
+  logic [2:0]       table_wait;
   logic [SLOTS-1:0] merge_next;
 
   assign table_add   = staged_post_valid & (alloc_go | ~|post_hit_vector | staged_post_short)
@@ -1370,14 +1373,14 @@ module fw_bank
     if (rst) begin
       clear_done_q   <= 1'b0;
       idle_request_q <= 1'b0;
-      table_waited_q <= 1'b0;
+      table_wait     <= '0;
       post_short_q   <= 1'b0;
       merge_ready_q  <= 1'b0;
       merge_slot_q   <= '0;
     end else begin
       clear_done_q   <= clear_done_q | (clear_row == '1);
-      idle_request_q <= ~free_next[RESERVE] | (table_busy & table_waited_q);
-      table_waited_q <= table_busy & ~merge_go;
+      idle_request_q <= ~free_next[RESERVE] | (table_busy & table_wait[2]);
+      table_wait     <= (table_busy & ~merge_go) ? table_wait + {2'b00, ~table_wait[2]} : '0;
       post_short_q   <= ~free_next[POST_RESERVE];
       merge_ready_q  <= (|merge_next) & free_next[MERGE_RESERVE];
       merge_slot_q   <= lowest_slot(merge_next);
