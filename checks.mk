@@ -113,8 +113,11 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only.
-FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port
+# figure only. lone_port_fresh, which starts from reset, runs here alone.
+# posts_dense is the first round of lone_port by itself, one port with posts
+# at one in four cycles.
+FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
+              lone_port_fresh posts_dense
 FAULT_BANKS = 4 8
 
 bench-faults:
@@ -150,7 +153,9 @@ bench-faults:
 # target passes only when every listed run fails as listed. A run that
 # passes, or fails in another way, fails the target and must come off the
 # list or be looked into.
-LISTED_MISSES = lone_port_fresh:8:latency
+# posts_half posts at one in two cycles, above the rate that the latency
+# bound allows for, and fails it at both bank counts.
+LISTED_MISSES = posts_half:4:latency posts_half:8:latency
 
 bench-misses:
 	mkdir -p $(CHECKS_DIR)/misses

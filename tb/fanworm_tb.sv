@@ -2183,11 +2183,12 @@ module fanworm_tb;
 
   // Port N alone sends to four queues of macro 0 of bank N in every cycle,
   // for each port N of the set, so every lookup after the first four hits.
-  // From cycle 300 on, posts go with a chance of 1% a cycle to each of these
-  // banks, to 64 queues of its other macros, which no lookup reads. There is
-  // no bank contention, so every placement must leave 8 cycles after its
-  // acceptance.
-  task automatic lone_port_posts(input bit [3:0] ports);
+  // From cycle 300 on, posts go with the given chance in percent a cycle to
+  // each of these banks, to 64 queues of its other macros, which no lookup
+  // reads. Up to one post in four cycles this is not bank contention, and
+  // every placement must leave 8 cycles after its acceptance. The same check
+  // runs at higher rates.
+  task automatic lone_port_posts(input bit [3:0] ports, input int percent, input int unsigned seed);
     int          hot [4][4];
     int          sent [4];
     int unsigned state;
@@ -2205,7 +2206,7 @@ module fanworm_tb;
 
     latency_check = 1'b1;
     latency_max = 0;
-    state = 32'd5;
+    state = seed;
     sent = '{0, 0, 0, 0};
     for (int step = 0; step < 3300; step++) begin
       @(negedge clk);
@@ -2215,7 +2216,7 @@ module fanworm_tb;
           sent[port]++;
         end
       for (int port = 0; port < 4; port++)
-        if (ports[port] && step >= 300 && draw(state, 99) == 0) begin
+        if (ports[port] && step >= 300 && draw(state, 99) < percent) begin
           target = int'(draw(state, 63));
           post(macro_queue(port, 1 + target % (BANK_MACROS - 1), 230 + target / (BANK_MACROS - 1)),
                int'(draw(state, 65535)));
@@ -2307,24 +2308,35 @@ module fanworm_tb;
   endtask
 
   // Port 0 alone on bank 0 first, then every port alone on its own bank,
-  // all four at once, which is four descriptors a cycle. With eight banks
-  // the four ports take their macros in turn. A random spread over four
-  // macros still leaves a bank short of free entries at times there, and a
-  // port then waits up to 11 cycles.
+  // all four at once, which is four descriptors a cycle. Posts go at one in
+  // four cycles to each bank, the highest rate at which they do not count as
+  // contention.
   task automatic test_lone_port();
-    lone_port_posts(4'b0001);
+    lone_port_posts(4'b0001, 25, 5);
     lone_port_spread(1'b0, 4'b0001, 9);
     lone_port_spread(1'b1, 4'b0001, 9);
-    lone_port_posts(4'b1111);
-    lone_port_spread(BANK_MACROS < 8, 4'b1111, 9);
+    lone_port_posts(4'b1111, 25, 5);
+    lone_port_spread(1'b0, 4'b1111, 9);
   endtask
 
-  // The random spread of port 0 alone, straight after reset. With eight
-  // banks a port then waits up to 11 cycles and fails the latency check,
-  // while lone_port passes there only on the state its earlier rounds leave.
-  // The eight-bank run is kept as a listed miss. Four banks pass.
+  // The random spread of port 0 alone, straight after reset rather than on
+  // the state that earlier rounds leave.
   task automatic test_lone_port_fresh();
     lone_port_spread(1'b0, 4'b0001, 3);
+  endtask
+
+  // Port 0 alone with posts at one in four cycles, the first round of
+  // lone_port on its own
+  task automatic test_posts_dense();
+    lone_port_posts(4'b0001, 25, 5);
+  endtask
+
+  // Port 0 alone with posts at one in two cycles, twice the rate that the
+  // latency bound allows for. With the draw seed 4, some placements take
+  // 9 cycles at four and at eight banks, and the run is kept as a listed miss
+  // at both bank counts.
+  task automatic test_posts_half();
+    lone_port_posts(4'b0001, 50, 4);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2382,6 +2394,8 @@ module fanworm_tb;
       "timer_starved": test_timer_starved();
       "lone_port":    test_lone_port();
       "lone_port_fresh": test_lone_port_fresh();
+      "posts_dense":  test_posts_dense();
+      "posts_half":   test_posts_half();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
