@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -2327,6 +2362,49 @@
-     lone_port_spread(1'b0, 4'b0001, 3);
+@@ -2339,6 +2374,49 @@
+     lone_port_posts(4'b0001, 50, 4);
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -2338,6 +2416,10 @@
+@@ -2350,6 +2428,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,10 +175,10 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -2382,6 +2464,7 @@
-       "timer_starved": test_timer_starved();
-       "lone_port":    test_lone_port();
+@@ -2396,6 +2478,7 @@
        "lone_port_fresh": test_lone_port_fresh();
+       "posts_dense":  test_posts_dense();
+       "posts_half":   test_posts_half();
 +      "headroom":     test_headroom();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
