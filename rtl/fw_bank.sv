@@ -854,8 +854,14 @@ module fw_bank
     end
   end
 
+  // Ten entries leave six index values unused, which select nothing
   always_comb begin
-    e4_cached      = join_context(cache_body[e4_entry], cache_producer[e4_entry]);
+    e4_cached = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (e4_entry == ENTRY_BITS'(k)) begin
+        e4_cached = join_context(cache_body[k], cache_producer[k]);
+      end
+    end
     e4_cached[7:0] = cached_fields;
   end
 
