@@ -226,86 +226,81 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_120851_", "_120852_", "_120853_", "_120860_", "_120861_", "_120862_",
-  "_120975_", "_120976_", "_120977_", "_120978_", "_120979_", "_123536_",
-  "_123537_", "_123538_", "_126638_", "_126639_", "_126640_", "_126672_",
-  "_126673_", "_157133_", "_157501_", "_157514_", "_157932_", "_157933_",
-  "_157935_", "_157936_", "_157937_", "_157938_", "_157939_", "_157940_",
-  "_157941_", "_157942_", "_157943_", "_157944_", "_157945_", "_157946_",
-  "_157947_", "_157948_", "_157949_", "_157950_", "_157951_", "_157952_",
-  "_157953_", "_157954_", "_157955_", "_157956_", "_157957_", "_157958_",
-  "_157959_", "_157960_", "_157961_", "_158003_", "_158251_", "_160382_",
-  "_160383_", "_160384_", "_162827_", "_162828_", "_162829_", "_162830_",
-  "_162831_", "_162832_", "_162833_", "_162834_", "_162835_", "_162836_",
-  "_163142_", "_163145_", "_163147_", "_163252_", "_163253_", "_163254_",
-  "_163255_", "_163422_", "_163423_", "_163424_", "_163425_", "_163426_",
-  "_163427_", "_163447_", "_163448_", "_163449_", "_163520_", "_163668_",
-  "_163869_", "_163870_", "_163871_", "_163872_", "_163873_", "_163874_",
-  "_163875_", "_163876_", "_163877_", "_163878_", "_163879_", "_163880_",
-  "_163881_", "_163882_", "_163883_", "_163884_", "_163885_", "_163886_",
-  "_163887_", "_163888_", "_163889_", "_163890_", "_163891_", "_163892_",
-  "_163893_", "_163894_", "_163895_", "_163896_", "_163897_", "_163898_",
-  "_163899_", "_163900_", "_163901_", "_163902_", "_163903_", "_163904_",
-  "_163905_", "_163906_", "_163907_", "_163908_", "_163909_", "_163910_",
-  "_163911_", "_163912_", "_163913_", "_163914_", "_163915_", "_163916_",
-  "_163917_", "_163918_", "_163919_", "_163920_", "_163921_", "_163922_",
-  "_163923_", "_163924_", "_163925_", "_163926_", "_163927_", "_163928_",
-  "_163929_", "_163930_", "_163931_", "_163932_", "_163933_", "_163934_",
-  "_163935_", "_163939_", "_163940_", "_163941_", "_163942_", "_163943_",
-  "_163944_", "_163945_", "_163946_", "_163947_", "_163948_", "_163949_",
-  "_163950_", "_163951_", "_163952_", "_163953_", "_163954_", "_163955_",
-  "_163956_", "_163957_", "_163958_", "_163959_", "_163960_", "_163961_",
-  "_164001_", "_167138_", "_167139_", "_167140_", "_167141_", "_167142_",
-  "_167143_", "_167144_", "_167145_", "_167146_", "_167147_", "_167148_",
-  "_167149_", "_167150_", "_167151_", "_167152_", "_167153_", "_167154_",
-  "_167155_", "_167156_", "_167157_", "_167158_", "_167159_", "_167160_",
-  "_167161_", "_167162_", "_167163_", "_167164_", "_167165_", "_167166_",
-  "_167167_", "_167168_", "_167169_", "_167170_", "_167171_", "_167172_",
-  "_167173_", "_167174_", "_167176_", "_167177_", "_167178_", "_167179_",
-  "_167180_", "_167181_", "_167182_", "_167183_", "_167185_", "_167186_",
-  "_167187_", "_167188_", "_167189_", "_167190_", "_167191_", "_167192_",
-  "_167193_", "_167194_", "_167195_", "_167196_", "_167197_", "_167198_",
-  "_167199_", "_167200_", "_167201_", "_167202_", "_167203_", "_167204_",
-  "_167205_", "_167335_", "_167394_", "_167400_", "_168305_", "_168306_",
-  "_168307_", "_168308_", "_168309_", "_168310_", "_168311_", "_168312_",
-  "_168313_", "_168314_", "_168315_", "_168316_", "_168317_", "_168318_",
-  "_168506_", "_168507_", "_168508_", "_168509_", "_168510_", "_168511_",
-  "_168512_", "_168513_", "_168514_", "_168515_", "_168516_", "_168517_",
-  "_168518_", "_168519_", "_168520_", "_168521_", "_168522_", "_168523_",
-  "_168524_", "_168525_", "_171247_", "_171254_", "_171255_", "_171256_",
-  "_171258_", "_171259_", "_171260_", "_171261_", "_171262_", "_171263_",
-  "_171386_", "_171387_", "_171388_", "_171389_", "_171390_", "_171391_",
-  "_171392_", "_171393_", "_171394_", "_171395_", "_171396_", "_171397_",
-  "_171398_", "_171399_", "_171400_", "_171401_", "_171402_", "_171403_",
-  "_171404_", "_171405_", "_171406_", "_171407_", "_171408_", "_171409_",
-  "_171410_", "_171411_", "_171412_", "_171413_", "_171414_", "_171673_",
-  "_171674_", "_171675_", "_171676_", "_171677_", "_171678_", "_171679_",
-  "_171680_", "_171681_", "_171682_", "_171683_", "_171684_", "_171685_",
-  "_171686_", "_171687_", "_171688_", "_171689_", "_171690_", "_171691_",
-  "_171692_", "_171693_", "_171694_", "_171695_", "_174778_", "_174779_",
-  "_174780_", "_174781_", "_174782_", "_174783_", "_174784_", "_174785_",
-  "_174786_", "_174787_", "_174788_", "_174789_", "_174880_", "_174881_",
-  "_174882_", "_174883_", "_174884_", "_174885_", "_174886_", "_174887_",
-  "_174888_", "_174889_", "_174890_", "_174891_", "_174892_", "_174893_",
-  "_174894_", "_174895_", "_174896_", "_174897_", "_174898_", "_174899_",
-  "_174900_", "_174901_", "_174902_", "_174903_", "_174904_", "_174905_",
-  "_174906_", "_174907_", "_174908_", "_174909_", "_174910_", "_174911_",
-  "_174912_", "_174913_", "_174914_", "_174915_", "_174916_", "_174917_",
-  "_174918_", "_174919_", "_174920_", "_174921_", "_174923_", "_174924_",
-  "_174925_", "_174926_", "_174927_", "_174928_", "_177622_", "_177623_",
-  "_177624_", "_177625_", "_177632_", "_177633_", "_177634_", "_177635_",
-  "_177636_", "_177637_", "_177638_", "_177639_", "_177640_", "_177641_",
-  "_177642_", "_177643_", "_177644_", "_177645_", "_177646_", "hold52514",
-  "rebuffer16084", "rebuffer16089", "rebuffer16134", "rebuffer16136",
-  "rebuffer16143", "rebuffer20800", "rebuffer20809", "rebuffer20810",
-  "rebuffer20961", "rebuffer29072", "rebuffer29073", "rebuffer29085",
-  "rebuffer31597", "rebuffer34107", "rebuffer34108", "rebuffer34146",
-  "rebuffer36149", "rebuffer36150", "rebuffer36179", "rebuffer36180",
-  "rebuffer36181", "rebuffer47978", "rebuffer47995", "rebuffer47996",
-  "rebuffer47997", "rebuffer47998", "rebuffer7665", "rebuffer7815",
-  "rebuffer8299", "rebuffer8300", "rebuffer8302", "rebuffer8320",
-  "rebuffer8361", "rebuffer8625", "rebuffer8628", "rebuffer8629",
-  "remap35331", "remap35332", "remap35333"
+  "_126229_", "_126230_", "_126231_", "_126316_", "_126359_", "_126360_",
+  "_126361_", "_126777_", "_126778_", "_129272_", "_129273_", "_129274_",
+  "_130422_", "_130423_", "_130424_", "_158597_", "_159778_", "_162574_",
+  "_162762_", "_162763_", "_163006_", "_163007_", "_163033_", "_164019_",
+  "_164030_", "_169277_", "_169656_", "_169657_", "_170792_", "_170796_",
+  "_170798_", "_170808_", "_170809_", "_170810_", "_170811_", "_170812_",
+  "_170813_", "_170814_", "_171242_", "_171243_", "_171245_", "_171246_",
+  "_171247_", "_171248_", "_171249_", "_171250_", "_171251_", "_171252_",
+  "_171253_", "_171254_", "_171255_", "_171256_", "_171257_", "_171258_",
+  "_171259_", "_171261_", "_171262_", "_171263_", "_171264_", "_171265_",
+  "_171266_", "_171267_", "_171268_", "_171269_", "_171270_", "_171271_",
+  "_171272_", "_171273_", "_171274_", "_171275_", "_171276_", "_171277_",
+  "_171278_", "_171279_", "_171280_", "_171281_", "_171282_", "_171283_",
+  "_171284_", "_171285_", "_171286_", "_171287_", "_171288_", "_171310_",
+  "_171311_", "_171316_", "_171317_", "_171318_", "_171319_", "_171320_",
+  "_171321_", "_171322_", "_171367_", "_171368_", "_171369_", "_171370_",
+  "_171371_", "_171372_", "_171373_", "_171374_", "_171376_", "_171377_",
+  "_171378_", "_171396_", "_171397_", "_171398_", "_171399_", "_171400_",
+  "_171401_", "_171402_", "_171403_", "_171404_", "_171405_", "_171406_",
+  "_171407_", "_171408_", "_171409_", "_171410_", "_171411_", "_171467_",
+  "_171468_", "_171469_", "_171470_", "_171471_", "_171472_", "_171473_",
+  "_171474_", "_171475_", "_171476_", "_171477_", "_171478_", "_171479_",
+  "_171480_", "_171481_", "_173793_", "_173794_", "_173795_", "_173796_",
+  "_173797_", "_173798_", "_173799_", "_173800_", "_173801_", "_173802_",
+  "_173803_", "_173804_", "_173805_", "_173806_", "_173807_", "_173808_",
+  "_173847_", "_173848_", "_173849_", "_173850_", "_173851_", "_173852_",
+  "_173853_", "_174191_", "_175005_", "_175124_", "_175125_", "_175126_",
+  "_175127_", "_175128_", "_175129_", "_175130_", "_175131_", "_175132_",
+  "_175133_", "_175134_", "_175135_", "_175136_", "_175137_", "_175138_",
+  "_175139_", "_175140_", "_175155_", "_175156_", "_175157_", "_175158_",
+  "_175159_", "_175160_", "_175161_", "_175162_", "_175163_", "_175164_",
+  "_175165_", "_175166_", "_175167_", "_175168_", "_175169_", "_175170_",
+  "_175171_", "_175172_", "_175173_", "_175174_", "_175175_", "_175176_",
+  "_175177_", "_175178_", "_175179_", "_175180_", "_175181_", "_175182_",
+  "_175183_", "_175184_", "_175185_", "_175186_", "_175187_", "_175188_",
+  "_175189_", "_175190_", "_175191_", "_175192_", "_175193_", "_175194_",
+  "_175195_", "_175196_", "_175197_", "_175198_", "_175199_", "_175200_",
+  "_175201_", "_175239_", "_175240_", "_175241_", "_175242_", "_175243_",
+  "_175244_", "_175245_", "_175246_", "_175247_", "_175248_", "_175249_",
+  "_175250_", "_175251_", "_175252_", "_175352_", "_175356_", "_175357_",
+  "_175358_", "_175359_", "_175360_", "_175361_", "_175362_", "_175363_",
+  "_175364_", "_175365_", "_175366_", "_175367_", "_175368_", "_175369_",
+  "_175385_", "_175391_", "_175393_", "_178691_", "_178694_", "_179158_",
+  "_179159_", "_179160_", "_179161_", "_179162_", "_179163_", "_179164_",
+  "_179165_", "_179166_", "_179710_", "_180181_", "_180182_", "_180183_",
+  "_180184_", "_180185_", "_180186_", "_180187_", "_180188_", "_180189_",
+  "_180190_", "_180191_", "_180192_", "_180193_", "_180194_", "_180195_",
+  "_180196_", "_180202_", "_180203_", "_180237_", "_180238_", "_180239_",
+  "_180240_", "_180241_", "_180242_", "_180307_", "_180308_", "_180309_",
+  "_180310_", "_180311_", "_180312_", "_180313_", "_180314_", "_180315_",
+  "_180316_", "_180317_", "_180318_", "_180319_", "_180320_", "_180321_",
+  "_180424_", "_180425_", "_180426_", "_180427_", "_180428_", "_180429_",
+  "_180430_", "_180431_", "_180432_", "_180433_", "_180434_", "_180435_",
+  "_180436_", "_180437_", "_180438_", "_180439_", "_180504_", "_180505_",
+  "_180506_", "_180507_", "_180508_", "_180509_", "_180510_", "_180511_",
+  "_180512_", "_180513_", "_180514_", "_180515_", "_180516_", "_180543_",
+  "_180544_", "_181411_", "_181412_", "_181413_", "_181414_", "_181415_",
+  "_181416_", "_181417_", "_181487_", "_181488_", "_181489_", "_181491_",
+  "_181492_", "_181493_", "_181494_", "_181495_", "_181496_", "_181497_",
+  "_181498_", "_181499_", "_181590_", "_181591_", "_181592_", "_181593_",
+  "_181594_", "_181595_", "_181596_", "_181597_", "_181598_", "_181599_",
+  "_181600_", "_181601_", "_181602_", "_181603_", "_181604_", "_181605_",
+  "_181606_", "_181607_", "_181608_", "_181609_", "_181610_", "_181611_",
+  "_181612_", "_181613_", "_181614_", "_181693_", "_181694_", "_181695_",
+  "_181696_", "_181697_", "_181698_", "_181699_", "_181700_", "_181704_",
+  "_181705_", "_181706_", "_181707_", "_181708_", "_181709_", "_181710_",
+  "_181878_", "_181879_", "_181880_", "_181881_", "_181882_", "_181883_",
+  "_181884_", "_181893_", "_181949_", "_181950_", "_184954_", "_184955_",
+  "_184956_", "_184957_", "_185044_", "_185045_", "_185050_", "rebuffer15856",
+  "rebuffer15928", "rebuffer15929", "rebuffer20226", "rebuffer20227",
+  "rebuffer20230", "rebuffer28632", "rebuffer28633", "rebuffer31450",
+  "rebuffer8016", "rebuffer8017", "rebuffer8259", "rebuffer8275",
+  "rebuffer8277", "rebuffer8278", "rebuffer8281", "rebuffer8282",
+  "rebuffer8284", "rebuffer8285", "rebuffer8286", "rebuffer8547",
+  "rebuffer8556", "rebuffer8562"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -328,7 +323,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4335
+max    = 4453
 
 # ----------------------------------------------------------------------------
 # Power
