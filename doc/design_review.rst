@@ -31,9 +31,9 @@ pass and six are open.
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | ID   | Failing case                       | Fix                                | Result                   | Status |
 +======+====================================+====================================+==========================+========+
-| R1   | A single-port context macro cannot | Eight-entry context cache per      | test=cache               | pass   |
-|      | take a read and a write-back at    | bank, write-backs in cycles        |                          |        |
-|      | one edge, and offsets are lost.    | without a read.                    |                          |        |
+| R1   | A single-port context macro cannot | Ten-entry context cache per bank,  | test=cache               | pass   |
+|      | take a read and a write-back at    | write-backs in cycles without a    |                          |        |
+|      | one edge, and offsets are lost.    | read.                              |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | R2   | A post patched at E5 is lost when  | The post updates the cached        | test=single_queue        | pass   |
 |      | its queue streams at distance 1.   | context after the loop select.     |                          |        |

@@ -15,7 +15,7 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and 110,991 cells. It holds 8,192 queue contexts and 256
+macros and 114,861 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
@@ -25,9 +25,9 @@ of about 82,000 cells was that estimate. Synthesis of the RTL at its freeze gave
 cells of the growth are the eight merger lines added after the trial (about
 46,000 cells in the merger's own synthesis with sixteen lines, 54,157 with
 24, Run 002). The rest came with the pipeline registers added after the
-trial synthesis and was not counted unit by unit. The two fixes made
-after the freeze, for fault V2 and for the timer sweep, bring the final
-synthesis to 109,239 cells, 35,232 of them registers (46,321 µm² at SS).
+trial synthesis and was not counted unit by unit. The RTL now synthesizes
+to 114,861 cells, 34,697 of them registers (46,920 µm² at SS), with the
+changes after the freeze listed in the unit table of Section 4.
 Release 1.1 drops the registers that served no function outside the merger
 (run 061), and its RTL synthesizes to 108,097 cells, 34,643 of them
 registers. The banks and the merger mended for faults seen at the ports (run
@@ -139,7 +139,7 @@ the bank looks up a queue in the next cycle, so that the bank starts its E3
 decisions from flops and does not decode the hold registers at the far end of
 the street. A bank asks for idle cycles while fewer than four of its cache
 entries are free (Section 3.1), or while two of its four post-table slots stay
-taken through a cycle without a merge (Section 3.2). It then gets no grant at
+taken through four cycles without a merge (Section 3.2). It then gets no grant at
 all, neither a descriptor nor a register access, until its request falls,
 because every lookup can take a cache entry.
 
@@ -153,7 +153,7 @@ acceptance and does not hold back any stage after it.
 
 The context macros have a single port, and a read and a write-back of one
 macro cannot share an edge. Each bank therefore keeps its recently used
-contexts in an eight-entry cache of flops, looked up at E3. The macro is read
+contexts in a ten-entry cache of flops, looked up at E3. The macro is read
 only on a miss. A dirty entry stays in the cache until it is written back, and
 an entry is free when it is clean and not in use. The victim of a miss is an
 invalid entry, or else the lowest free one, other than the entry that the next
@@ -170,7 +170,7 @@ its read then drops the write, which leaves the entry dirty. The count of free
 entries for the next lookup takes off every entry that an operation of the
 cycle makes busy or dirty, and takes back a dropped write. This includes the
 entry whose write-back lands in that cycle when a post arriving with fewer than
-five entries free updates it, although that entry is clean since its copy. The
+six entries free updates it, although that entry is clean since its copy. The
 reserve of four entries covers the cycle in which a dropped write was still
 counted as free.
 
@@ -185,14 +185,18 @@ The bank registers each incoming post together with its tag compares and
 applies it in the next cycle. A post updates the cached context of its queue
 when there is one, on the producer field after the loop select, so that a
 descriptor one cycle behind keeps it. Otherwise it waits in the bank's
-four-entry post table. A waiting entry is merged in a cycle whose lookup reads
-no macro, that is a cycle without a lookup or with a lookup that hits, while
-at least five cache entries are free and its macro is not written. The merge
-takes a cache entry, which the count of free entries takes off together with
-the lookup's. A bank whose table holds two entries through a cycle without a
-merge asks for an idle cycle. A post that arrives while its context is being fetched
-updates the cache entry allocated at the miss, and a waiting post-table entry
-moves into the cache entry when a miss fills it.
+four-entry post table. A post that arrives with fewer than six entries free
+also goes to the table when its entry is clean and idle, and evicts that
+entry, which belongs to the reserve. A waiting entry is merged in a cycle
+whose lookup reads no macro, that is a cycle without a lookup or with a lookup
+that hits, while at least five cache entries are free and its macro is not
+written. The merge takes a cache entry, which the count of free entries takes
+off together with the lookup's. A post needs one free entry more than a merge
+because both are let in from the same count. While a table holds two entries
+the pins take no post, and a bank whose table holds two entries through four
+cycles without a merge asks for an idle cycle. A post that arrives while its
+context is being fetched updates the cache entry allocated at the miss, and a
+waiting post-table entry moves into the cache entry when a miss fills it.
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
 in cycle t + 8 or later (Fanworm-SRQ Interface, Section 6). The registered
@@ -400,15 +404,18 @@ covers the two cases below and no others:
 * the bank asks for idle cycles (Section 3), because one macro is asked for
   more accesses than it can serve, for example when more of its queues are in
   use than the bank's cache holds, so that each needs a read and a write-back
-  of that single-port macro, or because posts wait in its post table while
-  too few cache entries are free for a merge.
+  of that single-port macro, or because its post table has held two posts
+  through four cycles without a merge.
 
 Misses spread over a bank's macros are not contention, because the write-back
 then has a pick in a macro that the lookup does not read. Posts to uncached
-queues are merged beside lookups that hit. The merge needs five free entries,
-so a port that keeps four queues of its bank in turn leaves too few, and posts
-to that bank then wait until an entry is written back. One post in 100 cycles
-keeps such a port at 8 cycles (test=cache), and one in 50 or more does not. The
+queues are merged beside lookups that hit, and a port that keeps four queues
+of its bank in turn leaves enough free entries for the merges. Posts at up to
+one in four cycles to such a bank keep every placement at 8 cycles
+(test=cache). Denser posts, and posts to a bank whose lookups read a macro in
+every cycle, can hold the table for four cycles without a merge, and a
+placement then leaves late. At one post in two cycles some placements leave
+in cycle t + 9 (posts_half, a listed miss of the testbench). The
 offset loop takes one cycle, so the next descriptor of a queue uses the updated
 offset in the following cycle.
 
@@ -452,9 +459,9 @@ posted, and the window runs from the first to the last descriptor accepted.
 +----------------------------------------------------------------+-------------------+----------------+
 | One port over 5 queues of one macro in turn, 600 descriptors   | test=cache        | 1.000          |
 +----------------------------------------------------------------+-------------------+----------------+
-| One port over 16 queues of one macro in turn, 480 descriptors  | test=cache        | 0.536          |
+| One port over 16 queues of one macro in turn, 480 descriptors  | test=cache        | 0.627          |
 +----------------------------------------------------------------+-------------------+----------------+
-| One port over 64 queues of one macro in turn, 512 descriptors  | test=cache        | 0.509          |
+| One port over 64 queues of one macro in turn, 512 descriptors  | test=cache        | 0.525          |
 +----------------------------------------------------------------+-------------------+----------------+
 
 The throughput workload misses its goal of 4.0 descriptors per cycle. With the
