@@ -113,11 +113,18 @@ SS and hold 11.6 ps at FF. Its bench gave ``headroom_desc_per_cycle``
 3.349, ``headroom_placement_latency_max`` 8 and ``timer_late_max`` 0 in
 every run.
 
+A second ECO sign-off run of the same build (``signoff run
+signoff/fanworm_eco.toml -j 8``, in the clone, started at 18:25 the same
+day) passed the same checks and, beyond them, gatesim (24 of 24), ir (2 of
+2, 1.06% on VDD and 0.83% on VSS) and routing (6 of 6) by 3,604 s. It was
+stopped soon after, before drc, mutants, the exception audits and goals had
+ended, because run 067 replaced the layout.
+
 4 Not run or left open
 ======================
 
-* The ECO's IR drop, routing, drc, gatesim, mutants, exception audits and
-  goals had not ended when this record was written.
+* The ECO's drc, mutants, exception audits and goals never ended in either
+  of its runs.
 * The throughput goals of both designs stay open (3.253 and 3.277 against
   4.0), on the pending list.
 * ``make release`` was not run on this commit.
