@@ -254,7 +254,8 @@ below.
 The synthesized cells of each unit are given below for release 1.0 (run
 058), for release 1.1, whose RTL drops the registers that served no function
 outside the merger (run 061), for this RTL, whose banks and merger were
-mended for faults seen at the ports (run 065), and for the merger of
+mended for faults seen at the ports and whose bank caches hold ten entries
+(runs 065 and 067), and for the merger of
 revision 1.1 (run 062), which the block does not use. Each split is that of
 the flat netlist, grouped by module after optimisation across the borders,
 and the cells that join two units stand under the top level.
@@ -263,27 +264,27 @@ and the cells that join two units stand under the top level.
 | Unit                                  | Release 1.0   | Release 1.1   | This RTL      | Merger        |
 |                                       |               |               |               | revision 1.1  |
 +=======================================+===============+===============+===============+===============+
-| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,883         | 1,892         |
+| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,882         | 1,892         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,136         | 1,166         |
+| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,155         | 1,166         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Banks (fw_bank x4)                    | 25,870        | 25,409        | 29,627        | 25,401        |
+| Banks (fw_bank x4)                    | 25,870        | 25,409        | 33,682        | 25,401        |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,713         | 5,686         |
+| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,726         | 5,686         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 67,981        | 124,318       |
+| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 67,830        | 124,318       |
 | in revision 1.1)                      |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Post (fw_post)                        | 185           | 179           | 184           | 179           |
+| Post (fw_post)                        | 185           | 179           | 178           | 179           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,214         | 1,240         |
+| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,218         | 1,240         |
 | synchronizers)                        |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,329         | 845           |
+| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,359         | 845           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Top level (fanworm)                   | 1,877         | 1,820         | 1,924         | 1,693         |
+| Top level (fanworm)                   | 1,877         | 1,820         | 1,831         | 1,693         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Block                                 | 109,239       | 108,097       | 110,991       | 162,420       |
+| Block                                 | 109,239       | 108,097       | 114,861       | 162,420       |
 +---------------------------------------+---------------+---------------+---------------+---------------+
 
 5 Completion merger
