@@ -100,6 +100,9 @@ later ones at 8.
 | 066 | routed ECO,     | +5.4     | --        | +11.7   | 1,567   | 2,110     | 0      | 52,434, 67% |
 |     | final (3)       |          |           |         | (7)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 067 | routed ECO,     | +20.1    | --        | +10.0   | 824 (7) | 1,363     | 0      | 53,017, 68% |
+|     | final (3)       |          |           |         |         |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -127,8 +130,10 @@ so it has no row of its own. Run 065 made no layout: it mended the bank
 and the merger for four faults seen at the ports. Run 066 laid out that RTL
 and is ``make signoff`` in a clean checkout of commit 7559293. Its first
 layout, at a placement density of 0.50, and two placements judged at
-global routing are given in its record. (7) Hold buffers inserted after
-the tree and at global route, from the flow's log.
+global routing are given in its record. Run 067 gave the bank caches ten
+entries, laid out that RTL and is ``make signoff`` in the main checkout at
+commit 970fb84. (7) Hold buffers inserted after the tree and at global
+route, from the flow's log.
 
 The runs used the following RTL and settings.
 
@@ -209,4 +214,6 @@ The runs used the following RTL and settings.
 +-----+-----------------------------------------------------------------------+
 | 066 | bank and merger mended (run 065), 110,991 cells; as run 063, with a   |
 |     | placement density of 0.55                                             |
++-----+-----------------------------------------------------------------------+
+| 067 | ten-entry bank caches (run 067), 114,861 cells; as run 066            |
 +-----+-----------------------------------------------------------------------+
