@@ -114,7 +114,7 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -2373,6 +2408,49 @@
+@@ -2339,6 +2374,49 @@
      lone_port_posts(4'b0001, 50, 4);
    endtask
  
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -2384,6 +2462,10 @@
+@@ -2350,6 +2428,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,7 +175,7 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -2430,6 +2512,7 @@
+@@ -2396,6 +2478,7 @@
        "lone_port_fresh": test_lone_port_fresh();
        "posts_dense":  test_posts_dense();
        "posts_half":   test_posts_half();

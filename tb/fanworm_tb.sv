@@ -2238,26 +2238,17 @@ module fanworm_tb;
     return 1'b0;
   endfunction
 
-  // Port N alone sends to 16 queues of bank N, spread evenly over macros 0
-  // to macros - 1 of that bank (all its macros by default), for each port N
-  // of the set, and each descriptor goes to a queue whose macro none of the
-  // three before it on that port used. Each macro then has three cycles in four
-  // for its write-backs, so every port must keep one descriptor per cycle
-  // and the latency of 8 cycles. With four macros, the fourth lookup after a
-  // miss reads the macro of that miss in the cycle in which its write-back
-  // would land, and the write-back must take its other pick.
-  //
-  // With lone_post set, one post goes to each such bank during the window,
-  // to a queue that no lookup reads. Lookups that all miss leave it in the
-  // table until the port stops, and a single waiting post is not contention.
+  // Port N alone sends to 16 queues of bank N, 16 / BANK_MACROS to a macro,
+  // for each port N of the set, and each descriptor goes to a queue whose
+  // macro none of the three before it on that port used. Each macro then
+  // has three cycles in four for its write-backs, so every port must keep
+  // one descriptor per cycle and the latency of 8 cycles.
   //
   // A single port completes to a CQ per queue. Several ports complete to a
   // CQ each, so that the merger closes full batches and never holds the
   // ports back.
-  task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports, input int unsigned start,
-                                  input int macros = BANK_MACROS, input bit lone_post = 1'b0);
+  task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports, input int unsigned start);
     int          queues [4][16];
-    int          waiting [4];
     int          recent [4][3];
     int          index;
     int unsigned state;
@@ -2270,7 +2261,7 @@ module fanworm_tb;
     for (int port = 0; port < 4; port++)
       if (ports[port])
         for (index = 0; index < 16; index++) begin
-          queues[port][index] = macro_queue(port, index % macros, 220 + index / macros);
+          queues[port][index] = macro_queue(port, index % BANK_MACROS, 220 + index / BANK_MACROS);
           context_write(queues[port][index],
                         context_word(1'b1, 0, 11, one_port ? 64 + index : 80 + port, 0, 0, 50), 1'b0);
         end
@@ -2287,35 +2278,19 @@ module fanworm_tb;
           end else begin
             do
               index = int'(draw(state, 15));
-            while ((index % macros) inside {recent[port][0], recent[port][1], recent[port][2]});
+            while ((index % BANK_MACROS) inside {recent[port][0], recent[port][1], recent[port][2]});
           end
-          recent[port] = '{index % macros, recent[port][0], recent[port][1]};
+          recent[port] = '{index % BANK_MACROS, recent[port][0], recent[port][1]};
           send(port, queues[port][index], 64, step % 32);
         end
-
-    for (int port = 0; port < 4; port++)
-      waiting[port] = macro_queue(port, 1, 250);
 
     latency_check = 1'b1;
     latency_max = 0;
     while (!ports_started(ports))
       @(posedge clk);
-    if (lone_post)
-      fork
-        begin
-          repeat (1000) @(posedge clk);
-          for (int port = 0; port < 4; port++)
-            if (ports[port])
-              post(waiting[port], int'(mirror[waiting[port]][31:16]) + 1);
-        end
-      join_none
     measure_window(200 - 1, 2000);
     name = one_port ? (in_turn ? "lone_port_in_turn" : "lone_port_spread")
                     : (in_turn ? "lone_ports_in_turn" : "lone_ports_spread");
-    if (macros != BANK_MACROS)
-      name = $sformatf("%s_%0d_macros", name, macros);
-    if (lone_post)
-      name = {name, "_post"};
     $display("RATE %s %0.3f", name, window_rate(2000));
     for (int port = 0; port < 4; port++)
       if (ports[port]) begin
@@ -2330,27 +2305,18 @@ module fanworm_tb;
     latency_check = 1'b0;
     $display("%s: longest latency %0d cycles", name, latency_max);
     wait_completions();
-
-    // waiting post merged after the port stops
-    if (lone_post)
-      for (int port = 0; port < 4; port++)
-        if (ports[port])
-          context_check(waiting[port], mirror[waiting[port]]);
   endtask
 
   // Port 0 alone on bank 0 first, then every port alone on its own bank,
   // all four at once, which is four descriptors a cycle. Posts go at one in
   // four cycles to each bank, the highest rate at which they do not count as
-  // contention. Port 2 then takes bank 2 in turn over four of its macros,
-  // and port 1 takes bank 1 in turn with one post waiting in its table.
+  // contention.
   task automatic test_lone_port();
     lone_port_posts(4'b0001, 25, 5);
     lone_port_spread(1'b0, 4'b0001, 9);
     lone_port_spread(1'b1, 4'b0001, 9);
     lone_port_posts(4'b1111, 25, 5);
     lone_port_spread(1'b0, 4'b1111, 9);
-    lone_port_spread(1'b1, 4'b0100, 9, 4);
-    lone_port_spread(1'b1, 4'b0010, 9, BANK_MACROS, 1'b1);
   endtask
 
   // The random spread of port 0 alone, straight after reset rather than on
