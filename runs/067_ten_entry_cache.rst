@@ -162,7 +162,7 @@ with frozen 7 of 7 (1,721 cells changed, cap 4,453), setup 18.2 ps, hold
 20, and the headroom workload at 3.349 descriptors per cycle with a
 latency of 8. Both runs wrote their rows of ``runs/signoff.csv``. The
 memory in use peaked at 39.5 GB, early in the ECO's run, while the ECO's
-testbench runs of what became commit 29fe411 ran beside it in another
+testbench runs of the rounds of commit 29fe411 ran beside it in another
 worktree.
 
 6 Not done
@@ -172,6 +172,11 @@ worktree.
   lookups read a macro in every cycle, can still hold the table for four
   cycles without a merge and delay a placement. The first is the listed
   miss ``posts_half``, the second was reasoned from the rules and not run.
+* Mutant survivors 1, 23 and 25 in the banks, and 93 and 109, stay. Two
+  rounds for test=cache that made copies of the RTL with survivors 25 and
+  23 fail (commit 29fe411) were taken out again (commit 4392cab), because
+  with them the sign-off's compiled testbench took 12 minutes to build.
+  Survivors 1 and 109 change no placement or context at the ports.
 * At one post in two cycles (``posts_half``, four banks, seed 4), bank 0
   merged in two cycles in a row, each let in with five entries free, while
   the port's hits took back hot entries that the write-back had just
