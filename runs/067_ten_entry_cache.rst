@@ -174,7 +174,7 @@ worktree.
   miss ``posts_half``, the second was reasoned from the rules and not run.
 * Mutant survivors 1, 23 and 25 in the banks, and 93 and 109, stay. Two
   rounds for test=cache that made copies of the RTL with survivors 25 and
-  23 fail (commit 29fe411) were taken out again (commit 4392cab), because
+  23 fail (commit 29fe411) were taken out again (commit abb23e2), because
   with them the sign-off's compiled testbench took 12 minutes to build.
   Survivors 1 and 109 change no placement or context at the ports.
 * At one post in two cycles (``posts_half``, four banks, seed 4), bank 0
