@@ -44,11 +44,10 @@ module fw_bank
   localparam int NUM_MACROS  = NUM_CTX_MACROS / NUM_BANKS;
   localparam int TAG_W       = QUEUE_W - BANK_BITS;
 
-  // Cache entries: four queues that a port keeps hitting, the reserve below,
-  // and a merge and a post beside those hits. With four macros to a bank,
-  // a port that takes them in turn reads a miss's macro again in the cycle
-  // in which its write-back would land, and the two spare entries cover that
-  // wait as well.
+  // Cache entries: four queues that a port keeps hitting, the reserve below
+  // and two spare entries. With four macros to a bank, a port that takes
+  // them in turn reads a miss's macro again in the cycle in which its
+  // write-back would land, and the spare entries cover that wait.
   localparam int ENTRIES     = 10;
   localparam int ENTRY_BITS  = $clog2(ENTRIES);
   localparam int SLOTS       = 4;
@@ -62,13 +61,9 @@ module fw_bank
 
   // Free entries needed to keep taking operations. After the request flop
   // rises, two more granted operations can still arrive, and each can take
-  // an entry, as can a post in the cycle before. A post that arrives with
-  // fewer than POST_RESERVE entries free takes none, which leaves room for a
-  // context access granted in the first idle slot. A post and a merge are
-  // let in from the same count, so the post leaves room for the merge too.
-  localparam int RESERVE       = 4;
-  localparam int MERGE_RESERVE = RESERVE + 1;
-  localparam int POST_RESERVE  = RESERVE + 2;
+  // an entry, as can a post on the entry whose write-back lands, and a
+  // context access granted in the first idle slot.
+  localparam int RESERVE = 4;
 
   localparam logic [BANK_BITS-1:0] BANK_ID = BANK_BITS'(BANK_INDEX);
 
@@ -159,7 +154,6 @@ module fw_bank
   logic                   staged_alloc_match;
   logic [SLOTS-1:0]       staged_table_match;
   logic                   staged_previous_match;
-  logic                   staged_post_short;
 
   // E3 request
   logic                   e3_valid;
@@ -182,7 +176,7 @@ module fw_bank
   logic [ENTRY_BITS-1:0]  e4_entry;
   logic [63:0]            e4_payload;
 
-  // Macro fill, for a miss or a post merge
+  // Macro fill for a miss
   logic                   fill_valid;
   logic [ENTRY_BITS-1:0]  fill_entry;
   logic [NUM_MACROS-1:0]  fill_select;
@@ -234,9 +228,16 @@ module fw_bank
   logic                   clear_done_q;
   logic [ROW_W-1:0]       clear_row;
   logic                   idle_request_q;
-  logic                   post_short_q;
-  logic                   merge_ready_q;
-  logic [SLOTS-1:0]       merge_slot_q;
+  logic                   store_first_q;
+
+  // Post store: one table entry at a time is read from its macro, held,
+  // and written back with its producer index
+  logic                   store_reading;
+  logic                   store_holding;
+  logic [SLOTS-1:0]       store_slot;
+  logic [NUM_MACROS-1:0]  store_macro;
+  logic [ROW_W-1:0]       store_row;
+  logic [BODY_W-1:0]      store_body;
 
   // ==========================================================================
   // Macros
@@ -245,6 +246,12 @@ module fw_bank
   logic [NUM_MACROS-1:0]  macro_read;
   logic [NUM_MACROS-1:0]  macro_write;
   logic [NUM_MACROS-1:0]  macro_store;
+  logic [NUM_MACROS-1:0]  store_select;
+  logic [NUM_MACROS-1:0]  store_read;
+  logic [NUM_MACROS-1:0]  store_write;
+  logic [ROW_W-1:0]       store_address;
+  logic [63:0]            store_data;
+  logic [ENTRIES-1:0]     store_clash;
   logic [63:0]            macro_read_data [NUM_MACROS];
   logic [ROW_W-1:0]       read_row;
   logic [ROW_W-1:0]       block_row  [NUM_BLOCKS];
@@ -256,15 +263,21 @@ module fw_bank
   // A read of the same cycle wins over a write-back, which is then dropped
   assign macro_store = macro_write & ~macro_read;
 
-  // The write-back registers of a block drive only that block's macros
+  // The write-back registers of a block drive only that block's macros. The
+  // post store has its own address and data, selected ahead of the late
+  // read decision.
   for (genvar k = 0; k < NUM_MACROS; k++) begin : ctx_macro
+    logic [ROW_W-1:0] idle_row;
+
+    assign idle_row = store_select[k] ? store_address : block_row[k / BLOCK_MACROS];
+
     fw_sram_256x64 u_ctx_sram (
       .clk        (clk),
       .scan_en    (scan_en),
-      .enable     (clearing | macro_read[k] | macro_write[k]),
-      .write      (clearing | macro_store[k]),
-      .address    (clearing ? clear_row : (macro_read[k] ? read_row : block_row[k / BLOCK_MACROS])),
-      .write_data (block_data[k / BLOCK_MACROS]),
+      .enable     (clearing | macro_read[k] | macro_write[k] | store_read[k] | store_write[k]),
+      .write      (clearing | macro_store[k] | store_write[k]),
+      .address    (clearing ? clear_row : (macro_read[k] ? read_row : idle_row)),
+      .write_data (store_select[k] ? store_data : block_data[k / BLOCK_MACROS]),
       .read_data  (macro_read_data[k])
     );
   end
@@ -344,8 +357,7 @@ module fw_bank
 
   // Victim: an invalid entry first, else a clean one that is not in use,
   // other than the next lookup's where there is a choice. Dirty entries stay
-  // until written back, so every lookup still sees them. A merge beside a
-  // hit leaves the hit entry alone. The entry whose
+  // until written back, so every lookup still sees them. The entry whose
   // write-back lands this cycle also stays when the request uses the same
   // macro, because a miss there drops that write and the entry must then be
   // dirty again.
@@ -355,42 +367,10 @@ module fw_bank
   logic [ENTRIES-1:0] victim;
 
   assign write_back_exposed = e3_alloc_valid & macro_write[macro_of(e3_tag)];
-  assign free_vector        = ~cache_dirty & ~in_use & ~(write_back_exposed ? write_back_pending : '0)
-                            & ~(e3_valid ? hit_vector : '0);
+  assign free_vector        = ~cache_dirty & ~in_use & ~(write_back_exposed ? write_back_pending : '0);
   assign victim             = (~&cache_valid) ? lowest_entry(~cache_valid)
                             : (|(free_vector & ~lookup_match) ? lowest_entry(free_vector & ~lookup_match)
                                                                : lowest_entry(free_vector));
-
-  // Post merge in a cycle whose lookup reads no macro, that is without a
-  // lookup or with a hit. Whether enough entries are free is decided a cycle
-  // ahead, to keep the table off the write-back path.
-  logic [SLOTS-1:0]   merge_slot;
-  logic               merge_go;
-  logic [TAG_W-1:0]   merge_tag;
-
-  logic [SLOTS-1:0]      slot_blocked;
-  logic                  merge_blocked;
-
-  assign merge_slot = merge_slot_q;
-
-  always_comb begin
-    merge_tag = '0;
-    for (int j = 0; j < SLOTS; j++) begin
-      if (merge_slot[j]) begin
-        merge_tag = merge_tag | table_tag[j];
-      end
-    end
-  end
-
-  // A merge waits while its macro is written back
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      slot_blocked[j] = macro_write[macro_of(table_tag[j])];
-    end
-  end
-
-  assign merge_blocked = |(merge_slot & slot_blocked);
-  assign merge_go      = (~e3_alloc_valid | e3_hit) & merge_ready_q & ~merge_blocked;
 
   // Allocation, taking over a waiting post of the same queue
   logic [SLOTS-1:0]   table_match;
@@ -406,9 +386,9 @@ module fw_bank
     end
   end
 
-  assign table_take   = e3_miss ? table_match : (merge_go ? merge_slot : '0);
-  assign alloc_go     = e3_miss | merge_go;
-  assign alloc_tag    = e3_miss ? e3_tag : merge_tag;
+  assign table_take   = e3_miss ? table_match : '0;
+  assign alloc_go     = e3_miss;
+  assign alloc_tag    = e3_tag;
   assign alloc_posted = |table_take;
 
   always_comb begin
@@ -439,10 +419,10 @@ module fw_bank
   // write cycle when it misses, so the first pick is copied unless its macro
   // is that of a lookup that no cached entry matches, and the second pick
   // otherwise. A lookup whose entry is replaced in the copy cycle misses all
-  // the same and drops the write, and the entry is marked dirty again. A
-  // merge in the write cycle waits. The dirty bit is cleared at the copy, so
-  // a post or result landing in that cycle makes the entry dirty again and
-  // it is written once more later.
+  // the same and drops the write, and the entry is marked dirty again. The
+  // post store keeps off a macro in its write cycle. A post landing on the
+  // entry in the copy cycle goes into the copy as well, so the entry stays
+  // clean.
 
   // Copy of the chosen entry
   logic [ENTRIES-1:0]    write_back_pick;
@@ -457,6 +437,13 @@ module fw_bank
   logic [63:0]           pick_data;
   logic [TAG_W-1:0]      spare_tag;
   logic [63:0]           spare_data;
+  logic [15:0]           copy_producer [ENTRIES];
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      copy_producer[k] = (staged_post_valid & post_hit_vector[k]) ? staged_post_producer : cache_producer[k];
+    end
+  end
 
   always_comb begin
     pick_tag   = '0;
@@ -466,11 +453,11 @@ module fw_bank
     for (int k = 0; k < ENTRIES; k++) begin
       if (write_back_pick[k]) begin
         pick_tag  = pick_tag  | cache_tag[k];
-        pick_data = pick_data | join_context(cache_body[k], cache_producer[k]);
+        pick_data = pick_data | join_context(cache_body[k], copy_producer[k]);
       end
       if (write_back_spare[k]) begin
         spare_tag  = spare_tag  | cache_tag[k];
-        spare_data = spare_data | join_context(cache_body[k], cache_producer[k]);
+        spare_data = spare_data | join_context(cache_body[k], copy_producer[k]);
       end
     end
   end
@@ -489,7 +476,7 @@ module fw_bank
   logic               pick_ready;
   logic               spare_ready;
 
-  assign copy_ready  = cache_dirty & ~in_use & ~(e3_valid ? hit_vector : '0) & ~entry_clash;
+  assign copy_ready  = cache_dirty & ~in_use & ~(e3_valid ? hit_vector : '0) & ~entry_clash & ~store_clash;
   assign pick_ready  = |(write_back_pick & copy_ready);
   assign spare_ready = |(write_back_spare & copy_ready);
 
@@ -582,8 +569,8 @@ module fw_bank
     end
   end
 
-  // Only a miss in E3 can read a macro that is being written, because a
-  // merge waits for the write
+  // Only a miss in E3 can read a macro that is being written, because the
+  // post store waits for the write
   logic write_back_lost;
 
   assign write_back_lost = write_back_exposed & ~e3_hit;
@@ -664,20 +651,18 @@ module fw_bank
     staged_alloc_match    <= alloc_tag == post_tag;
     staged_table_match    <= arrival_table_match;
     staged_previous_match <= staged_post_tag == post_tag;
-    staged_post_short     <= post_short_q;
   end
 
   // Update, one cycle after arrival. A post updates its cached entry, or the
   // entry allocated this cycle. A post whose entry is being evicted this
   // cycle goes to the table instead.
   //
-  // Posts are never refused, because a post that waits misses its visibility
-  // bound. A post that arrived while free entries were short would take a
-  // clean idle entry that the reserve holds for lookups, so it evicts that
-  // entry and goes to the table. The macro already holds the entry. An entry
-  // shared with the lookup in E3 costs nothing and is updated as usual, as is
-  // the entry being written back, which the reserve holds already and which
-  // a dropped write makes dirty again.
+  // A post takes no entry that the lookups could use. Updating a clean idle
+  // entry would make it dirty, so the post evicts that entry and goes to the
+  // table, and the macro already holds the entry. An entry shared with the
+  // lookup in E3 costs nothing and is updated as usual, as is an entry whose
+  // write is dropped, which is dirty again anyway. So is the entry of the
+  // lookup granted now, which that lookup takes a cycle later.
   logic [ENTRIES-1:0] post_hit_vector;
   logic               post_on_alloc;
   logic               post_on_victim;
@@ -698,23 +683,27 @@ module fw_bank
     end
   end
 
-  // Tag compares against both sources of the allocation, selected late
+  // Tag compare against the allocation
   logic e3_post_match;
   logic alloc_post_match;
 
   assign e3_post_match    = e3_tag == staged_post_tag;
-  assign alloc_post_match = e3_miss ? e3_post_match : |(merge_slot & post_table_match);
+  assign alloc_post_match = e3_post_match;
   assign post_on_alloc    = alloc_go & alloc_post_match;
   assign post_on_victim   = alloc_go & |(post_hit_vector & victim);
 
   // An entry being filled is in E4 or already dirty, so the arrival
-  // compares need no correction here
+  // compares need no correction here. The entry whose write-back lands now
+  // is evicted too, unless a read drops that write. The entry that the
+  // lookup granted now matches stays, because a lookup that misses on an
+  // entry it matched at the grant can drop a write-back.
   assign post_idle_hit = cache_valid & staged_cache_match & ~cache_dirty
                        & ~(e4_valid ? entry_onehot(e4_entry) : '0)
                        & ~(e5_valid ? entry_onehot(e5_entry) : '0)
                        & ~(e3_valid ? hit_vector : '0)
-                       & ~write_back_pending;
-  assign post_evicts   = staged_post_valid & staged_post_short & |post_idle_hit;
+                       & ~lookup_match
+                       & ~(write_back_lost ? write_back_pending : '0);
+  assign post_evicts   = staged_post_valid & |post_idle_hit;
 
   always_comb begin
     post_entry = '0;
@@ -994,7 +983,8 @@ module fw_bank
 
   always_comb begin
     dirty_next = cache_dirty & ~(write_back_go ? write_back_vector : '0);
-    dirty_next = dirty_next | post_entry | (alloc_posted ? alloc_vector : '0);
+    dirty_next = dirty_next | (post_entry & ~(write_back_go ? write_back_vector : '0))
+               | (alloc_posted ? alloc_vector : '0);
     dirty_next = dirty_next | (write_back_lost ? write_back_pending : '0);
     if (e5_valid & result_changes) begin
       dirty_next = dirty_next | result_vector;
@@ -1079,7 +1069,7 @@ module fw_bank
       last_post_slot    <= '0;
       staged_post_valid <= 1'b0;
     end else begin
-      table_valid       <= (table_valid & ~table_take) | post_slot;
+      table_valid       <= (table_valid & ~table_take & ~(store_done ? store_slot : '0)) | post_slot;
       last_post_slot    <= post_slot;
       staged_post_valid <= post_accept;
     end
@@ -1101,6 +1091,134 @@ module fw_bank
         table_producer[j] <= staged_post_producer;
       end
     end
+  end
+
+  // ==========================================================================
+  // Post store
+  // ==========================================================================
+
+  // A waiting post is written into its macro in three steps: a read, a cycle
+  // that holds the word, and a write with the newest producer index of its
+  // slot. Each access goes in a cycle in which no lookup reads that macro and
+  // no write-back writes it, so lookups and write-backs never wait for a
+  // post. A miss of the same queue reads the same macro, takes the post
+  // over from the table and ends the store.
+  logic [SLOTS-1:0]      store_ready;
+  logic [SLOTS-1:0]      store_pick;
+  logic [NUM_MACROS-1:0] pick_macro;
+  logic [ROW_W-1:0]      pick_row;
+  logic [15:0]           store_producer;
+  logic [63:0]           store_word;
+  logic                  store_idle;
+  logic                  store_taken;
+  logic                  store_done;
+
+  assign store_idle = ~store_reading & ~store_holding;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      store_ready[j] = table_valid[j] & ~macro_write[macro_of(table_tag[j])];
+    end
+  end
+
+  assign store_pick = lowest_slot(store_ready);
+
+  always_comb begin
+    pick_macro     = '0;
+    pick_row       = '0;
+    store_producer = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (store_pick[j]) begin
+        pick_macro = pick_macro | (NUM_MACROS'(1) << macro_of(table_tag[j]));
+        pick_row   = pick_row | row_of(table_tag[j]);
+      end
+      if (store_slot[j]) begin
+        store_producer = store_producer | table_producer[j];
+      end
+    end
+  end
+
+  always_comb begin
+    store_word = '0;
+    for (int k = 0; k < NUM_MACROS; k++) begin
+      if (store_macro[k]) begin
+        store_word = store_word | macro_read_data[k];
+      end
+    end
+  end
+
+  // The address and data are selected from flops, and only the enables wait
+  // for the lookup's read decision
+  assign store_select  = store_idle ? pick_macro : (store_holding ? store_macro & ~macro_write : '0);
+  assign store_address = store_idle ? pick_row : store_row;
+  assign store_data    = join_context(store_body, store_producer);
+  assign store_read    = store_idle ? pick_macro & ~macro_read : '0;
+  assign store_write   = store_holding ? store_macro & ~macro_write & ~macro_read : '0;
+  assign store_taken   = |(store_slot & table_take);
+  assign store_done    = |store_write;
+
+  // Write-backs keep off the macro that the store waits for while enough
+  // entries are free. Otherwise a port that keeps hitting queues of one macro
+  // has their entries written back in every cycle, and the store would
+  // never find that macro free.
+  logic [SLOTS-1:0]      first_slot;
+  logic [NUM_MACROS-1:0] first_macro;
+  logic [NUM_MACROS-1:0] store_target;
+
+  assign first_slot = lowest_slot(table_valid);
+
+  always_comb begin
+    first_macro = '0;
+    for (int j = 0; j < SLOTS; j++) begin
+      if (first_slot[j]) begin
+        first_macro = first_macro | (NUM_MACROS'(1) << macro_of(table_tag[j]));
+      end
+    end
+  end
+
+  assign store_target = store_idle ? first_macro : store_macro;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      store_clash[k] = store_first_q & store_target[macro_of(cache_tag[k])];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_reading <= 1'b0;
+      store_holding <= 1'b0;
+    end else begin
+      store_reading <= |store_read;
+      store_holding <= (store_reading | store_holding) & ~store_taken & ~store_done;
+    end
+  end
+
+  logic store_start_clk;
+  logic store_body_clk;
+
+  fw_clock_gate u_gate_store_start (
+    .clk         (clk),
+    .enable      (|store_read | rst),
+    .test_enable (scan_en),
+    .gated_clk   (store_start_clk)
+  );
+
+  always_ff @(posedge store_start_clk) begin
+    store_slot  <= store_pick;
+    store_macro <= pick_macro;
+    store_row   <= pick_row;
+  end
+
+  fw_clock_gate u_gate_store_body (
+    .clk         (clk),
+    .enable      (store_reading | rst),
+    .test_enable (scan_en),
+    .gated_clk   (store_body_clk)
+  );
+
+  always_ff @(posedge store_body_clk) begin
+    store_body <= body_of(store_word);
   end
 
   // ==========================================================================
@@ -1279,14 +1397,11 @@ module fw_bank
   // Free entries as seen by the next cycle's lookup. The count starts from
   // the registers and takes off every entry that an operation of this cycle
   // makes busy or dirty. The entry of E5 is left out even when its result
-  // keeps it clean, and a post that arrives now is taken to use an entry
-  // unless it arrives short, when it leaves idle entries alone. A staged
-  // short post still updates the entry whose write-back lands now, which is
-  // clean since its copy, so that entry is taken off too. The entry copied
-  // for write-back is added unless the staged post may hit it, and a write
-  // that a read drops takes it back. A write is dropped only when the lookup
-  // that reads its macro matched an entry at the copy that was replaced in
-  // the same cycle, and RESERVE has room for the one count that held it.
+  // keeps it clean. Posts take no free entry. The entry copied for
+  // write-back is added, and a write that a read drops takes it back. A
+  // write is dropped only when the lookup that reads its macro matched an
+  // entry at the copy that was replaced in the same cycle, and RESERVE has
+  // room for the one count that held it.
   //
   // The count is kept as a thermometer (bit n set when at least n entries
   // are free), so each late term only shifts it by one place.
@@ -1294,10 +1409,7 @@ module fw_bank
 
   logic [ENTRIES-1:0] free_now;
   logic               lookup_takes;
-  logic               post_takes;
-  logic               write_back_gives;
   logic [FREE_W-1:0]  free_from_registers;
-  logic [FREE_W-1:0]  free_after_posts;
   logic [FREE_W-1:0]  free_next;
 
   assign free_now = ~cache_dirty
@@ -1320,76 +1432,32 @@ module fw_bank
 
   assign free_from_registers = {1'b0, free_sorted, 1'b1};
 
-  assign lookup_takes     = e3_valid & ~|(hit_vector & ~free_now);
-  assign post_takes       = staged_post_valid
-                          & |(free_now & post_hit_vector & (staged_post_short ? write_back_pending : '1));
-  assign write_back_gives = write_back_go
-                          & ~(staged_post_valid & |(post_hit_vector & write_back_pick));
+  assign lookup_takes = e3_valid & ~|(hit_vector & ~free_now);
 
-  always_comb begin
-    free_after_posts = free_from_registers;
-    if (post_takes) begin
-      free_after_posts = free_after_posts >> 1;
-    end
-    if (post_accept & ~post_short_q) begin
-      free_after_posts = free_after_posts >> 1;
-    end
-  end
-
-  // A dropped write comes with a miss, which takes an entry as well, and a
-  // merge beside a hit takes one besides the lookup's
+  // A dropped write comes with a miss, which takes an entry as well
   logic [FREE_W-1:0] free_after_operation;
 
   always_comb begin
-    if (write_back_lost || (lookup_takes && merge_go)) begin
-      free_after_operation = free_after_posts >> 2;
-    end else if (lookup_takes || merge_go) begin
-      free_after_operation = free_after_posts >> 1;
+    if (write_back_lost) begin
+      free_after_operation = free_from_registers >> 2;
+    end else if (lookup_takes) begin
+      free_after_operation = free_from_registers >> 1;
     end else begin
-      free_after_operation = free_after_posts;
+      free_after_operation = free_from_registers;
     end
   end
 
-  assign free_next = write_back_gives ? {free_after_operation[FREE_W-2:0], 1'b1} : free_after_operation;
-
-  // The table is counted with a new slot whenever the staged post may need
-  // one, less the slot taken by an allocation. A merge is offered only for a
-  // slot that is sure to stay, and a slot that may be taken this cycle waits
-  // a cycle. Merges go beside hits, so a busy table asks for an idle cycle
-  // only once it has stayed busy through four cycles without a merge. Posts
-  // wait at the pins meanwhile.
-  logic             table_add;
-  logic             table_loses;
-  logic             table_two;
-  logic             table_three;
-  logic             table_busy;
-  logic [2:0]       table_wait;
-  logic [SLOTS-1:0] merge_next;
-
-  assign table_add   = staged_post_valid & (alloc_go | ~|post_hit_vector | staged_post_short)
-                     & ~|post_table_match;
-  assign table_loses = |table_take;
-  assign table_two   = table_add ? (count_slots(table_valid) >= 1) : (count_slots(table_valid) >= 2);
-  assign table_three = table_add ? (count_slots(table_valid) >= 2) : (count_slots(table_valid) >= 3);
-  assign table_busy  = table_loses ? table_three : table_two;
-  assign merge_next  = table_valid & ~(e3_valid ? table_match : '0)
-                     & ~(merge_go ? merge_slot : '0);
+  assign free_next = write_back_go ? {free_after_operation[FREE_W-2:0], 1'b1} : free_after_operation;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_done_q   <= 1'b0;
       idle_request_q <= 1'b0;
-      table_wait     <= '0;
-      post_short_q   <= 1'b0;
-      merge_ready_q  <= 1'b0;
-      merge_slot_q   <= '0;
+      store_first_q  <= 1'b0;
     end else begin
       clear_done_q   <= clear_done_q | (clear_row == '1);
-      idle_request_q <= ~free_next[RESERVE] | (table_busy & table_wait[2]);
-      table_wait     <= (table_busy & ~merge_go) ? table_wait + {2'b00, ~table_wait[2]} : '0;
-      post_short_q   <= ~free_next[POST_RESERVE];
-      merge_ready_q  <= (|merge_next) & free_next[MERGE_RESERVE];
-      merge_slot_q   <= lowest_slot(merge_next);
+      idle_request_q <= ~free_next[RESERVE];
+      store_first_q  <= free_next[RESERVE + 2];
     end
   end
 
@@ -1457,6 +1525,9 @@ module fw_bank
   one_macro_access: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     (macro_read & macro_store) == '0);
 
+  store_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
+    ((store_read | store_write) & (macro_read | macro_write)) == '0);
+
   write_back_lost_found: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     write_back_lost == |(macro_write & macro_read));
 
@@ -1472,7 +1543,7 @@ module fw_bank
     post_valid |-> post_queue[BANK_BITS-1:0] == BANK_ID);
 
   quiet_during_clear: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
-    clearing |-> !(alloc_go | write_back_go | e3_valid));
+    clearing |-> !(alloc_go | write_back_go | e3_valid | |store_read));
 
   post_evicts_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied)
     post_evicts |-> (post_idle_hit & fill_vector) == '0 && $onehot(post_idle_hit));
