@@ -113,11 +113,18 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only. lone_port_fresh, which starts from reset, runs here alone.
+# figure only, except for the last four tests. lone_port_fresh, which starts
+# from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
-# at one in four cycles.
+# at one in four cycles, and posts_half the same at one in two. posts_full
+# posts in every cycle, to the bank of port 0 alone and then to the banks of
+# all four ports, posts_hot posts in every cycle to queues of macro 0 of the
+# port's bank, and posts_spread adds a post in every cycle to the random
+# spread of port 0. Posts at any rate are not bank contention, so every
+# placement must still leave within 8 cycles, and posts_spread also holds the
+# port to one descriptor per cycle.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
-              lone_port_fresh posts_dense
+              lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread
 FAULT_BANKS = 4 8
 
 bench-faults:
@@ -135,7 +142,7 @@ bench-faults:
 	        else \
 	            echo "FAIL  $$name"; failed="$$failed $$name"; \
 	        fi; \
-	        { grep -m 3 "^ERROR" $$log; grep -E "^(RATE|FIGURE|timer load|lone port|lone_port|test )" $$log; } \
+	        { grep -m 3 "^ERROR" $$log; grep -E "^(RATE|FIGURE|timer load|lone port|lone_port|posts_spread|test )" $$log; } \
 	            | sed 's/^/      /'; \
 	    done; \
 	done; \
@@ -152,14 +159,14 @@ bench-faults:
 # on a nonzero exit status or BENCH FAIL, with that first ERROR line. The
 # target passes only when every listed run fails as listed. A run that
 # passes, or fails in another way, fails the target and must come off the
-# list or be looked into.
-# posts_half posts at one in two cycles, above the rate that the latency
-# bound allows for, and fails it at both bank counts.
-LISTED_MISSES = posts_half:4:latency posts_half:8:latency
+# list or be looked into. With the list empty the target says so and
+# passes.
+LISTED_MISSES =
 
 bench-misses:
 	mkdir -p $(CHECKS_DIR)/misses
 	@stale=""; \
+	if [ -z "$(strip $(LISTED_MISSES))" ]; then echo "bench-misses: the list of misses is empty"; exit 0; fi; \
 	for entry in $(LISTED_MISSES); do \
 	    run=$${entry%%:*}; rest=$${entry#*:}; banks=$${rest%%:*}; pattern=$${rest#*:}; \
 	    plusargs="+test=$$(echo $$run | sed 's/,/ +/g')"; \

@@ -340,6 +340,7 @@ module fanworm_tb;
   longint  accept_total [4];
   longint  drop_total [4];
   longint  cqe_total = 0;
+  longint  post_total = 0;
   longint  timer_closes = 0;
   longint  retire_count = 0;
 
@@ -349,6 +350,7 @@ module fanworm_tb;
   longint  window_accepts = 0;
   longint  window_port_accepts [4];
   longint  window_waits [4];
+  longint  window_posts = 0;
   longint  segment_first = -1;
   longint  segment_last = -1;
   longint  segment_accepts = 0;
@@ -603,6 +605,9 @@ module fanworm_tb;
         post.cycle = cycle;
         pending_posts.push_back(post);
       end
+      post_total++;
+      if (cycle >= window_start && cycle < window_end)
+        window_posts++;
       held_post_valid = 1'b0;
     end
 
@@ -1165,6 +1170,7 @@ module fanworm_tb;
 
   task automatic measure_window(input longint warmup, input longint length);
     window_accepts = 0;
+    window_posts = 0;
     for (int n = 0; n < 4; n++) begin
       window_port_accepts[n] = 0;
       window_waits[n] = 0;
@@ -2185,14 +2191,20 @@ module fanworm_tb;
   // for each port N of the set, so every lookup after the first four hits.
   // From cycle 300 on, posts go with the given chance in percent a cycle to
   // each of these banks, to 64 queues of its other macros, which no lookup
-  // reads. Up to one post in four cycles this is not bank contention, and
-  // every placement must leave 8 cycles after its acceptance. The same check
-  // runs at higher rates.
-  task automatic lone_port_posts(input bit [3:0] ports, input int percent, input int unsigned seed);
+  // reads. Posts at any rate are not bank contention, so every placement
+  // must leave 8 cycles after its acceptance.
+  //
+  // With same_macro set, the posts go to macro 0 instead, one in 16 to the
+  // four busy queues and the rest to 60 queues that are not cached. Each of
+  // those takes a read and a write of the macro that the hits leave free,
+  // so a post in every cycle asks more of it than it can serve.
+  task automatic lone_port_posts(input bit [3:0] ports, input int percent, input int unsigned seed,
+                                 input bit same_macro);
     int          hot [4][4];
     int          sent [4];
     int unsigned state;
     int          target;
+    longint      posts_taken;
     string       name;
 
     set_period(400);
@@ -2210,6 +2222,8 @@ module fanworm_tb;
     sent = '{0, 0, 0, 0};
     for (int step = 0; step < 3300; step++) begin
       @(negedge clk);
+      if (step == 300)
+        posts_taken = post_total;
       for (int port = 0; port < 4; port++)
         if (ports[port] && port_stream[port].size() == 0) begin
           send(port, hot[port][sent[port] % 4], 64, sent[port] % 32);
@@ -2218,16 +2232,25 @@ module fanworm_tb;
       for (int port = 0; port < 4; port++)
         if (ports[port] && step >= 300 && draw(state, 99) < percent) begin
           target = int'(draw(state, 63));
-          post(macro_queue(port, 1 + target % (BANK_MACROS - 1), 230 + target / (BANK_MACROS - 1)),
-               int'(draw(state, 65535)));
+          if (!same_macro)
+            post(macro_queue(port, 1 + target % (BANK_MACROS - 1), 230 + target / (BANK_MACROS - 1)),
+                 int'(draw(state, 65535)));
+          else if (target < 4)
+            post(hot[port][target], int'(mirror[hot[port][target]][31:16]) + 1 + int'(draw(state, 999)));
+          else
+            post(macro_queue(port, 0, 120 + target), int'(draw(state, 65535)));
         end
     end
+    posts_taken = post_total - posts_taken;
     for (int port = 0; port < 4; port++)
       port_stream[port].delete();
     wait_idle();
     latency_check = 1'b0;
     name = ($countones(ports) == 1) ? "lone port with posts" : "lone ports with posts";
+    if (same_macro)
+      name = {name, " to macro 0"};
     $display("%s: longest latency %0d cycles", name, latency_max);
+    $display("%s: %0.3f posts accepted per cycle from cycle 300", name, real'(posts_taken) / 3000.0);
     wait_completions();
   endtask
 
@@ -2247,7 +2270,15 @@ module fanworm_tb;
   // A single port completes to a CQ per queue. Several ports complete to a
   // CQ each, so that the merger closes full batches and never holds the
   // ports back.
-  task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports, input int unsigned start);
+  //
+  // With posts set, a post is offered in every cycle from the first
+  // acceptance to the end of the window, to the banks of the set in turn.
+  // Every other post goes to one of the queues in use, with its producer
+  // ahead of the queue's WQE index so that its descriptors still place, and
+  // the rest go to 64 other queues of the bank over all its macros. Posts
+  // are not contention, so the rate and latency bounds are unchanged.
+  task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports, input int unsigned start,
+                                  input bit posts);
     int          queues [4][16];
     int          recent [4][3];
     int          index;
@@ -2255,6 +2286,11 @@ module fanworm_tb;
     bit          one_port;
     string       name;
     real         rate;
+    int          bank;
+    int          target;
+    int          posted;
+    longint      accepts;
+    longint      drops;
 
     set_period(400);
     one_port = ($countones(ports) == 1);
@@ -2286,11 +2322,41 @@ module fanworm_tb;
 
     latency_check = 1'b1;
     latency_max = 0;
+    accepts = 0;
+    drops = 0;
+    for (int port = 0; port < 4; port++) begin
+      accepts -= accept_total[port];
+      drops -= drop_total[port];
+    end
     while (!ports_started(ports))
       @(posedge clk);
-    measure_window(200 - 1, 2000);
+
+    bank = 3;
+    posted = 0;
+    fork
+      measure_window(200 - 1, 2000);
+      for (int step = 0; posts && step < 200 + 2000; step++) begin
+        @(negedge clk);
+        if (post_stream.size() == 0) begin
+          do
+            bank = (bank + 1) % 4;
+          while (!ports[bank]);
+          if (posted % 2 == 0) begin
+            target = queues[bank][draw(state, 15)];
+            post(target, int'(mirror[target][31:16]) + 1 + int'(draw(state, 999)));
+          end else begin
+            target = int'(draw(state, 63));
+            post(macro_queue(bank, target % BANK_MACROS, 230 + target / BANK_MACROS), int'(draw(state, 65535)));
+          end
+          posted++;
+        end
+      end
+    join
+
     name = one_port ? (in_turn ? "lone_port_in_turn" : "lone_port_spread")
                     : (in_turn ? "lone_ports_in_turn" : "lone_ports_spread");
+    if (posts)
+      name = (one_port && !in_turn) ? "posts_spread" : {name, "_posts"};
     $display("RATE %s %0.3f", name, window_rate(2000));
     for (int port = 0; port < 4; port++)
       if (ports[port]) begin
@@ -2304,39 +2370,63 @@ module fanworm_tb;
     wait_idle();
     latency_check = 1'b0;
     $display("%s: longest latency %0d cycles", name, latency_max);
+    if (posts) begin
+      for (int port = 0; port < 4; port++) begin
+        accepts += accept_total[port];
+        drops += drop_total[port];
+      end
+      $display("%s: %0.3f posts accepted per cycle in the window, %0d of %0d descriptors dropped",
+               name, real'(window_posts) / 2000.0, drops, accepts);
+    end
     wait_completions();
   endtask
 
   // Port 0 alone on bank 0 first, then every port alone on its own bank,
   // all four at once, which is four descriptors a cycle. Posts go at one in
-  // four cycles to each bank, the highest rate at which they do not count as
-  // contention.
+  // four cycles to each bank.
   task automatic test_lone_port();
-    lone_port_posts(4'b0001, 25, 5);
-    lone_port_spread(1'b0, 4'b0001, 9);
-    lone_port_spread(1'b1, 4'b0001, 9);
-    lone_port_posts(4'b1111, 25, 5);
-    lone_port_spread(1'b0, 4'b1111, 9);
+    lone_port_posts(4'b0001, 25, 5, 1'b0);
+    lone_port_spread(1'b0, 4'b0001, 9, 1'b0);
+    lone_port_spread(1'b1, 4'b0001, 9, 1'b0);
+    lone_port_posts(4'b1111, 25, 5, 1'b0);
+    lone_port_spread(1'b0, 4'b1111, 9, 1'b0);
   endtask
 
   // The random spread of port 0 alone, straight after reset rather than on
   // the state that earlier rounds leave.
   task automatic test_lone_port_fresh();
-    lone_port_spread(1'b0, 4'b0001, 3);
+    lone_port_spread(1'b0, 4'b0001, 3, 1'b0);
   endtask
 
   // Port 0 alone with posts at one in four cycles, the first round of
   // lone_port on its own
   task automatic test_posts_dense();
-    lone_port_posts(4'b0001, 25, 5);
+    lone_port_posts(4'b0001, 25, 5, 1'b0);
   endtask
 
-  // Port 0 alone with posts at one in two cycles, twice the rate that the
-  // latency bound allows for. With the draw seed 4, some placements take
-  // 9 cycles at four and at eight banks, and the run is kept as a listed miss
-  // at both bank counts.
+  // Port 0 alone with posts at one in two cycles. With the draw seed 4, some
+  // placements take 9 cycles at four and at eight banks, and the run is kept
+  // as a listed miss at both bank counts.
   task automatic test_posts_half();
-    lone_port_posts(4'b0001, 50, 4);
+    lone_port_posts(4'b0001, 50, 4, 1'b0);
+  endtask
+
+  // Posts in every cycle, to port 0's bank alone and then to the banks of
+  // all four ports
+  task automatic test_posts_full();
+    lone_port_posts(4'b0001, 100, 4, 1'b0);
+    lone_port_posts(4'b1111, 100, 5, 1'b0);
+  endtask
+
+  // The random spread of port 0 with a post in every cycle to bank 0
+  task automatic test_posts_spread();
+    lone_port_spread(1'b0, 4'b0001, 9, 1'b1);
+  endtask
+
+  // Port 0 on four queues of macro 0, with posts in every cycle to the same
+  // macro
+  task automatic test_posts_hot();
+    lone_port_posts(4'b0001, 100, 4, 1'b1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2396,6 +2486,9 @@ module fanworm_tb;
       "lone_port_fresh": test_lone_port_fresh();
       "posts_dense":  test_posts_dense();
       "posts_half":   test_posts_half();
+      "posts_full":   test_posts_full();
+      "posts_spread": test_posts_spread();
+      "posts_hot":    test_posts_hot();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
