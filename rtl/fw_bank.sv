@@ -238,6 +238,10 @@ module fw_bank
   logic [NUM_MACROS-1:0]  store_macro;
   logic [ROW_W-1:0]       store_row;
   logic [BODY_W-1:0]      store_body;
+  logic                   store_done;
+
+  // Cache entries that the staged post matches
+  logic [ENTRIES-1:0]     post_hit_vector;
 
   // ==========================================================================
   // Macros
@@ -663,7 +667,6 @@ module fw_bank
   // lookup in E3 costs nothing and is updated as usual, as is an entry whose
   // write is dropped, which is dirty again anyway. So is the entry of the
   // lookup granted now, which that lookup takes a cycle later.
-  logic [ENTRIES-1:0] post_hit_vector;
   logic               post_on_alloc;
   logic               post_on_victim;
   logic [ENTRIES-1:0] post_idle_hit;
@@ -1111,7 +1114,6 @@ module fw_bank
   logic [63:0]           store_word;
   logic                  store_idle;
   logic                  store_taken;
-  logic                  store_done;
 
   assign store_idle = ~store_reading & ~store_holding;
 
