@@ -25,7 +25,7 @@
    bit      tracking = 1'b0;
    bit      judging = 1'b0;
    bit      mgmt_judging = 1'b0;
-@@ -440,6 +451,24 @@
+@@ -442,6 +453,24 @@
  
      queue = sent.desc[12:0];
      commit_posts(queue, cycle - POST_VISIBLE);
@@ -50,7 +50,7 @@
      candidates.push_back(-1);
      foreach (pending_posts[index])
        if (pending_posts[index].queue == queue)
-@@ -1075,6 +1104,7 @@
+@@ -1080,6 +1109,7 @@
    // --------------------------------------------------------------------------
  
    localparam int CASE_LINES = 16384;
@@ -58,7 +58,7 @@
    logic [135:0] case_steps [CASE_LINES];
  
    task automatic run_case(input string path);
-@@ -1134,6 +1164,8 @@
+@@ -1139,6 +1169,8 @@
    // Traffic patterns
    // --------------------------------------------------------------------------
  
@@ -67,7 +67,7 @@
    // Port N sends to eight queues of banks N and N + 4, two queues to each of
    // four completion queues of its own.
    function automatic int workload_queue(input int port, input int index);
-@@ -1141,10 +1173,13 @@
+@@ -1146,10 +1178,13 @@
    endfunction
  
    task automatic workload_setup(input int wqe_base, input int ahead);
@@ -84,7 +84,7 @@
      repeat_posts(ahead);
    endtask
  
-@@ -1190,11 +1225,11 @@
+@@ -1196,11 +1231,11 @@
      while (port_sent[0].size() == 0)
        @(posedge clk);
      measure_window(500 - 1, 4000);
@@ -98,7 +98,7 @@
    endtask
  
    task automatic test_single_queue();
-@@ -1218,13 +1253,13 @@
+@@ -1224,13 +1259,13 @@
    endtask
  
    task automatic test_fillers();
@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -2339,6 +2374,49 @@
-     lone_port_posts(4'b0001, 50, 4);
+@@ -2429,6 +2464,49 @@
+     lone_port_posts(4'b0001, 100, 4, 1'b1);
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -2350,6 +2428,10 @@
+@@ -2440,6 +2518,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,10 +175,10 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -2396,6 +2478,7 @@
-       "lone_port_fresh": test_lone_port_fresh();
-       "posts_dense":  test_posts_dense();
-       "posts_half":   test_posts_half();
+@@ -2489,6 +2571,7 @@
+       "posts_full":   test_posts_full();
+       "posts_spread": test_posts_spread();
+       "posts_hot":    test_posts_hot();
 +      "headroom":     test_headroom();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
