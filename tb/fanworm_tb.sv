@@ -1774,13 +1774,13 @@ module fanworm_tb;
   endtask
 
   // Posts to queues that have left the cache wait in the post table and are
-  // merged from the macro. Each bank's last lookup is left on another macro
+  // written into the macro. Each bank's last lookup is left on another macro
   // and row, and the producer values cross bit 11.
   task automatic test_posts();
     int          target;
     logic [15:0] wqe;
 
-    // posts merged in idle cycles
+    // posts stored in free macro cycles
     set_period(400);
     for (int bank = 0; bank < 4; bank++) begin
       for (int index = 0; index < 4; index++) begin
@@ -2404,9 +2404,9 @@ module fanworm_tb;
     lone_port_posts(4'b0001, 25, 5, 1'b0);
   endtask
 
-  // Port 0 alone with posts at one in two cycles. With the draw seed 4, some
-  // placements take 9 cycles at four and at eight banks, and the run is kept
-  // as a listed miss at both bank counts.
+  // Port 0 alone with posts at one in two cycles, with the draw seed 4.
+  // Posts are not contention, so every placement must leave within 8
+  // cycles, at four and at eight banks.
   task automatic test_posts_half();
     lone_port_posts(4'b0001, 50, 4, 1'b0);
   endtask
