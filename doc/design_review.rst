@@ -113,7 +113,7 @@ pass and six are open.
 3 Faults found in verification
 ==============================
 
-Two faults of the RTL itself were found after the RTL freeze by runs of the
+Three faults of the RTL itself were found after the RTL freeze by runs of the
 testbench and by probes with directed traffic. They are listed below.
 
 +------+------------------------------------+------------------------------------+--------------------------+--------+
@@ -134,6 +134,17 @@ testbench and by probes with directed traffic. They are listed below.
 |      | the next post to that bank waits   |                                    | RTL, in the sign-off     |        |
 |      | in the post skid longer than the   |                                    | bench and at gate level  |        |
 |      | visibility bound of t + 8.         |                                    | (Run 047).               |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| V3   | Posts made a bank ask for idle     | Posts take no cache entry. The     | test=posts_half,         | closed |
+|      | cycles: a post to an uncached      | post table writes each waiting     | posts_spread and         |        |
+|      | queue took a free cache entry, or  | post into its macro by a read, a   | posts_hot fail on the    |        |
+|      | waited in the post table for a     | hold and a write in cycles in      | RTL of commit a24cd42 at |        |
+|      | merge. With posts at one in two    | which no lookup or write-back uses | four and eight banks and |        |
+|      | cycles beside a port on four       | that macro, and write-backs leave  | pass on the fixed RTL,   |        |
+|      | cached queues of its bank, or a    | that macro alone while six or more | as does posts_full       |        |
+|      | post in every cycle beside misses  | entries are free (Specification,   | (runs/068).              |        |
+|      | spread over its macros, placements | Section 3.2).                      |                          |        |
+|      | left in cycles t + 9 to t + 17.    |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 
 4 Findings on the signed-off layout

@@ -158,8 +158,8 @@ so valid may fall and data may change in any cycle without one. Once
 ``cqe_valid`` is high it stays high, with ``cqe_data`` unchanged, until the
 transfer. ``cqe_ready`` may stay low for any length of time, which stops the
 ports once their credits are used (Fanworm-SRQ Specification, Section 5.2).
-``post_ready`` is low while any bank holds two posts that wait for a merge
-(Fanworm-SRQ Specification, Section 3.2).
+``post_ready`` is low while any bank holds two posts that wait to be written
+into its macros (Fanworm-SRQ Specification, Section 3.2).
 
 3.2 Placement
 -------------
@@ -443,8 +443,8 @@ Where the order is free, a checker must accept either.
 | Several ports send to one bank | The bank grants round-robin over the ports and the side slot. The wait |
 |                                | adds latency in E1 only. A bank that asks for idle cycles is granted   |
 |                                | nothing until its request falls. It asks while too few of its cache    |
-|                                | entries are free or two posts wait in its post table through four      |
-|                                | cycles without a merge (Fanworm-SRQ Specification, Sections 3 and 6).  |
+|                                | entries are free, and never for its posts (Fanworm-SRQ Specification,  |
+|                                | Sections 3 and 6).                                                     |
 +--------------------------------+------------------------------------------------------------------------+
 | A post and a descriptor on one | A post accepted at the pins in cycle t is seen by every placement that |
 | queue                          | leaves in cycle t + 8 or later. An earlier placement may see it or     |

@@ -15,7 +15,7 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and 114,861 cells. It holds 8,192 queue contexts and 256
+macros and 120,479 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
@@ -26,7 +26,7 @@ cells of the growth are the eight merger lines added after the trial (about
 46,000 cells in the merger's own synthesis with sixteen lines, 54,157 with
 24, Run 002). The rest came with the pipeline registers added after the
 trial synthesis and was not counted unit by unit. The RTL now synthesizes
-to 114,861 cells, 34,697 of them registers (46,920 µm² at SS), with the
+to 120,479 cells, 34,941 of them registers (47,612 µm² at SS), with the
 changes after the freeze listed in the unit table of Section 4.
 Release 1.1 drops the registers that served no function outside the merger
 (run 061), and its RTL synthesizes to 108,097 cells, 34,643 of them
@@ -138,10 +138,9 @@ which carries register context accesses. With each grant it registers whether
 the bank looks up a queue in the next cycle, so that the bank starts its E3
 decisions from flops and does not decode the hold registers at the far end of
 the street. A bank asks for idle cycles while fewer than four of its cache
-entries are free (Section 3.1), or while two of its four post-table slots stay
-taken through four cycles without a merge (Section 3.2). It then gets no grant at
-all, neither a descriptor nor a register access, until its request falls,
-because every lookup can take a cache entry.
+entries are free (Section 3.1). It then gets no grant at all, neither a
+descriptor nor a register access, until its request falls, because every
+lookup can take a cache entry.
 
 A port accepts a descriptor only while a completion entry is reserved for it
 in the collector. The pool holds 12 entries per port, which covers the round
@@ -168,11 +167,10 @@ lookup that no cached entry matches, and the second pick otherwise. A lookup
 whose matching entry is replaced in the copy cycle misses all the same, and
 its read then drops the write, which leaves the entry dirty. The count of free
 entries for the next lookup takes off every entry that an operation of the
-cycle makes busy or dirty, and takes back a dropped write. This includes the
-entry whose write-back lands in that cycle when a post arriving with fewer than
-six entries free updates it, although that entry is clean since its copy. The
-reserve of four entries covers the cycle in which a dropped write was still
-counted as free.
+cycle makes busy or dirty, and takes back a dropped write. The reserve of four
+entries covers the cycle in which a dropped write was still counted as free.
+While six or more entries are free, the write-back leaves alone the macro that
+the post store waits for (Section 3.2).
 
 The result register E6 feeds its own input stage in the next cycle, which is
 the one-cycle offset loop, and it updates the cache. The loop starts from a
@@ -182,21 +180,25 @@ flop and not from the SRAM output.
 ---------
 
 The bank registers each incoming post together with its tag compares and
-applies it in the next cycle. A post updates the cached context of its queue
-when there is one, on the producer field after the loop select, so that a
-descriptor one cycle behind keeps it. Otherwise it waits in the bank's
-four-entry post table. A post that arrives with fewer than six entries free
-also goes to the table when its entry is clean and idle, and evicts that
-entry, which belongs to the reserve. A waiting entry is merged in a cycle
-whose lookup reads no macro, that is a cycle without a lookup or with a lookup
-that hits, while at least five cache entries are free and its macro is not
-written. The merge takes a cache entry, which the count of free entries takes
-off together with the lookup's. A post needs one free entry more than a merge
-because both are let in from the same count. While a table holds two entries
-the pins take no post, and a bank whose table holds two entries through four
-cycles without a merge asks for an idle cycle. A post that arrives while its
-context is being fetched updates the cache entry allocated at the miss, and a
-waiting post-table entry moves into the cache entry when a miss fills it.
+applies it in the next cycle. A post takes no cache entry that a lookup could
+use. It updates the cached context of its queue when the entry is dirty, in
+use by the pipeline or matched by the lookup of that cycle or the next, on the
+producer field after the loop select, so that a descriptor one cycle behind
+keeps it. A post that meets its entry in the copy cycle of a write-back goes
+into the copy too, and the entry stays clean. A post whose queue has a clean
+idle entry evicts that entry, and a post whose queue is not cached waits in
+the bank's four-entry post table. A miss takes over a waiting post of its
+queue, and a post that arrives while its context is being fetched updates the
+entry allocated at the miss.
+
+The post store writes the waiting posts into the macros, one at a time, on an
+address and data path of its own. It reads the row in a cycle in which no
+lookup reads that macro and no write-back writes it, holds the word for a
+cycle, and writes it back with the newest posted producer index in the next
+cycle in which the macro is free in the same way. A store takes at least
+three cycles. A miss of the same queue reads the same macro, takes the post
+over and ends the store. While a table holds two entries the pins take no
+post.
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
 in cycle t + 8 or later (Fanworm-SRQ Interface, Section 6). The registered
@@ -224,8 +226,8 @@ below.
 | fw_ingress_xbar                | arbitration and steering to the banks, side slot   | hold registers per port,       |
 |                                |                                                    | lookup register per bank       |
 +--------------------------------+----------------------------------------------------+--------------------------------+
-| fw_bank (NUM_BANKS)            | context cache, placement, write-back, post table,  | 32 / NUM_BANKS fakeram_256x64  |
-|                                | context clear                                      | (8 with four banks)            |
+| fw_bank (NUM_BANKS)            | context cache, placement, write-back, post table   | 32 / NUM_BANKS fakeram_256x64  |
+|                                | and post store, context clear                      | (8 with four banks)            |
 +--------------------------------+----------------------------------------------------+--------------------------------+
 | fw_result_xbar                 | bank results back to the ports                     |                                |
 +--------------------------------+----------------------------------------------------+--------------------------------+
@@ -254,37 +256,38 @@ below.
 The synthesized cells of each unit are given below for release 1.0 (run
 058), for release 1.1, whose RTL drops the registers that served no function
 outside the merger (run 061), for this RTL, whose banks and merger were
-mended for faults seen at the ports and whose bank caches hold ten entries
-(runs 065 and 067), and for the merger of
-revision 1.1 (run 062), which the block does not use. Each split is that of
-the flat netlist, grouped by module after optimisation across the borders,
-and the cells that join two units stand under the top level.
+mended for faults seen at the ports, whose bank caches hold ten entries and
+whose banks write waiting posts into their macros (runs 065, 067 and 068),
+and for the merger of revision 1.1 (run 062), which the block does not use.
+Each split is that of the flat netlist, grouped by module after
+optimisation across the borders, and the cells that join two units stand
+under the top level.
 
 +---------------------------------------+---------------+---------------+---------------+---------------+
 | Unit                                  | Release 1.0   | Release 1.1   | This RTL      | Merger        |
 |                                       |               |               |               | revision 1.1  |
 +=======================================+===============+===============+===============+===============+
-| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,882         | 1,892         |
+| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,913         | 1,892         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,155         | 1,166         |
+| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,146         | 1,166         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Banks (fw_bank x4)                    | 25,870        | 25,409        | 33,682        | 25,401        |
+| Banks (fw_bank x4)                    | 25,870        | 25,409        | 39,643        | 25,401        |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,726         | 5,686         |
+| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,744         | 5,686         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 67,830        | 124,318       |
+| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 67,375        | 124,318       |
 | in revision 1.1)                      |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Post (fw_post)                        | 185           | 179           | 178           | 179           |
+| Post (fw_post)                        | 185           | 179           | 192           | 179           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,218         | 1,240         |
+| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,224         | 1,240         |
 | synchronizers)                        |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,359         | 845           |
+| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,377         | 845           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Top level (fanworm)                   | 1,877         | 1,820         | 1,831         | 1,693         |
+| Top level (fanworm)                   | 1,877         | 1,820         | 1,865         | 1,693         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Block                                 | 109,239       | 108,097       | 114,861       | 162,420       |
+| Block                                 | 109,239       | 108,097       | 120,479       | 162,420       |
 +---------------------------------------+---------------+---------------+---------------+---------------+
 
 5 Completion merger
@@ -405,20 +408,18 @@ covers the two cases below and no others:
 * the bank asks for idle cycles (Section 3), because one macro is asked for
   more accesses than it can serve, for example when more of its queues are in
   use than the bank's cache holds, so that each needs a read and a write-back
-  of that single-port macro, or because its post table has held two posts
-  through four cycles without a merge.
+  of that single-port macro.
 
-Misses spread over a bank's macros are not contention, because the write-back
-then has a pick in a macro that the lookup does not read. Posts to uncached
-queues are merged beside lookups that hit, and a port that keeps four queues
-of its bank in turn leaves enough free entries for the merges. Posts at up to
-one in four cycles to such a bank keep every placement at 8 cycles
-(test=cache). Denser posts, and posts to a bank whose lookups read a macro in
-every cycle, can hold the table for four cycles without a merge, and a
-placement then leaves late. At one post in two cycles some placements leave
-in cycle t + 9 (posts_half, a listed miss of the testbench). The
-offset loop takes one cycle, so the next descriptor of a queue uses the updated
-offset in the following cycle.
+Posts, and misses spread over a bank's macros, are not contention. A post
+takes no cache entry and no lookup cycle, and the post store uses only macro
+cycles that lookups and write-backs leave free (Section 3.2). A miss spread
+over the macros leaves the write-back a pick in a macro that the lookup does
+not read. Posts in every cycle to a port's own bank, beside its hits or its
+misses, keep every placement at 8 cycles (posts_full, posts_spread and
+posts_hot). Posts to uncached queues of one bank are taken at up to one in
+three cycles, and the pins hold back the rest. The offset loop takes one
+cycle, so the next descriptor of a queue uses the updated offset in the
+following cycle.
 
 The throughput workload sets the rate goal. Port N sends to eight queues of
 bank N, one in each of its macros, visited in turn, and the four ports run in
