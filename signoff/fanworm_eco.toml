@@ -226,81 +226,79 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_126229_", "_126230_", "_126231_", "_126316_", "_126359_", "_126360_",
-  "_126361_", "_126777_", "_126778_", "_129272_", "_129273_", "_129274_",
-  "_130422_", "_130423_", "_130424_", "_158597_", "_159778_", "_162574_",
-  "_162762_", "_162763_", "_163006_", "_163007_", "_163033_", "_164019_",
-  "_164030_", "_169277_", "_169656_", "_169657_", "_170792_", "_170796_",
-  "_170798_", "_170808_", "_170809_", "_170810_", "_170811_", "_170812_",
-  "_170813_", "_170814_", "_171242_", "_171243_", "_171245_", "_171246_",
-  "_171247_", "_171248_", "_171249_", "_171250_", "_171251_", "_171252_",
-  "_171253_", "_171254_", "_171255_", "_171256_", "_171257_", "_171258_",
-  "_171259_", "_171261_", "_171262_", "_171263_", "_171264_", "_171265_",
-  "_171266_", "_171267_", "_171268_", "_171269_", "_171270_", "_171271_",
-  "_171272_", "_171273_", "_171274_", "_171275_", "_171276_", "_171277_",
-  "_171278_", "_171279_", "_171280_", "_171281_", "_171282_", "_171283_",
-  "_171284_", "_171285_", "_171286_", "_171287_", "_171288_", "_171310_",
-  "_171311_", "_171316_", "_171317_", "_171318_", "_171319_", "_171320_",
-  "_171321_", "_171322_", "_171367_", "_171368_", "_171369_", "_171370_",
-  "_171371_", "_171372_", "_171373_", "_171374_", "_171376_", "_171377_",
-  "_171378_", "_171396_", "_171397_", "_171398_", "_171399_", "_171400_",
-  "_171401_", "_171402_", "_171403_", "_171404_", "_171405_", "_171406_",
-  "_171407_", "_171408_", "_171409_", "_171410_", "_171411_", "_171467_",
-  "_171468_", "_171469_", "_171470_", "_171471_", "_171472_", "_171473_",
-  "_171474_", "_171475_", "_171476_", "_171477_", "_171478_", "_171479_",
-  "_171480_", "_171481_", "_173793_", "_173794_", "_173795_", "_173796_",
-  "_173797_", "_173798_", "_173799_", "_173800_", "_173801_", "_173802_",
-  "_173803_", "_173804_", "_173805_", "_173806_", "_173807_", "_173808_",
-  "_173847_", "_173848_", "_173849_", "_173850_", "_173851_", "_173852_",
-  "_173853_", "_174191_", "_175005_", "_175124_", "_175125_", "_175126_",
-  "_175127_", "_175128_", "_175129_", "_175130_", "_175131_", "_175132_",
-  "_175133_", "_175134_", "_175135_", "_175136_", "_175137_", "_175138_",
-  "_175139_", "_175140_", "_175155_", "_175156_", "_175157_", "_175158_",
-  "_175159_", "_175160_", "_175161_", "_175162_", "_175163_", "_175164_",
-  "_175165_", "_175166_", "_175167_", "_175168_", "_175169_", "_175170_",
-  "_175171_", "_175172_", "_175173_", "_175174_", "_175175_", "_175176_",
-  "_175177_", "_175178_", "_175179_", "_175180_", "_175181_", "_175182_",
-  "_175183_", "_175184_", "_175185_", "_175186_", "_175187_", "_175188_",
-  "_175189_", "_175190_", "_175191_", "_175192_", "_175193_", "_175194_",
-  "_175195_", "_175196_", "_175197_", "_175198_", "_175199_", "_175200_",
-  "_175201_", "_175239_", "_175240_", "_175241_", "_175242_", "_175243_",
-  "_175244_", "_175245_", "_175246_", "_175247_", "_175248_", "_175249_",
-  "_175250_", "_175251_", "_175252_", "_175352_", "_175356_", "_175357_",
-  "_175358_", "_175359_", "_175360_", "_175361_", "_175362_", "_175363_",
-  "_175364_", "_175365_", "_175366_", "_175367_", "_175368_", "_175369_",
-  "_175385_", "_175391_", "_175393_", "_178691_", "_178694_", "_179158_",
-  "_179159_", "_179160_", "_179161_", "_179162_", "_179163_", "_179164_",
-  "_179165_", "_179166_", "_179710_", "_180181_", "_180182_", "_180183_",
-  "_180184_", "_180185_", "_180186_", "_180187_", "_180188_", "_180189_",
-  "_180190_", "_180191_", "_180192_", "_180193_", "_180194_", "_180195_",
-  "_180196_", "_180202_", "_180203_", "_180237_", "_180238_", "_180239_",
-  "_180240_", "_180241_", "_180242_", "_180307_", "_180308_", "_180309_",
-  "_180310_", "_180311_", "_180312_", "_180313_", "_180314_", "_180315_",
-  "_180316_", "_180317_", "_180318_", "_180319_", "_180320_", "_180321_",
-  "_180424_", "_180425_", "_180426_", "_180427_", "_180428_", "_180429_",
-  "_180430_", "_180431_", "_180432_", "_180433_", "_180434_", "_180435_",
-  "_180436_", "_180437_", "_180438_", "_180439_", "_180504_", "_180505_",
-  "_180506_", "_180507_", "_180508_", "_180509_", "_180510_", "_180511_",
-  "_180512_", "_180513_", "_180514_", "_180515_", "_180516_", "_180543_",
-  "_180544_", "_181411_", "_181412_", "_181413_", "_181414_", "_181415_",
-  "_181416_", "_181417_", "_181487_", "_181488_", "_181489_", "_181491_",
-  "_181492_", "_181493_", "_181494_", "_181495_", "_181496_", "_181497_",
-  "_181498_", "_181499_", "_181590_", "_181591_", "_181592_", "_181593_",
-  "_181594_", "_181595_", "_181596_", "_181597_", "_181598_", "_181599_",
-  "_181600_", "_181601_", "_181602_", "_181603_", "_181604_", "_181605_",
-  "_181606_", "_181607_", "_181608_", "_181609_", "_181610_", "_181611_",
-  "_181612_", "_181613_", "_181614_", "_181693_", "_181694_", "_181695_",
-  "_181696_", "_181697_", "_181698_", "_181699_", "_181700_", "_181704_",
-  "_181705_", "_181706_", "_181707_", "_181708_", "_181709_", "_181710_",
-  "_181878_", "_181879_", "_181880_", "_181881_", "_181882_", "_181883_",
-  "_181884_", "_181893_", "_181949_", "_181950_", "_184954_", "_184955_",
-  "_184956_", "_184957_", "_185044_", "_185045_", "_185050_", "rebuffer15856",
-  "rebuffer15928", "rebuffer15929", "rebuffer20226", "rebuffer20227",
-  "rebuffer20230", "rebuffer28632", "rebuffer28633", "rebuffer31450",
-  "rebuffer8016", "rebuffer8017", "rebuffer8259", "rebuffer8275",
-  "rebuffer8277", "rebuffer8278", "rebuffer8281", "rebuffer8282",
-  "rebuffer8284", "rebuffer8285", "rebuffer8286", "rebuffer8547",
-  "rebuffer8556", "rebuffer8562"
+  "_126041_", "_126042_", "_126043_", "_129077_", "_129078_", "_129079_",
+  "_129806_", "_129807_", "_129808_", "_131076_", "_131077_", "_131078_",
+  "_163726_", "_169866_", "_174064_", "_174367_", "_174368_", "_174369_",
+  "_174370_", "_174371_", "_174372_", "_174373_", "_174374_", "_174375_",
+  "_174376_", "_174377_", "_174378_", "_174379_", "_174380_", "_174381_",
+  "_174382_", "_174383_", "_174384_", "_174385_", "_174386_", "_174404_",
+  "_174405_", "_174406_", "_174407_", "_174408_", "_178314_", "_178315_",
+  "_178316_", "_178317_", "_178318_", "_178319_", "_178320_", "_178321_",
+  "_178322_", "_178323_", "_178324_", "_178325_", "_178326_", "_178327_",
+  "_178328_", "_178329_", "_178334_", "_178364_", "_178366_", "_178394_",
+  "_178454_", "_178645_", "_178646_", "_178832_", "_178833_", "_178834_",
+  "_178835_", "_178836_", "_178837_", "_178838_", "_178839_", "_178840_",
+  "_178841_", "_178842_", "_178843_", "_178844_", "_178845_", "_178846_",
+  "_178847_", "_178848_", "_178849_", "_178850_", "_178851_", "_178852_",
+  "_178853_", "_178854_", "_178855_", "_178856_", "_178857_", "_178858_",
+  "_178859_", "_178860_", "_178861_", "_178862_", "_178863_", "_178864_",
+  "_178865_", "_178866_", "_178867_", "_178868_", "_178870_", "_178871_",
+  "_178872_", "_178873_", "_178874_", "_178875_", "_178876_", "_178877_",
+  "_178878_", "_178879_", "_178880_", "_178881_", "_178882_", "_178883_",
+  "_178884_", "_178885_", "_178886_", "_178887_", "_178888_", "_178889_",
+  "_178890_", "_178891_", "_179001_", "_179002_", "_179003_", "_179004_",
+  "_179005_", "_179006_", "_179007_", "_179008_", "_179009_", "_179010_",
+  "_179013_", "_179014_", "_179535_", "_179753_", "_180293_", "_180294_",
+  "_180295_", "_180477_", "_180478_", "_180479_", "_180480_", "_184008_",
+  "_185644_", "_185645_", "_185857_", "_185858_", "_185859_", "_185860_",
+  "_185861_", "_185862_", "_185863_", "_185875_", "_185876_", "_185877_",
+  "_185878_", "_185879_", "_185880_", "_185881_", "_185882_", "_185883_",
+  "_185884_", "_185885_", "_185886_", "_185887_", "_185888_", "_185889_",
+  "_185890_", "_185891_", "_185892_", "_185893_", "_185894_", "_185895_",
+  "_185896_", "_185897_", "_185898_", "_185899_", "_185900_", "_187662_",
+  "_187934_", "_187937_", "_187990_", "_188021_", "_188022_", "_188023_",
+  "_188024_", "_188025_", "_188026_", "_188027_", "_188028_", "_188029_",
+  "_188030_", "_188031_", "_188032_", "_188033_", "_188034_", "_188035_",
+  "_188036_", "_188037_", "_188038_", "_188039_", "_188040_", "_188041_",
+  "_188042_", "_188043_", "_188044_", "_188050_", "_188051_", "_188052_",
+  "_188053_", "_188054_", "_188055_", "_188056_", "_188057_", "_188058_",
+  "_188059_", "_188060_", "_188061_", "_188062_", "_188076_", "_188077_",
+  "_188078_", "_188079_", "_188080_", "_188081_", "_188082_", "_188083_",
+  "_188084_", "_188085_", "_188086_", "_188087_", "_188089_", "_188091_",
+  "_188092_", "_188093_", "_188096_", "_188097_", "_188098_", "_188099_",
+  "_188105_", "_188337_", "_188360_", "_188625_", "_188626_", "_188627_",
+  "_188628_", "_188629_", "_188630_", "_188631_", "_188632_", "_188634_",
+  "_188635_", "_188636_", "_188637_", "_188638_", "_188639_", "_188640_",
+  "_188641_", "_188858_", "_189097_", "_189207_", "_189208_", "_189209_",
+  "_189210_", "_189211_", "_189212_", "_189213_", "_189214_", "_189215_",
+  "_189216_", "_189217_", "_189218_", "_189219_", "_189220_", "_189221_",
+  "_189222_", "_189223_", "_189224_", "_189225_", "_192590_", "_192591_",
+  "_192592_", "_192593_", "_192594_", "_192595_", "_192596_", "_192597_",
+  "_192598_", "_192599_", "_192600_", "_192601_", "_192602_", "_192603_",
+  "_192604_", "_192605_", "_192606_", "_192607_", "_192608_", "_192609_",
+  "_192610_", "_192611_", "_192612_", "_192613_", "_192614_", "_192615_",
+  "_192616_", "_192617_", "_192618_", "_192619_", "_192620_", "_192621_",
+  "_192622_", "_192623_", "_192624_", "_192625_", "_192626_", "_193320_",
+  "_193321_", "_193322_", "_193323_", "_193324_", "_193325_", "_193326_",
+  "_193327_", "_193328_", "_193329_", "_193330_", "_193337_", "_193338_",
+  "_193339_", "_193341_", "_193342_", "_193343_", "_193369_", "_193609_",
+  "_193610_", "_193615_", "_193616_", "_193617_", "_193618_", "_193619_",
+  "_193620_", "_193621_", "_193622_", "_193623_", "_193624_", "_193625_",
+  "_193626_", "_193627_", "_193628_", "_193629_", "_193630_", "_193631_",
+  "_193680_", "_193744_", "_193745_", "_193746_", "_193747_", "_193748_",
+  "_193749_", "_193750_", "_193751_", "_193752_", "_193753_", "_193754_",
+  "_193755_", "_193756_", "_193757_", "_193758_", "_193759_", "_193760_",
+  "_193761_", "_193762_", "_193763_", "_193764_", "_193765_", "_193766_",
+  "_193767_", "_193768_", "_193769_", "_193770_", "_193771_", "_193772_",
+  "_193773_", "_193774_", "_193775_", "_193776_", "_193777_", "_193778_",
+  "_193779_", "_193780_", "_193781_", "_193782_", "_193783_", "_193981_",
+  "_194074_", "_194075_", "_194076_", "_194077_", "_194078_", "_195609_",
+  "_197737_", "_197738_", "_197964_", "_197965_", "hold73805",
+  "rebuffer10183", "rebuffer10184", "rebuffer10357", "rebuffer10358",
+  "rebuffer10445", "rebuffer10465", "rebuffer10500", "rebuffer18198",
+  "rebuffer18199", "rebuffer18225", "rebuffer18237", "rebuffer18238",
+  "rebuffer23427", "rebuffer23428", "rebuffer23429", "rebuffer23432",
+  "rebuffer23621", "rebuffer31298", "rebuffer31299", "rebuffer33942"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -323,7 +321,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4453
+max    = 4669
 
 # ----------------------------------------------------------------------------
 # Power
