@@ -2261,11 +2261,12 @@ module fanworm_tb;
     return 1'b0;
   endfunction
 
-  // Port N alone sends to 16 queues of bank N, 16 / BANK_MACROS to a macro,
-  // for each port N of the set, and each descriptor goes to a queue whose
-  // macro none of the three before it on that port used. Each macro then
-  // has three cycles in four for its write-backs, so every port must keep
-  // one descriptor per cycle and the latency of 8 cycles.
+  // Port N alone sends to 16 queues of bank N, spread evenly over macros 0
+  // to macros - 1 (every macro of the bank unless fewer are given), for each
+  // port N of the set, and each descriptor goes to a queue whose macro none
+  // of the three before it on that port used. Each macro then has three
+  // cycles in four for its write-backs, so every port must keep one
+  // descriptor per cycle and the latency of 8 cycles.
   //
   // A single port completes to a CQ per queue. Several ports complete to a
   // CQ each, so that the merger closes full batches and never holds the
@@ -2278,7 +2279,7 @@ module fanworm_tb;
   // the rest go to 64 other queues of the bank over all its macros. Posts
   // are not contention, so the rate and latency bounds are unchanged.
   task automatic lone_port_spread(input bit in_turn, input bit [3:0] ports, input int unsigned start,
-                                  input bit posts);
+                                  input bit posts, input int macros = BANK_MACROS);
     int          queues [4][16];
     int          recent [4][3];
     int          index;
@@ -2297,7 +2298,7 @@ module fanworm_tb;
     for (int port = 0; port < 4; port++)
       if (ports[port])
         for (index = 0; index < 16; index++) begin
-          queues[port][index] = macro_queue(port, index % BANK_MACROS, 220 + index / BANK_MACROS);
+          queues[port][index] = macro_queue(port, index % macros, 220 + index / macros);
           context_write(queues[port][index],
                         context_word(1'b1, 0, 11, one_port ? 64 + index : 80 + port, 0, 0, 50), 1'b0);
         end
@@ -2314,9 +2315,9 @@ module fanworm_tb;
           end else begin
             do
               index = int'(draw(state, 15));
-            while ((index % BANK_MACROS) inside {recent[port][0], recent[port][1], recent[port][2]});
+            while ((index % macros) inside {recent[port][0], recent[port][1], recent[port][2]});
           end
-          recent[port] = '{index % BANK_MACROS, recent[port][0], recent[port][1]};
+          recent[port] = '{index % macros, recent[port][0], recent[port][1]};
           send(port, queues[port][index], 64, step % 32);
         end
 
@@ -2357,6 +2358,8 @@ module fanworm_tb;
                     : (in_turn ? "lone_ports_in_turn" : "lone_ports_spread");
     if (posts)
       name = (one_port && !in_turn) ? "posts_spread" : {name, "_posts"};
+    if (macros != BANK_MACROS)
+      name = $sformatf("%s_%0d_macros", name, macros);
     $display("RATE %s %0.3f", name, window_rate(2000));
     for (int port = 0; port < 4; port++)
       if (ports[port]) begin
@@ -2423,6 +2426,15 @@ module fanworm_tb;
     lone_port_spread(1'b0, 4'b0001, 9, 1'b1);
   endtask
 
+  // Port 2 alone takes four macros of bank 2 in turn, then every port takes
+  // four macros of its own bank in turn, all four at once. The fourth lookup
+  // after a miss reads that miss's macro in the cycle in which its
+  // write-back would land, so the write-back must copy its other pick.
+  task automatic test_four_macros();
+    lone_port_spread(1'b1, 4'b0100, 9, 1'b0, 4);
+    lone_port_spread(1'b1, 4'b1111, 9, 1'b0, 4);
+  endtask
+
   // Port 0 on four queues of macro 0, with posts in every cycle to the same
   // macro
   task automatic test_posts_hot();
@@ -2486,6 +2498,7 @@ module fanworm_tb;
       "lone_port_fresh": test_lone_port_fresh();
       "posts_dense":  test_posts_dense();
       "posts_half":   test_posts_half();
+      "four_macros":  test_four_macros();
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
       "posts_hot":    test_posts_hot();
