@@ -490,9 +490,11 @@ module fw_bank
   assign write_back_data   = pick_ready ? pick_data : spare_data;
 
   // Picks for the next cycle, rotating from the entry copied now, or from
-  // the first pick. The entries of the staged post and of the E5 result
-  // count as dirty already, so that they can be copied as soon as they
-  // change. Entries in use next cycle are left out. The second pick is the
+  // the first pick. The entry of the E5 result counts as dirty already, so
+  // that it can be copied as soon as it changes. A staged post adds no
+  // candidate, because an entry that it updates is dirty, in use or taken
+  // by the next lookup already, and an entry that it evicts must not become
+  // a pick. Entries in use next cycle are left out. The second pick is the
   // lowest candidate in another macro than the first, or else the next
   // candidate after it. Both are worked out for each copy outcome, which the
   // late copy decision then selects.
@@ -507,7 +509,6 @@ module fw_bank
   endfunction
 
   assign pick_candidates = (cache_dirty
-                          | (staged_post_valid ? post_hit_vector : '0)
                           | (e5_valid ? entry_onehot(e5_entry) : '0))
                          & ~(e4_valid ? entry_onehot(e4_entry) : '0)
                          & ~(e3_valid ? hit_vector : '0);
