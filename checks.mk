@@ -113,7 +113,7 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only, except for the last five tests. lone_port_fresh, which starts
+# figure only, except for the last six tests. lone_port_fresh, which starts
 # from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
 # at one in four cycles, and posts_half the same at one in two. posts_full
@@ -122,14 +122,16 @@ post-pressure:
 # port's bank, and posts_spread adds a post in every cycle to the random
 # spread of port 0. Posts at any rate are not bank contention, so every
 # placement must still leave within 8 cycles, and posts_spread also holds the
-# port to one descriptor per cycle.
+# port to one descriptor per cycle. posts_in_turn does the same for port 2
+# taking four macros of its bank in turn, from two start values.
 # four_macros sends from port 2 alone, then from all four ports at once, to
 # four macros of the port's bank in turn. The fourth lookup after a miss
 # then reads the miss's macro in the cycle in which its write-back would
 # land, so the write-back must copy its other pick, and every port must keep
 # one descriptor per cycle within 8 cycles.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
-              lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread four_macros
+              lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
+              four_macros
 FAULT_BANKS = 4 8
 
 bench-faults:

@@ -2441,6 +2441,15 @@ module fanworm_tb;
     lone_port_posts(4'b0001, 100, 4, 1'b1);
   endtask
 
+  // Port 2 in turn over four macros of its bank with a post in every cycle,
+  // from two start values. A post that evicts a clean entry must not leave
+  // that entry as the next write-back pick, or the miss in every cycle
+  // never makes up the lost copy.
+  task automatic test_posts_in_turn();
+    lone_port_spread(1'b1, 4'b0100, 1, 1'b1, 4);
+    lone_port_spread(1'b1, 4'b0100, 3, 1'b1, 4);
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -2502,6 +2511,7 @@ module fanworm_tb;
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
       "posts_hot":    test_posts_hot();
+      "posts_in_turn": test_posts_in_turn();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
