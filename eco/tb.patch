@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -2429,6 +2464,49 @@
-     lone_port_posts(4'b0001, 100, 4, 1'b1);
+@@ -2450,6 +2485,49 @@
+     lone_port_spread(1'b1, 4'b0100, 3, 1'b1, 4);
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -2440,6 +2518,10 @@
+@@ -2461,6 +2539,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,10 +175,10 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -2489,6 +2571,7 @@
-       "posts_full":   test_posts_full();
+@@ -2512,6 +2594,7 @@
        "posts_spread": test_posts_spread();
        "posts_hot":    test_posts_hot();
+       "posts_in_turn": test_posts_in_turn();
 +      "headroom":     test_headroom();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
