@@ -1,5 +1,5 @@
 # ============================================================================
-# route_eco.tcl  -  SRAM clock trim and slew sizing, routed
+# route_eco.tcl  -  SRAM clock trim, slew and setup sizing, routed
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -235,6 +235,28 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set_max_transition $slew_limit [current_design]
 
+# ----------------------------------------------------------------------------
+# Setup on extracted wires
+# ----------------------------------------------------------------------------
+
+# The routed tree can clock a bank's write-back pick registers some 45 ps
+# ahead of the ingress grant registers that feed them, and those paths then
+# miss by a few picoseconds. Cells are resized on the extracted wires, with
+# no new buffers or logic, and the incremental route below takes the
+# changed pins. The port budgets follow the mean clock arrival at the
+# registers, which the SDC finds when it is read, so it is read again here
+# on the extracted wires.
+set ::clock_tree_built 1
+source $::env(FANWORM_SDC)
+sta::redirect_string_begin
+report_worst_slack -max -digits 1
+set setup_before [string trim [sta::redirect_string_end]]
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_size_down \
+    -skip_buffer_removal
+sta::redirect_string_begin
+report_worst_slack -max -digits 1
+set setup_after [string trim [sta::redirect_string_end]]
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -270,6 +292,8 @@ dict for {name change} $sized {
 }
 set slew_left [llength [slew_violators]]
 puts $report [format "%d cell pins over the slew limit after routing" $slew_left]
+puts $report "setup on extracted wires before repair: $setup_before"
+puts $report "setup on extracted wires after repair, before the incremental route: $setup_after"
 close $report
 puts [format "SRAM clock trim: %d trimmed, lead from %.1f to %.1f ps; %d drivers sized, %d slew misses left" \
     [expr {[llength $trimmed] / 2}] $lead_low $lead_high [dict size $sized] $slew_left]
