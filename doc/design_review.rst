@@ -113,7 +113,7 @@ pass and six are open.
 3 Faults found in verification
 ==============================
 
-Three faults of the RTL itself were found after the RTL freeze by runs of the
+Four faults of the RTL itself were found after the RTL freeze by runs of the
 testbench and by probes with directed traffic. They are listed below.
 
 +------+------------------------------------+------------------------------------+--------------------------+--------+
@@ -145,6 +145,17 @@ testbench and by probes with directed traffic. They are listed below.
 |      | post in every cycle beside misses  | entries are free (Specification,   | (runs/068).              |        |
 |      | spread over its macros, placements | Section 3.2).                      |                          |        |
 |      | left in cycles t + 9 to t + 17.    |                                    |                          |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| V4   | With the post store, a post that   | The pick candidates are the dirty  | test=posts_in_turn fails | closed |
+|      | evicted a clean idle entry still   | entries and the E5 result alone    | on the RTL of commit     |        |
+|      | made it a write-back pick          | (commit 53e1cc9).                  | 4c30253 at four and      |        |
+|      | candidate, so the next pick could  |                                    | eight banks and passes   |        |
+|      | name an entry no longer cached and |                                    | on the fixed RTL         |        |
+|      | no copy went. One port taking four |                                    | (runs/068).              |        |
+|      | macros of its bank in turn, with a |                                    |                          |        |
+|      | post in every cycle, never made up |                                    |                          |        |
+|      | the lost copies, and placements    |                                    |                          |        |
+|      | left in cycle t + 11.              |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 
 4 Findings on the signed-off layout
