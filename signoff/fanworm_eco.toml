@@ -226,79 +226,84 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_126041_", "_126042_", "_126043_", "_129077_", "_129078_", "_129079_",
-  "_129806_", "_129807_", "_129808_", "_131076_", "_131077_", "_131078_",
-  "_163726_", "_169866_", "_174064_", "_174367_", "_174368_", "_174369_",
-  "_174370_", "_174371_", "_174372_", "_174373_", "_174374_", "_174375_",
-  "_174376_", "_174377_", "_174378_", "_174379_", "_174380_", "_174381_",
-  "_174382_", "_174383_", "_174384_", "_174385_", "_174386_", "_174404_",
-  "_174405_", "_174406_", "_174407_", "_174408_", "_178314_", "_178315_",
-  "_178316_", "_178317_", "_178318_", "_178319_", "_178320_", "_178321_",
-  "_178322_", "_178323_", "_178324_", "_178325_", "_178326_", "_178327_",
-  "_178328_", "_178329_", "_178334_", "_178364_", "_178366_", "_178394_",
-  "_178454_", "_178645_", "_178646_", "_178832_", "_178833_", "_178834_",
-  "_178835_", "_178836_", "_178837_", "_178838_", "_178839_", "_178840_",
-  "_178841_", "_178842_", "_178843_", "_178844_", "_178845_", "_178846_",
-  "_178847_", "_178848_", "_178849_", "_178850_", "_178851_", "_178852_",
-  "_178853_", "_178854_", "_178855_", "_178856_", "_178857_", "_178858_",
-  "_178859_", "_178860_", "_178861_", "_178862_", "_178863_", "_178864_",
-  "_178865_", "_178866_", "_178867_", "_178868_", "_178870_", "_178871_",
-  "_178872_", "_178873_", "_178874_", "_178875_", "_178876_", "_178877_",
-  "_178878_", "_178879_", "_178880_", "_178881_", "_178882_", "_178883_",
-  "_178884_", "_178885_", "_178886_", "_178887_", "_178888_", "_178889_",
-  "_178890_", "_178891_", "_179001_", "_179002_", "_179003_", "_179004_",
-  "_179005_", "_179006_", "_179007_", "_179008_", "_179009_", "_179010_",
-  "_179013_", "_179014_", "_179535_", "_179753_", "_180293_", "_180294_",
-  "_180295_", "_180477_", "_180478_", "_180479_", "_180480_", "_184008_",
-  "_185644_", "_185645_", "_185857_", "_185858_", "_185859_", "_185860_",
-  "_185861_", "_185862_", "_185863_", "_185875_", "_185876_", "_185877_",
-  "_185878_", "_185879_", "_185880_", "_185881_", "_185882_", "_185883_",
-  "_185884_", "_185885_", "_185886_", "_185887_", "_185888_", "_185889_",
-  "_185890_", "_185891_", "_185892_", "_185893_", "_185894_", "_185895_",
-  "_185896_", "_185897_", "_185898_", "_185899_", "_185900_", "_187662_",
-  "_187934_", "_187937_", "_187990_", "_188021_", "_188022_", "_188023_",
-  "_188024_", "_188025_", "_188026_", "_188027_", "_188028_", "_188029_",
-  "_188030_", "_188031_", "_188032_", "_188033_", "_188034_", "_188035_",
-  "_188036_", "_188037_", "_188038_", "_188039_", "_188040_", "_188041_",
-  "_188042_", "_188043_", "_188044_", "_188050_", "_188051_", "_188052_",
-  "_188053_", "_188054_", "_188055_", "_188056_", "_188057_", "_188058_",
-  "_188059_", "_188060_", "_188061_", "_188062_", "_188076_", "_188077_",
-  "_188078_", "_188079_", "_188080_", "_188081_", "_188082_", "_188083_",
-  "_188084_", "_188085_", "_188086_", "_188087_", "_188089_", "_188091_",
-  "_188092_", "_188093_", "_188096_", "_188097_", "_188098_", "_188099_",
-  "_188105_", "_188337_", "_188360_", "_188625_", "_188626_", "_188627_",
-  "_188628_", "_188629_", "_188630_", "_188631_", "_188632_", "_188634_",
-  "_188635_", "_188636_", "_188637_", "_188638_", "_188639_", "_188640_",
-  "_188641_", "_188858_", "_189097_", "_189207_", "_189208_", "_189209_",
-  "_189210_", "_189211_", "_189212_", "_189213_", "_189214_", "_189215_",
-  "_189216_", "_189217_", "_189218_", "_189219_", "_189220_", "_189221_",
-  "_189222_", "_189223_", "_189224_", "_189225_", "_192590_", "_192591_",
-  "_192592_", "_192593_", "_192594_", "_192595_", "_192596_", "_192597_",
-  "_192598_", "_192599_", "_192600_", "_192601_", "_192602_", "_192603_",
-  "_192604_", "_192605_", "_192606_", "_192607_", "_192608_", "_192609_",
-  "_192610_", "_192611_", "_192612_", "_192613_", "_192614_", "_192615_",
-  "_192616_", "_192617_", "_192618_", "_192619_", "_192620_", "_192621_",
-  "_192622_", "_192623_", "_192624_", "_192625_", "_192626_", "_193320_",
-  "_193321_", "_193322_", "_193323_", "_193324_", "_193325_", "_193326_",
-  "_193327_", "_193328_", "_193329_", "_193330_", "_193337_", "_193338_",
-  "_193339_", "_193341_", "_193342_", "_193343_", "_193369_", "_193609_",
-  "_193610_", "_193615_", "_193616_", "_193617_", "_193618_", "_193619_",
-  "_193620_", "_193621_", "_193622_", "_193623_", "_193624_", "_193625_",
-  "_193626_", "_193627_", "_193628_", "_193629_", "_193630_", "_193631_",
-  "_193680_", "_193744_", "_193745_", "_193746_", "_193747_", "_193748_",
-  "_193749_", "_193750_", "_193751_", "_193752_", "_193753_", "_193754_",
-  "_193755_", "_193756_", "_193757_", "_193758_", "_193759_", "_193760_",
-  "_193761_", "_193762_", "_193763_", "_193764_", "_193765_", "_193766_",
-  "_193767_", "_193768_", "_193769_", "_193770_", "_193771_", "_193772_",
-  "_193773_", "_193774_", "_193775_", "_193776_", "_193777_", "_193778_",
-  "_193779_", "_193780_", "_193781_", "_193782_", "_193783_", "_193981_",
-  "_194074_", "_194075_", "_194076_", "_194077_", "_194078_", "_195609_",
-  "_197737_", "_197738_", "_197964_", "_197965_", "hold73805",
-  "rebuffer10183", "rebuffer10184", "rebuffer10357", "rebuffer10358",
-  "rebuffer10445", "rebuffer10465", "rebuffer10500", "rebuffer18198",
-  "rebuffer18199", "rebuffer18225", "rebuffer18237", "rebuffer18238",
-  "rebuffer23427", "rebuffer23428", "rebuffer23429", "rebuffer23432",
-  "rebuffer23621", "rebuffer31298", "rebuffer31299", "rebuffer33942"
+  "_131098_", "_131099_", "_131100_", "_133239_", "_133278_", "_133279_",
+  "_133280_", "_133282_", "_133283_", "_133284_", "_133288_", "_133289_",
+  "_133290_", "_133318_", "_133319_", "_133320_", "_133321_", "_169500_",
+  "_169611_", "_169612_", "_169613_", "_169813_", "_170140_", "_170142_",
+  "_170143_", "_170144_", "_170157_", "_170158_", "_170159_", "_170160_",
+  "_170161_", "_170162_", "_170163_", "_170164_", "_170165_", "_170166_",
+  "_170167_", "_170168_", "_170505_", "_170506_", "_177110_", "_177114_",
+  "_177239_", "_177240_", "_177241_", "_177242_", "_177243_", "_177244_",
+  "_177245_", "_177246_", "_177924_", "_177925_", "_178797_", "_178868_",
+  "_178869_", "_178870_", "_178871_", "_178872_", "_178873_", "_178874_",
+  "_178875_", "_178876_", "_178915_", "_178916_", "_178920_", "_178921_",
+  "_178922_", "_178923_", "_178924_", "_178925_", "_178926_", "_178927_",
+  "_178928_", "_178929_", "_178930_", "_178931_", "_178932_", "_178933_",
+  "_178934_", "_178941_", "_178944_", "_178945_", "_178946_", "_178947_",
+  "_178948_", "_178949_", "_178950_", "_178951_", "_178952_", "_178953_",
+  "_178954_", "_178955_", "_178956_", "_179057_", "_179058_", "_179059_",
+  "_179060_", "_179061_", "_179062_", "_179063_", "_179064_", "_179065_",
+  "_179066_", "_179067_", "_179068_", "_179069_", "_179070_", "_179071_",
+  "_179072_", "_179073_", "_179074_", "_179075_", "_179076_", "_179077_",
+  "_179078_", "_179086_", "_179087_", "_179088_", "_179089_", "_179090_",
+  "_179091_", "_179092_", "_179093_", "_179094_", "_179095_", "_179369_",
+  "_179370_", "_179371_", "_179372_", "_179373_", "_179374_", "_179375_",
+  "_179376_", "_179377_", "_179378_", "_179379_", "_179380_", "_179381_",
+  "_179382_", "_179383_", "_179384_", "_179385_", "_179386_", "_179387_",
+  "_179388_", "_179389_", "_179390_", "_179468_", "_179474_", "_179475_",
+  "_186403_", "_186404_", "_186717_", "_186718_", "_186719_", "_186720_",
+  "_186721_", "_186722_", "_186723_", "_186724_", "_186725_", "_186767_",
+  "_186923_", "_186924_", "_186925_", "_186926_", "_186927_", "_186928_",
+  "_187330_", "_187867_", "_187868_", "_187881_", "_187920_", "_187921_",
+  "_187997_", "_187998_", "_187999_", "_188000_", "_188001_", "_188002_",
+  "_188003_", "_188004_", "_188005_", "_188006_", "_188007_", "_188008_",
+  "_188009_", "_188010_", "_188011_", "_188012_", "_188013_", "_188014_",
+  "_188015_", "_188016_", "_188017_", "_188018_", "_188019_", "_188020_",
+  "_188021_", "_188022_", "_188023_", "_188024_", "_188025_", "_188041_",
+  "_188042_", "_188043_", "_188109_", "_188110_", "_188111_", "_188112_",
+  "_188113_", "_188114_", "_188115_", "_188116_", "_188117_", "_188118_",
+  "_188119_", "_188120_", "_188121_", "_188122_", "_188123_", "_188124_",
+  "_188131_", "_188132_", "_188133_", "_188134_", "_188135_", "_188136_",
+  "_188137_", "_188138_", "_188139_", "_188140_", "_188141_", "_188142_",
+  "_188221_", "_188222_", "_188223_", "_188224_", "_188225_", "_188226_",
+  "_188227_", "_188228_", "_188229_", "_188230_", "_188231_", "_188232_",
+  "_188233_", "_188234_", "_188235_", "_188236_", "_188237_", "_188786_",
+  "_188972_", "_193783_", "_193784_", "_193785_", "_193786_", "_193787_",
+  "_193788_", "_193789_", "_193790_", "_193791_", "_193792_", "_193793_",
+  "_193794_", "_193795_", "_193796_", "_193797_", "_193798_", "_193799_",
+  "_193800_", "_193801_", "_193802_", "_193803_", "_193804_", "_193805_",
+  "_193806_", "_193807_", "_193808_", "_193809_", "_193810_", "_193811_",
+  "_193812_", "_193813_", "_193814_", "_193815_", "_193816_", "_193817_",
+  "_193818_", "_193819_", "_193820_", "_193821_", "_193822_", "_193851_",
+  "_193852_", "_193853_", "_193854_", "_193856_", "_193857_", "_193858_",
+  "_193859_", "_193860_", "_193861_", "_193862_", "_193863_", "_193864_",
+  "_193865_", "_193866_", "_193867_", "_193887_", "_193888_", "_193926_",
+  "_193927_", "_193928_", "_193929_", "_193930_", "_193931_", "_194353_",
+  "_194708_", "_194709_", "_194710_", "_194729_", "_194730_", "_194731_",
+  "_194746_", "_194747_", "_194748_", "_194749_", "_194750_", "_194751_",
+  "_194752_", "_194753_", "_194754_", "_194755_", "_194756_", "_194757_",
+  "_194758_", "_194759_", "_194760_", "_194761_", "_194762_", "_194763_",
+  "_194764_", "_194765_", "_194766_", "_194767_", "_194768_", "_194769_",
+  "_194770_", "_194771_", "_194772_", "_194773_", "_194774_", "_194775_",
+  "_194776_", "_194777_", "_194778_", "_194779_", "_194780_", "_194786_",
+  "_194787_", "_194788_", "_194789_", "_194790_", "_194791_", "_194792_",
+  "_194793_", "_194794_", "_194848_", "_194849_", "_194850_", "_194853_",
+  "_194854_", "_194855_", "_194856_", "_194857_", "_194858_", "_194859_",
+  "_194860_", "_194861_", "_194862_", "_194863_", "_194864_", "_194878_",
+  "_194879_", "_194880_", "_194881_", "_194882_", "_194887_", "_194888_",
+  "_194889_", "_194890_", "_194891_", "_194892_", "_194893_", "_194894_",
+  "_194895_", "_194896_", "_194897_", "_194898_", "_194899_", "_194900_",
+  "_194901_", "_194902_", "_194903_", "_194904_", "_194905_", "_194906_",
+  "_194907_", "_194934_", "_194964_", "_194965_", "_197798_", "_197799_",
+  "_197800_", "_197801_", "hold50238", "rebuffer16959", "rebuffer17044",
+  "rebuffer17047", "rebuffer17049", "rebuffer17136", "rebuffer17513",
+  "rebuffer21229", "rebuffer23483", "rebuffer23484", "rebuffer28363",
+  "rebuffer28364", "rebuffer28676", "rebuffer28739", "rebuffer32520",
+  "rebuffer32521", "rebuffer34615", "rebuffer34616", "rebuffer37450",
+  "rebuffer37451", "rebuffer37452", "rebuffer8474", "rebuffer8671",
+  "rebuffer8673", "rebuffer9014", "rebuffer9019", "rebuffer9020",
+  "rebuffer9021", "rebuffer9022", "rebuffer9051", "rebuffer9057",
+  "rebuffer9059"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -321,7 +326,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4669
+max    = 4637
 
 # ----------------------------------------------------------------------------
 # Power
