@@ -113,7 +113,7 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only, except for the last six tests. lone_port_fresh, which starts
+# figure only, except for the last seven tests. lone_port_fresh, which starts
 # from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
 # at one in four cycles, and posts_half the same at one in two. posts_full
@@ -128,10 +128,11 @@ post-pressure:
 # four macros of the port's bank in turn. The fourth lookup after a miss
 # then reads the miss's macro in the cycle in which its write-back would
 # land, so the write-back must copy its other pick, and every port must keep
-# one descriptor per cycle within 8 cycles.
+# one descriptor per cycle within 8 cycles. posts_spread_four spreads port 2
+# at random over four macros of its bank, with a post in every cycle.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
-              four_macros
+              four_macros posts_spread_four
 FAULT_BANKS = 4 8
 
 bench-faults:

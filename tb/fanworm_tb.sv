@@ -2435,6 +2435,17 @@ module fanworm_tb;
     lone_port_spread(1'b1, 4'b1111, 9, 1'b0, 4);
   endtask
 
+  // Port 2 alone, spread at random over four macros of its bank, with a post
+  // in every cycle, straight after reset. Posts and spread misses are not
+  // contention, so every placement must leave within 8 cycles at one
+  // descriptor per cycle. The start value depends on the bank count, and
+  // each is one seen to make the write-back copy a spare pick with bit 9
+  // set. Keep it a single round, because a second round starts from another
+  // cache state and loses that case.
+  task automatic test_posts_spread_four();
+    lone_port_spread(1'b0, 4'b0100, (NUM_BANKS == 4) ? 3 : 51, 1'b1, 4);
+  endtask
+
   // Port 0 on four queues of macro 0, with posts in every cycle to the same
   // macro
   task automatic test_posts_hot();
@@ -2508,6 +2519,7 @@ module fanworm_tb;
       "posts_dense":  test_posts_dense();
       "posts_half":   test_posts_half();
       "four_macros":  test_four_macros();
+      "posts_spread_four": test_posts_spread_four();
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
       "posts_hot":    test_posts_hot();
