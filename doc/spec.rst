@@ -415,8 +415,8 @@ takes no cache entry and no lookup cycle, and the post store uses only macro
 cycles that lookups and write-backs leave free (Section 3.2). A miss spread
 over the macros leaves the write-back a pick in a macro that the lookup does
 not read. Posts in every cycle to a port's own bank, beside its hits or its
-misses, keep every placement at 8 cycles (posts_full, posts_spread and
-posts_hot). Posts to uncached queues of one bank are taken at up to one in
+misses, keep every placement at 8 cycles (posts_full, posts_hot,
+posts_spread and posts_in_turn). Posts to uncached queues of one bank are taken at up to one in
 three cycles, and the pins hold back the rest. The offset loop takes one
 cycle, so the next descriptor of a queue uses the updated offset in the
 following cycle.
