@@ -103,6 +103,9 @@ later ones at 8.
 | 067 | routed ECO,     | +20.1    | --        | +10.0   | 824 (7) | 1,363     | 0      | 53,017, 68% |
 |     | final (3)       |          |           |         |         |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 068 | routed ECO,     | +9.8     | --        | +9.6    | 1,395   | 1,085     | 0      | 53,728, 68% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -132,7 +135,10 @@ and is ``make signoff`` in a clean checkout of commit 7559293. Its first
 layout, at a placement density of 0.50, and two placements judged at
 global routing are given in its record. Run 067 gave the bank caches ten
 entries, laid out that RTL and is ``make signoff`` in the main checkout at
-commit 970fb84. (7) Hold buffers inserted after the tree and at global
+commit 970fb84. Run 068 added the post store and the pick fix, laid out
+that RTL with the routed ECO stage's setup repair, and ran the steps of
+``make signoff`` in the main checkout at commits 9af8e0b and d6b45aa; the
+layout of the post store before the pick fix is given in its record. (7) Hold buffers inserted after the tree and at global
 route, from the flow's log.
 
 The runs used the following RTL and settings.
@@ -216,4 +222,7 @@ The runs used the following RTL and settings.
 |     | placement density of 0.55                                             |
 +-----+-----------------------------------------------------------------------+
 | 067 | ten-entry bank caches (run 067), 114,861 cells; as run 066            |
++-----+-----------------------------------------------------------------------+
+| 068 | post store and pick fix (run 068), 120,343 cells; as run 067, with    |
+|     | setup sizing on extracted wires in the routed ECO stage               |
 +-----+-----------------------------------------------------------------------+
