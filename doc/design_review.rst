@@ -46,8 +46,8 @@ pass and six are open.
 |      | lose deadlines in the batch-state  | written to the macro only at the   | closes                   |        |
 |      | macro.                             | first spill.                       |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| R5   | With more than eight open CQs the  | 24 lines, and the rates beyond     | sixteen CQs in step      | open   |
-|      | lines thrash, near one descriptor  | them stated.                       | 3.253, 256 CQs 0.609     |        |
+| R5   | With more than eight open CQs the  | 24 lines, and the rates beyond     | Specification 6, rate    | open   |
+|      | lines thrash, near one descriptor  | them stated.                       | table                    |        |
 |      | per cycle.                         |                                    |                          |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | R6   | A late acknowledge from before a   | Synchronized busy level, and the   | test=reset_mgmt          | pass   |
@@ -99,8 +99,8 @@ pass and six are open.
 | S3   | A post that arrives during its     | The post updates the cache entry   | test=cache, post during  | pass   |
 |      | context fetch is lost.             | allocated at the miss.             | fetch                    |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
-| S4   | No rate was given beyond sixteen   | Rates measured and stated.         | 20 CQs 3.254, 256 CQs    | open   |
-|      | open CQs.                          |                                    | 0.609                    |        |
+| S4   | No rate was given beyond sixteen   | Rates measured and stated.         | Specification 6, rate    | open   |
+|      | open CQs.                          |                                    | table                    |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 | S5   | In-step ports close several        | Closed lines are the buffer,       | test=workload 3.253, too | open   |
 |      | batches per cycle and stall the    | drained one per cycle.             | few lines                |        |

@@ -434,11 +434,18 @@ over 4,000 cycles after 500 cycles of warm-up, and its goal is 4.0
 queue the rate must be 1.0 (``single_queue_per_cycle``). The in-step run of
 test=merger is reported as ``in_step_per_cycle`` with a goal of 4.0.
 
-The rates below were measured with the testbench and the simulator's default
-seed, in descriptors accepted per cycle over each run's measurement window. In
-the runs of test=cache, port 1 sends 1,500-byte packets to queues of macro 4
-of bank 1, each with buffers of 2,048 strides of 64 bytes and 200 buffers
-posted, and the window runs from the first to the last descriptor accepted.
+The rates below were measured with the testbench, four banks and the
+simulator's default seed, in descriptors accepted per cycle over each run's
+measurement window. In the runs of test=cache, port 1 sends 1,500-byte packets
+to queues of macro 4 of bank 1, each with buffers of 2,048 strides of 64 bytes
+and 200 buffers posted, and the window runs from the first to the last
+descriptor accepted. The runs of test=merger follow one another with no reset
+between them, in the order of the table, and the test runs its back-pressure
+and timer cases between the first run and the second. Each run starts in the
+state that the one before it leaves, and its rate depends on that state. In
+the runs for 20 and 256 CQs, queue k of port N in the order of sending
+completes to CQ N + 4k, and each queue starts at WQE 0 and offset 0 with 50
+buffers posted.
 
 +----------------------------------------------------------------+-------------------+----------------+
 | Condition                                                      | Run               | Rate           |
