@@ -65,6 +65,11 @@ module fw_bank
   // context access granted in the first idle slot.
   localparam int RESERVE = 4;
 
+  // Cycles that waiting posts may go without the table falling to one post
+  // before the bank asks for idle cycles to write them
+  localparam int STORE_WAIT   = 32;
+  localparam int STORE_WAIT_W = $clog2(STORE_WAIT + 1);
+
   localparam logic [BANK_BITS-1:0] BANK_ID = BANK_BITS'(BANK_INDEX);
 
   // ==========================================================================
@@ -239,6 +244,10 @@ module fw_bank
   logic [ROW_W-1:0]       store_row;
   logic [BODY_W-1:0]      store_body;
   logic                   store_done;
+  logic [SLOTS-1:0]       store_after;
+  logic [STORE_WAIT_W-1:0] store_wait;
+  logic                   store_urgent;
+  logic                   store_urgent_next;
 
   // Cache entries that the staged post matches
   logic [ENTRIES-1:0]     post_hit_vector;
@@ -1104,9 +1113,9 @@ module fw_bank
   // A waiting post is written into its macro in three steps: a read, a cycle
   // that holds the word, and a write with the newest producer index of its
   // slot. Each access goes in a cycle in which no lookup reads that macro and
-  // no write-back writes it, so lookups and write-backs never wait for a
-  // post. A miss of the same queue reads the same macro, takes the post
-  // over from the table and ends the store.
+  // no write-back writes it, so lookups and write-backs wait for a post only
+  // when it has waited STORE_WAIT cycles. A miss of the same queue reads the
+  // same macro, takes the post over from the table and ends the store.
   logic [SLOTS-1:0]      store_ready;
   logic [SLOTS-1:0]      store_pick;
   logic [NUM_MACROS-1:0] pick_macro;
@@ -1124,7 +1133,10 @@ module fw_bank
     end
   end
 
-  assign store_pick = lowest_slot(store_ready);
+  // A pick whose macro a lookup reads is passed over, and the next try
+  // starts after it, so a busy macro does not hold back the other slots
+  assign store_pick = |(store_ready & store_after) ? lowest_slot(store_ready & store_after)
+                                                   : lowest_slot(store_ready);
 
   always_comb begin
     pick_macro     = '0;
@@ -1183,7 +1195,7 @@ module fw_bank
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      store_clash[k] = store_first_q & store_target[macro_of(cache_tag[k])];
+      store_clash[k] = (store_first_q | store_urgent) & store_target[macro_of(cache_tag[k])];
     end
   end
 
@@ -1191,9 +1203,42 @@ module fw_bank
     if (rst) begin
       store_reading <= 1'b0;
       store_holding <= 1'b0;
+      store_after   <= '0;
     end else begin
       store_reading <= |store_read;
       store_holding <= (store_reading | store_holding) & ~store_taken & ~store_done;
+      if (store_idle & |store_pick & ~|store_read) begin
+        store_after <= ~(store_pick | (store_pick - 1'b1));
+      end
+    end
+  end
+
+  // Store wait. A macro whose lookups and write-backs take every cycle would
+  // keep a post waiting without bound, and two waiting posts close the pins
+  // for every bank. The count restarts when the table is empty or a post
+  // leaves it with fewer than two behind, so it runs on through each store
+  // while the pins are closed. At STORE_WAIT the bank asks for idle cycles
+  // and the write-backs keep off the store's macro until the next restart.
+  // The posts behind are counted from flops with the store's slot taken
+  // off, which can only overcount when a miss takes a post over as well.
+  logic post_left;
+  logic posts_remain;
+  logic wait_restart;
+
+  assign post_left    = store_done | |table_take;
+  assign posts_remain = count_slots(table_valid & ~(store_holding ? store_slot : '0)) >= 2;
+  assign wait_restart = ~|table_valid | (post_left & ~posts_remain);
+
+  assign store_urgent_next = ~wait_restart
+                           & (store_urgent | (store_wait == STORE_WAIT_W'(STORE_WAIT - 1)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_wait   <= '0;
+      store_urgent <= 1'b0;
+    end else begin
+      store_wait   <= (wait_restart | store_urgent_next) ? '0 : store_wait + 1'b1;
+      store_urgent <= store_urgent_next;
     end
   end
 
@@ -1459,7 +1504,7 @@ module fw_bank
       store_first_q  <= 1'b0;
     end else begin
       clear_done_q   <= clear_done_q | (clear_row == '1);
-      idle_request_q <= ~free_next[RESERVE];
+      idle_request_q <= ~free_next[RESERVE] | store_urgent_next;
       store_first_q  <= free_next[RESERVE + 2];
     end
   end
