@@ -113,7 +113,7 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only, except for the last seven tests. lone_port_fresh, which starts
+# figure only, except for the last eight tests. lone_port_fresh, which starts
 # from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
 # at one in four cycles, and posts_half the same at one in two. posts_full
@@ -130,9 +130,13 @@ post-pressure:
 # land, so the write-back must copy its other pick, and every port must keep
 # one descriptor per cycle within 8 cycles. posts_spread_four spreads port 2
 # at random over four macros of its bank, with a post in every cycle.
+# posts_beside_contention keeps macro 2 of bank 1 missing from port 1 while
+# port 0 runs alone on bank 0 with its buffers posted again, and posts twice
+# to idle queues of the busy macro. post_ready must never stay low for more
+# than 64 cycles, and port 0 must drop nothing.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
-              four_macros posts_spread_four
+              four_macros posts_spread_four posts_beside_contention
 FAULT_BANKS = 4 8
 
 bench-faults:

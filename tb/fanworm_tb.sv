@@ -44,6 +44,10 @@ module fanworm_tb;
   // the collector between the two and the output skid after the close.
   localparam int TIMER_SLACK = 64;
 
+  // Posts to one bank are written in bounded time whatever another bank
+  // carries, so post_ready may stay low for at most this many cycles.
+  localparam int POST_READY_LOW_MAX = 64;
+
   // --------------------------------------------------------------------------
   // Clocks
   // --------------------------------------------------------------------------
@@ -2452,6 +2456,136 @@ module fanworm_tb;
     lone_port_posts(4'b0001, 100, 4, 1'b1);
   endtask
 
+  // Port 1 sends to 64 queues of macro 2 of bank 1 in every cycle, so that
+  // macro misses on every lookup, while port 0 runs the workload's traffic
+  // alone on bank 0 with each retired buffer posted again, four ahead. At
+  // cycle 1000 of the traffic two posts go to idle queues of the busy macro
+  // and wait in bank 1's post table. Posts are not contention, so post_ready
+  // must come back within POST_READY_LOW_MAX cycles and port 0 must drop
+  // nothing. The traffic ends once port 0 has taken 8000 descriptors after
+  // the two posts, which is about 9000 cycles.
+  task automatic test_posts_beside_contention();
+    int     busy [64];
+    int     idle [2];
+    int     lone [8];
+    int     sent [2];
+    int     step;
+    bit     idle_taken [2];
+    longint idle_cycle [2];
+    bit     traffic_done;
+    longint traffic_start;
+    longint low_run;
+    longint low_start;
+    longint low_max;
+    longint low_max_start;
+    longint mark;
+    longint drops;
+    longint accepts;
+    longint busy_accepts;
+
+    traffic_done = 1'b0;
+    idle_taken = '{1'b0, 1'b0};
+    low_run = 0;
+    low_max = 0;
+    low_max_start = 0;
+    fork
+      // post_ready low runs and the two idle posts
+      while (!traffic_done) begin
+        @(posedge clk);
+        if (post_ready !== 1'b1) begin
+          if (low_run == 0)
+            low_start = cycle;
+          low_run++;
+          if (low_run > low_max) begin
+            low_max = low_run;
+            low_max_start = low_start;
+          end
+        end else begin
+          low_run = 0;
+        end
+        if (post_valid && post_ready === 1'b1)
+          for (int k = 0; k < 2; k++)
+            if (post_data[12:0] == 13'(idle[k]) && !idle_taken[k]) begin
+              idle_taken[k] = 1'b1;
+              idle_cycle[k] = cycle;
+            end
+      end
+
+      begin
+        set_period(300);
+
+        // contexts
+        for (int index = 0; index < 64; index++) begin
+          busy[index] = macro_queue(1, 2, 10 + index);
+          context_write(busy[index], context_word(1'b1, 0, 11, 40, 0, 0, 200), 1'b0);
+        end
+        for (int k = 0; k < 2; k++) begin
+          idle[k] = macro_queue(1, 2, 200 + k);
+          context_write(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 0), 1'b0);
+        end
+        for (int index = 0; index < 8; index++) begin
+          lone[index] = macro_queue(0, index % BANK_MACROS, 100 + index / BANK_MACROS);
+          context_write(lone[index], context_word(1'b1, 0, 9, index / 2, 0, 0, 4), 1'b0);
+        end
+        repeat_posts(4);
+        repeat (20) @(posedge clk);
+
+        // traffic
+        drops = -drop_total[0];
+        accepts = -accept_total[0];
+        busy_accepts = -accept_total[1];
+        sent = '{0, 0};
+        mark = 0;
+        step = 0;
+        traffic_start = cycle + 1;
+        while (step <= 1000 || accept_total[0] - mark < 8000) begin
+          @(negedge clk);
+          if (step == 1000) begin
+            post(idle[0], 1);
+            post(idle[1], 1);
+            mark = accept_total[0];
+          end
+          if (port_stream[0].size() == 0) begin
+            send(0, lone[sent[0] % 8], 1500, sent[0] % 32);
+            sent[0]++;
+          end
+          if (port_stream[1].size() == 0) begin
+            send(1, busy[sent[1] % 64], 64, sent[1] % 32);
+            sent[1]++;
+          end
+          step++;
+        end
+        port_stream[0].delete();
+        port_stream[1].delete();
+        wait_completions();
+        retired_repost = 1'b0;
+        drops += drop_total[0];
+        accepts += accept_total[0];
+        busy_accepts += accept_total[1];
+        traffic_done = 1'b1;
+      end
+    join
+
+    $display("FIGURE post_ready_low_max %0d", low_max);
+    $display("posts_beside_contention: traffic from cycle %0d, port 0 dropped %0d of %0d descriptors, port 1 took %0d",
+             traffic_start, drops, accepts, busy_accepts);
+    if (low_max > POST_READY_LOW_MAX)
+      fail($sformatf("post_ready low for %0d cycles from cycle %0d, at most %0d allowed",
+                     low_max, low_max_start, POST_READY_LOW_MAX));
+    if (drops != 0)
+      fail($sformatf("port 0 dropped %0d of %0d descriptors alone on bank 0 with its buffers posted ahead",
+                     drops, accepts));
+    for (int k = 0; k < 2; k++)
+      if (!idle_taken[k])
+        fail($sformatf("post to idle queue %0d never taken", idle[k]));
+      else
+        $display("posts_beside_contention: post to idle queue %0d taken at cycle %0d", idle[k], idle_cycle[k]);
+
+    // the idle posts reached their macro
+    for (int k = 0; k < 2; k++)
+      context_check(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 1));
+  endtask
+
   // Port 2 in turn over four macros of its bank with a post in every cycle,
   // from two start values. A post that evicts a clean entry must not leave
   // that entry as the next write-back pick, or the miss in every cycle
@@ -2520,6 +2654,7 @@ module fanworm_tb;
       "posts_half":   test_posts_half();
       "four_macros":  test_four_macros();
       "posts_spread_four": test_posts_spread_four();
+      "posts_beside_contention": test_posts_beside_contention();
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
       "posts_hot":    test_posts_hot();
