@@ -159,7 +159,8 @@ so valid may fall and data may change in any cycle without one. Once
 transfer. ``cqe_ready`` may stay low for any length of time, which stops the
 ports once their credits are used (Fanworm-SRQ Specification, Section 5.2).
 ``post_ready`` is low while any bank holds two posts that wait to be written
-into its macros (Fanworm-SRQ Specification, Section 3.2).
+into its macros (Fanworm-SRQ Specification, Section 3.2). Such a stop lasts
+at most 48 cycles.
 
 3.2 Placement
 -------------

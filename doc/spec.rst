@@ -138,9 +138,10 @@ which carries register context accesses. With each grant it registers whether
 the bank looks up a queue in the next cycle, so that the bank starts its E3
 decisions from flops and does not decode the hold registers at the far end of
 the street. A bank asks for idle cycles while fewer than four of its cache
-entries are free (Section 3.1). It then gets no grant at all, neither a
-descriptor nor a register access, until its request falls, because every
-lookup can take a cache entry.
+entries are free (Section 3.1), because every lookup can take a cache entry,
+and while its post store has waited too long (Section 3.2). It then gets no
+grant at all, neither a descriptor nor a register access, until its request
+falls.
 
 A port accepts a descriptor only while a completion entry is reserved for it
 in the collector. The pool holds 12 entries per port, which covers the round
@@ -169,8 +170,9 @@ its read then drops the write, which leaves the entry dirty. The count of free
 entries for the next lookup takes off every entry that an operation of the
 cycle makes busy or dirty, and takes back a dropped write. The reserve of four
 entries covers the cycle in which a dropped write was still counted as free.
-While six or more entries are free, the write-back leaves alone the macro that
-the post store waits for (Section 3.2).
+While six or more entries are free, and while the bank asks for idle cycles
+for a post, the write-back leaves alone the macro that the post store waits
+for (Section 3.2).
 
 The result register E6 feeds its own input stage in the next cycle, which is
 the one-cycle offset loop, and it updates the cache. The loop starts from a
@@ -196,9 +198,18 @@ address and data path of its own. It reads the row in a cycle in which no
 lookup reads that macro and no write-back writes it, holds the word for a
 cycle, and writes it back with the newest posted producer index in the next
 cycle in which the macro is free in the same way. A store takes at least
-three cycles. A miss of the same queue reads the same macro, takes the post
-over and ends the store. While a table holds two entries the pins take no
-post.
+three cycles. The store tries the waiting posts in turn and passes over one
+whose macro a lookup reads. A miss of the same queue reads the same macro,
+takes the post over and ends the store. While a table holds two entries the
+pins take no post.
+
+A macro whose lookups and write-backs use every cycle would keep a post
+waiting without bound. A bank therefore counts the cycles since its table was
+last empty or a post last left it with fewer than two behind. After 32 such
+cycles it asks for idle cycles, and the write-back keeps off the store's
+macro, until a post leaves with fewer than two behind. This bounds the time
+for which the pins stay closed (Fanworm-SRQ Interface, Section 3.1). In a
+bank without contention the count does not reach 32 (Section 6).
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
 in cycle t + 8 or later (Fanworm-SRQ Interface, Section 6). The registered
@@ -408,7 +419,8 @@ covers the two cases below and no others:
 * the bank asks for idle cycles (Section 3), because one macro is asked for
   more accesses than it can serve, for example when more of its queues are in
   use than the bank's cache holds, so that each needs a read and a write-back
-  of that single-port macro.
+  of that single-port macro, or when posts have waited 32 cycles for that
+  macro (Section 3.2).
 
 Posts, and misses spread over a bank's macros, are not contention. A post
 takes no cache entry and no lookup cycle, and the post store uses only macro
@@ -416,10 +428,12 @@ cycles that lookups and write-backs leave free (Section 3.2). A miss spread
 over the macros leaves the write-back a pick in a macro that the lookup does
 not read. Posts in every cycle to a port's own bank, beside its hits or its
 misses, keep every placement at 8 cycles (posts_full, posts_hot,
-posts_spread and posts_in_turn). Posts to uncached queues of one bank are taken at up to one in
-three cycles, and the pins hold back the rest. The offset loop takes one
-cycle, so the next descriptor of a queue uses the updated offset in the
-following cycle.
+posts_spread and posts_in_turn). A port alone on its bank, with its buffers
+posted again as they retire, drops nothing while another bank under
+contention holds waiting posts (posts_beside_contention). Posts to uncached
+queues of one bank are taken at up to one in three cycles, and the pins hold
+back the rest. The offset loop takes one cycle, so the next descriptor of a
+queue uses the updated offset in the following cycle.
 
 The throughput workload sets the rate goal. Port N sends to eight queues of
 bank N, one in each of its macros, visited in turn, and the four ports run in
