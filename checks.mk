@@ -133,7 +133,7 @@ post-pressure:
 # posts_beside_contention keeps macro 2 of bank 1 missing from port 1 while
 # port 0 runs alone on bank 0 with its buffers posted again, and posts twice
 # to idle queues of the busy macro. post_ready must never stay low for more
-# than 64 cycles, and port 0 must drop nothing.
+# than 48 cycles, and port 0 must drop nothing.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
               four_macros posts_spread_four posts_beside_contention

@@ -44,9 +44,10 @@ module fanworm_tb;
   // the collector between the two and the output skid after the close.
   localparam int TIMER_SLACK = 64;
 
-  // Posts to one bank are written in bounded time whatever another bank
-  // carries, so post_ready may stay low for at most this many cycles.
-  localparam int POST_READY_LOW_MAX = 64;
+  // Every bank writes its waiting posts in bounded time, also while it is
+  // under contention, so post_ready may stay low for at most this many
+  // cycles at a time.
+  localparam int POST_READY_LOW_MAX = 48;
 
   // --------------------------------------------------------------------------
   // Clocks
