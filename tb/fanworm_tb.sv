@@ -2457,6 +2457,126 @@ module fanworm_tb;
     lone_port_posts(4'b0001, 100, 4, 1'b1);
   endtask
 
+  // Each port sends a 64-byte descriptor in every cycle to 64 queues of
+  // macro 2 of its own bank in turn, so banks 0 to 3 miss on every lookup and
+  // are all under contention. A post is offered in every cycle to one of 32
+  // idle queues of each of these banks, drawn at random, with the producer
+  // index of that queue one higher each time. The idle queues lie in the busy
+  // macro in the first round and over all macros of the bank in the second,
+  // where some posts wait for the busy macro and some for free ones.
+  // post_ready must come back within POST_READY_LOW_MAX cycles, and every
+  // idle queue must read back with the last index posted to it. The second
+  // round takes fresh rows for its idle queues.
+  task automatic contention_round(input int round, input int cycles, input int unsigned seed);
+    int          busy [4][64];
+    int          idle [4][32];
+    int          posted [4][32];
+    int          sent [4];
+    int          bank;
+    int          index;
+    int unsigned state;
+    longint      posts_before;
+    longint      accepts [4];
+
+    set_period(300);
+
+    // contexts
+    for (bank = 0; bank < 4; bank++) begin
+      for (index = 0; index < 64; index++) begin
+        busy[bank][index] = macro_queue(bank, 2, 10 + index);
+        context_write(busy[bank][index], context_word(1'b1, 0, 11, 40 + bank, 0, 0, 200), 1'b0);
+      end
+      for (index = 0; index < 32; index++) begin
+        idle[bank][index] = (round == 0) ? macro_queue(bank, 2, 200 + index)
+                                         : macro_queue(bank, index % BANK_MACROS, 232 + index / BANK_MACROS);
+        posted[bank][index] = 0;
+        context_write(idle[bank][index], context_word(1'b1, 0, 11, 40 + bank, 0, 0, 0), 1'b0);
+      end
+    end
+    repeat (20) @(posedge clk);
+
+    // traffic
+    state = seed;
+    sent = '{0, 0, 0, 0};
+    posts_before = post_total;
+    for (int port = 0; port < 4; port++)
+      accepts[port] = -accept_total[port];
+    for (int step = 0; step < cycles; step++) begin
+      @(negedge clk);
+      for (int port = 0; port < 4; port++)
+        if (port_stream[port].size() == 0) begin
+          send(port, busy[port][sent[port] % 64], 64, sent[port] % 32);
+          sent[port]++;
+        end
+      if (post_stream.size() == 0) begin
+        bank = int'(draw(state, 3));
+        index = int'(draw(state, 31));
+        posted[bank][index]++;
+        post(idle[bank][index], posted[bank][index]);
+      end
+    end
+    for (int port = 0; port < 4; port++)
+      port_stream[port].delete();
+    wait_completions();
+    for (int port = 0; port < 4; port++)
+      accepts[port] += accept_total[port];
+    $display("posts_under_contention round %0d: %0d posts taken in %0d cycles, ports took %0d %0d %0d %0d descriptors",
+             round, post_total - posts_before, cycles, accepts[0], accepts[1], accepts[2], accepts[3]);
+
+    // every post reached its context
+    for (bank = 0; bank < 4; bank++)
+      for (index = 0; index < 32; index++)
+        context_check(idle[bank][index], context_word(1'b1, 0, 11, 40 + bank, 0, 0, posted[bank][index]));
+  endtask
+
+  // Both rounds, with every low run of post_ready timed
+  task automatic test_posts_under_contention();
+    bit     traffic_done;
+    int     round;
+    longint low_run;
+    longint low_start;
+    longint low_max [2];
+    longint low_max_start [2];
+
+    traffic_done = 1'b0;
+    round = 0;
+    low_run = 0;
+    low_max = '{0, 0};
+    low_max_start = '{0, 0};
+    fork
+      // post_ready low runs
+      while (!traffic_done) begin
+        @(posedge clk);
+        if (post_ready !== 1'b1) begin
+          if (low_run == 0)
+            low_start = cycle;
+          low_run++;
+          if (low_run > low_max[round]) begin
+            low_max[round] = low_run;
+            low_max_start[round] = low_start;
+          end
+        end else begin
+          low_run = 0;
+        end
+      end
+
+      begin
+        contention_round(0, 10000, 32'd29);
+        round = 1;
+        contention_round(1, 10000, 32'd31);
+        traffic_done = 1'b1;
+      end
+    join
+
+    $display("FIGURE post_ready_low_max_contention %0d", (low_max[0] > low_max[1]) ? low_max[0] : low_max[1]);
+    for (int k = 0; k < 2; k++) begin
+      $display("posts_under_contention round %0d: post_ready low for at most %0d cycles", k, low_max[k]);
+      if (low_max[k] > POST_READY_LOW_MAX)
+        fail($sformatf("post_ready low for %0d cycles from cycle %0d in round %0d, at most %0d allowed",
+                       low_max[k], low_max_start[k], k, POST_READY_LOW_MAX));
+    end
+  endtask
+
   // Port 1 sends to 64 queues of macro 2 of bank 1 in every cycle, so that
   // macro misses on every lookup, while port 0 runs the workload's traffic
   // alone on bank 0 with each retired buffer posted again, four ahead. At
@@ -2656,6 +2776,7 @@ module fanworm_tb;
       "four_macros":  test_four_macros();
       "posts_spread_four": test_posts_spread_four();
       "posts_beside_contention": test_posts_beside_contention();
+      "posts_under_contention": test_posts_under_contention();
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
       "posts_hot":    test_posts_hot();
