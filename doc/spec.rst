@@ -427,13 +427,15 @@ takes no cache entry and no lookup cycle, and the post store uses only macro
 cycles that lookups and write-backs leave free (Section 3.2). A miss spread
 over the macros leaves the write-back a pick in a macro that the lookup does
 not read. Posts in every cycle to a port's own bank, beside its hits or its
-misses, keep every placement at 8 cycles (posts_full, posts_hot,
-posts_spread and posts_in_turn). A port alone on its bank, with its buffers
-posted again as they retire, drops nothing while another bank under
-contention holds waiting posts (posts_beside_contention). Posts to uncached
-queues of one bank are taken at up to one in three cycles, and the pins hold
-back the rest. The offset loop takes one cycle, so the next descriptor of a
-queue uses the updated offset in the following cycle.
+misses, keep every placement at 8 cycles (posts_full, posts_hot, posts_spread
+and posts_in_turn). A port alone on its bank, with its buffers posted again as
+they retire, drops nothing while another bank under contention holds waiting
+posts (posts_beside_contention), and with every port missing on one macro of
+its bank and a post offered in every cycle the pins keep within the bound of
+the Interface (posts_under_contention). Posts to uncached queues of one bank
+are taken at up to one in three cycles, and the pins hold back the rest. The
+offset loop takes one cycle, so the next descriptor of a queue uses the
+updated offset in the following cycle.
 
 The throughput workload sets the rate goal. Port N sends to eight queues of
 bank N, one in each of its macros, visited in turn, and the four ports run in
