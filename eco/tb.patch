@@ -1,6 +1,6 @@
 --- a/tb/fanworm_tb.sv
 +++ b/tb/fanworm_tb.sv
-@@ -225,6 +225,7 @@
+@@ -230,6 +230,7 @@
      strides  = (int'(length) + (1 << shift) - 1) >> shift;
      if (strides == 0)
        strides = 1;
@@ -8,7 +8,7 @@
      size     = 1 << ctx[7:4];
      next_wqe = wqe + 16'd1;
  
-@@ -316,6 +317,16 @@
+@@ -321,6 +322,16 @@
    post_t         pending_posts [$];
  
    int      minis_outstanding = 0;
@@ -25,7 +25,7 @@
    bit      tracking = 1'b0;
    bit      judging = 1'b0;
    bit      mgmt_judging = 1'b0;
-@@ -442,6 +453,24 @@
+@@ -447,6 +458,24 @@
  
      queue = sent.desc[12:0];
      commit_posts(queue, cycle - POST_VISIBLE);
@@ -50,7 +50,7 @@
      candidates.push_back(-1);
      foreach (pending_posts[index])
        if (pending_posts[index].queue == queue)
-@@ -1080,6 +1109,7 @@
+@@ -1085,6 +1114,7 @@
    // --------------------------------------------------------------------------
  
    localparam int CASE_LINES = 16384;
@@ -58,7 +58,7 @@
    logic [135:0] case_steps [CASE_LINES];
  
    task automatic run_case(input string path);
-@@ -1139,6 +1169,8 @@
+@@ -1144,6 +1174,8 @@
    // Traffic patterns
    // --------------------------------------------------------------------------
  
@@ -67,7 +67,7 @@
    // Port N sends to eight queues of banks N and N + 4, two queues to each of
    // four completion queues of its own.
    function automatic int workload_queue(input int port, input int index);
-@@ -1146,10 +1178,13 @@
+@@ -1151,10 +1183,13 @@
    endfunction
  
    task automatic workload_setup(input int wqe_base, input int ahead);
@@ -84,7 +84,7 @@
      repeat_posts(ahead);
    endtask
  
-@@ -1196,11 +1231,11 @@
+@@ -1201,11 +1236,11 @@
      while (port_sent[0].size() == 0)
        @(posedge clk);
      measure_window(500 - 1, 4000);
@@ -98,7 +98,7 @@
    endtask
  
    task automatic test_single_queue();
-@@ -1224,13 +1259,13 @@
+@@ -1229,13 +1264,13 @@
    endtask
  
    task automatic test_fillers();
@@ -114,7 +114,7 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -2450,6 +2485,49 @@
+@@ -2716,6 +2751,49 @@
      lone_port_spread(1'b1, 4'b0100, 3, 1'b1, 4);
    endtask
  
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -2461,6 +2539,10 @@
+@@ -2727,6 +2805,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,7 +175,7 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -2512,6 +2594,7 @@
+@@ -2781,6 +2863,7 @@
        "posts_spread": test_posts_spread();
        "posts_hot":    test_posts_hot();
        "posts_in_turn": test_posts_in_turn();
