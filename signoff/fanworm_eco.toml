@@ -226,84 +226,82 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_131098_", "_131099_", "_131100_", "_133239_", "_133278_", "_133279_",
-  "_133280_", "_133282_", "_133283_", "_133284_", "_133288_", "_133289_",
-  "_133290_", "_133318_", "_133319_", "_133320_", "_133321_", "_169500_",
-  "_169611_", "_169612_", "_169613_", "_169813_", "_170140_", "_170142_",
-  "_170143_", "_170144_", "_170157_", "_170158_", "_170159_", "_170160_",
-  "_170161_", "_170162_", "_170163_", "_170164_", "_170165_", "_170166_",
-  "_170167_", "_170168_", "_170505_", "_170506_", "_177110_", "_177114_",
-  "_177239_", "_177240_", "_177241_", "_177242_", "_177243_", "_177244_",
-  "_177245_", "_177246_", "_177924_", "_177925_", "_178797_", "_178868_",
-  "_178869_", "_178870_", "_178871_", "_178872_", "_178873_", "_178874_",
-  "_178875_", "_178876_", "_178915_", "_178916_", "_178920_", "_178921_",
-  "_178922_", "_178923_", "_178924_", "_178925_", "_178926_", "_178927_",
-  "_178928_", "_178929_", "_178930_", "_178931_", "_178932_", "_178933_",
-  "_178934_", "_178941_", "_178944_", "_178945_", "_178946_", "_178947_",
-  "_178948_", "_178949_", "_178950_", "_178951_", "_178952_", "_178953_",
-  "_178954_", "_178955_", "_178956_", "_179057_", "_179058_", "_179059_",
-  "_179060_", "_179061_", "_179062_", "_179063_", "_179064_", "_179065_",
-  "_179066_", "_179067_", "_179068_", "_179069_", "_179070_", "_179071_",
-  "_179072_", "_179073_", "_179074_", "_179075_", "_179076_", "_179077_",
-  "_179078_", "_179086_", "_179087_", "_179088_", "_179089_", "_179090_",
-  "_179091_", "_179092_", "_179093_", "_179094_", "_179095_", "_179369_",
-  "_179370_", "_179371_", "_179372_", "_179373_", "_179374_", "_179375_",
-  "_179376_", "_179377_", "_179378_", "_179379_", "_179380_", "_179381_",
-  "_179382_", "_179383_", "_179384_", "_179385_", "_179386_", "_179387_",
-  "_179388_", "_179389_", "_179390_", "_179468_", "_179474_", "_179475_",
-  "_186403_", "_186404_", "_186717_", "_186718_", "_186719_", "_186720_",
-  "_186721_", "_186722_", "_186723_", "_186724_", "_186725_", "_186767_",
-  "_186923_", "_186924_", "_186925_", "_186926_", "_186927_", "_186928_",
-  "_187330_", "_187867_", "_187868_", "_187881_", "_187920_", "_187921_",
-  "_187997_", "_187998_", "_187999_", "_188000_", "_188001_", "_188002_",
-  "_188003_", "_188004_", "_188005_", "_188006_", "_188007_", "_188008_",
-  "_188009_", "_188010_", "_188011_", "_188012_", "_188013_", "_188014_",
-  "_188015_", "_188016_", "_188017_", "_188018_", "_188019_", "_188020_",
-  "_188021_", "_188022_", "_188023_", "_188024_", "_188025_", "_188041_",
-  "_188042_", "_188043_", "_188109_", "_188110_", "_188111_", "_188112_",
-  "_188113_", "_188114_", "_188115_", "_188116_", "_188117_", "_188118_",
-  "_188119_", "_188120_", "_188121_", "_188122_", "_188123_", "_188124_",
-  "_188131_", "_188132_", "_188133_", "_188134_", "_188135_", "_188136_",
-  "_188137_", "_188138_", "_188139_", "_188140_", "_188141_", "_188142_",
-  "_188221_", "_188222_", "_188223_", "_188224_", "_188225_", "_188226_",
-  "_188227_", "_188228_", "_188229_", "_188230_", "_188231_", "_188232_",
-  "_188233_", "_188234_", "_188235_", "_188236_", "_188237_", "_188786_",
-  "_188972_", "_193783_", "_193784_", "_193785_", "_193786_", "_193787_",
-  "_193788_", "_193789_", "_193790_", "_193791_", "_193792_", "_193793_",
-  "_193794_", "_193795_", "_193796_", "_193797_", "_193798_", "_193799_",
-  "_193800_", "_193801_", "_193802_", "_193803_", "_193804_", "_193805_",
-  "_193806_", "_193807_", "_193808_", "_193809_", "_193810_", "_193811_",
-  "_193812_", "_193813_", "_193814_", "_193815_", "_193816_", "_193817_",
-  "_193818_", "_193819_", "_193820_", "_193821_", "_193822_", "_193851_",
-  "_193852_", "_193853_", "_193854_", "_193856_", "_193857_", "_193858_",
-  "_193859_", "_193860_", "_193861_", "_193862_", "_193863_", "_193864_",
-  "_193865_", "_193866_", "_193867_", "_193887_", "_193888_", "_193926_",
-  "_193927_", "_193928_", "_193929_", "_193930_", "_193931_", "_194353_",
-  "_194708_", "_194709_", "_194710_", "_194729_", "_194730_", "_194731_",
-  "_194746_", "_194747_", "_194748_", "_194749_", "_194750_", "_194751_",
-  "_194752_", "_194753_", "_194754_", "_194755_", "_194756_", "_194757_",
-  "_194758_", "_194759_", "_194760_", "_194761_", "_194762_", "_194763_",
-  "_194764_", "_194765_", "_194766_", "_194767_", "_194768_", "_194769_",
-  "_194770_", "_194771_", "_194772_", "_194773_", "_194774_", "_194775_",
-  "_194776_", "_194777_", "_194778_", "_194779_", "_194780_", "_194786_",
-  "_194787_", "_194788_", "_194789_", "_194790_", "_194791_", "_194792_",
-  "_194793_", "_194794_", "_194848_", "_194849_", "_194850_", "_194853_",
-  "_194854_", "_194855_", "_194856_", "_194857_", "_194858_", "_194859_",
-  "_194860_", "_194861_", "_194862_", "_194863_", "_194864_", "_194878_",
-  "_194879_", "_194880_", "_194881_", "_194882_", "_194887_", "_194888_",
-  "_194889_", "_194890_", "_194891_", "_194892_", "_194893_", "_194894_",
-  "_194895_", "_194896_", "_194897_", "_194898_", "_194899_", "_194900_",
-  "_194901_", "_194902_", "_194903_", "_194904_", "_194905_", "_194906_",
-  "_194907_", "_194934_", "_194964_", "_194965_", "_197798_", "_197799_",
-  "_197800_", "_197801_", "hold50238", "rebuffer16959", "rebuffer17044",
-  "rebuffer17047", "rebuffer17049", "rebuffer17136", "rebuffer17513",
-  "rebuffer21229", "rebuffer23483", "rebuffer23484", "rebuffer28363",
-  "rebuffer28364", "rebuffer28676", "rebuffer28739", "rebuffer32520",
-  "rebuffer32521", "rebuffer34615", "rebuffer34616", "rebuffer37450",
-  "rebuffer37451", "rebuffer37452", "rebuffer8474", "rebuffer8671",
-  "rebuffer8673", "rebuffer9014", "rebuffer9019", "rebuffer9020",
-  "rebuffer9021", "rebuffer9022", "rebuffer9051", "rebuffer9057",
-  "rebuffer9059"
+  "_130897_", "_132204_", "_132205_", "_132310_", "_132344_", "_132345_",
+  "_132346_", "_132349_", "_136279_", "_136280_", "_136281_", "_167229_",
+  "_168744_", "_168797_", "_168798_", "_168875_", "_168881_", "_168921_",
+  "_172579_", "_172628_", "_172634_", "_172635_", "_172636_", "_172637_",
+  "_172638_", "_172639_", "_172640_", "_172641_", "_172642_", "_172643_",
+  "_172644_", "_172645_", "_178241_", "_179776_", "_179780_", "_179892_",
+  "_179893_", "_179894_", "_179981_", "_180131_", "_180132_", "_180142_",
+  "_180143_", "_180144_", "_180145_", "_180230_", "_180245_", "_180343_",
+  "_183101_", "_183102_", "_183103_", "_183104_", "_183105_", "_183106_",
+  "_183107_", "_183113_", "_183114_", "_183115_", "_183116_", "_183117_",
+  "_183118_", "_183119_", "_183120_", "_183121_", "_183122_", "_183123_",
+  "_183124_", "_183125_", "_183126_", "_183127_", "_183128_", "_183129_",
+  "_183130_", "_183131_", "_183132_", "_183133_", "_183134_", "_183135_",
+  "_183136_", "_183137_", "_183138_", "_183139_", "_183140_", "_183141_",
+  "_183142_", "_183143_", "_183144_", "_183145_", "_183146_", "_183147_",
+  "_183148_", "_183149_", "_183150_", "_183152_", "_183153_", "_183154_",
+  "_183155_", "_183176_", "_183177_", "_183178_", "_183179_", "_183182_",
+  "_183183_", "_183184_", "_183185_", "_183186_", "_183187_", "_183188_",
+  "_183357_", "_183358_", "_183359_", "_183360_", "_187368_", "_187369_",
+  "_187436_", "_187437_", "_187438_", "_187439_", "_187440_", "_187441_",
+  "_187442_", "_187443_", "_187444_", "_187445_", "_187455_", "_187456_",
+  "_187457_", "_187458_", "_187459_", "_187460_", "_187461_", "_187462_",
+  "_187463_", "_187464_", "_187465_", "_187466_", "_187467_", "_187468_",
+  "_187469_", "_187470_", "_187471_", "_187472_", "_187473_", "_187493_",
+  "_187494_", "_187495_", "_187496_", "_187497_", "_187549_", "_187550_",
+  "_187551_", "_187552_", "_187553_", "_187554_", "_187557_", "_187558_",
+  "_187559_", "_187560_", "_187561_", "_187562_", "_187563_", "_187564_",
+  "_187565_", "_187566_", "_187567_", "_187568_", "_187569_", "_187570_",
+  "_187591_", "_187660_", "_187661_", "_187665_", "_187666_", "_187695_",
+  "_187696_", "_187697_", "_187698_", "_187699_", "_187700_", "_187701_",
+  "_187702_", "_187703_", "_187705_", "_187706_", "_187707_", "_187708_",
+  "_187710_", "_187711_", "_187712_", "_187743_", "_187744_", "_187745_",
+  "_187746_", "_187747_", "_187748_", "_187749_", "_187772_", "_187773_",
+  "_187774_", "_187775_", "_187776_", "_187777_", "_187778_", "_187779_",
+  "_187780_", "_188353_", "_188623_", "_188624_", "_188625_", "_188626_",
+  "_188627_", "_188628_", "_188629_", "_188630_", "_188631_", "_188632_",
+  "_188633_", "_188634_", "_188635_", "_188636_", "_188637_", "_188638_",
+  "_188639_", "_188798_", "_188799_", "_188800_", "_188811_", "_188815_",
+  "_188816_", "_188817_", "_188818_", "_188819_", "_188820_", "_188821_",
+  "_188822_", "_188823_", "_188979_", "_188980_", "_188981_", "_188982_",
+  "_188983_", "_188984_", "_188985_", "_188986_", "_188987_", "_188988_",
+  "_188989_", "_188990_", "_188994_", "_188995_", "_188996_", "_188997_",
+  "_188998_", "_188999_", "_189000_", "_189001_", "_189002_", "_189003_",
+  "_189004_", "_189005_", "_189006_", "_189007_", "_189008_", "_189009_",
+  "_189010_", "_189011_", "_189012_", "_189013_", "_189014_", "_189015_",
+  "_189016_", "_189017_", "_189018_", "_189019_", "_189031_", "_189032_",
+  "_189033_", "_189035_", "_189036_", "_189037_", "_189038_", "_189039_",
+  "_189040_", "_189043_", "_189044_", "_189045_", "_189051_", "_189059_",
+  "_191049_", "_191220_", "_191221_", "_191222_", "_191223_", "_191224_",
+  "_191225_", "_191226_", "_191227_", "_191228_", "_191229_", "_191230_",
+  "_191236_", "_191237_", "_191239_", "_191254_", "_191257_", "_191258_",
+  "_191259_", "_194131_", "_194132_", "_194422_", "_194423_", "_194424_",
+  "_194425_", "_194472_", "_194473_", "_194474_", "_194475_", "_194476_",
+  "_194477_", "_194478_", "_194479_", "_194480_", "_194481_", "_194482_",
+  "_194483_", "_194484_", "_194485_", "_194486_", "_194487_", "_194488_",
+  "_194489_", "_194490_", "_194491_", "_194492_", "_194493_", "_194494_",
+  "_194495_", "_194496_", "_194498_", "_194499_", "_194500_", "_194501_",
+  "_194502_", "_194506_", "_194514_", "_194515_", "_194536_", "_194537_",
+  "_194538_", "_194542_", "_194551_", "_194552_", "_194553_", "_194554_",
+  "_194555_", "_194556_", "_194557_", "_194558_", "_194559_", "_194560_",
+  "_194561_", "_194562_", "_194563_", "_194564_", "_194565_", "_194566_",
+  "_194567_", "_194568_", "_194569_", "_194570_", "_194571_", "_194572_",
+  "_194573_", "_194574_", "_194575_", "_194576_", "_194577_", "_194578_",
+  "_194579_", "_194580_", "_194581_", "_194582_", "_194583_", "_194584_",
+  "_194585_", "_194586_", "_194587_", "_194588_", "_194605_", "_194606_",
+  "_194607_", "_194616_", "_194617_", "_194618_", "_194619_", "_194628_",
+  "_194639_", "_194652_", "_194654_", "rebuffer10017", "rebuffer10018",
+  "rebuffer10090", "rebuffer10091", "rebuffer10093", "rebuffer10094",
+  "rebuffer10095", "rebuffer10096", "rebuffer10097", "rebuffer10303",
+  "rebuffer18034", "rebuffer18042", "rebuffer22377", "rebuffer22521",
+  "rebuffer22522", "rebuffer22523", "rebuffer22525", "rebuffer22812",
+  "rebuffer30702", "rebuffer30703", "rebuffer30743", "rebuffer33996",
+  "rebuffer33997", "rebuffer33998", "rebuffer40572", "rebuffer9784",
+  "rebuffer9785", "rebuffer9786", "rebuffer9787", "rebuffer9788",
+  "rebuffer9797", "rebuffer9798", "rebuffer9799", "rebuffer9826",
+  "rebuffer9830", "rebuffer9831"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -326,7 +324,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4637
+max    = 4593
 
 # ----------------------------------------------------------------------------
 # Power
