@@ -113,7 +113,7 @@ pass and six are open.
 3 Faults found in verification
 ==============================
 
-Four faults of the RTL itself were found after the RTL freeze by runs of the
+Five faults of the RTL itself were found after the RTL freeze by runs of the
 testbench and by probes with directed traffic. They are listed below.
 
 +------+------------------------------------+------------------------------------+--------------------------+--------+
@@ -156,6 +156,17 @@ testbench and by probes with directed traffic. They are listed below.
 |      | post in every cycle, never made up |                                    |                          |        |
 |      | the lost copies, and placements    |                                    |                          |        |
 |      | left in cycle t + 11.              |                                    |                          |        |
++------+------------------------------------+------------------------------------+--------------------------+--------+
+| V5   | The post store used only cycles    | A bank counts the cycles since its | posts_beside_contention  | closed |
+|      | that no lookup or write-back used, | table was last empty or a post     | and                      |        |
+|      | always on the lowest waiting slot, | left it with fewer than two        | posts_under_contention   |        |
+|      | and a bank never asked for idle    | behind, and at 32 asks for idle    | fail on the RTL of       |        |
+|      | cycles for it. Two posts for a     | cycles and keeps write-backs off   | commit a53515f at four   |        |
+|      | macro under contention waited      | the store's macro. The store       | and eight banks and pass |        |
+|      | thousands of cycles, the post pins | passes over a post whose macro a   | on the fixed RTL, with   |        |
+|      | stayed low for every bank, and a   | lookup reads (commit e6e4c5b,      | post_ready low for at    |        |
+|      | port alone on another bank ran out | Specification, Section 3.2).       | most 37 and 43 cycles    |        |
+|      | of buffers and dropped packets.    |                                    | (run 069).               |        |
 +------+------------------------------------+------------------------------------+--------------------------+--------+
 
 4 Findings on the signed-off layout
