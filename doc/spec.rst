@@ -208,8 +208,11 @@ waiting without bound. A bank therefore counts the cycles since its table was
 last empty or a post last left it with fewer than two behind. After 32 such
 cycles it asks for idle cycles, and the write-back keeps off the store's
 macro, until a post leaves with fewer than two behind. This bounds the time
-for which the pins stay closed (Fanworm-SRQ Interface, Section 3.1). In a
-bank without contention the count does not reach 32 (Section 6).
+for which the pins stay closed (Fanworm-SRQ Interface, Section 3.1) to 48
+cycles: the 32 of the count, two for the lookups already granted, three for
+each of at most four stores, and two for the flops between the table and
+the pins. In a bank without contention the count does not reach 32
+(Section 6).
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
 in cycle t + 8 or later (Fanworm-SRQ Interface, Section 6). The registered
