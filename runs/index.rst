@@ -106,6 +106,9 @@ later ones at 8.
 | 068 | routed ECO,     | +9.8     | --        | +9.6    | 1,395   | 1,085     | 0      | 53,728, 68% |
 |     | final (3)       |          |           |         | (7)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 069 | routed ECO,     | +25.4    | --        | +6.6    | 1,626   | 824       | 0      | 53,731, 68% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -138,8 +141,11 @@ entries, laid out that RTL and is ``make signoff`` in the main checkout at
 commit 970fb84. Run 068 added the post store and the pick fix, laid out
 that RTL with the routed ECO stage's setup repair, and ran the steps of
 ``make signoff`` in the main checkout at commits 9af8e0b and d6b45aa; the
-layout of the post store before the pick fix is given in its record. (7) Hold buffers inserted after the tree and at global
-route, from the flow's log.
+layout of the post store before the pick fix is given in its record. Run
+069 bounded the wait of the post store, laid out that RTL with the settings
+of run 068, and ran the steps of ``make signoff`` in the main checkout at
+commits 467a627 and 465c313. (7) Hold buffers inserted after the tree and
+at global route, from the flow's log.
 
 The runs used the following RTL and settings.
 
@@ -225,4 +231,6 @@ The runs used the following RTL and settings.
 +-----+-----------------------------------------------------------------------+
 | 068 | post store and pick fix (run 068), 120,343 cells; as run 067, with    |
 |     | setup sizing on extracted wires in the routed ECO stage               |
++-----+-----------------------------------------------------------------------+
+| 069 | store wait (run 069), 120,477 cells; as run 068                       |
 +-----+-----------------------------------------------------------------------+
