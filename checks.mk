@@ -113,7 +113,7 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only, except for the last nine tests. lone_port_fresh, which starts
+# figure only, except for the last ten tests. lone_port_fresh, which starts
 # from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
 # at one in four cycles, and posts_half the same at one in two. posts_full
@@ -134,13 +134,19 @@ post-pressure:
 # port 0 runs alone on bank 0 with its buffers posted again, and posts twice
 # to idle queues of the busy macro. post_ready must never stay low for more
 # than 48 cycles, and port 0 must drop nothing.
+# posts_many_beside_contention does the same with 64 idle queues in the busy
+# macro, each posted once at cycle 1000 of the traffic ahead of any later
+# repost of port 0. post_ready must never stay low for more than 48 cycles,
+# port 0 must drop none of the 8000 descriptors it takes after these posts,
+# and every idle queue must hold its post.
 # posts_under_contention keeps macro 2 of each of banks 0 to 3 missing from
 # its own port, with a post in every cycle to idle queues of these banks, in
 # the busy macro and then over all macros. post_ready must never stay low for
 # more than 48 cycles, and every idle queue must hold its last post.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
-              four_macros posts_spread_four posts_beside_contention posts_under_contention
+              four_macros posts_spread_four posts_beside_contention posts_many_beside_contention \
+              posts_under_contention
 FAULT_BANKS = 4 8
 
 bench-faults:

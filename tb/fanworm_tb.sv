@@ -2707,6 +2707,177 @@ module fanworm_tb;
       context_check(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 1));
   endtask
 
+  // As posts_beside_contention, but with 64 idle queues in the busy macro of
+  // bank 1, rows 200 to 255 and 0 to 7, and one post to each of them at cycle
+  // 1000 of the traffic. These posts wait for a macro that misses on every
+  // lookup, and port 0's reposts are queued behind them at the post pins.
+  // Port 0 must drop none of the 8000 descriptors it takes after the idle
+  // posts, post_ready must come back within POST_READY_LOW_MAX cycles, and
+  // every idle queue must read back with producer index 1. The traffic is
+  // about 9000 cycles.
+  task automatic test_posts_many_beside_contention();
+    int     busy [64];
+    int     idle [64];
+    int     lone [8];
+    int     sent [2];
+    int     step;
+    bit     idle_taken [64];
+    int     idle_count;
+    longint idle_last;
+    bit     traffic_done;
+    longint traffic_start;
+    longint offer_cycle;
+    int     reposts_ahead;
+    longint low_run;
+    longint low_start;
+    longint low_max;
+    longint low_max_start;
+    longint low_cycles;
+    bit     marked;
+    longint mark;
+    longint placed;
+    longint window_drops;
+    longint drops;
+    longint accepts;
+    longint busy_accepts;
+
+    for (int index = 0; index < 64; index++) begin
+      busy[index] = macro_queue(1, 2, 10 + index);
+      idle[index] = macro_queue(1, 2, (200 + index) % 256);
+      idle_taken[index] = 1'b0;
+    end
+    for (int index = 0; index < 8; index++)
+      lone[index] = macro_queue(0, index % BANK_MACROS, 100 + index / BANK_MACROS);
+
+    traffic_done = 1'b0;
+    idle_count = 0;
+    idle_last = 0;
+    offer_cycle = 0;
+    reposts_ahead = 0;
+    low_run = 0;
+    low_max = 0;
+    low_max_start = 0;
+    low_cycles = 0;
+    marked = 1'b0;
+    mark = 0;
+    placed = accept_total[0];
+    window_drops = 0;
+    fork
+      // post_ready low runs, idle posts and port 0 drops
+      while (!traffic_done) begin
+        @(posedge clk);
+        if (post_ready !== 1'b1) begin
+          if (low_run == 0)
+            low_start = cycle;
+          low_run++;
+          if (low_run > low_max) begin
+            low_max = low_run;
+            low_max_start = low_start;
+          end
+          if (marked && cycle < offer_cycle + 8000)
+            low_cycles++;
+        end else begin
+          low_run = 0;
+        end
+        if (post_valid && post_ready === 1'b1)
+          for (int k = 0; k < 64; k++)
+            if (post_data[12:0] == 13'(idle[k]) && !idle_taken[k]) begin
+              idle_taken[k] = 1'b1;
+              idle_count++;
+              if (idle_count == 64)
+                idle_last = cycle;
+            end
+        // A port places in the order it accepts, so placements past mark
+        // belong to the descriptors taken after the idle posts.
+        if (plc_valid[0] === 1'b1) begin
+          placed++;
+          if (marked && placed > mark && placed <= mark + 8000 && plc_data[0][39])
+            window_drops++;
+        end
+      end
+
+      begin
+        set_period(300);
+
+        // contexts
+        for (int index = 0; index < 64; index++)
+          context_write(busy[index], context_word(1'b1, 0, 11, 40, 0, 0, 200), 1'b0);
+        for (int index = 0; index < 64; index++)
+          context_write(idle[index], context_word(1'b1, 0, 11, 40, 0, 0, 0), 1'b0);
+        for (int index = 0; index < 8; index++)
+          context_write(lone[index], context_word(1'b1, 0, 9, index / 2, 0, 0, 4), 1'b0);
+        repeat_posts(4);
+        repeat (20) @(posedge clk);
+
+        // traffic
+        drops = -drop_total[0];
+        accepts = -accept_total[0];
+        busy_accepts = -accept_total[1];
+        sent = '{0, 0};
+        step = 0;
+        traffic_start = cycle + 1;
+        while (step <= 1000 || accept_total[0] - mark < 8000) begin
+          @(negedge clk);
+
+          // Reposts join post_stream only at clock edges, so the 64 posts
+          // queued here in one step reach the pins in order and ahead of
+          // every later repost.
+          if (step == 1000) begin
+            reposts_ahead = post_stream.size() + int'(held_post_valid);
+            for (int k = 0; k < 64; k++)
+              post(idle[k], 1);
+            mark = accept_total[0];
+            offer_cycle = cycle;
+            marked = 1'b1;
+          end
+
+          if (port_stream[0].size() == 0) begin
+            send(0, lone[sent[0] % 8], 1500, sent[0] % 32);
+            sent[0]++;
+          end
+          if (port_stream[1].size() == 0) begin
+            send(1, busy[sent[1] % 64], 64, sent[1] % 32);
+            sent[1]++;
+          end
+          step++;
+        end
+        port_stream[0].delete();
+        port_stream[1].delete();
+        wait_completions();
+        retired_repost = 1'b0;
+        drops += drop_total[0];
+        accepts += accept_total[0];
+        busy_accepts += accept_total[1];
+        traffic_done = 1'b1;
+      end
+    join
+
+    $display("FIGURE post_ready_low_max %0d", low_max);
+    $display("FIGURE post_ready_low_cycles %0d", low_cycles);
+    $display("FIGURE idle_post_last_cycle %0d", idle_last);
+    $display("posts_many_beside_contention: traffic from cycle %0d, idle posts offered at cycle %0d behind %0d reposts",
+             traffic_start, offer_cycle, reposts_ahead);
+    $display("posts_many_beside_contention: post_ready low for %0d of the 8000 cycles after the idle posts",
+             low_cycles);
+    $display("posts_many_beside_contention: port 0 dropped %0d of the 8000 descriptors after the idle posts, %0d of %0d in all, port 1 took %0d",
+             window_drops, drops, accepts, busy_accepts);
+    if (idle_count == 64)
+      $display("posts_many_beside_contention: last idle post taken at cycle %0d, %0d cycles after the offer",
+               idle_last, idle_last - offer_cycle);
+    if (low_max > POST_READY_LOW_MAX)
+      fail($sformatf("post_ready low for %0d cycles from cycle %0d, at most %0d allowed",
+                     low_max, low_max_start, POST_READY_LOW_MAX));
+    if (window_drops != 0)
+      fail($sformatf("port 0 dropped %0d of 8000 descriptors alone on bank 0 with its buffers posted ahead",
+                     window_drops));
+    if (idle_count != 64)
+      fail($sformatf("%0d of 64 posts to idle queues never taken", 64 - idle_count));
+
+    // the idle posts reached their macro
+    for (int k = 0; k < 64; k++)
+      context_check(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 1));
+  endtask
+
   // Port 2 in turn over four macros of its bank with a post in every cycle,
   // from two start values. A post that evicts a clean entry must not leave
   // that entry as the next write-back pick, or the miss in every cycle
@@ -2776,6 +2947,7 @@ module fanworm_tb;
       "four_macros":  test_four_macros();
       "posts_spread_four": test_posts_spread_four();
       "posts_beside_contention": test_posts_beside_contention();
+      "posts_many_beside_contention": test_posts_many_beside_contention();
       "posts_under_contention": test_posts_under_contention();
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
