@@ -70,6 +70,15 @@ module fw_bank
   localparam int STORE_WAIT   = 32;
   localparam int STORE_WAIT_W = $clog2(STORE_WAIT + 1);
 
+  // Store stall: cycles in a row in which others use the macros of all
+  // waiting posts before the bank asks for idle cycles, cycles that the
+  // table then stays empty, and the longest run of idle cycles it asks for
+  localparam int STORE_STALL   = 8;
+  localparam int STORE_REFILL  = 4;
+  localparam int STORE_HOLD    = 64;
+  localparam int STORE_STALL_W = $clog2(STORE_STALL + 1);
+  localparam int STORE_HOLD_W  = $clog2(STORE_HOLD);
+
   localparam logic [BANK_BITS-1:0] BANK_ID = BANK_BITS'(BANK_INDEX);
 
   // ==========================================================================
@@ -248,6 +257,10 @@ module fw_bank
   logic [STORE_WAIT_W-1:0] store_wait;
   logic                   store_urgent;
   logic                   store_urgent_next;
+  logic [STORE_STALL_W-1:0] store_stall;
+  logic [STORE_HOLD_W-1:0] store_held;
+  logic                   store_blocked;
+  logic                   store_blocked_next;
 
   // Cache entries that the staged post matches
   logic [ENTRIES-1:0]     post_hit_vector;
@@ -1195,7 +1208,7 @@ module fw_bank
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      store_clash[k] = (store_first_q | store_urgent) & store_target[macro_of(cache_tag[k])];
+      store_clash[k] = (store_first_q | store_urgent | store_blocked) & store_target[macro_of(cache_tag[k])];
     end
   end
 
@@ -1239,6 +1252,55 @@ module fw_bank
     end else begin
       store_wait   <= (wait_restart | store_urgent_next) ? '0 : store_wait + 1'b1;
       store_urgent <= store_urgent_next;
+    end
+  end
+
+  // Store stall. While two posts wait, the pins take no post for any bank.
+  // A cycle stalls the store when others read or write the macro of every
+  // waiting post, or of the post being stored. STORE_STALL such cycles in a
+  // row mean that a macro is asked for more than it can serve, and the bank
+  // then asks for idle cycles at once. It keeps them until its table has
+  // been empty for STORE_REFILL cycles, because the pins reopen at one
+  // waiting post and the posts behind take that long to arrive, but for at
+  // most STORE_HOLD cycles, so that a stream of posts cannot shut out the
+  // bank's lookups.
+  logic [NUM_MACROS-1:0] macro_busy;
+  logic [SLOTS-1:0]      slot_busy;
+  logic                  store_stalled;
+  logic                  table_pair;
+  logic                  stall_done;
+  logic                  refill_done;
+  logic                  hold_done;
+  logic                  stall_restart;
+
+  assign macro_busy = macro_read | macro_write;
+
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      slot_busy[j] = ~table_valid[j] | macro_busy[macro_of(table_tag[j])];
+    end
+  end
+
+  assign store_stalled = store_idle ? |table_valid & &slot_busy
+                                    : store_holding & ~store_taken & |(store_macro & macro_busy);
+  assign table_pair    = count_slots(table_valid) >= 2;
+  assign stall_done    = store_stall == STORE_STALL_W'(STORE_STALL);
+  assign refill_done   = store_stall == STORE_STALL_W'(STORE_REFILL);
+  assign hold_done     = store_held == STORE_HOLD_W'(STORE_HOLD - 1);
+
+  assign store_blocked_next = store_blocked ? ~((refill_done & ~|table_valid) | hold_done) : stall_done;
+  assign stall_restart      = (store_blocked ? |table_valid : ~(table_pair & store_stalled))
+                            | (store_blocked_next ^ store_blocked);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_stall   <= '0;
+      store_held    <= '0;
+      store_blocked <= 1'b0;
+    end else begin
+      store_stall   <= stall_restart ? '0 : store_stall + 1'b1;
+      store_held    <= store_blocked ? store_held + 1'b1 : '0;
+      store_blocked <= store_blocked_next;
     end
   end
 
@@ -1504,7 +1566,7 @@ module fw_bank
       store_first_q  <= 1'b0;
     end else begin
       clear_done_q   <= clear_done_q | (clear_row == '1);
-      idle_request_q <= ~free_next[RESERVE] | store_urgent_next;
+      idle_request_q <= ~free_next[RESERVE] | store_urgent_next | store_blocked_next;
       store_first_q  <= free_next[RESERVE + 2];
     end
   end
