@@ -113,61 +113,71 @@ pass and six are open.
 3 Faults found in verification
 ==============================
 
-Five faults of the RTL itself were found after the RTL freeze by runs of the
+Six faults of the RTL itself were found after the RTL freeze by runs of the
 testbench and by probes with directed traffic. They are listed below.
 
-+------+------------------------------------+------------------------------------+--------------------------+--------+
-| No.  | Fault                              | Fix                                | Evidence                 | Status |
-+======+====================================+====================================+==========================+========+
-| V1   | A bank left the entry copied for   | The entry counts as free, and a    | test=merger with traffic | pass   |
-|      | write-back out of its clean count  | dropped write is taken back the    | seeds 1 to 40 (runs/025) |        |
-|      | when the next lookup read its      | cycle after (commit 1a1e4a9).      |                          |        |
-|      | macro, raised an idle request and  |                                    |                          |        |
-|      | delayed a placement to 9 and 10    |                                    |                          |        |
-|      | cycles.                            |                                    |                          |        |
-+------+------------------------------------+------------------------------------+--------------------------+--------+
-| V2   | Under post-table pressure (several | Banks take every post and the post | test=posts, which ends   | closed |
-|      | posts to one bank in a row, some   | pins close ahead by a per-bank     | with the post_pressure   |        |
-|      | to uncached queues, while a port   | backlog (Run 041, in the RTL from  | rounds, fails on the     |        |
-|      | sends to a cached queue of that    | commit 62e9404).                   | frozen RTL (85 errors)   |        |
-|      | bank) the bank refuses a post, and |                                    | and passes on the fixed  |        |
-|      | the next post to that bank waits   |                                    | RTL, in the sign-off     |        |
-|      | in the post skid longer than the   |                                    | bench and at gate level  |        |
-|      | visibility bound of t + 8.         |                                    | (Run 047).               |        |
-+------+------------------------------------+------------------------------------+--------------------------+--------+
-| V3   | Posts made a bank ask for idle     | Posts take no cache entry. The     | test=posts_half,         | closed |
-|      | cycles: a post to an uncached      | post table writes each waiting     | posts_spread and         |        |
-|      | queue took a free cache entry, or  | post into its macro by a read, a   | posts_hot fail on the    |        |
-|      | waited in the post table for a     | hold and a write in cycles in      | RTL of commit a24cd42 at |        |
-|      | merge. With posts at one in two    | which no lookup or write-back uses | four and eight banks and |        |
-|      | cycles beside a port on four       | that macro, and write-backs leave  | pass on the fixed RTL,   |        |
-|      | cached queues of its bank, or a    | that macro alone while six or more | as does posts_full       |        |
-|      | post in every cycle beside misses  | entries are free (Specification,   | (runs/068).              |        |
-|      | spread over its macros, placements | Section 3.2).                      |                          |        |
-|      | left in cycles t + 9 to t + 17.    |                                    |                          |        |
-+------+------------------------------------+------------------------------------+--------------------------+--------+
-| V4   | With the post store, a post that   | The pick candidates are the dirty  | test=posts_in_turn fails | closed |
-|      | evicted a clean idle entry still   | entries and the E5 result alone    | on the RTL of commit     |        |
-|      | made it a write-back pick          | (commit 53e1cc9).                  | 4c30253 at four and      |        |
-|      | candidate, so the next pick could  |                                    | eight banks and passes   |        |
-|      | name an entry no longer cached and |                                    | on the fixed RTL         |        |
-|      | no copy went. One port taking four |                                    | (runs/068).              |        |
-|      | macros of its bank in turn, with a |                                    |                          |        |
-|      | post in every cycle, never made up |                                    |                          |        |
-|      | the lost copies, and placements    |                                    |                          |        |
-|      | left in cycle t + 11.              |                                    |                          |        |
-+------+------------------------------------+------------------------------------+--------------------------+--------+
-| V5   | The post store used only cycles    | A bank counts the cycles since its | posts_beside_contention  | closed |
-|      | that no lookup or write-back used, | table was last empty or a post     | and                      |        |
-|      | always on the lowest waiting slot, | left it with fewer than two        | posts_under_contention   |        |
-|      | and a bank never asked for idle    | behind, and at 32 asks for idle    | fail on the RTL of       |        |
-|      | cycles for it. Two posts for a     | cycles and keeps write-backs off   | commit a53515f at four   |        |
-|      | macro under contention waited      | the store's macro. The store       | and eight banks and pass |        |
-|      | thousands of cycles, the post pins | passes over a post whose macro a   | on the fixed RTL, with   |        |
-|      | stayed low for every bank, and a   | lookup reads (commit e6e4c5b,      | post_ready low for at    |        |
-|      | port alone on another bank ran out | Specification, Section 3.2).       | most 37 and 43 cycles    |        |
-|      | of buffers and dropped packets.    |                                    | (run 069).               |        |
-+------+------------------------------------+------------------------------------+--------------------------+--------+
++------+------------------------------------+------------------------------------+------------------------------+--------+
+| No.  | Fault                              | Fix                                | Evidence                     | Status |
++======+====================================+====================================+==============================+========+
+| V1   | A bank left the entry copied for   | The entry counts as free, and a    | test=merger with traffic     | pass   |
+|      | write-back out of its clean count  | dropped write is taken back the    | seeds 1 to 40 (runs/025)     |        |
+|      | when the next lookup read its      | cycle after (commit 1a1e4a9).      |                              |        |
+|      | macro, raised an idle request and  |                                    |                              |        |
+|      | delayed a placement to 9 and 10    |                                    |                              |        |
+|      | cycles.                            |                                    |                              |        |
++------+------------------------------------+------------------------------------+------------------------------+--------+
+| V2   | Under post-table pressure (several | Banks take every post and the post | test=posts, which ends       | closed |
+|      | posts to one bank in a row, some   | pins close ahead by a per-bank     | with the post_pressure       |        |
+|      | to uncached queues, while a port   | backlog (Run 041, in the RTL from  | rounds, fails on the         |        |
+|      | sends to a cached queue of that    | commit 62e9404).                   | frozen RTL (85 errors)       |        |
+|      | bank) the bank refuses a post, and |                                    | and passes on the fixed      |        |
+|      | the next post to that bank waits   |                                    | RTL, in the sign-off         |        |
+|      | in the post skid longer than the   |                                    | bench and at gate level      |        |
+|      | visibility bound of t + 8.         |                                    | (Run 047).                   |        |
++------+------------------------------------+------------------------------------+------------------------------+--------+
+| V3   | Posts made a bank ask for idle     | Posts take no cache entry. The     | test=posts_half,             | closed |
+|      | cycles: a post to an uncached      | post table writes each waiting     | posts_spread and             |        |
+|      | queue took a free cache entry, or  | post into its macro by a read, a   | posts_hot fail on the        |        |
+|      | waited in the post table for a     | hold and a write in cycles in      | RTL of commit a24cd42 at     |        |
+|      | merge. With posts at one in two    | which no lookup or write-back uses | four and eight banks and     |        |
+|      | cycles beside a port on four       | that macro, and write-backs leave  | pass on the fixed RTL,       |        |
+|      | cached queues of its bank, or a    | that macro alone while six or more | as does posts_full           |        |
+|      | post in every cycle beside misses  | entries are free (Specification,   | (runs/068).                  |        |
+|      | spread over its macros, placements | Section 3.2).                      |                              |        |
+|      | left in cycles t + 9 to t + 17.    |                                    |                              |        |
++------+------------------------------------+------------------------------------+------------------------------+--------+
+| V4   | With the post store, a post that   | The pick candidates are the dirty  | test=posts_in_turn fails     | closed |
+|      | evicted a clean idle entry still   | entries and the E5 result alone    | on the RTL of commit         |        |
+|      | made it a write-back pick          | (commit 53e1cc9).                  | 4c30253 at four and          |        |
+|      | candidate, so the next pick could  |                                    | eight banks and passes       |        |
+|      | name an entry no longer cached and |                                    | on the fixed RTL             |        |
+|      | no copy went. One port taking four |                                    | (runs/068).                  |        |
+|      | macros of its bank in turn, with a |                                    |                              |        |
+|      | post in every cycle, never made up |                                    |                              |        |
+|      | the lost copies, and placements    |                                    |                              |        |
+|      | left in cycle t + 11.              |                                    |                              |        |
++------+------------------------------------+------------------------------------+------------------------------+--------+
+| V5   | The post store used only cycles    | A bank counts the cycles since its | posts_beside_contention      | closed |
+|      | that no lookup or write-back used, | table was last empty or a post     | and                          |        |
+|      | always on the lowest waiting slot, | left it with fewer than two        | posts_under_contention       |        |
+|      | and a bank never asked for idle    | behind, and at 32 asks for idle    | fail on the RTL of           |        |
+|      | cycles for it. Two posts for a     | cycles and keeps write-backs off   | commit a53515f at four       |        |
+|      | macro under contention waited      | the store's macro. The store       | and eight banks and pass     |        |
+|      | thousands of cycles, the post pins | passes over a post whose macro a   | on the fixed RTL, with       |        |
+|      | stayed low for every bank, and a   | lookup reads (commit e6e4c5b,      | post_ready low for at        |        |
+|      | port alone on another bank ran out | Specification, Section 3.2).       | most 37 and 43 cycles        |        |
+|      | of buffers and dropped packets.    |                                    | (run 069).                   |        |
++------+------------------------------------+------------------------------------+------------------------------+--------+
+| V6   | With the pins closed by two posts  | A bank counts the cycles in a row  | posts_many_beside_contention | closed |
+|      | for a busy macro, a bank still     | in which others use the macros of  | fails on the RTL of          |        |
+|      | waited the 32-cycle count, wrote   | all waiting posts, and at eight    | commit 3d8e897 (344          |        |
+|      | three posts and counted again.     | asks for idle cycles until its     | drops, last post taken       |        |
+|      | Posts for that macro passed at     | table has been empty for four      | 813 cycles after the         |        |
+|      | about three in 37 cycles, and a    | cycles, for at most 64 (commit     | offer) and passes on         |        |
+|      | lone port's reposts waited behind  | 1efdf67, Specification, Section    | commit 1efdf67 at four       |        |
+|      | them until its buffers ran out.    | 3.2).                              | and eight banks (no          |        |
+|      |                                    |                                    | drop, 278 cycles).           |        |
++------+------------------------------------+------------------------------------+------------------------------+--------+
 
 4 Findings on the signed-off layout
 ===================================

@@ -139,7 +139,8 @@ the bank looks up a queue in the next cycle, so that the bank starts its E3
 decisions from flops and does not decode the hold registers at the far end of
 the street. A bank asks for idle cycles while fewer than four of its cache
 entries are free (Section 3.1), because every lookup can take a cache entry,
-and while its post store has waited too long (Section 3.2). It then gets no
+and while its post store has waited too long or is held off with the pins
+closed (Section 3.2). It then gets no
 grant at all, neither a descriptor nor a register access, until its request
 falls.
 
@@ -211,8 +212,20 @@ macro, until a post leaves with fewer than two behind. This bounds the time
 for which the pins stay closed (Fanworm-SRQ Interface, Section 3.1) to 48
 cycles: the 32 of the count, two for the lookups already granted, three for
 each of at most four stores, and two for the flops between the table and
-the pins. In a bank without contention the count does not reach 32
-(Section 6).
+the pins.
+
+Two waiting posts close the pins for every bank, so a bank does not wait for
+the count while its macros are taken. A cycle stalls the store when lookups
+or write-backs use the macro of every waiting post, or of the post being
+stored. Eight stalled cycles in a row while two or more posts wait mean that
+a macro is asked for more accesses than it can serve. The bank then asks for
+idle cycles at once, and the write-back keeps off the store's macro, until
+the table has been empty for four cycles. The four cycles cover the way from
+the pins, which reopen at one waiting post, to the table. The request lasts
+at most 64 cycles, so that a stream of posts does not shut out the bank's
+lookups, and the stall count then starts again. Posts for a busy macro are
+therefore written nearly as fast as posts for an idle one. In a bank without
+contention neither count reaches its limit (Section 6).
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
 in cycle t + 8 or later (Fanworm-SRQ Interface, Section 6). The registered
@@ -423,7 +436,7 @@ covers the two cases below and no others:
   more accesses than it can serve, for example when more of its queues are in
   use than the bank's cache holds, so that each needs a read and a write-back
   of that single-port macro, or when posts have waited 32 cycles for that
-  macro (Section 3.2).
+  macro, or eight cycles in a row with the pins closed (Section 3.2).
 
 Posts, and misses spread over a bank's macros, are not contention. A post
 takes no cache entry and no lookup cycle, and the post store uses only macro
@@ -433,7 +446,10 @@ not read. Posts in every cycle to a port's own bank, beside its hits or its
 misses, keep every placement at 8 cycles (posts_full, posts_hot, posts_spread
 and posts_in_turn). A port alone on its bank, with its buffers posted again as
 they retire, drops nothing while another bank under contention holds waiting
-posts (posts_beside_contention), and with every port missing on one macro of
+posts (posts_beside_contention). It drops nothing either when one post to each
+of 64 idle queues of the busy macro is offered ahead of its reposts, and the
+last of these posts is taken 278 cycles after the offer at four and at eight
+banks (posts_many_beside_contention). With every port missing on one macro of
 its bank and a post offered in every cycle the pins keep within the bound of
 the Interface (posts_under_contention). Posts to uncached queues of one bank
 are taken at up to one in three cycles, and the pins hold back the rest. The
