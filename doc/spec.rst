@@ -474,30 +474,26 @@ simulator's default seed, in descriptors accepted per cycle over each run's
 measurement window. In the runs of test=cache, port 1 sends 1,500-byte packets
 to queues of macro 4 of bank 1, each with buffers of 2,048 strides of 64 bytes
 and 200 buffers posted, and the window runs from the first to the last
-descriptor accepted. The runs of test=merger follow one another with no reset
-between them, in the order of the table, and the test runs its back-pressure
-and timer cases between the first run and the second. Each run starts in the
-state that the one before it leaves, and its rate depends on that state. In
-the runs for 20 and 256 CQs, queue k of port N in the order of sending
-completes to CQ N + 4k, and each queue starts at WQE 0 and offset 0 with 50
-buffers posted.
+descriptor accepted. The runs of test=merger are steps of one sequence after
+a single reset, and the rate of each depends on the state that the steps
+before it leave. Sections 6.1 and 6.2 give the testbench's timing and the
+sequence.
 
 +----------------------------------------------------------------+-------------------+----------------+
 | Condition                                                      | Run               | Rate           |
 +================================================================+===================+================+
 | Throughput workload, ports in step, buffers aligned (goal 4.0) | test=workload     | 3.253          |
 +----------------------------------------------------------------+-------------------+----------------+
-| Throughput workload traffic, 1,700 descriptors a port,         | test=merger       | 3.277          |
-| MOD_PERIOD 600, over 1,400 cycles after 200 of warm-up         |                   |                |
+| Throughput workload traffic, ports in step (step 1)            | test=merger       | 3.277          |
 +----------------------------------------------------------------+-------------------+----------------+
 | 20 CQs with open batches. Port N sends 64-byte packets to 5    | test=merger       | 3.254          |
 | queues of bank N in turn, one in each of macros 0 to 4, each   |                   |                |
-| with a CQ of its own and buffers of 2,048 strides of 64 bytes, |                   |                |
-| MOD_PERIOD 300, over 1,400 cycles after 100 of warm-up         |                   |                |
+| with a CQ of its own and buffers of 2,048 strides of 64 bytes  |                   |                |
+| (step 6)                                                       |                   |                |
 +----------------------------------------------------------------+-------------------+----------------+
 | 256 CQs with open batches. The same with 64 queues of bank N a | test=merger       | 0.731          |
 | port, 8 in each macro, in turn, each descriptor in the next    |                   |                |
-| macro                                                          |                   |                |
+| macro (step 7)                                                 |                   |                |
 +----------------------------------------------------------------+-------------------+----------------+
 | All four ports to one queue                                    | test=single_queue | 1.000          |
 +----------------------------------------------------------------+-------------------+----------------+
@@ -531,6 +527,136 @@ the pending array limits the rate. Queues that keep landing in one macro of a
 bank run at full rate while a port visits at most five of them in turn, and at
 about half rate with sixteen or more, because each miss needs a macro read and
 a later write-back of that macro.
+
+6.1 Testbench timing
+--------------------
+
+The testbench drives the block with the timing listed below. Edges are rising
+edges, and clk edge n is the one at 0.45 + 0.9n ns.
+
++-----------------+------------------------------------------------------------------------------------+
+| Item            | Testbench                                                                          |
++=================+====================================================================================+
+| clk             | 0.9 ns unless plusarg period_ns gives another period, low at time 0                |
++-----------------+------------------------------------------------------------------------------------+
+| mgmt_clk        | 4.0 ns, low at time 0, first edge at 2.0 ns. Its edges never coincide with those   |
+|                 | of clk.                                                                            |
++-----------------+------------------------------------------------------------------------------------+
+| Inputs          | Change at an edge of their own clock with no delay, and the block first samples a  |
+|                 | new value at the next edge. The register port is on mgmt_clk and the other inputs  |
+|                 | on clk.                                                                            |
++-----------------+------------------------------------------------------------------------------------+
+| rst_n           | Low from time 0, rises at 47.35 ns (0.1 ns after clk edge 52)                      |
++-----------------+------------------------------------------------------------------------------------+
+| mgmt_rst_n      | Low from time 0, rises at 50.55 ns (between the mgmt_clk edges at 50 and 54 ns)    |
++-----------------+------------------------------------------------------------------------------------+
+| Start           | STATUS is read from the mgmt_clk edge at 54 ns, the first after the fourth clk     |
+|                 | edge after mgmt_rst_n rises, one read after another until bit 0 reads 1. The test  |
+|                 | starts at the fourth clk edge after the last read ends.                            |
++-----------------+------------------------------------------------------------------------------------+
+| Register access | Handshake of Fanworm-SRQ Interface, Section 3.3. reg_req rises together with       |
+|                 | reg_write, reg_addr and reg_wdata at a mgmt_clk edge and falls at the edge after   |
+|                 | the one at which reg_ack rises. The access ends at the edge after the one at which |
+|                 | reg_ack falls. An access starts at the first mgmt_clk edge after the testbench     |
+|                 | calls it, which for the next access of a series is one edge after the access       |
+|                 | before it ends.                                                                    |
++-----------------+------------------------------------------------------------------------------------+
+| Context write   | CTX_QUEUE, CTX_DATA_LO and CTX_DATA_HI in that order, each left out when the       |
+|                 | testbench wrote the same value to it last, then CTX_CMD = 2                        |
++-----------------+------------------------------------------------------------------------------------+
+| Descriptors     | A port drives a descriptor from the first clk edge at or after the time it is      |
+|                 | queued, and its next descriptor from the edge that accepts it. Valid therefore     |
+|                 | stays high while the port has descriptors queued.                                  |
++-----------------+------------------------------------------------------------------------------------+
+| Posts           | In steps 1 and 2 of Section 6.2 each retired buffer is posted again, with the      |
+|                 | producer index four ahead of the queue's new WQE index. The post is driven from    |
+|                 | the clk edge that ends the cycle of the placement that retires the buffer. Posts   |
+|                 | are driven one at a time in the order of their placements, port 0 first among      |
+|                 | placements of one cycle, each from the edge that accepts the one before.           |
++-----------------+------------------------------------------------------------------------------------+
+| Waits           | A wait on traffic checks its condition at each clk edge before the transfers and   |
+|                 | placements of that edge are recorded, and it ends at the edge after the one that   |
+|                 | meets the condition. A wait of n edges ends at the nth clk edge after it starts.   |
++-----------------+------------------------------------------------------------------------------------+
+| cqe_ready       | High, except in step 2 of Section 6.2                                              |
++-----------------+------------------------------------------------------------------------------------+
+
+The rules for descriptors and waits follow from the order in which the
+simulator runs the testbench's processes at a clk edge, which the language
+leaves free. Random numbers are drawn only for the cqe_ready pattern of step 2
+in Section 6.2 and for the descriptors' hash field, which the block does not
+use (Fanworm-SRQ Interface, Section 4.1).
+
+6.2 Sequence of test=merger
+---------------------------
+
+In test=merger the steps run in order after the reset of Section 6.1, with no
+reset between them. After its traffic, each step waits until the ports are
+idle, that is, until no descriptor is queued, driven or waiting for its
+placement and no post is queued or driven. It then waits 12 more clk edges and
+until all mini-CQEs of the step have reached a CQE, and the next step starts
+at the edge at which that wait ends. The stride code is 0 in all contexts,
+and the descriptors of steps 3 to 5 are 100 bytes long. The steps are listed
+below, with the clk edges at which they started in the run of the rate table.
+
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+| Step              | Register writes                     | Traffic                                        | First edge   |
++===================+=====================================+================================================+==============+
+| 1 Ports in step   | MOD_PERIOD 600. Queues 160 + N + 4i | Port N sends descriptors j = 0 to 1,699 to     | 361, traffic |
+| (rate table)      | for N from 0 to 3, each with i from | queue 160 + N + 4 (j mod 8) with flags j mod   | from 5,678   |
+|                   | 0 to 7, with b 9, CQ 4N + i div 2,  | 32, queued after the writes. The window holds  |              |
+|                   | WQE i, offset 0 and producer i + 4  | the acceptances at the 201st to 1,600th clk    |              |
+|                   |                                     | edges after port 0's first acceptance.         |              |
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+| 2 Back-pressure   | none                                | As in step 1 with j = 0 to 2,499, queued at    | 8,358        |
+|                   |                                     | the step's first edge. cqe_ready is drawn at   |              |
+|                   |                                     | each clk edge from that edge on. While high it |              |
+|                   |                                     | stays high with a chance of 97 in 100, and     |              |
+|                   |                                     | while low it rises with a chance of 5 in 100.  |              |
+|                   |                                     | It returns high at the last of the 12 edges    |              |
+|                   |                                     | after the ports are idle. Reposting stops at   |              |
+|                   |                                     | the end of the step.                           |              |
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+| 3 Four CQs opened | MOD_PERIOD 1,500. Queues 480 + N    | One descriptor a port to queue 480 + N with    | 12,338       |
+| together          | with b 5, CQ 100 + N, WQE 0, offset | flags N, all queued at the 12th clk edge after |              |
+|                   | 0 and producer 4                    | the writes                                     |              |
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+| 4 Spilled batch   | MOD_PERIOD 2,000. Queue 480 again   | Port 0 sends one descriptor to queue 480 with  | 14,464       |
+| reopened before   | with CQ 120, then queues 561 + 8i   | flags 1 after the writes. When the ports have  |              |
+| its deadline      | for i from 0 to 23 with CQ 130 + i, | been idle for 12 edges, port 1 sends one to    |              |
+|                   | the other fields as in step 3       | each queue 561 + 8i in order of i with flags   |              |
+|                   |                                     | 2. At the 1,000th edge after those are queued, |              |
+|                   |                                     | port 0 sends one more to queue 480 with flags  |              |
+|                   |                                     | 3.                                             |              |
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+| 5 NOW near the    | NOW 0xFFFF_FD00, then MOD_PERIOD    | One descriptor a port to queue 480 + N with    | 19,932       |
+| wrap              | 1,200. A read of NOW starts at the  | flags 4 after the writes, and one more each    |              |
+|                   | first mgmt_clk edge after the       | with flags 5 at the 400th clk edge after those |              |
+|                   | second descriptors are queued.      | are queued                                     |              |
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+| 6 20 CQs (rate    | MOD_PERIOD 300. Queues 1280 + k for | Port N sends descriptors j = 0 to 1,599 to     | 21,239,      |
+| table)            | k from 0 to 19 in order, with b 11, | queue 1280 + (N + 4j) mod 20 with flags 1,     | traffic from |
+|                   | CQ k, WQE 0, offset 0 and producer  | queued after the writes. The window holds the  | 23,820       |
+|                   | 50                                  | acceptances at the 100th to 1,499th clk edges  |              |
+|                   |                                     | after the first edge that drives them. At the  |              |
+|                   |                                     | 1,500th the descriptors not yet driven are     |              |
+|                   |                                     | dropped, and the one that each port drives     |              |
+|                   |                                     | waits for its acceptance.                      |              |
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+| 7 256 CQs (rate   | Queues 1280 + k for k from 0 to 255 | As in step 6, with (N + 4j) mod 256            | 25,630,      |
+| table)            | in order, with the fields of step   |                                                | traffic from |
+|                   | 6. MOD_PERIOD is not written.       |                                                | 57,629       |
++-------------------+-------------------------------------+------------------------------------------------+--------------+
+
+Step 7 depends on the state that the earlier steps leave in the merger and
+the banks, and on the edge at which its traffic starts. The timer sweep
+(Section 5.1) passes each CQ without spilled slots in one cycle and runs
+freely while the block is idle. In the run of the table it is at CQ 224
+between edges 57,628 and 57,629. The cqe_ready pattern of step 2 comes from
+the simulator's random number generator and can be repeated only in the same
+simulator with the same testbench. It moves the edges of all later steps.
+Over simulator seeds 1 to 12, step 7 gives 0.731 to 0.757, while steps 1 and 6
+give the rates of the table.
 
 7 Clocks, modes and resets
 ==========================
