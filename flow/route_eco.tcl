@@ -245,8 +245,11 @@ set_max_transition $slew_limit [current_design]
 # no new buffers or logic, and the incremental route below takes the
 # changed pins. The port budgets follow the mean clock arrival at the
 # registers, which the SDC finds when it is read, so it is read again here
-# on the extracted wires.
+# on the extracted wires. It is read in the functional mode that sign-off
+# times, with scan_en held low: with scan_en free, a merger path of run 070
+# timed 12 ps better than with it low and was left 0.9 ps short.
 set ::clock_tree_built 1
+unset -nocomplain ::env(SCAN_ENABLE_FREE)
 source $::env(FANWORM_SDC)
 sta::redirect_string_begin
 report_worst_slack -max -digits 1
@@ -260,6 +263,12 @@ set setup_after [string trim [sta::redirect_string_end]]
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+read_extracted setup_after_route
+sta::redirect_string_begin
+report_worst_slack -max -digits 1
+set setup_routed [string trim [sta::redirect_string_end]]
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -294,6 +303,7 @@ set slew_left [llength [slew_violators]]
 puts $report [format "%d cell pins over the slew limit after routing" $slew_left]
 puts $report "setup on extracted wires before repair: $setup_before"
 puts $report "setup on extracted wires after repair, before the incremental route: $setup_after"
+puts $report "setup on extracted wires after the incremental route: $setup_routed"
 close $report
 puts [format "SRAM clock trim: %d trimmed, lead from %.1f to %.1f ps; %d drivers sized, %d slew misses left" \
     [expr {[llength $trimmed] / 2}] $lead_low $lead_high [dict size $sized] $slew_left]
