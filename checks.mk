@@ -113,8 +113,8 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only, except for the last ten tests. lone_port_fresh, which starts
-# from reset, runs here alone.
+# figure only, except for the last eleven tests. lone_port_fresh, which
+# starts from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
 # at one in four cycles, and posts_half the same at one in two. posts_full
 # posts in every cycle, to the bank of port 0 alone and then to the banks of
@@ -139,6 +139,15 @@ post-pressure:
 # repost of port 0. post_ready must never stay low for more than 48 cycles,
 # port 0 must drop none of the 8000 descriptors it takes after these posts,
 # and every idle queue must hold its post.
+# posts_busy_each_bank runs the same case once with each bank B as the busy
+# one, from port B mod 4, and the lone port on bank B xor 1, each round after
+# a core reset. Beside those checks, post_ready must stay low for at most 24
+# cycles, because the stall count of 8 takes the place of the count of 32
+# while the busy macro is taken in every cycle. The contended port's longest
+# stop while the idle posts pass must match the 64-cycle request for idle
+# cycles (62 to 74 cycles), and the port must accept again within 23 cycles
+# of the last idle post, as the request ends once the table has been empty
+# for four cycles.
 # posts_under_contention keeps macro 2 of each of banks 0 to 3 missing from
 # its own port, with a post in every cycle to idle queues of these banks, in
 # the busy macro and then over all macros. post_ready must never stay low for
@@ -146,7 +155,7 @@ post-pressure:
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
               four_macros posts_spread_four posts_beside_contention posts_many_beside_contention \
-              posts_under_contention
+              posts_busy_each_bank posts_under_contention
 FAULT_BANKS = 4 8
 
 bench-faults:

@@ -2878,6 +2878,243 @@ module fanworm_tb;
       context_check(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 1));
   endtask
 
+  // The case of posts_many_beside_contention with bank B under contention
+  // from port B mod 4 and the lone port on bank B xor 1, whose port is that
+  // bank mod 4, so the round of bank 1 is posts_many_beside_contention
+  // itself. Each round also times the contended port's stops while the idle
+  // posts pass and its first acceptance after the last of them.
+  //
+  // The contended port misses in every cycle it is granted, so its lookups
+  // and write-backs take the busy macro in every cycle. Two posts waiting
+  // for that macro raise the bank's request after the stall count of 8
+  // cycles, which stands in for the count of 32 in the bound on post_ready:
+  // 8, two for the lookups already granted, three for each of at most four
+  // stores, and two for the flops between the table and the pins.
+  localparam int BUSY_POST_READY_LOW_MAX = 8 + 2 + 4 * 3 + 2;
+
+  // The idle posts refill the table within four cycles whenever it drains,
+  // so while they pass the bank asks for idle cycles for the full 64 cycles
+  // at a time and refuses its lookups for that long. The port's stop starts
+  // and ends a cycle after the request, because its ready is registered. It
+  // is shorter by up to two descriptors that the skid still takes after the
+  // request rises. It is longer by up to 8 cycles in which the cache reserve
+  // holds the lookups back while the stall count runs, and by up to two
+  // cycles after the request in which write-backs win back the entries that
+  // the two lookups granted as the request rose have taken.
+  localparam int BUSY_STOP_MIN = 64 - 2;
+  localparam int BUSY_STOP_MAX = 8 + 64 + 2;
+
+  // The request ends once the table has been empty for four cycles. The
+  // last idle post lands in the table four cycles after the pins take it
+  // (skid, bank post register, staged post). At most four posts of the bank
+  // wait there then, because the pins close before a bank could refuse a
+  // post. With the lookups held off and the write-backs kept off the store's
+  // macro, the table drains in a cycle for the first pick and three cycles
+  // a store. After the four empty cycles the bank takes one more cycle to
+  // drop its request flop, and the port's ready flop rises in the cycle of
+  // the first grant. If the bank is not asking for idle cycles when the last
+  // post comes, the port is granted and accepts at once.
+  localparam int BUSY_RESTART_MAX = 4 + (1 + 4 * 3) + 4 + 1 + 1;
+
+  task automatic busy_bank_round(input int bank);
+    int     busy_port;
+    int     lone_bank;
+    int     lone_port;
+    int     busy [64];
+    int     idle [64];
+    int     lone [8];
+    int     busy_sent;
+    int     lone_sent;
+    int     step;
+    bit     idle_taken [64];
+    int     idle_count;
+    longint idle_last;
+    bit     traffic_done;
+    longint offer_cycle;
+    longint low_run;
+    longint low_start;
+    longint low_max;
+    longint low_max_start;
+    longint low_cycles;
+    bit     marked;
+    longint mark;
+    longint placed;
+    longint window_drops;
+    longint busy_last;
+    longint stop_max;
+    longint stop_max_end;
+    longint restart;
+    longint last_delay;
+
+    busy_port = bank % 4;
+    lone_bank = bank ^ 1;
+    lone_port = lone_bank % 4;
+    for (int index = 0; index < 64; index++) begin
+      busy[index] = macro_queue(bank, 2, 10 + index);
+      idle[index] = macro_queue(bank, 2, (200 + index) % 256);
+      idle_taken[index] = 1'b0;
+    end
+    for (int index = 0; index < 8; index++)
+      lone[index] = macro_queue(lone_bank, index % BANK_MACROS, 100 + index / BANK_MACROS);
+
+    traffic_done = 1'b0;
+    idle_count = 0;
+    idle_last = 0;
+    offer_cycle = 0;
+    low_run = 0;
+    low_max = 0;
+    low_max_start = 0;
+    low_cycles = 0;
+    marked = 1'b0;
+    mark = 0;
+    placed = accept_total[lone_port];
+    window_drops = 0;
+    busy_last = 0;
+    stop_max = -1;
+    stop_max_end = 0;
+    restart = -1;
+    fork
+      while (!traffic_done) begin
+        @(posedge clk);
+
+        // post_ready low runs
+        if (post_ready !== 1'b1) begin
+          if (low_run == 0)
+            low_start = cycle;
+          low_run++;
+          if (low_run > low_max) begin
+            low_max = low_run;
+            low_max_start = low_start;
+          end
+          if (marked && cycle < offer_cycle + 8000)
+            low_cycles++;
+        end else begin
+          low_run = 0;
+        end
+
+        // Contended port. An acceptance at the edge of the last idle post
+        // still counts in the burst, so it goes ahead of the posts.
+        if (desc_valid[busy_port] && desc_ready[busy_port] === 1'b1) begin
+          if (marked && idle_count < 64 && cycle - busy_last - 1 > stop_max) begin
+            stop_max = cycle - busy_last - 1;
+            stop_max_end = cycle;
+          end
+          if (idle_count == 64 && restart < 0)
+            restart = cycle - idle_last;
+          busy_last = cycle;
+        end
+
+        // idle posts
+        if (post_valid && post_ready === 1'b1)
+          for (int k = 0; k < 64; k++)
+            if (post_data[12:0] == 13'(idle[k]) && !idle_taken[k]) begin
+              idle_taken[k] = 1'b1;
+              idle_count++;
+              if (idle_count == 64)
+                idle_last = cycle;
+            end
+
+        // lone port drops among the 8000 descriptors after the offer
+        if (plc_valid[lone_port] === 1'b1) begin
+          placed++;
+          if (marked && placed > mark && placed <= mark + 8000 && plc_data[lone_port][39])
+            window_drops++;
+        end
+      end
+
+      begin
+        set_period(300);
+
+        // contexts
+        for (int index = 0; index < 64; index++)
+          context_write(busy[index], context_word(1'b1, 0, 11, 40, 0, 0, 200), 1'b0);
+        for (int index = 0; index < 64; index++)
+          context_write(idle[index], context_word(1'b1, 0, 11, 40, 0, 0, 0), 1'b0);
+        for (int index = 0; index < 8; index++)
+          context_write(lone[index], context_word(1'b1, 0, 9, index / 2, 0, 0, 4), 1'b0);
+        repeat_posts(4);
+        repeat (20) @(posedge clk);
+
+        // traffic
+        busy_sent = 0;
+        lone_sent = 0;
+        step = 0;
+        while (step <= 1000 || accept_total[lone_port] - mark < 8000) begin
+          @(negedge clk);
+          if (step == 1000) begin
+            for (int k = 0; k < 64; k++)
+              post(idle[k], 1);
+            mark = accept_total[lone_port];
+            offer_cycle = cycle;
+            marked = 1'b1;
+          end
+          if (port_stream[lone_port].size() == 0) begin
+            send(lone_port, lone[lone_sent % 8], 1500, lone_sent % 32);
+            lone_sent++;
+          end
+          if (port_stream[busy_port].size() == 0) begin
+            send(busy_port, busy[busy_sent % 64], 64, busy_sent % 32);
+            busy_sent++;
+          end
+          step++;
+        end
+        port_stream[lone_port].delete();
+        port_stream[busy_port].delete();
+        wait_completions();
+        retired_repost = 1'b0;
+        traffic_done = 1'b1;
+      end
+    join
+
+    last_delay = (idle_count == 64) ? idle_last - offer_cycle : -1;
+    $display("posts_busy_each_bank: bank %0d under contention from port %0d, port %0d alone on bank %0d",
+             bank, busy_port, lone_port, lone_bank);
+    $display("posts_busy_each_bank: bank %0d: port %0d dropped %0d of 8000, post_ready low for at most %0d cycles and %0d in all",
+             bank, lone_port, window_drops, low_max, low_cycles);
+    $display("posts_busy_each_bank: bank %0d: last idle post taken %0d cycles after the offer, port %0d stopped for at most %0d cycles until then and accepted again %0d cycles after it",
+             bank, last_delay, busy_port, stop_max, restart);
+    $display("FIGURE busy_bank%0d_post_ready_low_max %0d", bank, low_max);
+    $display("FIGURE busy_bank%0d_last_post_delay %0d", bank, last_delay);
+    $display("FIGURE busy_bank%0d_burst_stop_max %0d", bank, stop_max);
+    $display("FIGURE busy_bank%0d_restart_delay %0d", bank, restart);
+
+    if (low_max > POST_READY_LOW_MAX)
+      fail($sformatf("bank %0d under contention: post_ready low for %0d cycles from cycle %0d, at most %0d allowed",
+                     bank, low_max, low_max_start, POST_READY_LOW_MAX));
+    else if (low_max > BUSY_POST_READY_LOW_MAX)
+      fail($sformatf("bank %0d under contention: post_ready low for %0d cycles from cycle %0d, at most %0d with the busy macro taken in every cycle",
+                     bank, low_max, low_max_start, BUSY_POST_READY_LOW_MAX));
+    if (window_drops != 0)
+      fail($sformatf("bank %0d under contention: port %0d dropped %0d of 8000 descriptors alone on bank %0d",
+                     bank, lone_port, window_drops, lone_bank));
+    if (idle_count != 64)
+      fail($sformatf("bank %0d under contention: %0d of 64 posts to idle queues never taken", bank, 64 - idle_count));
+    else if (restart < 0)
+      fail($sformatf("bank %0d under contention: port %0d accepted nothing after the last idle post", bank, busy_port));
+    else if (restart > BUSY_RESTART_MAX)
+      fail($sformatf("bank %0d under contention: port %0d accepted again %0d cycles after the last idle post, at most %0d allowed",
+                     bank, busy_port, restart, BUSY_RESTART_MAX));
+    if (stop_max < BUSY_STOP_MIN || stop_max > BUSY_STOP_MAX)
+      fail($sformatf("bank %0d under contention: longest stop of port %0d while the idle posts passed %0d cycles (to cycle %0d), %0d to %0d expected",
+                     bank, busy_port, stop_max, stop_max_end, BUSY_STOP_MIN, BUSY_STOP_MAX));
+
+    // the idle posts reached their macro
+    for (int k = 0; k < 64; k++)
+      context_check(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 1));
+  endtask
+
+  // Every bank in turn, each round after a core reset, so that each starts
+  // from cleared contexts and an empty cache.
+  task automatic test_posts_busy_each_bank();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (bank > 0) begin
+        core_reset(0.0);
+        wait_core_ready();
+      end
+      busy_bank_round(bank);
+    end
+  endtask
+
   // Port 2 in turn over four macros of its bank with a post in every cycle,
   // from two start values. A post that evicts a clean entry must not leave
   // that entry as the next write-back pick, or the miss in every cycle
@@ -2948,6 +3185,7 @@ module fanworm_tb;
       "posts_spread_four": test_posts_spread_four();
       "posts_beside_contention": test_posts_beside_contention();
       "posts_many_beside_contention": test_posts_many_beside_contention();
+      "posts_busy_each_bank": test_posts_busy_each_bank();
       "posts_under_contention": test_posts_under_contention();
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
