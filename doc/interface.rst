@@ -444,8 +444,9 @@ Where the order is free, a checker must accept either.
 | Several ports send to one bank | The bank grants round-robin over the ports and the side slot. The wait |
 |                                | adds latency in E1 only. A bank that asks for idle cycles is granted   |
 |                                | nothing until its request falls. It asks while too few of its cache    |
-|                                | entries are free, and never for its posts (Fanworm-SRQ Specification,  |
-|                                | Sections 3 and 6).                                                     |
+|                                | entries are free, and while lookups and write-backs keep its waiting   |
+|                                | posts out of their macro (Fanworm-SRQ Specification, Sections 3.2 and  |
+|                                | 6).                                                                    |
 +--------------------------------+------------------------------------------------------------------------+
 | A post and a descriptor on one | A post accepted at the pins in cycle t is seen by every placement that |
 | queue                          | leaves in cycle t + 8 or later. An earlier placement may see it or     |
