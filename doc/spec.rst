@@ -223,8 +223,7 @@ idle cycles at once, and the write-back keeps off the store's macro, until
 the table has been empty for four cycles. The four cycles cover the way from
 the pins, which reopen at one waiting post, to the table. The request lasts
 at most 64 cycles, so that a stream of posts does not shut out the bank's
-lookups, and the stall count then starts again. Posts for a busy macro are
-therefore written nearly as fast as posts for an idle one. In a bank without
+lookups, and the stall count then starts again. In a bank without
 contention neither count reaches its limit (Section 6).
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
@@ -449,7 +448,9 @@ they retire, drops nothing while another bank under contention holds waiting
 posts (posts_beside_contention). It drops nothing either when one post to each
 of 64 idle queues of the busy macro is offered ahead of its reposts, and the
 last of these posts is taken 278 cycles after the offer at four and at eight
-banks (posts_many_beside_contention). With every port missing on one macro of
+banks (posts_many_beside_contention). The same holds with each bank in turn
+under contention, where the contended port is granted again 14 cycles after
+the last post is taken (posts_busy_each_bank). With every port missing on one macro of
 its bank and a post offered in every cycle the pins keep within the bound of
 the Interface (posts_under_contention). Posts to uncached queues of one bank
 are taken at up to one in three cycles, and the pins hold back the rest. The
