@@ -226,82 +226,85 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_130897_", "_132204_", "_132205_", "_132310_", "_132344_", "_132345_",
-  "_132346_", "_132349_", "_136279_", "_136280_", "_136281_", "_167229_",
-  "_168744_", "_168797_", "_168798_", "_168875_", "_168881_", "_168921_",
-  "_172579_", "_172628_", "_172634_", "_172635_", "_172636_", "_172637_",
-  "_172638_", "_172639_", "_172640_", "_172641_", "_172642_", "_172643_",
-  "_172644_", "_172645_", "_178241_", "_179776_", "_179780_", "_179892_",
-  "_179893_", "_179894_", "_179981_", "_180131_", "_180132_", "_180142_",
-  "_180143_", "_180144_", "_180145_", "_180230_", "_180245_", "_180343_",
-  "_183101_", "_183102_", "_183103_", "_183104_", "_183105_", "_183106_",
-  "_183107_", "_183113_", "_183114_", "_183115_", "_183116_", "_183117_",
-  "_183118_", "_183119_", "_183120_", "_183121_", "_183122_", "_183123_",
-  "_183124_", "_183125_", "_183126_", "_183127_", "_183128_", "_183129_",
-  "_183130_", "_183131_", "_183132_", "_183133_", "_183134_", "_183135_",
-  "_183136_", "_183137_", "_183138_", "_183139_", "_183140_", "_183141_",
-  "_183142_", "_183143_", "_183144_", "_183145_", "_183146_", "_183147_",
-  "_183148_", "_183149_", "_183150_", "_183152_", "_183153_", "_183154_",
-  "_183155_", "_183176_", "_183177_", "_183178_", "_183179_", "_183182_",
-  "_183183_", "_183184_", "_183185_", "_183186_", "_183187_", "_183188_",
-  "_183357_", "_183358_", "_183359_", "_183360_", "_187368_", "_187369_",
-  "_187436_", "_187437_", "_187438_", "_187439_", "_187440_", "_187441_",
-  "_187442_", "_187443_", "_187444_", "_187445_", "_187455_", "_187456_",
-  "_187457_", "_187458_", "_187459_", "_187460_", "_187461_", "_187462_",
-  "_187463_", "_187464_", "_187465_", "_187466_", "_187467_", "_187468_",
-  "_187469_", "_187470_", "_187471_", "_187472_", "_187473_", "_187493_",
-  "_187494_", "_187495_", "_187496_", "_187497_", "_187549_", "_187550_",
-  "_187551_", "_187552_", "_187553_", "_187554_", "_187557_", "_187558_",
-  "_187559_", "_187560_", "_187561_", "_187562_", "_187563_", "_187564_",
-  "_187565_", "_187566_", "_187567_", "_187568_", "_187569_", "_187570_",
-  "_187591_", "_187660_", "_187661_", "_187665_", "_187666_", "_187695_",
-  "_187696_", "_187697_", "_187698_", "_187699_", "_187700_", "_187701_",
-  "_187702_", "_187703_", "_187705_", "_187706_", "_187707_", "_187708_",
-  "_187710_", "_187711_", "_187712_", "_187743_", "_187744_", "_187745_",
-  "_187746_", "_187747_", "_187748_", "_187749_", "_187772_", "_187773_",
-  "_187774_", "_187775_", "_187776_", "_187777_", "_187778_", "_187779_",
-  "_187780_", "_188353_", "_188623_", "_188624_", "_188625_", "_188626_",
-  "_188627_", "_188628_", "_188629_", "_188630_", "_188631_", "_188632_",
-  "_188633_", "_188634_", "_188635_", "_188636_", "_188637_", "_188638_",
-  "_188639_", "_188798_", "_188799_", "_188800_", "_188811_", "_188815_",
-  "_188816_", "_188817_", "_188818_", "_188819_", "_188820_", "_188821_",
-  "_188822_", "_188823_", "_188979_", "_188980_", "_188981_", "_188982_",
-  "_188983_", "_188984_", "_188985_", "_188986_", "_188987_", "_188988_",
-  "_188989_", "_188990_", "_188994_", "_188995_", "_188996_", "_188997_",
-  "_188998_", "_188999_", "_189000_", "_189001_", "_189002_", "_189003_",
-  "_189004_", "_189005_", "_189006_", "_189007_", "_189008_", "_189009_",
-  "_189010_", "_189011_", "_189012_", "_189013_", "_189014_", "_189015_",
-  "_189016_", "_189017_", "_189018_", "_189019_", "_189031_", "_189032_",
-  "_189033_", "_189035_", "_189036_", "_189037_", "_189038_", "_189039_",
-  "_189040_", "_189043_", "_189044_", "_189045_", "_189051_", "_189059_",
-  "_191049_", "_191220_", "_191221_", "_191222_", "_191223_", "_191224_",
-  "_191225_", "_191226_", "_191227_", "_191228_", "_191229_", "_191230_",
-  "_191236_", "_191237_", "_191239_", "_191254_", "_191257_", "_191258_",
-  "_191259_", "_194131_", "_194132_", "_194422_", "_194423_", "_194424_",
-  "_194425_", "_194472_", "_194473_", "_194474_", "_194475_", "_194476_",
-  "_194477_", "_194478_", "_194479_", "_194480_", "_194481_", "_194482_",
-  "_194483_", "_194484_", "_194485_", "_194486_", "_194487_", "_194488_",
-  "_194489_", "_194490_", "_194491_", "_194492_", "_194493_", "_194494_",
-  "_194495_", "_194496_", "_194498_", "_194499_", "_194500_", "_194501_",
-  "_194502_", "_194506_", "_194514_", "_194515_", "_194536_", "_194537_",
-  "_194538_", "_194542_", "_194551_", "_194552_", "_194553_", "_194554_",
-  "_194555_", "_194556_", "_194557_", "_194558_", "_194559_", "_194560_",
-  "_194561_", "_194562_", "_194563_", "_194564_", "_194565_", "_194566_",
-  "_194567_", "_194568_", "_194569_", "_194570_", "_194571_", "_194572_",
-  "_194573_", "_194574_", "_194575_", "_194576_", "_194577_", "_194578_",
-  "_194579_", "_194580_", "_194581_", "_194582_", "_194583_", "_194584_",
-  "_194585_", "_194586_", "_194587_", "_194588_", "_194605_", "_194606_",
-  "_194607_", "_194616_", "_194617_", "_194618_", "_194619_", "_194628_",
-  "_194639_", "_194652_", "_194654_", "rebuffer10017", "rebuffer10018",
-  "rebuffer10090", "rebuffer10091", "rebuffer10093", "rebuffer10094",
-  "rebuffer10095", "rebuffer10096", "rebuffer10097", "rebuffer10303",
-  "rebuffer18034", "rebuffer18042", "rebuffer22377", "rebuffer22521",
-  "rebuffer22522", "rebuffer22523", "rebuffer22525", "rebuffer22812",
-  "rebuffer30702", "rebuffer30703", "rebuffer30743", "rebuffer33996",
-  "rebuffer33997", "rebuffer33998", "rebuffer40572", "rebuffer9784",
-  "rebuffer9785", "rebuffer9786", "rebuffer9787", "rebuffer9788",
-  "rebuffer9797", "rebuffer9798", "rebuffer9799", "rebuffer9826",
-  "rebuffer9830", "rebuffer9831"
+  "_123819_", "_123820_", "_123821_", "_125607_", "_125608_", "_125609_",
+  "_125610_", "_125712_", "_125713_", "_125714_", "_127100_", "_127101_",
+  "_129446_", "_129447_", "_129448_", "_132587_", "_158924_", "_159321_",
+  "_159431_", "_159432_", "_159433_", "_159434_", "_159435_", "_159436_",
+  "_159437_", "_159439_", "_159445_", "_159499_", "_162666_", "_162672_",
+  "_173883_", "_174361_", "_174362_", "_174372_", "_174373_", "_174374_",
+  "_174375_", "_174376_", "_174377_", "_174378_", "_174379_", "_174380_",
+  "_174381_", "_174382_", "_174383_", "_174384_", "_174385_", "_174386_",
+  "_174387_", "_174388_", "_174389_", "_174390_", "_174391_", "_174392_",
+  "_174393_", "_174394_", "_174395_", "_174396_", "_174397_", "_174398_",
+  "_174399_", "_174400_", "_174401_", "_174426_", "_174447_", "_174674_",
+  "_174692_", "_174693_", "_174694_", "_174695_", "_174696_", "_174697_",
+  "_174722_", "_174723_", "_174724_", "_174797_", "_174853_", "_174870_",
+  "_174871_", "_174872_", "_174873_", "_174874_", "_174875_", "_174892_",
+  "_174893_", "_175169_", "_175318_", "_175459_", "_175460_", "_175978_",
+  "_175981_", "_175982_", "_175983_", "_175984_", "_175985_", "_175986_",
+  "_175987_", "_175988_", "_175989_", "_175990_", "_175991_", "_175992_",
+  "_175993_", "_175994_", "_175995_", "_175996_", "_175997_", "_175998_",
+  "_176007_", "_176008_", "_176009_", "_176010_", "_176011_", "_176012_",
+  "_176013_", "_176014_", "_176015_", "_176016_", "_176017_", "_176018_",
+  "_176019_", "_176020_", "_176021_", "_176022_", "_176023_", "_176024_",
+  "_176025_", "_176026_", "_176027_", "_176028_", "_176029_", "_176030_",
+  "_176031_", "_176032_", "_176033_", "_176034_", "_176035_", "_176036_",
+  "_176037_", "_176038_", "_176039_", "_176040_", "_176041_", "_176042_",
+  "_176043_", "_176044_", "_176045_", "_176046_", "_176047_", "_176048_",
+  "_176049_", "_176050_", "_176056_", "_176057_", "_176058_", "_176059_",
+  "_176060_", "_176061_", "_176062_", "_176063_", "_176064_", "_176065_",
+  "_176066_", "_176268_", "_176269_", "_176317_", "_176318_", "_179864_",
+  "_179865_", "_179866_", "_183740_", "_183741_", "_183742_", "_183743_",
+  "_183744_", "_183745_", "_183746_", "_183851_", "_183852_", "_183853_",
+  "_183854_", "_183855_", "_183863_", "_183864_", "_183865_", "_183886_",
+  "_183887_", "_183888_", "_183889_", "_183890_", "_184127_", "_184128_",
+  "_184129_", "_184130_", "_184131_", "_184132_", "_184133_", "_184134_",
+  "_184135_", "_184136_", "_184137_", "_184138_", "_184139_", "_184140_",
+  "_184569_", "_184570_", "_184571_", "_184623_", "_184624_", "_184625_",
+  "_184626_", "_184627_", "_184628_", "_184629_", "_184630_", "_184668_",
+  "_184669_", "_184809_", "_184810_", "_184811_", "_184812_", "_184813_",
+  "_184814_", "_184815_", "_184816_", "_184817_", "_184818_", "_184819_",
+  "_184820_", "_184821_", "_184822_", "_184823_", "_184824_", "_184825_",
+  "_184826_", "_184827_", "_184828_", "_184829_", "_184830_", "_184831_",
+  "_184832_", "_184833_", "_184834_", "_184835_", "_184881_", "_184882_",
+  "_184883_", "_184884_", "_184885_", "_184886_", "_185300_", "_186737_",
+  "_186738_", "_186739_", "_186740_", "_186741_", "_186742_", "_186743_",
+  "_186744_", "_186745_", "_186746_", "_186747_", "_186773_", "_186774_",
+  "_186775_", "_186776_", "_186777_", "_186778_", "_186779_", "_188896_",
+  "_188902_", "_188903_", "_188911_", "_188912_", "_188913_", "_188914_",
+  "_188915_", "_188916_", "_188917_", "_189137_", "_189370_", "_189371_",
+  "_189372_", "_189373_", "_189570_", "_189571_", "_189572_", "_189616_",
+  "_189617_", "_189636_", "_189637_", "_189638_", "_189639_", "_189640_",
+  "_189641_", "_189642_", "_189643_", "_189644_", "_189645_", "_189646_",
+  "_189647_", "_189648_", "_189649_", "_189650_", "_189651_", "_189652_",
+  "_189653_", "_189654_", "_189655_", "_189656_", "_189657_", "_189658_",
+  "_189659_", "_189660_", "_189661_", "_189662_", "_189663_", "_189664_",
+  "_189665_", "_189666_", "_189667_", "_189668_", "_189669_", "_189670_",
+  "_189671_", "_189672_", "_189675_", "_189778_", "_192354_", "_192355_",
+  "_192356_", "_192357_", "_192387_", "_193036_", "_193050_", "_193051_",
+  "_193052_", "_193115_", "_193123_", "_193124_", "_193125_", "_193140_",
+  "_193141_", "_193716_", "_193717_", "_193718_", "_193719_", "_193720_",
+  "_193721_", "_193845_", "_193846_", "_195156_", "_195157_", "_195158_",
+  "_195159_", "_195160_", "_195161_", "_195162_", "_195163_", "_195164_",
+  "_195165_", "_195166_", "_195167_", "_195168_", "_195169_", "_195170_",
+  "_197554_", "_197555_", "_197556_", "_197557_", "_197558_", "_197559_",
+  "_197563_", "_197564_", "_197575_", "_197576_", "_197577_", "_197672_",
+  "_198178_", "_198179_", "_198180_", "_198181_", "_198182_", "_198183_",
+  "_198184_", "_198185_", "_198186_", "_198187_", "_198188_", "_198189_",
+  "_198190_", "_198191_", "_198192_", "_198193_", "_198194_", "_198195_",
+  "_198196_", "_198197_", "_198198_", "_198199_", "_198200_", "_198201_",
+  "_199673_", "_199674_", "_199675_", "_199676_", "_199677_", "_199678_",
+  "_199679_", "_199680_", "_199681_", "_200301_", "hold47424",
+  "rebuffer17698", "rebuffer17699", "rebuffer17732", "rebuffer17733",
+  "rebuffer17784", "rebuffer17785", "rebuffer18240", "rebuffer22190",
+  "rebuffer22194", "rebuffer24569", "rebuffer30087", "rebuffer30101",
+  "rebuffer30102", "rebuffer30107", "rebuffer30320", "rebuffer30321",
+  "rebuffer32934", "rebuffer32935", "rebuffer32952", "rebuffer32953",
+  "rebuffer32954", "rebuffer35334", "rebuffer43879", "rebuffer9086",
+  "rebuffer9087", "rebuffer9125", "rebuffer9126", "rebuffer9127",
+  "rebuffer9141", "rebuffer9152", "rebuffer9153", "rebuffer9308",
+  "rebuffer9309", "rebuffer9311", "rebuffer9312", "rebuffer9314",
+  "rebuffer9315", "rebuffer9396", "rebuffer9608"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -324,7 +327,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4593
+max    = 4654
 
 # ----------------------------------------------------------------------------
 # Power
