@@ -129,7 +129,8 @@ post-pressure:
 # then reads the miss's macro in the cycle in which its write-back would
 # land, so the write-back must copy its other pick, and every port must keep
 # one descriptor per cycle within 8 cycles. posts_spread_four spreads port 2
-# at random over four macros of its bank, with a post in every cycle.
+# at random over four macros of its bank, with a post in every cycle, in 32
+# rounds for start values 1 to 32, each after a core reset.
 # posts_beside_contention keeps macro 2 of bank 1 missing from port 1 while
 # port 0 runs alone on bank 0 with its buffers posted again, and posts twice
 # to idle queues of the busy macro. post_ready must never stay low for more

@@ -2441,14 +2441,24 @@ module fanworm_tb;
   endtask
 
   // Port 2 alone, spread at random over four macros of its bank, with a post
-  // in every cycle, straight after reset. Posts and spread misses are not
-  // contention, so every placement must leave within 8 cycles at one
-  // descriptor per cycle. The start value depends on the bank count, and
-  // each is one seen to make the write-back copy a spare pick with bit 9
-  // set. Keep it a single round, because a second round starts from another
-  // cache state and loses that case.
+  // in every cycle, for start values 1 to 32 in turn. Posts and spread
+  // misses are not contention, so every placement must leave within 8 cycles
+  // at one descriptor per cycle. A core reset comes before each round,
+  // because rounds run back to back start from another cache state and miss
+  // write-back pick cases that their start values reach from reset.
   task automatic test_posts_spread_four();
-    lone_port_spread(1'b0, 4'b0100, (NUM_BANKS == 4) ? 3 : 51, 1'b1, 4);
+    int errors;
+
+    for (int unsigned start = 1; start <= 32; start++) begin
+      if (start > 1) begin
+        core_reset(0.0);
+        wait_core_ready();
+      end
+      errors = error_count;
+      lone_port_spread(1'b0, 4'b0100, start, 1'b1, 4);
+      $display("posts_spread_four start %0d: %0.3f descriptors per cycle, longest latency %0d cycles, %0d errors",
+               start, real'(window_port_accepts[2]) / 2000.0, latency_max, error_count - errors);
+    end
   endtask
 
   // Port 0 on four queues of macro 0, with posts in every cycle to the same
