@@ -114,7 +114,7 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -3124,6 +3159,49 @@
+@@ -3134,6 +3169,49 @@
      lone_port_spread(1'b1, 4'b0100, 3, 1'b1, 4);
    endtask
  
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -3135,6 +3213,10 @@
+@@ -3145,6 +3223,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,7 +175,7 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -3191,6 +3273,7 @@
+@@ -3201,6 +3283,7 @@
        "posts_spread": test_posts_spread();
        "posts_hot":    test_posts_hot();
        "posts_in_turn": test_posts_in_turn();
