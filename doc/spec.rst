@@ -15,7 +15,7 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and 120,477 cells. It holds 8,192 queue contexts and 256
+macros and 119,869 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
@@ -26,7 +26,7 @@ cells of the growth are the eight merger lines added after the trial (about
 46,000 cells in the merger's own synthesis with sixteen lines, 54,157 with
 24, Run 002). The rest came with the pipeline registers added after the
 trial synthesis and was not counted unit by unit. The RTL now synthesizes
-to 120,477 cells, 34,985 of them registers (47,591 µm² at SS), with the
+to 119,869 cells, 35,029 of them registers (47,537 µm² at SS), with the
 changes after the freeze listed in the unit table of Section 4.
 Release 1.1 drops the registers that served no function outside the merger
 (run 061), and its RTL synthesizes to 108,097 cells, 34,643 of them
@@ -283,8 +283,8 @@ The synthesized cells of each unit are given below for release 1.0 (run 058),
 for release 1.1, whose RTL drops the registers that served no function outside
 the merger (run 061), for this RTL, whose banks and merger were mended for
 faults seen at the ports, whose bank caches hold ten entries and whose banks
-write waiting posts into their macros within a bounded wait (runs 065, 067,
-068 and 069), and for the merger of revision 1.1 (run 062), which the block
+write waiting posts into their macros within a bounded wait (runs 065, 067
+to 070), and for the merger of revision 1.1 (run 062), which the block
 does not use. Each split is that of the flat netlist, grouped by module after
 optimisation across the borders, and the cells that join two units stand under
 the top level.
@@ -293,27 +293,27 @@ the top level.
 | Unit                                  | Release 1.0   | Release 1.1   | This RTL      | Merger        |
 |                                       |               |               |               | revision 1.1  |
 +=======================================+===============+===============+===============+===============+
-| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,870         | 1,892         |
+| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,923         | 1,892         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,113         | 1,166         |
+| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,141         | 1,166         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Banks (fw_bank x4)                    | 25,870        | 25,409        | 40,223        | 25,401        |
+| Banks (fw_bank x4)                    | 25,870        | 25,409        | 39,724        | 25,401        |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,674         | 5,686         |
+| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,715         | 5,686         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 66,913        | 124,318       |
+| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 66,740        | 124,318       |
 | in revision 1.1)                      |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
 | Post (fw_post)                        | 185           | 179           | 184           | 179           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,218         | 1,240         |
+| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,203         | 1,240         |
 | synchronizers)                        |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,415         | 845           |
+| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,388         | 845           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Top level (fanworm)                   | 1,877         | 1,820         | 1,867         | 1,693         |
+| Top level (fanworm)                   | 1,877         | 1,820         | 1,851         | 1,693         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Block                                 | 109,239       | 108,097       | 120,477       | 162,420       |
+| Block                                 | 109,239       | 108,097       | 119,869       | 162,420       |
 +---------------------------------------+---------------+---------------+---------------+---------------+
 
 5 Completion merger
