@@ -113,7 +113,7 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only, except for the last eleven tests. lone_port_fresh, which
+# figure only, except for the last twelve tests. lone_port_fresh, which
 # starts from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
 # at one in four cycles, and posts_half the same at one in two. posts_full
@@ -153,10 +153,17 @@ post-pressure:
 # its own port, with a post in every cycle to idle queues of these banks, in
 # the busy macro and then over all macros. post_ready must never stay low for
 # more than 48 cycles, and every idle queue must hold its last post.
+# posts_slow_store runs each bank B in turn after a core reset. Port B mod 4
+# misses on macro 2 of bank B but leaves it free once in every eight or nine
+# cycles, and four posts at a time go to idle queues of that macro. Each
+# store then takes 17 cycles without eight stalled cycles in a row, and the
+# posts leave the table with two or more behind, which must not restart the
+# count of 32. post_ready must never stay low for more than 48 cycles, and
+# every idle queue must hold its post.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
               four_macros posts_spread_four posts_beside_contention posts_many_beside_contention \
-              posts_busy_each_bank posts_under_contention
+              posts_busy_each_bank posts_under_contention posts_slow_store
 FAULT_BANKS = 4 8
 
 bench-faults:

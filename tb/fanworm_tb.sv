@@ -3134,6 +3134,126 @@ module fanworm_tb;
     lone_port_spread(1'b1, 4'b0100, 3, 1'b1, 4);
   endtask
 
+  // Port B mod 4 looks up queues of macro 2 of bank B in every cycle except
+  // cycles 0 and 9 of each 17, so the macro is free once in every eight or
+  // nine cycles. The queues keep their cleared contexts and drop, so nothing
+  // is written back and the lookups' reads are the only accesses to the
+  // macro. Four posts to idle queues of that macro are offered at once, 17
+  // times, each burst a cycle later in the period than the one before. A
+  // store then takes 17 cycles, and the first posts leave the table with two
+  // or more behind. The longer gap spans the cycle that holds the word, so
+  // no eight stalled cycles come in a row, and only the count of 32 can end
+  // the wait. post_ready must come back within POST_READY_LOW_MAX cycles,
+  // and every idle queue must read back with its post.
+  localparam int SLOW_STORE_PERIOD  = 17;
+  localparam int SLOW_STORE_FREE    = 9;
+  localparam int SLOW_STORE_BURSTS  = 17;
+  localparam int SLOW_STORE_SPACING = 8 * SLOW_STORE_PERIOD + 1;
+
+  task automatic slow_store_round(input int bank);
+    int     port;
+    int     busy [64];
+    int     idle [SLOW_STORE_BURSTS][4];
+    int     sent;
+    int     burst;
+    int     phase;
+    bit     traffic_done;
+    longint low_run;
+    longint low_start;
+    longint low_max;
+    longint low_max_start;
+    longint low_cycles;
+    longint waits;
+
+    port = bank % 4;
+    for (int index = 0; index < 64; index++)
+      busy[index] = macro_queue(bank, 2, 10 + index);
+    for (int index = 0; index < SLOW_STORE_BURSTS; index++)
+      for (int k = 0; k < 4; k++)
+        idle[index][k] = macro_queue(bank, 2, 100 + 4 * index + k);
+
+    traffic_done = 1'b0;
+    low_run = 0;
+    low_max = 0;
+    low_max_start = 0;
+    low_cycles = 0;
+    waits = 0;
+    fork
+      while (!traffic_done) begin
+        @(posedge clk);
+
+        // post_ready low runs
+        if (post_ready !== 1'b1) begin
+          if (low_run == 0)
+            low_start = cycle;
+          low_run++;
+          low_cycles++;
+          if (low_run > low_max) begin
+            low_max = low_run;
+            low_max_start = low_start;
+          end
+        end else begin
+          low_run = 0;
+        end
+
+        if (desc_valid[port] && desc_ready[port] !== 1'b1)
+          waits++;
+      end
+
+      begin
+        // Victims are taken from the lowest free entries, so a busy queue
+        // that settled in a higher entry would hit from then on. Ten queues
+        // that are not looked up again take those entries first.
+        for (int row = 0; row < 10; row++)
+          send(port, macro_queue(bank, 2, row), 64, 0);
+
+        // traffic and bursts
+        sent = 0;
+        burst = 0;
+        for (int step = 0; step < 100 + SLOW_STORE_BURSTS * SLOW_STORE_SPACING; step++) begin
+          @(negedge clk);
+          phase = step % SLOW_STORE_PERIOD;
+          if (port_stream[port].size() == 0 && phase != 0 && phase != SLOW_STORE_FREE) begin
+            send(port, busy[sent % 64], 64, sent % 32);
+            sent++;
+          end
+          if (burst < SLOW_STORE_BURSTS && step == 100 + burst * SLOW_STORE_SPACING) begin
+            for (int k = 0; k < 4; k++)
+              post(idle[burst][k], burst + 1);
+            burst++;
+          end
+        end
+        port_stream[port].delete();
+        wait_idle();
+        traffic_done = 1'b1;
+      end
+    join
+
+    $display("posts_slow_store: bank %0d from port %0d: post_ready low for at most %0d cycles and %0d in all, port waited %0d cycles",
+             bank, port, low_max, low_cycles, waits);
+    $display("FIGURE slow_store_bank%0d_post_ready_low_max %0d", bank, low_max);
+    $display("FIGURE slow_store_bank%0d_post_ready_low_cycles %0d", bank, low_cycles);
+    if (low_max > POST_READY_LOW_MAX)
+      fail($sformatf("bank %0d with slow stores: post_ready low for %0d cycles from cycle %0d, at most %0d allowed",
+                     bank, low_max, low_max_start, POST_READY_LOW_MAX));
+
+    // the idle posts reached their macro
+    for (int index = 0; index < SLOW_STORE_BURSTS; index++)
+      for (int k = 0; k < 4; k++)
+        context_check(idle[index][k], context_word(1'b0, 0, 0, 0, 0, 0, index + 1));
+  endtask
+
+  // Every bank in turn, each round after a core reset
+  task automatic test_posts_slow_store();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (bank > 0) begin
+        core_reset(0.0);
+        wait_core_ready();
+      end
+      slow_store_round(bank);
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
@@ -3201,6 +3321,7 @@ module fanworm_tb;
       "posts_spread": test_posts_spread();
       "posts_hot":    test_posts_hot();
       "posts_in_turn": test_posts_in_turn();
+      "posts_slow_store": test_posts_slow_store();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge clk);
