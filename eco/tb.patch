@@ -114,8 +114,8 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -3134,6 +3169,49 @@
-     lone_port_spread(1'b1, 4'b0100, 3, 1'b1, 4);
+@@ -3254,6 +3289,49 @@
+     end
    endtask
  
 +  // The model's headroom cases, then a context write that sets headroom
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -3145,6 +3223,10 @@
+@@ -3265,6 +3343,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,10 +175,10 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -3201,6 +3283,7 @@
-       "posts_spread": test_posts_spread();
+@@ -3322,6 +3404,7 @@
        "posts_hot":    test_posts_hot();
        "posts_in_turn": test_posts_in_turn();
+       "posts_slow_store": test_posts_slow_store();
 +      "headroom":     test_headroom();
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
