@@ -109,6 +109,9 @@ later ones at 8.
 | 069 | routed ECO,     | +25.4    | --        | +6.6    | 1,626   | 824       | 0      | 53,731, 68% |
 |     | final (3)       |          |           |         | (7)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 070 | routed ECO,     | +2.2     | --        | +8.8    | 1,307   | 705       | 0      | 53,832, 69% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -144,7 +147,11 @@ that RTL with the routed ECO stage's setup repair, and ran the steps of
 layout of the post store before the pick fix is given in its record. Run
 069 bounded the wait of the post store, laid out that RTL with the settings
 of run 068, and ran the steps of ``make signoff`` in the main checkout at
-commits 467a627 and 465c313. (7) Hold buffers inserted after the tree and
+commits 467a627 and 465c313. Run 070 added the store stall, laid out that
+RTL with the routed ECO stage's setup repair timed with ``scan_en`` low,
+and ran the steps of ``make signoff`` in the main checkout at commits
+623698e and 2907d7a; its first layout, with that repair timed with
+``scan_en`` free, missed setup by 0.9 ps and is given in its record. (7) Hold buffers inserted after the tree and
 at global route, from the flow's log.
 
 The runs used the following RTL and settings.
@@ -233,4 +240,7 @@ The runs used the following RTL and settings.
 |     | setup sizing on extracted wires in the routed ECO stage               |
 +-----+-----------------------------------------------------------------------+
 | 069 | store wait (run 069), 120,477 cells; as run 068                       |
++-----+-----------------------------------------------------------------------+
+| 070 | store stall (run 070), 119,869 cells; as run 069, with the routed ECO |
+|     | stage's setup repair timed with scan_en held low                      |
 +-----+-----------------------------------------------------------------------+
