@@ -70,12 +70,14 @@ module fw_bank
   localparam int STORE_WAIT   = 32;
   localparam int STORE_WAIT_W = $clog2(STORE_WAIT + 1);
 
-  // Store stall: cycles in a row in which others use the macros of all
-  // waiting posts before the bank asks for idle cycles, cycles that the
-  // table then stays empty, and the longest run of idle cycles it asks for
+  // Store stall: the count of stalled cycles, less STORE_CREDIT for each
+  // post that leaves the table, at which the bank asks for idle cycles, the
+  // cycles that the table then stays empty, and the longest run of idle
+  // cycles it asks for
   localparam int STORE_STALL   = 8;
   localparam int STORE_REFILL  = 4;
   localparam int STORE_HOLD    = 64;
+  localparam int STORE_CREDIT  = 2;
   localparam int STORE_STALL_W = $clog2(STORE_STALL + 1);
   localparam int STORE_HOLD_W  = $clog2(STORE_HOLD);
 
@@ -1257,13 +1259,16 @@ module fw_bank
 
   // Store stall. While two posts wait, the pins take no post for any bank.
   // A cycle stalls the store when others read or write the macro of every
-  // waiting post, or of the post being stored. STORE_STALL such cycles in a
-  // row mean that a macro is asked for more than it can serve, and the bank
-  // then asks for idle cycles at once. It keeps them until its table has
-  // been empty for STORE_REFILL cycles, because the pins reopen at one
-  // waiting post and the posts behind take that long to arrive, but for at
-  // most STORE_HOLD cycles, so that a stream of posts cannot shut out the
-  // bank's lookups.
+  // waiting post, or of the post being stored. The count adds each stalled
+  // cycle while two or more posts wait, takes STORE_CREDIT off for each post
+  // that leaves the table, and starts again only when the table is empty,
+  // so that the free gaps between lookups and the pins reopening at one
+  // waiting post do not clear it. At STORE_STALL a macro is asked for more
+  // than it can serve, and the bank then asks for idle cycles at once. It
+  // keeps them until its table has been empty for STORE_REFILL cycles,
+  // because the pins reopen at one waiting post and the posts behind take
+  // that long to arrive, but for at most STORE_HOLD cycles, so that a stream
+  // of posts cannot shut out the bank's lookups.
   logic [NUM_MACROS-1:0] macro_busy;
   logic [SLOTS-1:0]      slot_busy;
   logic                  store_stalled;
@@ -1272,6 +1277,8 @@ module fw_bank
   logic                  refill_done;
   logic                  hold_done;
   logic                  stall_restart;
+  logic [STORE_STALL_W-1:0] stall_add;
+  logic [STORE_STALL_W-1:0] stall_next;
 
   assign macro_busy = macro_read | macro_write;
 
@@ -1289,8 +1296,11 @@ module fw_bank
   assign hold_done     = store_held == STORE_HOLD_W'(STORE_HOLD - 1);
 
   assign store_blocked_next = store_blocked ? ~((refill_done & ~|table_valid) | hold_done) : stall_done;
-  assign stall_restart      = (store_blocked ? |table_valid : ~(table_pair & store_stalled))
-                            | (store_blocked_next ^ store_blocked);
+  assign stall_restart      = ((|table_valid) == store_blocked) | (store_blocked_next ^ store_blocked);
+  assign stall_add          = store_stall + STORE_STALL_W'(store_blocked | (table_pair & store_stalled));
+  assign stall_next         = store_blocked | ~post_left ? stall_add
+                            : stall_add > STORE_STALL_W'(STORE_CREDIT) ? stall_add - STORE_STALL_W'(STORE_CREDIT)
+                            : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1298,7 +1308,7 @@ module fw_bank
       store_held    <= '0;
       store_blocked <= 1'b0;
     end else begin
-      store_stall   <= stall_restart ? '0 : store_stall + 1'b1;
+      store_stall   <= stall_restart ? '0 : stall_next;
       store_held    <= store_blocked ? store_held + 1'b1 : '0;
       store_blocked <= store_blocked_next;
     end
