@@ -217,10 +217,15 @@ the pins.
 Two waiting posts close the pins for every bank, so a bank does not wait for
 the count while its macros are taken. A cycle stalls the store when lookups
 or write-backs use the macro of every waiting post, or of the post being
-stored. Eight stalled cycles in a row while two or more posts wait mean that
-a macro is asked for more accesses than it can serve. The bank then asks for
-idle cycles at once, and the write-back keeps off the store's macro, until
-the table has been empty for four cycles. The four cycles cover the way from
+stored. The bank's stall count adds each stalled cycle while two or more
+posts wait and takes two off for each post that leaves the table. It starts
+again only when the table is empty, so the free cycles between lookups and
+the pins reopening at one waiting post do not clear it. A count of eight
+means that the lookups and write-backs of a macro leave it too few free
+cycles for the posts that wait for it, whether they take every cycle or
+leave short gaps, since each store needs a read and a write in free cycles.
+The bank then asks for idle cycles at once, and the write-back keeps off the
+store's macro, until the table has been empty for four cycles. The four cycles cover the way from
 the pins, which reopen at one waiting post, to the table. The request lasts
 at most 64 cycles, so that a stream of posts does not shut out the bank's
 lookups, and the stall count then starts again. In a bank without
@@ -435,7 +440,7 @@ covers the two cases below and no others:
   more accesses than it can serve, for example when more of its queues are in
   use than the bank's cache holds, so that each needs a read and a write-back
   of that single-port macro, or when posts have waited 32 cycles for that
-  macro, or eight cycles in a row with the pins closed (Section 3.2).
+  macro, or when the store stall count reaches eight (Section 3.2).
 
 Posts, and misses spread over a bank's macros, are not contention. A post
 takes no cache entry and no lookup cycle, and the post store uses only macro
