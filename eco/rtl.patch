@@ -1,6 +1,6 @@
 --- a/rtl/fw_bank.sv
 +++ b/rtl/fw_bank.sv
-@@ -894,6 +894,7 @@
+@@ -896,6 +896,7 @@
    // Fit limit and the drops that depend on the context only
    logic [2:0]              e4_stride_code;
    logic [3:0]              e4_buffer_code;
@@ -8,7 +8,7 @@
    logic [OFFSET_W-1:0]     e4_mask;
    logic [OFFSET_W-1:0]     e4_room;
    logic [STRIDE_CNT_W-1:0] e4_strides;
-@@ -901,14 +902,17 @@
+@@ -903,14 +904,17 @@
  
    assign e4_stride_code = e4_context[CTX_STRIDE_LSB +: 3];
    assign e4_buffer_code = e4_context[CTX_BUFFER_LSB +: 4];
@@ -27,7 +27,7 @@
  
    // ==========================================================================
    // E5: placement and offset loop
-@@ -1422,8 +1426,8 @@
+@@ -1432,8 +1436,8 @@
      e5_context  <= e4_context;
      e5_length   <= e4_length;
      e5_flags    <= e4_payload[DESC_FLAGS_LSB +: FLAGS_W];
