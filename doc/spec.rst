@@ -470,15 +470,17 @@ over 4,000 cycles after 500 cycles of warm-up, and its goal is 4.0
 queue the rate must be 1.0 (``single_queue_per_cycle``). The in-step run of
 test=merger is reported as ``in_step_per_cycle`` with a goal of 4.0.
 
-The rates below were measured with the testbench, four banks and the
-simulator's default seed, in descriptors accepted per cycle over each run's
-measurement window. In the runs of test=cache, port 1 sends 1,500-byte packets
-to queues of macro 4 of bank 1, each with buffers of 2,048 strides of 64 bytes
-and 200 buffers posted, and the window runs from the first to the last
-descriptor accepted. The runs of test=merger are steps of one sequence after
-a single reset, and the rate of each depends on the state that the steps
-before it leave. Sections 6.1 and 6.2 give the testbench's timing and the
-sequence.
+The rates below were measured with the testbench and four banks, in
+descriptors accepted per cycle over each run's measurement window. Each was
+measured with the simulator's default seed, except the rate of step 7 of
+test=merger, which is given as a range over draws of the random cqe_ready
+pattern of step 2. The lowest value of that range is the rate to hold. In the
+runs of test=cache, port 1 sends 1,500-byte packets to queues of macro 4 of
+bank 1, each with buffers of 2,048 strides of 64 bytes and 200 buffers posted,
+and the window runs from the first to the last descriptor accepted. The runs
+of test=merger are steps of one sequence after a single reset, and the rate of
+each depends on the state that the steps before it leave. Sections 6.1 and 6.2
+give the testbench's timing and the sequence.
 
 +----------------------------------------------------------------+-------------------+----------------+
 | Condition                                                      | Run               | Rate           |
@@ -492,9 +494,9 @@ sequence.
 | with a CQ of its own and buffers of 2,048 strides of 64 bytes  |                   |                |
 | (step 6)                                                       |                   |                |
 +----------------------------------------------------------------+-------------------+----------------+
-| 256 CQs with open batches. The same with 64 queues of bank N a | test=merger       | 0.731          |
+| 256 CQs with open batches. The same with 64 queues of bank N a | test=merger       | 0.691 to 0.763 |
 | port, 8 in each macro, in turn, each descriptor in the next    |                   |                |
-| macro (step 7)                                                 |                   |                |
+| macro (step 7, 300 draws)                                      |                   |                |
 +----------------------------------------------------------------+-------------------+----------------+
 | All four ports to one queue                                    | test=single_queue | 1.000          |
 +----------------------------------------------------------------+-------------------+----------------+
@@ -575,9 +577,10 @@ edges, and clk edge n is the one at 0.45 + 0.9n ns.
 |                 | are driven one at a time in the order of their placements, port 0 first among      |
 |                 | placements of one cycle, each from the edge that accepts the one before.           |
 +-----------------+------------------------------------------------------------------------------------+
-| Waits           | A wait on traffic checks its condition at each clk edge before the transfers and   |
-|                 | placements of that edge are recorded, and it ends at the edge after the one that   |
-|                 | meets the condition. A wait of n edges ends at the nth clk edge after it starts.   |
+| Waits           | A wait on traffic checks its condition at each clk edge, before the transfers and  |
+|                 | placements of that edge are recorded, and ends at the first edge at which the      |
+|                 | check finds the condition met. That is the edge after the one whose transfers and  |
+|                 | placements meet it. A wait of n edges ends at the nth clk edge after it starts.    |
 +-----------------+------------------------------------------------------------------------------------+
 | cqe_ready       | High, except in step 2 of Section 6.2                                              |
 +-----------------+------------------------------------------------------------------------------------+
@@ -598,7 +601,8 @@ placement and no post is queued or driven. It then waits 12 more clk edges and
 until all mini-CQEs of the step have reached a CQE, and the next step starts
 at the edge at which that wait ends. The stride code is 0 in all contexts,
 and the descriptors of steps 3 to 5 are 100 bytes long. The steps are listed
-below, with the clk edges at which they started in the run of the rate table.
+below, with the clk edges at which they started in the run with the
+simulator's default seed.
 
 +-------------------+-------------------------------------+------------------------------------------------+--------------+
 | Step              | Register writes                     | Traffic                                        | First edge   |
@@ -652,12 +656,14 @@ below, with the clk edges at which they started in the run of the rate table.
 Step 7 depends on the state that the earlier steps leave in the merger and
 the banks, and on the edge at which its traffic starts. The timer sweep
 (Section 5.1) passes each CQ without spilled slots in one cycle and runs
-freely while the block is idle. In the run of the table it is at CQ 224
+freely while the block is idle. With the default seed it is at CQ 224
 between edges 57,628 and 57,629. The cqe_ready pattern of step 2 comes from
 the simulator's random number generator and can be repeated only in the same
 simulator with the same testbench. It moves the edges of all later steps.
-Over simulator seeds 1 to 12, step 7 gives 0.731 to 0.757, while steps 1 and 6
-give the rates of the table.
+The range of step 7 in the rate table was measured over simulator seeds 1 to
+300, and the default seed gives 0.731. Steps 1 and 6 give the rates of the
+table with every one of these seeds. Other draws of the pattern can fall
+outside the range.
 
 7 Clocks, modes and resets
 ==========================

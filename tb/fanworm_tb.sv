@@ -1275,8 +1275,9 @@ module fanworm_tb;
     return index % 8 + 8 * (index / 8) + 32 * 40;
   endfunction
 
-  // The floor is the lowest rate that the specification gives for the run,
-  // compared at the three places it is printed with.
+  // The floor is compared at the three decimal places the rate is printed
+  // with. For cq_20 it is the specification's rate, and for cq_256 it lies
+  // below the whole range that the specification gives for the run.
   task automatic cq_rate(input int queues, input string name, input real floor);
     for (int index = 0; index < queues; index++)
       context_write(cq_queue(index), context_word(1'b1, 0, 11, index, 0, 0, 50), 1'b0);
