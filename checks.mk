@@ -113,7 +113,7 @@ post-pressure:
 # passes on exit status 0 with BENCH PASS and no BENCH FAIL, so a failed
 # assertion fails it as well, and any failed run fails the target. The
 # sign-off runs hold the same rounds with four banks, the timer load as a
-# figure only, except for the last twelve tests. lone_port_fresh, which
+# figure only, except for the last thirteen tests. lone_port_fresh, which
 # starts from reset, runs here alone.
 # posts_dense is the first round of lone_port by itself, one port with posts
 # at one in four cycles, and posts_half the same at one in two. posts_full
@@ -160,10 +160,25 @@ post-pressure:
 # posts leave the table with two or more behind, which must not restart the
 # count of 32. post_ready must never stay low for more than 48 cycles, and
 # every idle queue must hold its post.
+# posts_gapped_contention runs the rounds of posts_busy_each_bank with the
+# contended port offering only in the first offers cycles of every
+# offer_period, so its misses leave the busy macro free in short gaps, and
+# with idle_posts posts to idle queues of that macro. The idle queues take
+# the rows from 200 up and round past 255 that the busy queues leave free.
+# The defaults are 3 of every 9 cycles and 64 posts, and the other runs are
+# 72 posts at 3 of 8 and 96 posts at 3 of 8 and 3 of 10. The stalled cycles
+# of the gaps must add up to a request for idle cycles, or the lone port's
+# reposts wait behind the idle posts and it drops. The lone port must drop
+# none of its 8000 descriptors after the offer and place every descriptor
+# within 8 cycles, post_ready must never stay low for more than 48 cycles,
+# and every idle queue must hold its post.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
               four_macros posts_spread_four posts_beside_contention posts_many_beside_contention \
-              posts_busy_each_bank posts_under_contention posts_slow_store
+              posts_busy_each_bank posts_under_contention posts_slow_store posts_gapped_contention \
+              posts_gapped_contention,idle_posts=72,offer_period=8 \
+              posts_gapped_contention,idle_posts=96,offer_period=8 \
+              posts_gapped_contention,idle_posts=96,offer_period=10
 FAULT_BANKS = 4 8
 
 bench-faults:

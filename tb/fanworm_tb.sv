@@ -336,6 +336,7 @@ module fanworm_tb;
   int      repost_ahead = 4;
   int      repost_spread = 0;
   bit [3:0] port_enable = 4'hF;
+  bit [3:0] port_offer = 4'hF;
   bit      period_known = 1'b0;
   longint  period_low = 0;
   longint  period_high = 0;
@@ -572,7 +573,8 @@ module fanworm_tb;
         end
       end
 
-      // next value on the port; a presented descriptor stays until taken
+      // Next value on the port. A presented descriptor stays until taken,
+      // and port_offer low only withdraws it from the pins for the cycle.
       if (!held_valid[n] && port_enable[n] && port_stream[n].size() > 0) begin
         held_desc[n] = port_stream[n].pop_front();
         held_case[n] = stream_from_case[n].pop_front();
@@ -582,7 +584,7 @@ module fanworm_tb;
         desc_valid[n] <= 1'($urandom);
         desc_data[n] <= {$urandom, $urandom};
       end else begin
-        desc_valid[n] <= held_valid[n];
+        desc_valid[n] <= held_valid[n] & port_offer[n];
         desc_data[n] <= held_valid[n] ? held_desc[n] : '0;
       end
     end
@@ -2042,6 +2044,9 @@ module fanworm_tb;
   int unsigned thrash_start;
   int          thrash_cycles;
   int          load_percent;
+  int          offer_count;
+  int          offer_period;
+  int          idle_post_count;
 
   // Four ports and the post port work on fourteen queues of one context
   // macro, so the bank's cache thrashes while posts land on its entries.
@@ -2891,9 +2896,194 @@ module fanworm_tb;
   // The case of posts_many_beside_contention with bank B under contention
   // from port B mod 4 and the lone port on bank B xor 1, whose port is that
   // bank mod 4, so the round of bank 1 is posts_many_beside_contention
-  // itself. Each round also times the contended port's stops while the idle
-  // posts pass and its first acceptance after the last of them.
-  //
+  // itself. The contended port offers in the first offers cycles of every
+  // period and holds its valid low in the others, so a descriptor that it
+  // does not take in time waits there for the next period.
+  // Each round also times the contended port's stops while the idle posts
+  // pass and its first acceptance after the last of them, and the latency
+  // of the lone port's placements.
+  typedef struct {
+    int     busy_port;
+    int     lone_bank;
+    int     lone_port;
+    int     idle_count;
+    longint offer_cycle;
+    longint low_max;
+    longint low_max_start;
+    longint low_cycles;
+    longint window_drops;
+    longint latency_max;
+    longint last_delay;
+    longint stop_max;
+    longint stop_max_end;
+    longint restart;
+  } beside_figures_t;
+
+  // Idle queues take the busy macro's rows from 200 up, round past 255, and
+  // skip the rows 10 to 73 of the busy queues.
+  localparam int IDLE_POSTS_MAX = 256 - 64;
+
+  function automatic int idle_row(input int index);
+    int row;
+    row = (200 + index) % 256;
+    return (row >= 10 && row < 74) ? row + 64 : row;
+  endfunction
+
+  task automatic beside_round(input int bank, input int offers, input int period, input int idle_posts,
+                              output beside_figures_t result);
+    int     busy [64];
+    int     idle [IDLE_POSTS_MAX];
+    int     lone [8];
+    int     busy_sent;
+    int     lone_sent;
+    int     step;
+    bit     idle_taken [IDLE_POSTS_MAX];
+    longint idle_last;
+    bit     traffic_done;
+    longint low_run;
+    longint low_start;
+    bit     marked;
+    longint mark;
+    longint placed;
+    longint busy_last;
+    longint lone_accepts [$];
+
+    result.busy_port = bank % 4;
+    result.lone_bank = bank ^ 1;
+    result.lone_port = result.lone_bank % 4;
+    for (int index = 0; index < 64; index++)
+      busy[index] = macro_queue(bank, 2, 10 + index);
+    for (int index = 0; index < idle_posts; index++) begin
+      idle[index] = macro_queue(bank, 2, idle_row(index));
+      idle_taken[index] = 1'b0;
+    end
+    for (int index = 0; index < 8; index++)
+      lone[index] = macro_queue(result.lone_bank, index % BANK_MACROS, 100 + index / BANK_MACROS);
+
+    traffic_done = 1'b0;
+    result.idle_count = 0;
+    idle_last = 0;
+    result.offer_cycle = 0;
+    low_run = 0;
+    result.low_max = 0;
+    result.low_max_start = 0;
+    result.low_cycles = 0;
+    marked = 1'b0;
+    mark = 0;
+    placed = accept_total[result.lone_port];
+    result.window_drops = 0;
+    result.latency_max = 0;
+    busy_last = 0;
+    result.stop_max = -1;
+    result.stop_max_end = 0;
+    result.restart = -1;
+    fork
+      while (!traffic_done) begin
+        @(posedge clk);
+
+        // post_ready low runs
+        if (post_ready !== 1'b1) begin
+          if (low_run == 0)
+            low_start = cycle;
+          low_run++;
+          if (low_run > result.low_max) begin
+            result.low_max = low_run;
+            result.low_max_start = low_start;
+          end
+          if (marked && cycle < result.offer_cycle + 8000)
+            result.low_cycles++;
+        end else begin
+          low_run = 0;
+        end
+
+        // Contended port. An acceptance at the edge of the last idle post
+        // still counts in the burst, so it goes ahead of the posts.
+        if (desc_valid[result.busy_port] && desc_ready[result.busy_port] === 1'b1) begin
+          if (marked && result.idle_count < idle_posts && cycle - busy_last - 1 > result.stop_max) begin
+            result.stop_max = cycle - busy_last - 1;
+            result.stop_max_end = cycle;
+          end
+          if (result.idle_count == idle_posts && result.restart < 0)
+            result.restart = cycle - idle_last;
+          busy_last = cycle;
+        end
+
+        // idle posts
+        if (post_valid && post_ready === 1'b1)
+          for (int k = 0; k < idle_posts; k++)
+            if (post_data[12:0] == 13'(idle[k]) && !idle_taken[k]) begin
+              idle_taken[k] = 1'b1;
+              result.idle_count++;
+              if (result.idle_count == idle_posts)
+                idle_last = cycle;
+            end
+
+        // lone port drops among the 8000 descriptors after the offer
+        if (desc_valid[result.lone_port] && desc_ready[result.lone_port] === 1'b1)
+          lone_accepts.push_back(cycle);
+        if (plc_valid[result.lone_port] === 1'b1) begin
+          placed++;
+          if (marked && placed > mark && placed <= mark + 8000 && plc_data[result.lone_port][39])
+            result.window_drops++;
+          if (lone_accepts.size() > 0 && cycle - lone_accepts[0] > result.latency_max)
+            result.latency_max = cycle - lone_accepts[0];
+          if (lone_accepts.size() > 0)
+            void'(lone_accepts.pop_front());
+        end
+      end
+
+      begin
+        set_period(300);
+
+        // contexts
+        for (int index = 0; index < 64; index++)
+          context_write(busy[index], context_word(1'b1, 0, 11, 40, 0, 0, 200), 1'b0);
+        for (int index = 0; index < idle_posts; index++)
+          context_write(idle[index], context_word(1'b1, 0, 11, 40, 0, 0, 0), 1'b0);
+        for (int index = 0; index < 8; index++)
+          context_write(lone[index], context_word(1'b1, 0, 9, index / 2, 0, 0, 4), 1'b0);
+        repeat_posts(4);
+        repeat (20) @(posedge clk);
+
+        // traffic
+        busy_sent = 0;
+        lone_sent = 0;
+        step = 0;
+        while (step <= 1000 || accept_total[result.lone_port] - mark < 8000) begin
+          @(negedge clk);
+          if (step == 1000) begin
+            for (int k = 0; k < idle_posts; k++)
+              post(idle[k], 1);
+            mark = accept_total[result.lone_port];
+            result.offer_cycle = cycle;
+            marked = 1'b1;
+          end
+          if (port_stream[result.lone_port].size() == 0) begin
+            send(result.lone_port, lone[lone_sent % 8], 1500, lone_sent % 32);
+            lone_sent++;
+          end
+          port_offer[result.busy_port] = step % period < offers;
+          if (port_stream[result.busy_port].size() == 0 && step % period < offers) begin
+            send(result.busy_port, busy[busy_sent % 64], 64, busy_sent % 32);
+            busy_sent++;
+          end
+          step++;
+        end
+        port_offer[result.busy_port] = 1'b1;
+        port_stream[result.lone_port].delete();
+        port_stream[result.busy_port].delete();
+        wait_completions();
+        retired_repost = 1'b0;
+        traffic_done = 1'b1;
+      end
+    join
+    result.last_delay = (result.idle_count == idle_posts) ? idle_last - result.offer_cycle : -1;
+
+    // the idle posts reached their macro
+    for (int k = 0; k < idle_posts; k++)
+      context_check(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 1));
+  endtask
+
   // The contended port misses in every cycle it is granted, so its lookups
   // and write-backs take the busy macro in every cycle. Two posts waiting
   // for that macro raise the bank's request after the stall count of 8
@@ -2926,191 +3116,41 @@ module fanworm_tb;
   // post comes, the port is granted and accepts at once.
   localparam int BUSY_RESTART_MAX = 4 + (1 + 4 * 3) + 4 + 1 + 1;
 
+  // Contention in every cycle, with 64 idle posts
   task automatic busy_bank_round(input int bank);
-    int     busy_port;
-    int     lone_bank;
-    int     lone_port;
-    int     busy [64];
-    int     idle [64];
-    int     lone [8];
-    int     busy_sent;
-    int     lone_sent;
-    int     step;
-    bit     idle_taken [64];
-    int     idle_count;
-    longint idle_last;
-    bit     traffic_done;
-    longint offer_cycle;
-    longint low_run;
-    longint low_start;
-    longint low_max;
-    longint low_max_start;
-    longint low_cycles;
-    bit     marked;
-    longint mark;
-    longint placed;
-    longint window_drops;
-    longint busy_last;
-    longint stop_max;
-    longint stop_max_end;
-    longint restart;
-    longint last_delay;
+    beside_figures_t figures;
 
-    busy_port = bank % 4;
-    lone_bank = bank ^ 1;
-    lone_port = lone_bank % 4;
-    for (int index = 0; index < 64; index++) begin
-      busy[index] = macro_queue(bank, 2, 10 + index);
-      idle[index] = macro_queue(bank, 2, (200 + index) % 256);
-      idle_taken[index] = 1'b0;
-    end
-    for (int index = 0; index < 8; index++)
-      lone[index] = macro_queue(lone_bank, index % BANK_MACROS, 100 + index / BANK_MACROS);
-
-    traffic_done = 1'b0;
-    idle_count = 0;
-    idle_last = 0;
-    offer_cycle = 0;
-    low_run = 0;
-    low_max = 0;
-    low_max_start = 0;
-    low_cycles = 0;
-    marked = 1'b0;
-    mark = 0;
-    placed = accept_total[lone_port];
-    window_drops = 0;
-    busy_last = 0;
-    stop_max = -1;
-    stop_max_end = 0;
-    restart = -1;
-    fork
-      while (!traffic_done) begin
-        @(posedge clk);
-
-        // post_ready low runs
-        if (post_ready !== 1'b1) begin
-          if (low_run == 0)
-            low_start = cycle;
-          low_run++;
-          if (low_run > low_max) begin
-            low_max = low_run;
-            low_max_start = low_start;
-          end
-          if (marked && cycle < offer_cycle + 8000)
-            low_cycles++;
-        end else begin
-          low_run = 0;
-        end
-
-        // Contended port. An acceptance at the edge of the last idle post
-        // still counts in the burst, so it goes ahead of the posts.
-        if (desc_valid[busy_port] && desc_ready[busy_port] === 1'b1) begin
-          if (marked && idle_count < 64 && cycle - busy_last - 1 > stop_max) begin
-            stop_max = cycle - busy_last - 1;
-            stop_max_end = cycle;
-          end
-          if (idle_count == 64 && restart < 0)
-            restart = cycle - idle_last;
-          busy_last = cycle;
-        end
-
-        // idle posts
-        if (post_valid && post_ready === 1'b1)
-          for (int k = 0; k < 64; k++)
-            if (post_data[12:0] == 13'(idle[k]) && !idle_taken[k]) begin
-              idle_taken[k] = 1'b1;
-              idle_count++;
-              if (idle_count == 64)
-                idle_last = cycle;
-            end
-
-        // lone port drops among the 8000 descriptors after the offer
-        if (plc_valid[lone_port] === 1'b1) begin
-          placed++;
-          if (marked && placed > mark && placed <= mark + 8000 && plc_data[lone_port][39])
-            window_drops++;
-        end
-      end
-
-      begin
-        set_period(300);
-
-        // contexts
-        for (int index = 0; index < 64; index++)
-          context_write(busy[index], context_word(1'b1, 0, 11, 40, 0, 0, 200), 1'b0);
-        for (int index = 0; index < 64; index++)
-          context_write(idle[index], context_word(1'b1, 0, 11, 40, 0, 0, 0), 1'b0);
-        for (int index = 0; index < 8; index++)
-          context_write(lone[index], context_word(1'b1, 0, 9, index / 2, 0, 0, 4), 1'b0);
-        repeat_posts(4);
-        repeat (20) @(posedge clk);
-
-        // traffic
-        busy_sent = 0;
-        lone_sent = 0;
-        step = 0;
-        while (step <= 1000 || accept_total[lone_port] - mark < 8000) begin
-          @(negedge clk);
-          if (step == 1000) begin
-            for (int k = 0; k < 64; k++)
-              post(idle[k], 1);
-            mark = accept_total[lone_port];
-            offer_cycle = cycle;
-            marked = 1'b1;
-          end
-          if (port_stream[lone_port].size() == 0) begin
-            send(lone_port, lone[lone_sent % 8], 1500, lone_sent % 32);
-            lone_sent++;
-          end
-          if (port_stream[busy_port].size() == 0) begin
-            send(busy_port, busy[busy_sent % 64], 64, busy_sent % 32);
-            busy_sent++;
-          end
-          step++;
-        end
-        port_stream[lone_port].delete();
-        port_stream[busy_port].delete();
-        wait_completions();
-        retired_repost = 1'b0;
-        traffic_done = 1'b1;
-      end
-    join
-
-    last_delay = (idle_count == 64) ? idle_last - offer_cycle : -1;
+    beside_round(bank, 1, 1, 64, figures);
     $display("posts_busy_each_bank: bank %0d under contention from port %0d, port %0d alone on bank %0d",
-             bank, busy_port, lone_port, lone_bank);
+             bank, figures.busy_port, figures.lone_port, figures.lone_bank);
     $display("posts_busy_each_bank: bank %0d: port %0d dropped %0d of 8000, post_ready low for at most %0d cycles and %0d in all",
-             bank, lone_port, window_drops, low_max, low_cycles);
+             bank, figures.lone_port, figures.window_drops, figures.low_max, figures.low_cycles);
     $display("posts_busy_each_bank: bank %0d: last idle post taken %0d cycles after the offer, port %0d stopped for at most %0d cycles until then and accepted again %0d cycles after it",
-             bank, last_delay, busy_port, stop_max, restart);
-    $display("FIGURE busy_bank%0d_post_ready_low_max %0d", bank, low_max);
-    $display("FIGURE busy_bank%0d_last_post_delay %0d", bank, last_delay);
-    $display("FIGURE busy_bank%0d_burst_stop_max %0d", bank, stop_max);
-    $display("FIGURE busy_bank%0d_restart_delay %0d", bank, restart);
+             bank, figures.last_delay, figures.busy_port, figures.stop_max, figures.restart);
+    $display("FIGURE busy_bank%0d_post_ready_low_max %0d", bank, figures.low_max);
+    $display("FIGURE busy_bank%0d_last_post_delay %0d", bank, figures.last_delay);
+    $display("FIGURE busy_bank%0d_burst_stop_max %0d", bank, figures.stop_max);
+    $display("FIGURE busy_bank%0d_restart_delay %0d", bank, figures.restart);
 
-    if (low_max > POST_READY_LOW_MAX)
+    if (figures.low_max > POST_READY_LOW_MAX)
       fail($sformatf("bank %0d under contention: post_ready low for %0d cycles from cycle %0d, at most %0d allowed",
-                     bank, low_max, low_max_start, POST_READY_LOW_MAX));
-    else if (low_max > BUSY_POST_READY_LOW_MAX)
+                     bank, figures.low_max, figures.low_max_start, POST_READY_LOW_MAX));
+    else if (figures.low_max > BUSY_POST_READY_LOW_MAX)
       fail($sformatf("bank %0d under contention: post_ready low for %0d cycles from cycle %0d, at most %0d with the busy macro taken in every cycle",
-                     bank, low_max, low_max_start, BUSY_POST_READY_LOW_MAX));
-    if (window_drops != 0)
+                     bank, figures.low_max, figures.low_max_start, BUSY_POST_READY_LOW_MAX));
+    if (figures.window_drops != 0)
       fail($sformatf("bank %0d under contention: port %0d dropped %0d of 8000 descriptors alone on bank %0d",
-                     bank, lone_port, window_drops, lone_bank));
-    if (idle_count != 64)
-      fail($sformatf("bank %0d under contention: %0d of 64 posts to idle queues never taken", bank, 64 - idle_count));
-    else if (restart < 0)
-      fail($sformatf("bank %0d under contention: port %0d accepted nothing after the last idle post", bank, busy_port));
-    else if (restart > BUSY_RESTART_MAX)
+                     bank, figures.lone_port, figures.window_drops, figures.lone_bank));
+    if (figures.idle_count != 64)
+      fail($sformatf("bank %0d under contention: %0d of 64 posts to idle queues never taken", bank, 64 - figures.idle_count));
+    else if (figures.restart < 0)
+      fail($sformatf("bank %0d under contention: port %0d accepted nothing after the last idle post", bank, figures.busy_port));
+    else if (figures.restart > BUSY_RESTART_MAX)
       fail($sformatf("bank %0d under contention: port %0d accepted again %0d cycles after the last idle post, at most %0d allowed",
-                     bank, busy_port, restart, BUSY_RESTART_MAX));
-    if (stop_max < BUSY_STOP_MIN || stop_max > BUSY_STOP_MAX)
+                     bank, figures.busy_port, figures.restart, BUSY_RESTART_MAX));
+    if (figures.stop_max < BUSY_STOP_MIN || figures.stop_max > BUSY_STOP_MAX)
       fail($sformatf("bank %0d under contention: longest stop of port %0d while the idle posts passed %0d cycles (to cycle %0d), %0d to %0d expected",
-                     bank, busy_port, stop_max, stop_max_end, BUSY_STOP_MIN, BUSY_STOP_MAX));
-
-    // the idle posts reached their macro
-    for (int k = 0; k < 64; k++)
-      context_check(idle[k], context_word(1'b1, 0, 11, 40, 0, 0, 1));
+                     bank, figures.busy_port, figures.stop_max, figures.stop_max_end, BUSY_STOP_MIN, BUSY_STOP_MAX));
   endtask
 
   // Every bank in turn, each round after a core reset, so that each starts
@@ -3122,6 +3162,63 @@ module fanworm_tb;
         wait_core_ready();
       end
       busy_bank_round(bank);
+    end
+  endtask
+
+  // The same case with the contended port offering in the first offers
+  // cycles of every offer_period (3 of 9 unless given as plusargs), so its
+  // misses leave the busy macro free in short gaps, and with idle_posts idle
+  // posts (64 unless given). The idle posts then pass that macro a few at a
+  // time, with two or more of them waiting in between, and post_ready stays
+  // low for every bank while they wait. Stalled cycles must add up over such
+  // a wait until the bank asks for idle cycles, or the lone port's reposts
+  // queue behind the idle posts at the pins and its buffers run out. The
+  // lone port must drop none of its 8000 descriptors after the offer and
+  // place every descriptor within LATENCY cycles, post_ready must come back
+  // within POST_READY_LOW_MAX cycles, and every idle queue must read back
+  // with its post.
+  task automatic gapped_round(input int bank);
+    beside_figures_t figures;
+
+    beside_round(bank, offer_count, offer_period, idle_post_count, figures);
+    $display("posts_gapped_contention: bank %0d from port %0d in %0d of every %0d cycles, port %0d alone on bank %0d, %0d idle posts",
+             bank, figures.busy_port, offer_count, offer_period, figures.lone_port, figures.lone_bank, idle_post_count);
+    $display("posts_gapped_contention: bank %0d: port %0d dropped %0d of 8000 with placements at most %0d cycles after acceptance, post_ready low for at most %0d cycles and %0d of 8000",
+             bank, figures.lone_port, figures.window_drops, figures.latency_max, figures.low_max, figures.low_cycles);
+    $display("posts_gapped_contention: bank %0d: last idle post taken %0d cycles after the offer, port %0d stopped for at most %0d cycles until then",
+             bank, figures.last_delay, figures.busy_port, figures.stop_max);
+    $display("FIGURE gapped_bank%0d_drops %0d", bank, figures.window_drops);
+    $display("FIGURE gapped_bank%0d_post_ready_low_cycles %0d", bank, figures.low_cycles);
+    $display("FIGURE gapped_bank%0d_post_ready_low_max %0d", bank, figures.low_max);
+    $display("FIGURE gapped_bank%0d_last_post_delay %0d", bank, figures.last_delay);
+    $display("FIGURE gapped_bank%0d_latency_max %0d", bank, figures.latency_max);
+
+    if (figures.low_max > POST_READY_LOW_MAX)
+      fail($sformatf("bank %0d under gapped contention: post_ready low for %0d cycles from cycle %0d, at most %0d allowed",
+                     bank, figures.low_max, figures.low_max_start, POST_READY_LOW_MAX));
+    if (figures.window_drops != 0)
+      fail($sformatf("bank %0d under gapped contention: port %0d dropped %0d of 8000 descriptors alone on bank %0d",
+                     bank, figures.lone_port, figures.window_drops, figures.lone_bank));
+    if (figures.latency_max > LATENCY)
+      fail($sformatf("bank %0d under gapped contention: port %0d placed %0d cycles after acceptance, at most %0d allowed",
+                     bank, figures.lone_port, figures.latency_max, LATENCY));
+    if (figures.idle_count != idle_post_count)
+      fail($sformatf("bank %0d under gapped contention: %0d of %0d posts to idle queues never taken",
+                     bank, idle_post_count - figures.idle_count, idle_post_count));
+  endtask
+
+  task automatic test_posts_gapped_contention();
+    if (offer_count < 1 || offer_count > offer_period || idle_post_count < 1 || idle_post_count > IDLE_POSTS_MAX) begin
+      fail($sformatf("offers=%0d, offer_period=%0d and idle_posts=%0d: 1 to offer_period offers and 1 to %0d posts allowed",
+                     offer_count, offer_period, idle_post_count, IDLE_POSTS_MAX));
+      return;
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (bank > 0) begin
+        core_reset(0.0);
+        wait_core_ready();
+      end
+      gapped_round(bank);
     end
   endtask
 
@@ -3271,6 +3368,12 @@ module fanworm_tb;
       thrash_cycles = 16000;
     if (!$value$plusargs("load_percent=%d", load_percent))
       load_percent = 10;
+    if (!$value$plusargs("offers=%d", offer_count))
+      offer_count = 3;
+    if (!$value$plusargs("offer_period=%d", offer_period))
+      offer_period = 9;
+    if (!$value$plusargs("idle_posts=%d", idle_post_count))
+      idle_post_count = 64;
     watchdog_cycles = 400000;
     fork
       begin
@@ -3316,6 +3419,7 @@ module fanworm_tb;
       "posts_beside_contention": test_posts_beside_contention();
       "posts_many_beside_contention": test_posts_many_beside_contention();
       "posts_busy_each_bank": test_posts_busy_each_bank();
+      "posts_gapped_contention": test_posts_gapped_contention();
       "posts_under_contention": test_posts_under_contention();
       "posts_full":   test_posts_full();
       "posts_spread": test_posts_spread();
