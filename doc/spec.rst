@@ -215,20 +215,18 @@ each of at most four stores, and two for the flops between the table and
 the pins.
 
 Two waiting posts close the pins for every bank, so a bank does not wait for
-the count while its macros are taken. A cycle stalls the store when lookups
-or write-backs use the macro of every waiting post, or of the post being
-stored. The bank's stall count adds each stalled cycle while two or more
-posts wait and takes two off for each post that leaves the table. It starts
-again only when the table is empty, so the free cycles between lookups and
-the pins reopening at one waiting post do not clear it. A count of eight
-means that the lookups and write-backs of a macro leave it too few free
-cycles for the posts that wait for it, whether they take every cycle or
-leave short gaps, since each store needs a read and a write in free cycles.
-The bank then asks for idle cycles at once, and the write-back keeps off the
-store's macro, until the table has been empty for four cycles. The four cycles cover the way from
-the pins, which reopen at one waiting post, to the table. The request lasts
-at most 64 cycles, so that a stream of posts does not shut out the bank's
-lookups, and the stall count then starts again. In a bank without
+the count while its store falls behind. A store takes three cycles when its
+macro is free, and more when lookups and write-backs take the macro's
+cycles, whether they take every cycle or leave short gaps. The bank's lag
+count adds each cycle in which two or more posts wait and takes four off
+for each post that leaves the table, so it grows only while the store
+writes fewer than one post in four cycles. It starts again only once the
+table has been empty for four cycles, since the pins reopen at one waiting
+post and the posts behind it take that long to reach the table. At a count
+of 12 the bank asks for idle cycles at once, and the write-back keeps off
+the store's macro, until the table has been empty for four cycles. The
+request lasts at most 64 cycles, so that a stream of posts does not shut out
+the bank's lookups, and the lag count then starts again. In a bank without
 contention neither count reaches its limit (Section 6).
 
 A post accepted at the pins in cycle t is seen by every placement that leaves
@@ -440,7 +438,7 @@ covers the two cases below and no others:
   more accesses than it can serve, for example when more of its queues are in
   use than the bank's cache holds, so that each needs a read and a write-back
   of that single-port macro, or when posts have waited 32 cycles for that
-  macro, or when the store stall count reaches eight (Section 3.2).
+  macro, or when the store's lag count reaches 12 (Section 3.2).
 
 Posts, and misses spread over a bank's macros, are not contention. A post
 takes no cache entry and no lookup cycle, and the post store uses only macro

@@ -70,16 +70,16 @@ module fw_bank
   localparam int STORE_WAIT   = 32;
   localparam int STORE_WAIT_W = $clog2(STORE_WAIT + 1);
 
-  // Store stall: the count of stalled cycles, less STORE_CREDIT for each
-  // post that leaves the table, at which the bank asks for idle cycles, the
-  // cycles that the table then stays empty, and the longest run of idle
-  // cycles it asks for
-  localparam int STORE_STALL   = 8;
-  localparam int STORE_REFILL  = 4;
-  localparam int STORE_HOLD    = 64;
-  localparam int STORE_CREDIT  = 2;
-  localparam int STORE_STALL_W = $clog2(STORE_STALL + 1);
-  localparam int STORE_HOLD_W  = $clog2(STORE_HOLD);
+  // Store lag: the count at which the bank asks for idle cycles, the cycles
+  // a post may take, the cycles that the table then stays empty, and the
+  // longest run of idle cycles it asks for
+  localparam int STORE_LAG      = 12;
+  localparam int STORE_PACE     = 4;
+  localparam int STORE_REFILL   = 4;
+  localparam int STORE_HOLD     = 64;
+  localparam int STORE_LAG_W    = $clog2(STORE_LAG + 1);
+  localparam int STORE_REFILL_W = $clog2(STORE_REFILL + 1);
+  localparam int STORE_HOLD_W   = $clog2(STORE_HOLD);
 
   localparam logic [BANK_BITS-1:0] BANK_ID = BANK_BITS'(BANK_INDEX);
 
@@ -259,7 +259,8 @@ module fw_bank
   logic [STORE_WAIT_W-1:0] store_wait;
   logic                   store_urgent;
   logic                   store_urgent_next;
-  logic [STORE_STALL_W-1:0] store_stall;
+  logic [STORE_LAG_W-1:0] store_lag;
+  logic [STORE_REFILL_W-1:0] store_empty;
   logic [STORE_HOLD_W-1:0] store_held;
   logic                   store_blocked;
   logic                   store_blocked_next;
@@ -1257,58 +1258,46 @@ module fw_bank
     end
   end
 
-  // Store stall. While two posts wait, the pins take no post for any bank.
-  // A cycle stalls the store when others read or write the macro of every
-  // waiting post, or of the post being stored. The count adds each stalled
-  // cycle while two or more posts wait, takes STORE_CREDIT off for each post
-  // that leaves the table, and starts again only when the table is empty,
-  // so that the free gaps between lookups and the pins reopening at one
-  // waiting post do not clear it. At STORE_STALL a macro is asked for more
-  // than it can serve, and the bank then asks for idle cycles at once. It
-  // keeps them until its table has been empty for STORE_REFILL cycles,
+  // Store lag. While two posts wait, the pins take no post for any bank.
+  // The count adds each cycle in which two or more posts wait and takes
+  // STORE_PACE off for each post that leaves the table, so it grows only
+  // while the store writes fewer than one post in STORE_PACE cycles, however
+  // the lookups and write-backs share the macro's cycles with it. It starts
+  // again only once the table has been empty for STORE_REFILL cycles,
   // because the pins reopen at one waiting post and the posts behind take
-  // that long to arrive, but for at most STORE_HOLD cycles, so that a stream
-  // of posts cannot shut out the bank's lookups.
-  logic [NUM_MACROS-1:0] macro_busy;
-  logic [SLOTS-1:0]      slot_busy;
-  logic                  store_stalled;
+  // that long to arrive. At STORE_LAG the bank asks for idle cycles at once,
+  // and keeps them until its table has been empty for STORE_REFILL cycles,
+  // but for at most STORE_HOLD cycles, so that a stream of posts cannot shut
+  // out the bank's lookups.
   logic                  table_pair;
-  logic                  stall_done;
+  logic                  lag_done;
   logic                  refill_done;
   logic                  hold_done;
-  logic                  stall_restart;
-  logic [STORE_STALL_W-1:0] stall_add;
-  logic [STORE_STALL_W-1:0] stall_next;
+  logic                  lag_restart;
+  logic [STORE_LAG_W-1:0] lag_add;
+  logic [STORE_LAG_W-1:0] lag_next;
 
-  assign macro_busy = macro_read | macro_write;
+  assign table_pair  = count_slots(table_valid) >= 2;
+  assign lag_done    = store_lag == STORE_LAG_W'(STORE_LAG);
+  assign refill_done = ~|table_valid & (store_empty == STORE_REFILL_W'(STORE_REFILL));
+  assign hold_done   = store_held == STORE_HOLD_W'(STORE_HOLD - 1);
 
-  always_comb begin
-    for (int j = 0; j < SLOTS; j++) begin
-      slot_busy[j] = ~table_valid[j] | macro_busy[macro_of(table_tag[j])];
-    end
-  end
-
-  assign store_stalled = store_idle ? |table_valid & &slot_busy
-                                    : store_holding & ~store_taken & |(store_macro & macro_busy);
-  assign table_pair    = count_slots(table_valid) >= 2;
-  assign stall_done    = store_stall == STORE_STALL_W'(STORE_STALL);
-  assign refill_done   = store_stall == STORE_STALL_W'(STORE_REFILL);
-  assign hold_done     = store_held == STORE_HOLD_W'(STORE_HOLD - 1);
-
-  assign store_blocked_next = store_blocked ? ~((refill_done & ~|table_valid) | hold_done) : stall_done;
-  assign stall_restart      = ((|table_valid) == store_blocked) | (store_blocked_next ^ store_blocked);
-  assign stall_add          = store_stall + STORE_STALL_W'(store_blocked | (table_pair & store_stalled));
-  assign stall_next         = store_blocked | ~post_left ? stall_add
-                            : stall_add > STORE_STALL_W'(STORE_CREDIT) ? stall_add - STORE_STALL_W'(STORE_CREDIT)
+  assign store_blocked_next = store_blocked ? ~(refill_done | hold_done) : lag_done;
+  assign lag_restart        = store_blocked | lag_done | refill_done;
+  assign lag_add            = store_lag + STORE_LAG_W'(table_pair);
+  assign lag_next           = ~post_left ? lag_add
+                            : lag_add > STORE_LAG_W'(STORE_PACE) ? lag_add - STORE_LAG_W'(STORE_PACE)
                             : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      store_stall   <= '0;
+      store_lag     <= '0;
+      store_empty   <= '0;
       store_held    <= '0;
       store_blocked <= 1'b0;
     end else begin
-      store_stall   <= stall_restart ? '0 : stall_next;
+      store_lag     <= lag_restart ? '0 : lag_next;
+      store_empty   <= |table_valid ? '0 : store_empty + STORE_REFILL_W'(~refill_done);
       store_held    <= store_blocked ? store_held + 1'b1 : '0;
       store_blocked <= store_blocked_next;
     end
