@@ -113,7 +113,7 @@ pass and six are open.
 3 Faults found in verification
 ==============================
 
-Six faults of the RTL itself were found after the RTL freeze by runs of the
+Seven faults of the RTL itself were found after the RTL freeze by runs of the
 testbench and by probes with directed traffic. They are listed below.
 
 +------+------------------------------------+------------------------------------+------------------------------+--------+
@@ -177,6 +177,16 @@ testbench and by probes with directed traffic. They are listed below.
 |      | lone port's reposts waited behind  | 1efdf67, Specification, Section    | commit 1efdf67 at four       |        |
 |      | them until its buffers ran out.    | 3.2).                              | and eight banks (no          |        |
 |      |                                    |                                    | drop, 278 cycles).           |        |
++------+------------------------------------+------------------------------------+------------------------------+--------+
+| V7   | The stall count of V6 restarted in | A lag count adds each cycle in     | posts_gapped_contention      | closed |
+|      | every cycle that did not stall the | which two or more posts wait,      | fails on the RTL of          |        |
+|      | store. A macro that its lookups    | takes four off for each post that  | commit 3759011 and passes    |        |
+|      | left free three cycles in nine     | leaves the table and restarts only | on commit 22d7b4b at four    |        |
+|      | kept it under eight while each     | once the table has been empty for  | and eight banks.             |        |
+|      | free gap let one post through, and | four cycles. At 12 the bank asks   |                              |        |
+|      | a lone port's reposts waited       | for idle cycles (commit 22d7b4b,   |                              |        |
+|      | behind them until its buffers ran  | Specification, Section 3.2).       |                              |        |
+|      | out.                               |                                    |                              |        |
 +------+------------------------------------+------------------------------------+------------------------------+--------+
 
 4 Findings on the signed-off layout
