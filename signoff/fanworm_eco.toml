@@ -226,85 +226,82 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_123819_", "_123820_", "_123821_", "_125607_", "_125608_", "_125609_",
-  "_125610_", "_125712_", "_125713_", "_125714_", "_127100_", "_127101_",
-  "_129446_", "_129447_", "_129448_", "_132587_", "_158924_", "_159321_",
-  "_159431_", "_159432_", "_159433_", "_159434_", "_159435_", "_159436_",
-  "_159437_", "_159439_", "_159445_", "_159499_", "_162666_", "_162672_",
-  "_173883_", "_174361_", "_174362_", "_174372_", "_174373_", "_174374_",
-  "_174375_", "_174376_", "_174377_", "_174378_", "_174379_", "_174380_",
-  "_174381_", "_174382_", "_174383_", "_174384_", "_174385_", "_174386_",
-  "_174387_", "_174388_", "_174389_", "_174390_", "_174391_", "_174392_",
-  "_174393_", "_174394_", "_174395_", "_174396_", "_174397_", "_174398_",
-  "_174399_", "_174400_", "_174401_", "_174426_", "_174447_", "_174674_",
-  "_174692_", "_174693_", "_174694_", "_174695_", "_174696_", "_174697_",
-  "_174722_", "_174723_", "_174724_", "_174797_", "_174853_", "_174870_",
-  "_174871_", "_174872_", "_174873_", "_174874_", "_174875_", "_174892_",
-  "_174893_", "_175169_", "_175318_", "_175459_", "_175460_", "_175978_",
-  "_175981_", "_175982_", "_175983_", "_175984_", "_175985_", "_175986_",
-  "_175987_", "_175988_", "_175989_", "_175990_", "_175991_", "_175992_",
-  "_175993_", "_175994_", "_175995_", "_175996_", "_175997_", "_175998_",
-  "_176007_", "_176008_", "_176009_", "_176010_", "_176011_", "_176012_",
-  "_176013_", "_176014_", "_176015_", "_176016_", "_176017_", "_176018_",
-  "_176019_", "_176020_", "_176021_", "_176022_", "_176023_", "_176024_",
-  "_176025_", "_176026_", "_176027_", "_176028_", "_176029_", "_176030_",
-  "_176031_", "_176032_", "_176033_", "_176034_", "_176035_", "_176036_",
-  "_176037_", "_176038_", "_176039_", "_176040_", "_176041_", "_176042_",
-  "_176043_", "_176044_", "_176045_", "_176046_", "_176047_", "_176048_",
-  "_176049_", "_176050_", "_176056_", "_176057_", "_176058_", "_176059_",
-  "_176060_", "_176061_", "_176062_", "_176063_", "_176064_", "_176065_",
-  "_176066_", "_176268_", "_176269_", "_176317_", "_176318_", "_179864_",
-  "_179865_", "_179866_", "_183740_", "_183741_", "_183742_", "_183743_",
-  "_183744_", "_183745_", "_183746_", "_183851_", "_183852_", "_183853_",
-  "_183854_", "_183855_", "_183863_", "_183864_", "_183865_", "_183886_",
-  "_183887_", "_183888_", "_183889_", "_183890_", "_184127_", "_184128_",
-  "_184129_", "_184130_", "_184131_", "_184132_", "_184133_", "_184134_",
-  "_184135_", "_184136_", "_184137_", "_184138_", "_184139_", "_184140_",
-  "_184569_", "_184570_", "_184571_", "_184623_", "_184624_", "_184625_",
-  "_184626_", "_184627_", "_184628_", "_184629_", "_184630_", "_184668_",
-  "_184669_", "_184809_", "_184810_", "_184811_", "_184812_", "_184813_",
-  "_184814_", "_184815_", "_184816_", "_184817_", "_184818_", "_184819_",
-  "_184820_", "_184821_", "_184822_", "_184823_", "_184824_", "_184825_",
-  "_184826_", "_184827_", "_184828_", "_184829_", "_184830_", "_184831_",
-  "_184832_", "_184833_", "_184834_", "_184835_", "_184881_", "_184882_",
-  "_184883_", "_184884_", "_184885_", "_184886_", "_185300_", "_186737_",
-  "_186738_", "_186739_", "_186740_", "_186741_", "_186742_", "_186743_",
-  "_186744_", "_186745_", "_186746_", "_186747_", "_186773_", "_186774_",
-  "_186775_", "_186776_", "_186777_", "_186778_", "_186779_", "_188896_",
-  "_188902_", "_188903_", "_188911_", "_188912_", "_188913_", "_188914_",
-  "_188915_", "_188916_", "_188917_", "_189137_", "_189370_", "_189371_",
-  "_189372_", "_189373_", "_189570_", "_189571_", "_189572_", "_189616_",
-  "_189617_", "_189636_", "_189637_", "_189638_", "_189639_", "_189640_",
-  "_189641_", "_189642_", "_189643_", "_189644_", "_189645_", "_189646_",
-  "_189647_", "_189648_", "_189649_", "_189650_", "_189651_", "_189652_",
-  "_189653_", "_189654_", "_189655_", "_189656_", "_189657_", "_189658_",
-  "_189659_", "_189660_", "_189661_", "_189662_", "_189663_", "_189664_",
-  "_189665_", "_189666_", "_189667_", "_189668_", "_189669_", "_189670_",
-  "_189671_", "_189672_", "_189675_", "_189778_", "_192354_", "_192355_",
-  "_192356_", "_192357_", "_192387_", "_193036_", "_193050_", "_193051_",
-  "_193052_", "_193115_", "_193123_", "_193124_", "_193125_", "_193140_",
-  "_193141_", "_193716_", "_193717_", "_193718_", "_193719_", "_193720_",
-  "_193721_", "_193845_", "_193846_", "_195156_", "_195157_", "_195158_",
-  "_195159_", "_195160_", "_195161_", "_195162_", "_195163_", "_195164_",
-  "_195165_", "_195166_", "_195167_", "_195168_", "_195169_", "_195170_",
-  "_197554_", "_197555_", "_197556_", "_197557_", "_197558_", "_197559_",
-  "_197563_", "_197564_", "_197575_", "_197576_", "_197577_", "_197672_",
-  "_198178_", "_198179_", "_198180_", "_198181_", "_198182_", "_198183_",
-  "_198184_", "_198185_", "_198186_", "_198187_", "_198188_", "_198189_",
-  "_198190_", "_198191_", "_198192_", "_198193_", "_198194_", "_198195_",
-  "_198196_", "_198197_", "_198198_", "_198199_", "_198200_", "_198201_",
-  "_199673_", "_199674_", "_199675_", "_199676_", "_199677_", "_199678_",
-  "_199679_", "_199680_", "_199681_", "_200301_", "hold47424",
-  "rebuffer17698", "rebuffer17699", "rebuffer17732", "rebuffer17733",
-  "rebuffer17784", "rebuffer17785", "rebuffer18240", "rebuffer22190",
-  "rebuffer22194", "rebuffer24569", "rebuffer30087", "rebuffer30101",
-  "rebuffer30102", "rebuffer30107", "rebuffer30320", "rebuffer30321",
-  "rebuffer32934", "rebuffer32935", "rebuffer32952", "rebuffer32953",
-  "rebuffer32954", "rebuffer35334", "rebuffer43879", "rebuffer9086",
-  "rebuffer9087", "rebuffer9125", "rebuffer9126", "rebuffer9127",
-  "rebuffer9141", "rebuffer9152", "rebuffer9153", "rebuffer9308",
-  "rebuffer9309", "rebuffer9311", "rebuffer9312", "rebuffer9314",
-  "rebuffer9315", "rebuffer9396", "rebuffer9608"
+  "_128176_", "_128177_", "_128178_", "_128941_", "_128942_", "_128943_",
+  "_133165_", "_133221_", "_133222_", "_133223_", "_133289_", "_167354_",
+  "_167417_", "_167419_", "_167425_", "_167703_", "_167705_", "_167777_",
+  "_167778_", "_167784_", "_167863_", "_167864_", "_167934_", "_168007_",
+  "_168008_", "_168009_", "_168010_", "_168011_", "_168012_", "_168013_",
+  "_168014_", "_168015_", "_168016_", "_168017_", "_168018_", "_168019_",
+  "_168020_", "_168021_", "_168022_", "_168142_", "_168143_", "_168144_",
+  "_168145_", "_168146_", "_168147_", "_168181_", "_168182_", "_168183_",
+  "_173650_", "_173652_", "_173654_", "_174860_", "_174861_", "_174862_",
+  "_174863_", "_174864_", "_174865_", "_174967_", "_174968_", "_174969_",
+  "_174970_", "_174971_", "_174972_", "_174973_", "_174974_", "_174975_",
+  "_174976_", "_174977_", "_174978_", "_174979_", "_174980_", "_174981_",
+  "_174982_", "_174983_", "_174984_", "_174985_", "_174986_", "_174987_",
+  "_174988_", "_174989_", "_174990_", "_174991_", "_174992_", "_174993_",
+  "_174994_", "_174995_", "_174996_", "_174997_", "_174998_", "_174999_",
+  "_175000_", "_175001_", "_175002_", "_175003_", "_175008_", "_175009_",
+  "_175010_", "_175011_", "_175012_", "_175013_", "_175014_", "_175015_",
+  "_175016_", "_175017_", "_175018_", "_175019_", "_175020_", "_175021_",
+  "_175022_", "_175023_", "_175024_", "_175025_", "_175026_", "_175027_",
+  "_175028_", "_175029_", "_175030_", "_175031_", "_175032_", "_175033_",
+  "_177903_", "_178375_", "_178376_", "_178377_", "_178378_", "_178379_",
+  "_178380_", "_178381_", "_178382_", "_178428_", "_178430_", "_178573_",
+  "_178574_", "_178575_", "_178576_", "_178577_", "_178578_", "_178579_",
+  "_178580_", "_178581_", "_178582_", "_178583_", "_178584_", "_178585_",
+  "_178587_", "_178588_", "_178589_", "_178590_", "_178591_", "_178592_",
+  "_178593_", "_178594_", "_178595_", "_178596_", "_178597_", "_178598_",
+  "_178599_", "_178600_", "_178601_", "_178602_", "_178603_", "_178604_",
+  "_178605_", "_178606_", "_178607_", "_178608_", "_178609_", "_178610_",
+  "_178611_", "_178612_", "_178620_", "_178621_", "_178622_", "_178623_",
+  "_178624_", "_178625_", "_178626_", "_178627_", "_178628_", "_178629_",
+  "_178630_", "_178631_", "_178632_", "_178633_", "_178634_", "_178635_",
+  "_178636_", "_178637_", "_178638_", "_178639_", "_178640_", "_178641_",
+  "_178642_", "_178643_", "_178644_", "_178645_", "_178646_", "_178647_",
+  "_178648_", "_178649_", "_178671_", "_178690_", "_178832_", "_178833_",
+  "_178834_", "_178835_", "_178836_", "_178837_", "_178838_", "_178839_",
+  "_183450_", "_183451_", "_183452_", "_183453_", "_183454_", "_183455_",
+  "_183456_", "_183457_", "_183458_", "_183459_", "_183460_", "_183464_",
+  "_183465_", "_183466_", "_183467_", "_183468_", "_183469_", "_183470_",
+  "_183473_", "_183474_", "_183475_", "_183476_", "_183477_", "_183478_",
+  "_183479_", "_183480_", "_183481_", "_183491_", "_183492_", "_183493_",
+  "_183494_", "_183593_", "_183594_", "_183595_", "_183917_", "_183919_",
+  "_183920_", "_183921_", "_183959_", "_183960_", "_183961_", "_183962_",
+  "_183963_", "_183981_", "_183982_", "_183983_", "_184153_", "_186546_",
+  "_186558_", "_186559_", "_186560_", "_186601_", "_186602_", "_186603_",
+  "_186604_", "_186605_", "_186606_", "_186607_", "_186608_", "_186609_",
+  "_186610_", "_186611_", "_186612_", "_186613_", "_186614_", "_186615_",
+  "_186616_", "_186617_", "_186618_", "_186619_", "_186620_", "_186621_",
+  "_186622_", "_186623_", "_186630_", "_186631_", "_186632_", "_186633_",
+  "_186634_", "_186635_", "_186636_", "_186637_", "_186725_", "_186726_",
+  "_186727_", "_186825_", "_186826_", "_186827_", "_186828_", "_186829_",
+  "_186830_", "_186831_", "_186832_", "_186833_", "_186834_", "_186835_",
+  "_186836_", "_186837_", "_186838_", "_186839_", "_186840_", "_186883_",
+  "_186884_", "_186898_", "_186900_", "_187047_", "_187048_", "_187049_",
+  "_187050_", "_187051_", "_187052_", "_187053_", "_187054_", "_187055_",
+  "_187056_", "_187057_", "_187058_", "_187069_", "_187070_", "_187071_",
+  "_187072_", "_187153_", "_187154_", "_187155_", "_189598_", "_189599_",
+  "_189600_", "_189601_", "_189602_", "_189603_", "_189604_", "_189605_",
+  "_189606_", "_189607_", "_189608_", "_189609_", "_189610_", "_189611_",
+  "_189612_", "_189613_", "_189614_", "_189615_", "_189616_", "_189631_",
+  "_189632_", "_189794_", "_189795_", "_189796_", "_189797_", "_189799_",
+  "_189800_", "_189801_", "_189802_", "_189803_", "_189804_", "_189869_",
+  "_189870_", "_189871_", "_189872_", "_189877_", "_189878_", "_189879_",
+  "_189880_", "_189958_", "_189975_", "_190257_", "_192372_", "_192511_",
+  "_192713_", "_192714_", "_192715_", "_192716_", "_192717_", "_192718_",
+  "_192719_", "_192720_", "_192721_", "_192722_", "_192723_", "_192724_",
+  "_192725_", "_192726_", "_192727_", "_192728_", "_192741_", "_192742_",
+  "_192743_", "_192744_", "_192745_", "_192746_", "_192747_", "_192748_",
+  "_192749_", "_194496_", "_194497_", "_194861_", "_196060_", "hold45459",
+  "hold45464", "hold45695", "hold45699", "hold45710", "hold45711",
+  "hold45719", "rebuffer10163", "rebuffer10165", "rebuffer10237",
+  "rebuffer10238", "rebuffer10239", "rebuffer10240", "rebuffer10242",
+  "rebuffer10243", "rebuffer10245", "rebuffer10425", "rebuffer10426",
+  "rebuffer10755", "rebuffer18365", "rebuffer22238", "rebuffer22620",
+  "rebuffer24849", "rebuffer24850", "rebuffer29901", "rebuffer29902",
+  "rebuffer42165", "rebuffer42166", "rebuffer9292", "rebuffer9293",
+  "rebuffer9820", "rebuffer9832", "rebuffer9836", "remap31140"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -327,7 +324,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4654
+max    = 4602
 
 # ----------------------------------------------------------------------------
 # Power
