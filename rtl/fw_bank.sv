@@ -1297,7 +1297,7 @@ module fw_bank
       store_blocked <= 1'b0;
     end else begin
       store_lag     <= lag_restart ? '0 : lag_next;
-      store_empty   <= |table_valid ? '0 : store_empty + STORE_REFILL_W'(~refill_done);
+      store_empty   <= |table_valid ? '0 : refill_done ? store_empty : store_empty + 1'b1;
       store_held    <= store_blocked ? store_held + 1'b1 : '0;
       store_blocked <= store_blocked_next;
     end
