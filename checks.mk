@@ -142,43 +142,48 @@ post-pressure:
 # and every idle queue must hold its post.
 # posts_busy_each_bank runs the same case once with each bank B as the busy
 # one, from port B mod 4, and the lone port on bank B xor 1, each round after
-# a core reset. Beside those checks, post_ready must stay low for at most 24
-# cycles, because the stall count of 8 takes the place of the count of 32
-# while the busy macro is taken in every cycle. The contended port's longest
-# stop while the idle posts pass must match the 64-cycle request for idle
-# cycles (62 to 74 cycles), and the port must accept again within 23 cycles
-# of the last idle post, as the request ends once the table has been empty
-# for four cycles.
+# a core reset. Beside those checks, post_ready must stay low for at most 28
+# cycles, because no post leaves while the busy macro is taken in every
+# cycle, so the lag count reaches 12 after 12 cycles and takes the place of
+# the count of 32. The contended port's longest stop while the idle posts
+# pass must match the 64-cycle request for idle cycles (62 to 78 cycles),
+# and the port must accept again within 23 cycles of the last idle post, as
+# the request ends once the table has been empty for four cycles.
 # posts_under_contention keeps macro 2 of each of banks 0 to 3 missing from
 # its own port, with a post in every cycle to idle queues of these banks, in
 # the busy macro and then over all macros. post_ready must never stay low for
 # more than 48 cycles, and every idle queue must hold its last post.
 # posts_slow_store runs each bank B in turn after a core reset. Port B mod 4
 # misses on macro 2 of bank B but leaves it free once in every eight or nine
-# cycles, and four posts at a time go to idle queues of that macro. Each
-# store then takes 17 cycles without eight stalled cycles in a row, and the
-# posts leave the table with two or more behind, which must not restart the
-# count of 32. post_ready must never stay low for more than 48 cycles, and
-# every idle queue must hold its post.
+# cycles, and four posts at a time go to idle queues of that macro. The
+# store then writes one post in 17 cycles, so the lag count reaches 12
+# before a second post of a burst leaves, and the request for idle cycles
+# ends each wait before the count of 32 is reached. post_ready must never
+# stay low for more than 48 cycles, and every idle queue must hold its post.
 # posts_gapped_contention runs the rounds of posts_busy_each_bank with the
 # contended port offering only in the first offers cycles of every
 # offer_period, so its misses leave the busy macro free in short gaps, and
 # with idle_posts posts to idle queues of that macro. The idle queues take
 # the rows from 200 up and round past 255 that the busy queues leave free.
 # The defaults are 3 of every 9 cycles and 64 posts, and the other runs are
-# 72 posts at 3 of 8 and 96 posts at 3 of 8 and 3 of 10. The stalled cycles
-# of the gaps must add up to a request for idle cycles, or the lone port's
-# reposts wait behind the idle posts and it drops. The lone port must drop
-# none of its 8000 descriptors after the offer and place every descriptor
-# within 8 cycles, post_ready must never stay low for more than 48 cycles,
-# and every idle queue must hold its post.
+# 72 posts at 3 of 8 and 96 posts at 3 of 8 and 3 of 10. With offer_hold=1
+# the contended port keeps a descriptor valid until it is taken and presents
+# a new one only in offer cycles, and this runs with 96 posts at 3 of 10,
+# 2 of 8 and 2 of 6. Over the gaps the lag count must add up to a request
+# for idle cycles, or the lone port's reposts wait behind the idle posts and
+# it drops. The lone port must drop none of its 8000 descriptors after the
+# offer and place every descriptor within 8 cycles, post_ready must never
+# stay low for more than 48 cycles, and every idle queue must hold its post.
 FAULT_TESTS = thrash_posts spill_period timer_load timer_load,load_percent=13 timer_starved lone_port \
               lone_port_fresh posts_dense posts_half posts_full posts_hot posts_spread posts_in_turn \
               four_macros posts_spread_four posts_beside_contention posts_many_beside_contention \
               posts_busy_each_bank posts_under_contention posts_slow_store posts_gapped_contention \
               posts_gapped_contention,idle_posts=72,offer_period=8 \
               posts_gapped_contention,idle_posts=96,offer_period=8 \
-              posts_gapped_contention,idle_posts=96,offer_period=10
+              posts_gapped_contention,idle_posts=96,offer_period=10 \
+              posts_gapped_contention,idle_posts=96,offer_period=10,offer_hold=1 \
+              posts_gapped_contention,idle_posts=96,offer_period=8,offers=2,offer_hold=1 \
+              posts_gapped_contention,idle_posts=96,offer_period=6,offers=2,offer_hold=1
 FAULT_BANKS = 4 8
 
 bench-faults:

@@ -2047,6 +2047,7 @@ module fanworm_tb;
   int          load_percent;
   int          offer_count;
   int          offer_period;
+  int          offer_hold;
   int          idle_post_count;
 
   // Four ports and the post port work on fourteen queues of one context
@@ -2899,7 +2900,9 @@ module fanworm_tb;
   // bank mod 4, so the round of bank 1 is posts_many_beside_contention
   // itself. The contended port offers in the first offers cycles of every
   // period and holds its valid low in the others, so a descriptor that it
-  // does not take in time waits there for the next period.
+  // does not take in time waits there for the next period. With hold set,
+  // a descriptor once presented stays valid until it is taken, and only a
+  // new descriptor waits for an offer cycle.
   // Each round also times the contended port's stops while the idle posts
   // pass and its first acceptance after the last of them, and the latency
   // of the lone port's placements.
@@ -2930,8 +2933,8 @@ module fanworm_tb;
     return (row >= 10 && row < 74) ? row + 64 : row;
   endfunction
 
-  task automatic beside_round(input int bank, input int offers, input int period, input int idle_posts,
-                              output beside_figures_t result);
+  task automatic beside_round(input int bank, input int offers, input int period, input bit hold,
+                              input int idle_posts, output beside_figures_t result);
     int     busy [64];
     int     idle [IDLE_POSTS_MAX];
     int     lone [8];
@@ -3063,7 +3066,11 @@ module fanworm_tb;
             send(result.lone_port, lone[lone_sent % 8], 1500, lone_sent % 32);
             lone_sent++;
           end
-          port_offer[result.busy_port] = step % period < offers;
+          // desc_ready comes from flops, so its value at the falling edge
+          // tells whether the next rising edge takes the descriptor.
+          port_offer[result.busy_port] = step % period < offers
+                                       || (hold && desc_valid[result.busy_port]
+                                           && desc_ready[result.busy_port] !== 1'b1);
           if (port_stream[result.busy_port].size() == 0 && step % period < offers) begin
             send(result.busy_port, busy[busy_sent % 64], 64, busy_sent % 32);
             busy_sent++;
@@ -3086,24 +3093,27 @@ module fanworm_tb;
   endtask
 
   // The contended port misses in every cycle it is granted, so its lookups
-  // and write-backs take the busy macro in every cycle. Two posts waiting
-  // for that macro raise the bank's request after the stall count of 8
-  // cycles, which stands in for the count of 32 in the bound on post_ready:
-  // 8, two for the lookups already granted, three for each of at most four
-  // stores, and two for the flops between the table and the pins.
-  localparam int BUSY_POST_READY_LOW_MAX = 8 + 2 + 4 * 3 + 2;
+  // and write-backs take the busy macro in every cycle and no waiting post
+  // leaves the table before the bank asks for idle cycles. The lag count
+  // gains one in each cycle in which two posts wait and loses nothing, so
+  // it reaches 12 after 12 cycles and raises the request. That stands in
+  // for the count of 32 in the bound on post_ready: 12, two for the lookups
+  // already granted, three for each of at most four stores, and two for
+  // the flops between the table and the pins.
+  localparam int BUSY_POST_READY_LOW_MAX = 12 + 2 + 4 * 3 + 2;
 
   // The idle posts refill the table within four cycles whenever it drains,
   // so while they pass the bank asks for idle cycles for the full 64 cycles
   // at a time and refuses its lookups for that long. The port's stop starts
   // and ends a cycle after the request, because its ready is registered. It
   // is shorter by up to two descriptors that the skid still takes after the
-  // request rises. It is longer by up to 8 cycles in which the cache reserve
-  // holds the lookups back while the stall count runs, and by up to two
-  // cycles after the request in which write-backs win back the entries that
-  // the two lookups granted as the request rose have taken.
+  // request rises. It is longer by up to 12 cycles in which the cache
+  // reserve holds the lookups back while the lag count runs up to 12 with
+  // no post leaving, and by up to two cycles after the request in which
+  // write-backs win back the entries that the two lookups granted as the
+  // request rose have taken.
   localparam int BUSY_STOP_MIN = 64 - 2;
-  localparam int BUSY_STOP_MAX = 8 + 64 + 2;
+  localparam int BUSY_STOP_MAX = 12 + 64 + 2;
 
   // The request ends once the table has been empty for four cycles. The
   // last idle post lands in the table four cycles after the pins take it
@@ -3121,7 +3131,7 @@ module fanworm_tb;
   task automatic busy_bank_round(input int bank);
     beside_figures_t figures;
 
-    beside_round(bank, 1, 1, 64, figures);
+    beside_round(bank, 1, 1, 1'b0, 64, figures);
     $display("posts_busy_each_bank: bank %0d under contention from port %0d, port %0d alone on bank %0d",
              bank, figures.busy_port, figures.lone_port, figures.lone_bank);
     $display("posts_busy_each_bank: bank %0d: port %0d dropped %0d of 8000, post_ready low for at most %0d cycles and %0d in all",
@@ -3169,21 +3179,24 @@ module fanworm_tb;
   // The same case with the contended port offering in the first offers
   // cycles of every offer_period (3 of 9 unless given as plusargs), so its
   // misses leave the busy macro free in short gaps, and with idle_posts idle
-  // posts (64 unless given). The idle posts then pass that macro a few at a
-  // time, with two or more of them waiting in between, and post_ready stays
-  // low for every bank while they wait. Stalled cycles must add up over such
-  // a wait until the bank asks for idle cycles, or the lone port's reposts
-  // queue behind the idle posts at the pins and its buffers run out. The
-  // lone port must drop none of its 8000 descriptors after the offer and
-  // place every descriptor within LATENCY cycles, post_ready must come back
-  // within POST_READY_LOW_MAX cycles, and every idle queue must read back
-  // with its post.
+  // posts (64 unless given). With offer_hold=1 a descriptor once presented
+  // stays valid until it is taken. The idle posts then pass that macro a few
+  // at a time, with two or more of them waiting in between, and post_ready
+  // stays low for every bank while they wait. When the store falls behind
+  // one post in four cycles, the lag count must add up over such a wait
+  // until the bank asks for idle cycles, or the lone port's reposts queue
+  // behind the idle posts at the pins and its buffers run out. The lone
+  // port must drop none of its 8000 descriptors after the offer and place
+  // every descriptor within LATENCY cycles, post_ready must come back within
+  // POST_READY_LOW_MAX cycles, and every idle queue must read back with its
+  // post.
   task automatic gapped_round(input int bank);
     beside_figures_t figures;
 
-    beside_round(bank, offer_count, offer_period, idle_post_count, figures);
-    $display("posts_gapped_contention: bank %0d from port %0d in %0d of every %0d cycles, port %0d alone on bank %0d, %0d idle posts",
-             bank, figures.busy_port, offer_count, offer_period, figures.lone_port, figures.lone_bank, idle_post_count);
+    beside_round(bank, offer_count, offer_period, offer_hold != 0, idle_post_count, figures);
+    $display("posts_gapped_contention: bank %0d from port %0d in %0d of every %0d cycles%s, port %0d alone on bank %0d, %0d idle posts",
+             bank, figures.busy_port, offer_count, offer_period, offer_hold != 0 ? " holding its descriptor" : "",
+             figures.lone_port, figures.lone_bank, idle_post_count);
     $display("posts_gapped_contention: bank %0d: port %0d dropped %0d of 8000 with placements at most %0d cycles after acceptance, post_ready low for at most %0d cycles and %0d of 8000",
              bank, figures.lone_port, figures.window_drops, figures.latency_max, figures.low_max, figures.low_cycles);
     $display("posts_gapped_contention: bank %0d: last idle post taken %0d cycles after the offer, port %0d stopped for at most %0d cycles until then",
@@ -3192,6 +3205,7 @@ module fanworm_tb;
     $display("FIGURE gapped_bank%0d_post_ready_low_cycles %0d", bank, figures.low_cycles);
     $display("FIGURE gapped_bank%0d_post_ready_low_max %0d", bank, figures.low_max);
     $display("FIGURE gapped_bank%0d_last_post_delay %0d", bank, figures.last_delay);
+    $display("FIGURE gapped_bank%0d_stop_max %0d", bank, figures.stop_max);
     $display("FIGURE gapped_bank%0d_latency_max %0d", bank, figures.latency_max);
 
     if (figures.low_max > POST_READY_LOW_MAX)
@@ -3212,6 +3226,10 @@ module fanworm_tb;
     if (offer_count < 1 || offer_count > offer_period || idle_post_count < 1 || idle_post_count > IDLE_POSTS_MAX) begin
       fail($sformatf("offers=%0d, offer_period=%0d and idle_posts=%0d: 1 to offer_period offers and 1 to %0d posts allowed",
                      offer_count, offer_period, idle_post_count, IDLE_POSTS_MAX));
+      return;
+    end
+    if (offer_hold != 0 && offer_hold != 1) begin
+      fail($sformatf("offer_hold=%0d: 0 or 1 allowed", offer_hold));
       return;
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -3237,12 +3255,16 @@ module fanworm_tb;
   // nine cycles. The queues keep their cleared contexts and drop, so nothing
   // is written back and the lookups' reads are the only accesses to the
   // macro. Four posts to idle queues of that macro are offered at once, 17
-  // times, each burst a cycle later in the period than the one before. A
-  // store then takes 17 cycles, and the first posts leave the table with two
-  // or more behind. The longer gap spans the cycle that holds the word, so
-  // no eight stalled cycles come in a row, and only the count of 32 can end
-  // the wait. post_ready must come back within POST_READY_LOW_MAX cycles,
-  // and every idle queue must read back with its post.
+  // times, each burst a cycle later in the period than the one before. The
+  // store reads a row in one free cycle and writes it in the next, so it
+  // writes one post in 17 cycles and the first post leaves the table with
+  // two or more behind. The lag count then reaches 12 within 17 cycles of
+  // the burst's arrival, before a second post leaves, and the bank asks for
+  // idle cycles. The other posts are stored three cycles apart, and the
+  // request ends once the table has been empty for four cycles. Each wait
+  // thus ends on the lag count, and the count of 32 is not reached.
+  // post_ready must come back within POST_READY_LOW_MAX cycles, and every
+  // idle queue must read back with its post.
   localparam int SLOW_STORE_PERIOD  = 17;
   localparam int SLOW_STORE_FREE    = 9;
   localparam int SLOW_STORE_BURSTS  = 17;
@@ -3373,6 +3395,8 @@ module fanworm_tb;
       offer_count = 3;
     if (!$value$plusargs("offer_period=%d", offer_period))
       offer_period = 9;
+    if (!$value$plusargs("offer_hold=%d", offer_hold))
+      offer_hold = 0;
     if (!$value$plusargs("idle_posts=%d", idle_post_count))
       idle_post_count = 64;
     watchdog_cycles = 400000;
