@@ -260,6 +260,21 @@ sta::redirect_string_begin
 report_worst_slack -max -digits 1
 set setup_after [string trim [sta::redirect_string_end]]
 
+# ----------------------------------------------------------------------------
+# Hold on extracted wires
+# ----------------------------------------------------------------------------
+
+# The earlier hold repair ran on estimated wires. On the extracted ones an
+# input of run 071 (p3_desc_data[25] into a port entry) kept only 1.7 ps at
+# FF, so hold is repaired again here with the flow's margin.
+sta::redirect_string_begin
+report_worst_slack -min -digits 1
+set hold_before [string trim [sta::redirect_string_end]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+sta::redirect_string_begin
+report_worst_slack -min -digits 1
+set hold_after [string trim [sta::redirect_string_end]]
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -268,6 +283,9 @@ read_extracted setup_after_route
 sta::redirect_string_begin
 report_worst_slack -max -digits 1
 set setup_routed [string trim [sta::redirect_string_end]]
+sta::redirect_string_begin
+report_worst_slack -min -digits 1
+set hold_routed [string trim [sta::redirect_string_end]]
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -304,6 +322,9 @@ puts $report [format "%d cell pins over the slew limit after routing" $slew_left
 puts $report "setup on extracted wires before repair: $setup_before"
 puts $report "setup on extracted wires after repair, before the incremental route: $setup_after"
 puts $report "setup on extracted wires after the incremental route: $setup_routed"
+puts $report "hold on extracted wires before repair: $hold_before"
+puts $report "hold on extracted wires after repair, before the incremental route: $hold_after"
+puts $report "hold on extracted wires after the incremental route: $hold_routed"
 close $report
 puts [format "SRAM clock trim: %d trimmed, lead from %.1f to %.1f ps; %d drivers sized, %d slew misses left" \
     [expr {[llength $trimmed] / 2}] $lead_low $lead_high [dict size $sized] $slew_left]
