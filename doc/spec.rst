@@ -15,7 +15,7 @@ interface, and the queues are configured over a register port on a slower,
 separate clock.
 
 The block is one flat level, ``fanworm``, in ASAP7 at 900 ps with 41 SRAM
-macros and 119,869 cells. It holds 8,192 queue contexts and 256
+macros and 120,062 cells. It holds 8,192 queue contexts and 256
 completion queues (CQs). The 32 context macros are divided among ``NUM_BANKS``
 banks, and the block is built with 4 banks of 8 macros. The trial synthesis,
 with sixteen merger lines, gave 103,406 cells with eight banks and 82,637 with
@@ -26,7 +26,7 @@ cells of the growth are the eight merger lines added after the trial (about
 46,000 cells in the merger's own synthesis with sixteen lines, 54,157 with
 24, Run 002). The rest came with the pipeline registers added after the
 trial synthesis and was not counted unit by unit. The RTL now synthesizes
-to 119,869 cells, 35,029 of them registers (47,537 µm² at SS), with the
+to 120,062 cells, 35,041 of them registers (47,541 µm² at SS), with the
 changes after the freeze listed in the unit table of Section 4.
 Release 1.1 drops the registers that served no function outside the merger
 (run 061), and its RTL synthesizes to 108,097 cells, 34,643 of them
@@ -287,7 +287,7 @@ for release 1.1, whose RTL drops the registers that served no function outside
 the merger (run 061), for this RTL, whose banks and merger were mended for
 faults seen at the ports, whose bank caches hold ten entries and whose banks
 write waiting posts into their macros within a bounded wait (runs 065, 067
-to 070), and for the merger of revision 1.1 (run 062), which the block
+to 071), and for the merger of revision 1.1 (run 062), which the block
 does not use. Each split is that of the flat netlist, grouped by module after
 optimisation across the borders, and the cells that join two units stand under
 the top level.
@@ -296,27 +296,27 @@ the top level.
 | Unit                                  | Release 1.0   | Release 1.1   | This RTL      | Merger        |
 |                                       |               |               |               | revision 1.1  |
 +=======================================+===============+===============+===============+===============+
-| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,923         | 1,892         |
+| Ports (fw_port x4)                    | 2,144         | 1,850         | 1,874         | 1,892         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,141         | 1,166         |
+| Crossbars (ingress, result)           | 1,456         | 1,136         | 1,168         | 1,166         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Banks (fw_bank x4)                    | 25,870        | 25,409        | 39,724        | 25,401        |
+| Banks (fw_bank x4)                    | 25,870        | 25,409        | 39,837        | 25,401        |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,715         | 5,686         |
+| Collector (fw_cpl_collect)            | 5,706         | 5,728         | 5,712         | 5,686         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 66,740        | 124,318       |
+| Merger (fw_merger, with fw_cq_timer   | 69,439        | 69,433        | 66,877        | 124,318       |
 | in revision 1.1)                      |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Post (fw_post)                        | 185           | 179           | 184           | 179           |
+| Post (fw_post)                        | 185           | 179           | 187           | 179           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,203         | 1,240         |
+| Registers (fw_regs, fw_core_regs,     | 1,234         | 1,236         | 1,200         | 1,240         |
 | synchronizers)                        |               |               |               |               |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,388         | 845           |
+| Clock gates (fw_clock_gate)           | 1,328         | 1,306         | 1,398         | 845           |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Top level (fanworm)                   | 1,877         | 1,820         | 1,851         | 1,693         |
+| Top level (fanworm)                   | 1,877         | 1,820         | 1,809         | 1,693         |
 +---------------------------------------+---------------+---------------+---------------+---------------+
-| Block                                 | 109,239       | 108,097       | 119,869       | 162,420       |
+| Block                                 | 109,239       | 108,097       | 120,062       | 162,420       |
 +---------------------------------------+---------------+---------------+---------------+---------------+
 
 5 Completion merger
@@ -450,12 +450,17 @@ and posts_in_turn). A port alone on its bank, with its buffers posted again as
 they retire, drops nothing while another bank under contention holds waiting
 posts (posts_beside_contention). It drops nothing either when one post to each
 of 64 idle queues of the busy macro is offered ahead of its reposts, and the
-last of these posts is taken 278 cycles after the offer at four and at eight
+last of these posts is taken 282 cycles after the offer at four and at eight
 banks (posts_many_beside_contention). The same holds with each bank in turn
-under contention, where the contended port is granted again 14 cycles after
-the last post is taken (posts_busy_each_bank). With every port missing on one macro of
-its bank and a post offered in every cycle the pins keep within the bound of
-the Interface (posts_under_contention). Posts to uncached queues of one bank
+under contention, where the contended port is granted again 20 cycles after
+the last post is taken (posts_busy_each_bank), and when the contended port
+offers descriptors in only some cycles, so that its misses leave the busy
+macro free in short gaps (posts_gapped_contention, 64 posts with 3 offers in
+every 9 cycles, 72 and 96 posts with 3 in 8, 96 posts with 3 in 10, 2 in 8
+and 2 in 6, the last three with a descriptor held valid until it is taken).
+With every port missing on one macro of its bank and a post offered in every
+cycle the pins keep within the bound of the Interface
+(posts_under_contention). Posts to uncached queues of one bank
 are taken at up to one in three cycles, and the pins hold back the rest. The
 offset loop takes one cycle, so the next descriptor of a queue uses the
 updated offset in the following cycle.
