@@ -25,7 +25,7 @@
    bit      tracking = 1'b0;
    bit      judging = 1'b0;
    bit      mgmt_judging = 1'b0;
-@@ -447,6 +458,24 @@
+@@ -448,6 +459,24 @@
  
      queue = sent.desc[12:0];
      commit_posts(queue, cycle - POST_VISIBLE);
@@ -50,7 +50,7 @@
      candidates.push_back(-1);
      foreach (pending_posts[index])
        if (pending_posts[index].queue == queue)
-@@ -1085,6 +1114,7 @@
+@@ -1087,6 +1116,7 @@
    // --------------------------------------------------------------------------
  
    localparam int CASE_LINES = 16384;
@@ -58,7 +58,7 @@
    logic [135:0] case_steps [CASE_LINES];
  
    task automatic run_case(input string path);
-@@ -1144,6 +1174,8 @@
+@@ -1146,6 +1176,8 @@
    // Traffic patterns
    // --------------------------------------------------------------------------
  
@@ -67,7 +67,7 @@
    // Port N sends to eight queues of banks N and N + 4, two queues to each of
    // four completion queues of its own.
    function automatic int workload_queue(input int port, input int index);
-@@ -1151,10 +1183,13 @@
+@@ -1153,10 +1185,13 @@
    endfunction
  
    task automatic workload_setup(input int wqe_base, input int ahead);
@@ -84,7 +84,7 @@
      repeat_posts(ahead);
    endtask
  
-@@ -1201,11 +1236,11 @@
+@@ -1203,11 +1238,11 @@
      while (port_sent[0].size() == 0)
        @(posedge clk);
      measure_window(500 - 1, 4000);
@@ -98,7 +98,7 @@
    endtask
  
    task automatic test_single_queue();
-@@ -1229,13 +1264,13 @@
+@@ -1231,13 +1266,13 @@
    endtask
  
    task automatic test_fillers();
@@ -114,7 +114,7 @@
      wait_completions();
  
      // post while the context is fetched, at every offset around the miss
-@@ -3254,6 +3289,49 @@
+@@ -3374,6 +3409,49 @@
      end
    endtask
  
@@ -164,7 +164,7 @@
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
-@@ -3265,6 +3343,10 @@
+@@ -3385,6 +3463,10 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      verbose = $test$plusargs("verbose");
@@ -175,7 +175,7 @@
      if (!$value$plusargs("thrash_start=%d", thrash_start))
        thrash_start = 32'd41;
      if (!$value$plusargs("thrash_cycles=%d", thrash_cycles))
-@@ -3322,6 +3404,7 @@
+@@ -3451,6 +3533,7 @@
        "posts_hot":    test_posts_hot();
        "posts_in_turn": test_posts_in_turn();
        "posts_slow_store": test_posts_slow_store();
