@@ -226,82 +226,79 @@ max    = 8
 start  = "build/fanworm/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_128176_", "_128177_", "_128178_", "_128941_", "_128942_", "_128943_",
-  "_133165_", "_133221_", "_133222_", "_133223_", "_133289_", "_167354_",
-  "_167417_", "_167419_", "_167425_", "_167703_", "_167705_", "_167777_",
-  "_167778_", "_167784_", "_167863_", "_167864_", "_167934_", "_168007_",
-  "_168008_", "_168009_", "_168010_", "_168011_", "_168012_", "_168013_",
-  "_168014_", "_168015_", "_168016_", "_168017_", "_168018_", "_168019_",
-  "_168020_", "_168021_", "_168022_", "_168142_", "_168143_", "_168144_",
-  "_168145_", "_168146_", "_168147_", "_168181_", "_168182_", "_168183_",
-  "_173650_", "_173652_", "_173654_", "_174860_", "_174861_", "_174862_",
-  "_174863_", "_174864_", "_174865_", "_174967_", "_174968_", "_174969_",
-  "_174970_", "_174971_", "_174972_", "_174973_", "_174974_", "_174975_",
-  "_174976_", "_174977_", "_174978_", "_174979_", "_174980_", "_174981_",
-  "_174982_", "_174983_", "_174984_", "_174985_", "_174986_", "_174987_",
-  "_174988_", "_174989_", "_174990_", "_174991_", "_174992_", "_174993_",
-  "_174994_", "_174995_", "_174996_", "_174997_", "_174998_", "_174999_",
-  "_175000_", "_175001_", "_175002_", "_175003_", "_175008_", "_175009_",
-  "_175010_", "_175011_", "_175012_", "_175013_", "_175014_", "_175015_",
-  "_175016_", "_175017_", "_175018_", "_175019_", "_175020_", "_175021_",
-  "_175022_", "_175023_", "_175024_", "_175025_", "_175026_", "_175027_",
-  "_175028_", "_175029_", "_175030_", "_175031_", "_175032_", "_175033_",
-  "_177903_", "_178375_", "_178376_", "_178377_", "_178378_", "_178379_",
-  "_178380_", "_178381_", "_178382_", "_178428_", "_178430_", "_178573_",
-  "_178574_", "_178575_", "_178576_", "_178577_", "_178578_", "_178579_",
-  "_178580_", "_178581_", "_178582_", "_178583_", "_178584_", "_178585_",
-  "_178587_", "_178588_", "_178589_", "_178590_", "_178591_", "_178592_",
-  "_178593_", "_178594_", "_178595_", "_178596_", "_178597_", "_178598_",
-  "_178599_", "_178600_", "_178601_", "_178602_", "_178603_", "_178604_",
-  "_178605_", "_178606_", "_178607_", "_178608_", "_178609_", "_178610_",
-  "_178611_", "_178612_", "_178620_", "_178621_", "_178622_", "_178623_",
-  "_178624_", "_178625_", "_178626_", "_178627_", "_178628_", "_178629_",
-  "_178630_", "_178631_", "_178632_", "_178633_", "_178634_", "_178635_",
-  "_178636_", "_178637_", "_178638_", "_178639_", "_178640_", "_178641_",
-  "_178642_", "_178643_", "_178644_", "_178645_", "_178646_", "_178647_",
-  "_178648_", "_178649_", "_178671_", "_178690_", "_178832_", "_178833_",
-  "_178834_", "_178835_", "_178836_", "_178837_", "_178838_", "_178839_",
-  "_183450_", "_183451_", "_183452_", "_183453_", "_183454_", "_183455_",
-  "_183456_", "_183457_", "_183458_", "_183459_", "_183460_", "_183464_",
-  "_183465_", "_183466_", "_183467_", "_183468_", "_183469_", "_183470_",
-  "_183473_", "_183474_", "_183475_", "_183476_", "_183477_", "_183478_",
-  "_183479_", "_183480_", "_183481_", "_183491_", "_183492_", "_183493_",
-  "_183494_", "_183593_", "_183594_", "_183595_", "_183917_", "_183919_",
-  "_183920_", "_183921_", "_183959_", "_183960_", "_183961_", "_183962_",
-  "_183963_", "_183981_", "_183982_", "_183983_", "_184153_", "_186546_",
-  "_186558_", "_186559_", "_186560_", "_186601_", "_186602_", "_186603_",
-  "_186604_", "_186605_", "_186606_", "_186607_", "_186608_", "_186609_",
-  "_186610_", "_186611_", "_186612_", "_186613_", "_186614_", "_186615_",
-  "_186616_", "_186617_", "_186618_", "_186619_", "_186620_", "_186621_",
-  "_186622_", "_186623_", "_186630_", "_186631_", "_186632_", "_186633_",
-  "_186634_", "_186635_", "_186636_", "_186637_", "_186725_", "_186726_",
-  "_186727_", "_186825_", "_186826_", "_186827_", "_186828_", "_186829_",
-  "_186830_", "_186831_", "_186832_", "_186833_", "_186834_", "_186835_",
-  "_186836_", "_186837_", "_186838_", "_186839_", "_186840_", "_186883_",
-  "_186884_", "_186898_", "_186900_", "_187047_", "_187048_", "_187049_",
-  "_187050_", "_187051_", "_187052_", "_187053_", "_187054_", "_187055_",
-  "_187056_", "_187057_", "_187058_", "_187069_", "_187070_", "_187071_",
-  "_187072_", "_187153_", "_187154_", "_187155_", "_189598_", "_189599_",
-  "_189600_", "_189601_", "_189602_", "_189603_", "_189604_", "_189605_",
-  "_189606_", "_189607_", "_189608_", "_189609_", "_189610_", "_189611_",
-  "_189612_", "_189613_", "_189614_", "_189615_", "_189616_", "_189631_",
-  "_189632_", "_189794_", "_189795_", "_189796_", "_189797_", "_189799_",
-  "_189800_", "_189801_", "_189802_", "_189803_", "_189804_", "_189869_",
-  "_189870_", "_189871_", "_189872_", "_189877_", "_189878_", "_189879_",
-  "_189880_", "_189958_", "_189975_", "_190257_", "_192372_", "_192511_",
-  "_192713_", "_192714_", "_192715_", "_192716_", "_192717_", "_192718_",
-  "_192719_", "_192720_", "_192721_", "_192722_", "_192723_", "_192724_",
-  "_192725_", "_192726_", "_192727_", "_192728_", "_192741_", "_192742_",
-  "_192743_", "_192744_", "_192745_", "_192746_", "_192747_", "_192748_",
-  "_192749_", "_194496_", "_194497_", "_194861_", "_196060_", "hold45459",
-  "hold45464", "hold45695", "hold45699", "hold45710", "hold45711",
-  "hold45719", "rebuffer10163", "rebuffer10165", "rebuffer10237",
-  "rebuffer10238", "rebuffer10239", "rebuffer10240", "rebuffer10242",
-  "rebuffer10243", "rebuffer10245", "rebuffer10425", "rebuffer10426",
-  "rebuffer10755", "rebuffer18365", "rebuffer22238", "rebuffer22620",
-  "rebuffer24849", "rebuffer24850", "rebuffer29901", "rebuffer29902",
-  "rebuffer42165", "rebuffer42166", "rebuffer9292", "rebuffer9293",
-  "rebuffer9820", "rebuffer9832", "rebuffer9836", "remap31140"
+  "_131873_", "_131874_", "_131875_", "_132892_", "_132893_", "_132894_",
+  "_133053_", "_136853_", "_136854_", "_136855_", "_136887_", "_171930_",
+  "_171957_", "_171958_", "_171959_", "_171960_", "_171961_", "_171962_",
+  "_171963_", "_171964_", "_171965_", "_171966_", "_171967_", "_171968_",
+  "_171969_", "_171970_", "_171971_", "_171972_", "_171973_", "_175295_",
+  "_178058_", "_178060_", "_178276_", "_178277_", "_178278_", "_178279_",
+  "_178280_", "_178281_", "_178282_", "_178283_", "_178284_", "_178285_",
+  "_178286_", "_178287_", "_178288_", "_178289_", "_178290_", "_178291_",
+  "_178292_", "_178293_", "_178294_", "_178295_", "_178296_", "_178297_",
+  "_178298_", "_178299_", "_178300_", "_178301_", "_178302_", "_178303_",
+  "_178304_", "_178305_", "_178306_", "_178307_", "_178308_", "_178309_",
+  "_178310_", "_178311_", "_178312_", "_178336_", "_178337_", "_178338_",
+  "_178339_", "_178340_", "_178341_", "_178342_", "_178343_", "_178344_",
+  "_178345_", "_178346_", "_178347_", "_178348_", "_178349_", "_178350_",
+  "_178351_", "_178352_", "_178353_", "_178354_", "_178355_", "_178356_",
+  "_178357_", "_178358_", "_178489_", "_178490_", "_178491_", "_178492_",
+  "_178493_", "_178494_", "_179650_", "_179651_", "_179652_", "_179653_",
+  "_179654_", "_179655_", "_179656_", "_179657_", "_179658_", "_179659_",
+  "_179660_", "_179661_", "_179662_", "_179663_", "_179664_", "_179665_",
+  "_179666_", "_179667_", "_179668_", "_179669_", "_179670_", "_179671_",
+  "_179672_", "_179673_", "_179674_", "_179675_", "_179676_", "_179755_",
+  "_179756_", "_179757_", "_179758_", "_179759_", "_179760_", "_179761_",
+  "_179762_", "_179763_", "_179764_", "_179765_", "_179766_", "_179767_",
+  "_179768_", "_179769_", "_179770_", "_179771_", "_179772_", "_180052_",
+  "_180053_", "_180054_", "_180144_", "_180145_", "_183009_", "_183010_",
+  "_183011_", "_183019_", "_183020_", "_183021_", "_183022_", "_183034_",
+  "_183035_", "_183036_", "_183037_", "_183038_", "_183039_", "_183040_",
+  "_183205_", "_183206_", "_183207_", "_183208_", "_183209_", "_183210_",
+  "_183211_", "_183212_", "_183213_", "_183214_", "_183215_", "_183216_",
+  "_183217_", "_183218_", "_183219_", "_183220_", "_183221_", "_183222_",
+  "_183223_", "_183224_", "_183225_", "_183226_", "_183227_", "_183228_",
+  "_183229_", "_183230_", "_183231_", "_183232_", "_183233_", "_183234_",
+  "_183235_", "_183236_", "_183237_", "_183238_", "_183239_", "_183240_",
+  "_183241_", "_183242_", "_183243_", "_183244_", "_183245_", "_183246_",
+  "_183247_", "_183248_", "_183249_", "_183250_", "_183251_", "_183252_",
+  "_183268_", "_183269_", "_183270_", "_183271_", "_183272_", "_183273_",
+  "_183274_", "_183275_", "_183276_", "_183277_", "_183278_", "_183279_",
+  "_183280_", "_183281_", "_183282_", "_183283_", "_183284_", "_183292_",
+  "_183303_", "_184930_", "_185159_", "_185277_", "_187002_", "_187003_",
+  "_187092_", "_187093_", "_187103_", "_187104_", "_187105_", "_187106_",
+  "_187107_", "_187108_", "_187109_", "_187110_", "_187111_", "_187112_",
+  "_187113_", "_187114_", "_187115_", "_187116_", "_187228_", "_187229_",
+  "_187230_", "_187231_", "_187232_", "_187233_", "_187246_", "_187247_",
+  "_187248_", "_187249_", "_187250_", "_187319_", "_187320_", "_187342_",
+  "_187343_", "_187344_", "_187345_", "_187448_", "_187561_", "_187562_",
+  "_187846_", "_188027_", "_188028_", "_188029_", "_188030_", "_188031_",
+  "_188032_", "_188033_", "_188034_", "_188035_", "_188036_", "_188037_",
+  "_188038_", "_188039_", "_188040_", "_188041_", "_188042_", "_188043_",
+  "_188044_", "_188045_", "_188048_", "_188049_", "_188050_", "_188051_",
+  "_188052_", "_188053_", "_188054_", "_188055_", "_188056_", "_188057_",
+  "_188058_", "_188059_", "_188060_", "_188061_", "_188062_", "_188063_",
+  "_188064_", "_188065_", "_188066_", "_188067_", "_188068_", "_188069_",
+  "_188070_", "_188071_", "_188072_", "_188073_", "_188242_", "_188243_",
+  "_188244_", "_188245_", "_188246_", "_188247_", "_188248_", "_188249_",
+  "_188250_", "_188251_", "_188252_", "_188253_", "_188254_", "_188255_",
+  "_188256_", "_188257_", "_188258_", "_188259_", "_188260_", "_188261_",
+  "_188262_", "_188263_", "_188264_", "_188265_", "_188266_", "_188267_",
+  "_188268_", "_188269_", "_188398_", "_188399_", "_192891_", "_192892_",
+  "_194982_", "_194983_", "_194984_", "_194985_", "_194986_", "_194995_",
+  "_194996_", "_194997_", "_195350_", "_195765_", "_195766_", "_195767_",
+  "_195768_", "_195769_", "_195770_", "_195771_", "_195772_", "_195773_",
+  "_195774_", "_195775_", "_195776_", "_195777_", "_195778_", "_195779_",
+  "_195780_", "_195781_", "_195782_", "_195783_", "_195784_", "_195785_",
+  "_195786_", "_195801_", "_195802_", "_195803_", "_195804_", "_195805_",
+  "_195835_", "_195836_", "_195837_", "_195882_", "_196138_", "_196139_",
+  "_196140_", "_196141_", "_196142_", "_200956_", "_201107_", "_201108_",
+  "_201118_", "_201122_", "_201209_", "_203208_", "_204681_", "rebuffer17482",
+  "rebuffer17580", "rebuffer17581", "rebuffer17657", "rebuffer17864",
+  "rebuffer22165", "rebuffer22312", "rebuffer22313", "rebuffer22314",
+  "rebuffer28339", "rebuffer28396", "rebuffer28397", "rebuffer33082",
+  "rebuffer36027", "rebuffer36029", "rebuffer36030", "rebuffer56320",
+  "rebuffer9017", "rebuffer9173", "rebuffer9187", "rebuffer9582",
+  "rebuffer9687", "rebuffer9715", "rebuffer9871", "rebuffer9910"
 ]
 reason = "functional ECO of the headroom bit: the cones of e5_limit, e5_strides and e5_pre_drop in the four banks are added and their old cones removed, with every other cell, pin, port and the clock tree left in place"
 
@@ -324,7 +321,7 @@ max    = 600
 [[goal]]
 figure = "cells_changed"
 value  = "cells_added + cells_removed + cells_resized"
-max    = 4602
+max    = 4600
 
 # ----------------------------------------------------------------------------
 # Power
