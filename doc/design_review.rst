@@ -181,7 +181,7 @@ testbench and by probes with directed traffic. They are listed below.
 | V7   | The stall count of V6 restarted in | A lag count adds each cycle in     | posts_gapped_contention      | closed |
 |      | every cycle that did not stall the | which two or more posts wait,      | fails on the RTL of          |        |
 |      | store. A macro that its lookups    | takes four off for each post that  | commit 3759011 and passes    |        |
-|      | left free three cycles in nine     | leaves the table and restarts only | on commit 22d7b4b at four    |        |
+|      | left free three cycles in nine     | leaves the table and restarts only | on commit 7a05333 at four    |        |
 |      | kept it under eight while each     | once the table has been empty for  | and eight banks.             |        |
 |      | free gap let one post through, and | four cycles. At 12 the bank asks   |                              |        |
 |      | a lone port's reposts waited       | for idle cycles (commit 22d7b4b,   |                              |        |
