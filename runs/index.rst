@@ -112,6 +112,9 @@ later ones at 8.
 | 070 | routed ECO,     | +2.2     | --        | +8.8    | 1,307   | 705       | 0      | 53,832, 69% |
 |     | final (3)       |          |           |         | (7)     |           |        |             |
 +-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
+| 071 | routed ECO,     | +11.0    | --        | +13.7   | 1,586   | 771       | 0      | 53,679, 68% |
+|     | final (3)       |          |           |         | (7)     |           |        |             |
++-----+-----------------+----------+-----------+---------+---------+-----------+--------+-------------+
 
 (1) After the clock tree, since global routing failed. (2) Timing and
 overflow at global routing. (3) Timing on extracted wires from the flow
@@ -151,8 +154,13 @@ commits 467a627 and 465c313. Run 070 added the store stall, laid out that
 RTL with the routed ECO stage's setup repair timed with ``scan_en`` low,
 and ran the steps of ``make signoff`` in the main checkout at commits
 623698e and 2907d7a; its first layout, with that repair timed with
-``scan_en`` free, missed setup by 0.9 ps and is given in its record. (7) Hold buffers inserted after the tree and
-at global route, from the flow's log.
+``scan_en`` free, missed setup by 0.9 ps and is given in its record. Run
+071 replaced the store stall by the lag count, laid out that RTL with the
+routed ECO stage repairing hold again on extracted wires (127 more hold
+buffers there), and ran the steps of ``make signoff`` in the main checkout
+at commits 160e495 and d656d9c; the layouts of the two RTL versions before it
+are given in its record. (7) Hold buffers inserted after the tree and at
+global route, from the flow's log.
 
 The runs used the following RTL and settings.
 
@@ -243,4 +251,7 @@ The runs used the following RTL and settings.
 +-----+-----------------------------------------------------------------------+
 | 070 | store stall (run 070), 119,869 cells; as run 069, with the routed ECO |
 |     | stage's setup repair timed with scan_en held low                      |
++-----+-----------------------------------------------------------------------+
+| 071 | store lag (run 071), 120,062 cells; as run 070, with hold repaired    |
+|     | again on extracted wires in the routed ECO stage                      |
 +-----+-----------------------------------------------------------------------+
